@@ -1,0 +1,167 @@
+Arithmetic
+==========
+
+The reference model (``model/epd_model.py``) and the RTL compute exactly what
+this chapter gives, bit for bit. Integers are signed two's complement unless
+marked unsigned.
+
+Helper functions
+----------------
+
+``rshift_round(v, s)``
+  ``(v + 2^(s-1)) >> s`` with an arithmetic shift, for ``s > 0``; ``v`` for
+  ``s = 0``. Ties round towards plus infinity.
+
+``sat(v, n)``
+  ``v`` clamped to the signed ``n``-bit range ``[-2^(n-1), 2^(n-1)-1]``.
+
+``usat(v, n)``
+  ``v`` clamped to ``[0, 2^n - 1]``.
+
+``clamp(v, lo, hi)``
+  ``v`` clamped to ``[lo, hi]``.
+
+A complex operation acts on I and Q alike.
+
+Panel partials
+--------------
+
+Channel entries ``H[a][l]`` (antenna ``a`` of the panel, 0 to 31; layer
+``l``) and samples ``y[a]`` are complex. For each group, the panel computes
+the 36 upper-triangle Gram entries, ``i <= j``::
+
+  Gacc[i][j] = sum over a of conj(H[a][i]) * H[a][j]
+
+and, for each subcarrier-symbol of the group, the matched filter of each
+layer::
+
+  Macc[l] = sum over a of conj(H[a][l]) * y[a]
+
+Each product is exact (16 x 16 or 16 x 12 bits) and the sums are exact in
+40-bit accumulators, which cannot overflow (a Gram sum is at most 2^36 in
+magnitude, an MF sum 2^32). The link carries::
+
+  Gram beat = sat(rshift_round(Gacc, 8), 32)
+  MF beat   = sat(rshift_round(Macc, 4), 32)
+
+so the sum of four panels always fits in 32 bits (at most 2^30 in magnitude)
+and the saturation never acts on values from legal inputs.
+
+Combiner
+--------
+
+The combiner adds the four panels' beats of one position exactly in 32 bits
+(``S``). With the slot's Gram shift ``gs`` and MF shift ``ms`` (``SCALE``)::
+
+  Gram store entry = sat(rshift_round(S, gs), 16)
+  MF value b       = sat(rshift_round(S, ms), 16)
+
+for I and Q alike. The Gram store keeps only the real part of a diagonal
+entry; its Q half is written as read but never used.
+
+Software chooses the shifts so that a diagonal Gram entry is about 4,096
+(1.0) and ``b`` is in the units of the solve vector (1,024 for one
+constellation unit). In these units ``b = G x / 4096`` for a noiseless
+symbol vector ``x``.
+
+EP detection
+------------
+
+Each subcarrier-symbol gets exactly two iterations. The state of layer ``i``
+is its right-hand side ``r_i`` (complex, 16+16 bits) and its regularizer
+``d_i`` (unsigned 16 bits, ``d = sigma^2 x`` cavity precision, in Gram
+units). The solve vector ``x`` (complex 16+16) starts at zero for each
+subcarrier-symbol and is kept from the first iteration into the second.
+
+Parameters of the subcarrier-symbol's own slot: ``s2`` (``NOISE_VAR``,
+unsigned 16), ``beta`` (``DAMPING``, 0 to 256).
+
+Start of the first iteration::
+
+  r_i = b_i
+  d_i = (s2 * 410) >> 12
+
+(410 / 4,096 is the prior precision of 16-QAM, 1/10, per squared unit.)
+
+Row update
+~~~~~~~~~~
+
+Rows ``i = 0`` to ``7`` in order; each uses the newest ``x_j`` of the other
+rows (Gauss-Seidel)::
+
+  A_i   = min(G_ii + d_i, 2^18 - 1)                    unsigned, G_ii is the real part
+  q_i   = min(floor(2^28 / max(A_i, 1)), 2^18 - 1)     unsigned 18 bits
+  acc   = r_i * 2^12 - sum over j != i of M_ij * x_j   exact, 40 bits
+  res   = sat(rshift_round(acc, 12), 18)
+  x_i   = sat(rshift_round(res * q_i, 16), 16)
+
+where ``M_ij = G_ij`` for ``j > i`` and ``conj(G_ji)`` for ``j < i``, and
+``G_ii`` as stored (a negative real part is taken as 0). The products
+``M_ij * x_j`` are full complex products of 16-bit values. The sum runs over
+``j`` in ascending order; since it is exact, the order does not change the
+result.
+
+Moment of layer ``i``
+~~~~~~~~~~~~~~~~~~~~~
+
+Issued right after row ``i``, with ``x_i`` and ``q_i`` of that row::
+
+  h   = clamp((s2 * q_i) >> 16, 1, 65535)             linear-stage variance, 2^12 units
+  rh  = min(floor(2^26 / h), 2^18 - 1)
+
+For each axis ``z`` (the I or the Q part of ``x_i``)::
+
+  c   = -2048 if z < -1024;  2048 if z >= 1024;  else 0
+  u   = clamp(((z - c) * rh) >> 11, -4096, 4096)      arithmetic shift
+  p   = c + (u >> 2)                                  arithmetic shift
+  e   = 4096 - ((u * u) >> 12)
+
+``p`` is the posterior mean on that axis (2^10 units) and ``e`` its variance
+(2^12 units). This is the two-nearest-points approximation of the 16-QAM
+posterior, with a linear limiter in place of tanh. The complex results are
+``p_i = pI + j pQ`` and ``e_i = eI + eQ``.
+
+Cavity update (first iteration only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A_i`` of the row and the clamped variance ``ec = clamp(e_i, 65, 8192)``::
+
+  re     = floor(2^24 / ec)                           unsigned 18 bits
+  w      = (s2 * re) >> 12                            sigma^2 / e, Gram units, unsigned
+  dcalc  = clamp(w - A_i, 1, 65535)
+  d_new  = (beta * dcalc + (256 - beta) * d_i) >> 8
+  t1     = (w * p_i) >> 12                            complex, arithmetic shift
+  t2     = (A_i * x_i) >> 12                          complex, arithmetic shift
+  r_new  = sat(b_i + ((beta * (t1 - t2)) >> 8), 16)   complex, arithmetic shift
+
+``r_new`` and ``d_new`` replace ``r_i`` and ``d_i`` for the second
+iteration.
+
+Output (second iteration)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The soft symbol of layer ``i`` is the moment of layer ``i`` in the second
+iteration: mean ``p_i`` (16+16) and variance ``min(e_i, 65535)`` (16 bits).
+
+Reference widths
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+   * - ``A_i``, ``q_i``, ``rh``, ``re``
+     - 18 unsigned
+   * - ``acc``
+     - 40 signed
+   * - ``res``
+     - 18 signed
+   * - ``res * q_i``
+     - 36 signed
+   * - ``h``, ``d``, ``dcalc``, ``d_new``
+     - 16 unsigned
+   * - ``w``
+     - 22 unsigned (``s2 x re`` is at most 34 bits)
+   * - ``t1``, ``t2``
+     - 24 signed

@@ -1,0 +1,364 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``epd_node``
+and of its hardened panel ``epd_panel``. Bit fields are numbered from 0. A
+complex value is packed with its real (I) part in the low half. All signed
+values are two's complement.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - function
+   * - ``core_clk``
+     - both
+     - 850 MHz core clock (1,176 ps)
+   * - ``cfg_clk``
+     - top
+     - ``core_clk`` divided by two outside the node, rising edges aligned
+   * - ``fh_clk``
+     - both
+     - 491.52 MHz fronthaul clock, asynchronous to the others
+   * - ``core_rst_n``
+     - both
+     - reset of the ``core_clk`` domain, active low
+   * - ``cfg_rst_n``
+     - top
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``fh_rst_n``
+     - both
+     - reset of the ``fh_clk`` domain, active low
+
+Each reset input may be asserted and released asynchronously. Inside, it
+passes two flip-flops with an asynchronous reset and then two plain
+flip-flops, so that the internal reset of a domain asserts and releases on
+its own clock edges. The internal reset resets the domain's registers
+synchronously and also forces its ready and valid outputs low. A handshake
+on a port of the domain can therefore still complete on the first two
+clock edges after the reset input falls, and never on a later edge while it
+stays low. After the reset input rises, the internal reset is released on
+the fourth or fifth edge, and the ports may accept transfers from then on.
+The minimum lengths are given under `Resets`_.
+
+Samples (``smpP_*`` at the top, ``smp_*`` at the panel)
+-------------------------------------------------------
+
+AXI4-Stream on ``fh_clk``, one stream for each panel P (0 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``tdata``
+     - 48
+     - two antennas: [11:0] I and [23:12] Q of antenna 2k, [35:24] I and
+       [47:36] Q of antenna 2k+1, signed 12-bit
+   * - ``tvalid``, ``tready``
+     - 1
+     - handshake
+   * - ``tlast``
+     - 1
+     - last (16th) beat of a subcarrier-symbol
+   * - ``tuser``
+     - 4
+     - [0] slot start, on the first beat of a slot; [3:1] slot number
+       modulo 8, read only on a slot-start beat
+
+A subcarrier-symbol is 16 beats, antennas 0 to 31 of the panel in order.
+A slot is 14 OFDM symbols, and each OFDM symbol carries the node's
+subcarriers in ascending order, group by group (48 per group). A slot of
+``G`` groups therefore has ``14 x 48 x G`` subcarrier-symbols.
+
+Channel estimates (``chanP_*`` at the top, ``chan_*`` at the panel)
+-------------------------------------------------------------------
+
+AXI4-Stream on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``tdata``
+     - 64
+     - two channel entries: [15:0] I and [31:16] Q of entry 2k, [47:32] I
+       and [63:48] Q of entry 2k+1, signed 16-bit
+   * - ``tvalid``, ``tready``
+     - 1
+     - handshake
+   * - ``tlast``
+     - 1
+     - last (128th) beat of a group
+   * - ``tuser``
+     - 4
+     - [0] slot start, on the slot's first beat; [3:1] slot number modulo 8
+
+Within a group, entry ``e = antenna x 8 + layer`` (antenna 0 to 31 of the
+panel, layer 0 to 7), so beat ``k`` carries layers 2k mod 8 and 2k+1 mod 8
+of antenna ``k / 4``. Groups follow in order. ``tready`` is low from the end
+of a slot's channel load until the next slot start, because the channel
+store holds one slot.
+
+Soft symbols (``soft_*``)
+-------------------------
+
+AXI4-Stream on ``core_clk``, eight beats a subcarrier-symbol, layer 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``soft_tdata``
+     - meaning
+   * - [15:0]
+     - posterior mean, I, signed, 2^10 per constellation unit
+   * - [31:16]
+     - posterior mean, Q
+   * - [47:32]
+     - posterior variance, unsigned, 2^12 per squared unit
+   * - [50:48]
+     - layer
+   * - [51]
+     - abort: the subcarrier-symbol belongs to an aborted slot and its
+       values are not valid
+   * - [52]
+     - slot start: set on all eight beats of a slot's first
+       subcarrier-symbol
+   * - [55:53]
+     - slot number modulo 8, from the channel stream
+   * - [63:56]
+     - zero
+
+``soft_tlast`` is set on the eighth beat. The constellation is 16-QAM with
+the levels -3, -1, 1 and 3 on each axis (unit 1,024).
+
+Configuration (``axil_*``)
+--------------------------
+
+AXI4-Lite slave on ``cfg_clk``, 32-bit data, 6-bit byte address. Only whole
+words are written: ``axil_wstrb`` must be ``4'hf``, and other values get
+SLVERR with no change. An address that is not listed reads zero and answers
+SLVERR; a write to it answers SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - read/write
+     - [0] enable
+   * - 0x04
+     - ``GROUPS``
+     - read/write
+     - [3:0] group count, 1 to 8; other values answer SLVERR and are not
+       taken
+   * - 0x08
+     - ``NOISE_VAR``
+     - read/write
+     - [15:0] noise variance sigma^2, unsigned, 2^12 in Gram units
+   * - 0x0C
+     - ``DAMPING``
+     - read/write
+     - [8:0] damping beta, 256 = 1.0; values above 256 answer SLVERR
+   * - 0x10
+     - ``SCALE``
+     - read/write
+     - [4:0] Gram shift, [12:8] matched-filter shift
+   * - 0x14
+     - ``STATUS``
+     - read only
+     - [0] slot running, [1] abort seen since the last read of
+       ``STATUS`` (cleared by that read), [15:8] slots completed modulo 256
+   * - 0x18
+     - ``DROPS``
+     - read only
+     - [7:0] dropped channel beats, [15:8] dropped sample beats (sum of the
+       four panels), [23:16] dropped partial-sum beats, [31:24] aborted
+       subcarrier-symbols; each saturates at 255 and is cleared by a read
+   * - 0x1C
+     - ``ID``
+     - read only
+     - 0x4550_0104: [31:16] 0x4550, [15:8] design revision, [7:0] lanes
+
+Reset values: ``CTRL`` 0, ``GROUPS`` 8, ``NOISE_VAR`` 0x0100, ``DAMPING``
+256, ``SCALE`` 0.
+
+Written values go to a pending copy. The pending copy becomes the active
+copy at the next slot start, in the ``core_clk`` cycle of ``ctl_slot_start``,
+so that every panel and the top see one parameter set for the whole slot.
+The EP core keeps the active sets of two slots, selected by each
+subcarrier-symbol's slot, so a change never reaches a subcarrier-symbol of an
+earlier slot that is still in flight.
+
+Meeting requests:
+
+* A read and a write of one register accepted in the same ``cfg_clk``
+  cycle: the read returns the value before the write.
+* A write and a read of ``STATUS`` or ``DROPS`` cannot meet, as both are
+  read only; a counter that increments in the cycle of a clearing read
+  keeps that one count.
+* A write that lands in the ``cfg_clk`` cycle of a slot start is taken into
+  the pending copy after the copy is made, so it becomes active at the
+  following slot start.
+* Write address and write data may arrive in either order or together. The
+  slave holds ``axil_awready`` and ``axil_wready`` low while a response is
+  waiting on ``axil_b*``, and takes a new read only when ``axil_r*`` is free.
+
+Panel link and control (inside the node)
+----------------------------------------
+
+These ports are internal to ``epd_node`` but are the boundary of the hardened
+panel, so they are given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``psum_data``
+     - out
+     - 64
+     - partial sum: [31:0] I, [63:32] Q, signed
+   * - ``psum_valid``, ``psum_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``psum_gram``
+     - out
+     - 1
+     - the beat is a Gram partial (else matched filter)
+   * - ``psum_first``
+     - out
+     - 1
+     - first beat of a slot
+   * - ``psum_last``
+     - out
+     - 1
+     - last beat of a group's Gram (36th) or of a subcarrier-symbol's MF (8th)
+   * - ``psum_slot``
+     - out
+     - 1
+     - slot parity from ``ctl_slot_parity`` of the slot start
+   * - ``ctl_slot_start``
+     - in
+     - 1
+     - one-cycle pulse, the same cycle in all four panels
+   * - ``ctl_slot_parity``
+     - in
+     - 1
+     - parity of the starting slot, toggling at each start
+   * - ``ctl_num_groups``
+     - in
+     - 4
+     - groups in the starting slot, 1 to 8
+   * - ``ctl_enable``
+     - in
+     - 1
+     - detection enabled
+   * - ``ctl_abort``
+     - in
+     - 1
+     - node-wide abort of the current slot, held until the next start
+   * - ``sts_slot_done``
+     - out
+     - 1
+     - level: the panel has finished the slot's MF reads and can start
+       another
+   * - ``sts_abort``
+     - out
+     - 1
+     - one-cycle pulse: the panel's sample buffer was flushed by a reset of
+       ``fh_clk``
+   * - ``sts_drop_count``
+     - out
+     - 8
+     - dropped channel beats [3:0] and sample beats [7:4] since the last
+       slot start, each saturating
+
+The partial-sum stream of a slot is, for each group in order, 36 Gram beats
+in upper-triangle row order ((0,0), (0,1) ... (0,7), (1,1) ... (7,7)), and
+then, for each subcarrier-symbol in order, 8 MF beats for layers 0 to 7. All
+four panels send the same sequence.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``scan_en``
+     - 1
+     - shift enable; also forces every clock gate open
+   * - ``test_mode``
+     - 1
+     - bypasses the reset synchronisers, so that the reset ports reach the
+       registers directly
+   * - ``scan_in``, ``scan_out``
+     - N
+     - chain inputs and outputs. ``scan_out`` is tied low in the RTL and
+       driven by the chains that are stitched after placement.
+
+Resets
+------
+
+Each reset must be held low for at least the number of its own clock's
+cycles in the table, so that it clears every pipeline and handshake that it
+must. A shorter pulse is not supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - four synchroniser and retiming stages, then the synchronous reset of
+       the link slices and memories' control
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - four stages, then one cycle of synchronous reset
+   * - ``fh_rst_n``
+     - 16 ``fh_clk`` cycles
+     - four stages on ``fh_clk``, the flush request through two stages on
+       ``core_clk`` and the acknowledge back through two on ``fh_clk``
+
+A reset of one domain alone leaves the other domains running and aborts the
+current slot node-wide:
+
+* ``fh_rst_n``: each panel's sample buffer is flushed and the panel raises
+  ``sts_abort``. The core side stops reading as soon as its synchronised copy
+  of the reset asserts, and the write pointer is cleared only after the core
+  side acknowledges the flush.
+* ``core_rst_n``: the panels, the combiner, the EP core and the soft-symbol
+  output return to idle, and every stream's ready and valid outputs on
+  ``core_clk`` are low from the first edge of the internal reset. The
+  configuration registers on ``cfg_clk`` keep their values, and the drop
+  counters count no transfer during the reset.
+* ``cfg_rst_n``: the registers return to their reset values, the AXI4-Lite
+  handshake outputs are low during the reset, and the slot in progress is
+  aborted, because its parameters are lost.
+
+After an abort ``node_seq`` raises ``ctl_abort`` until the next slot start.
+Each panel discards channel beats up to the next ``chanP_tuser`` slot start,
+and sample beats up to a slot start whose slot number equals that of the
+channel stream. The combiner clears every word that the EP core has not yet
+admitted and drops each link's beats until a ``psum_first`` of the new slot
+parity. The EP core finishes the subcarrier-symbols it has admitted, and
+``node_soft_out`` sends them with the abort flag set.

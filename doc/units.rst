@@ -1,0 +1,190 @@
+Units
+=====
+
+This chapter gives each unit's job and the signals between units. Port
+names are those of the RTL. Every unit is clocked by ``core_clk`` unless
+said otherwise, and uses its domain's synchronised reset synchronously.
+
+Panel (``epd_panel``)
+---------------------
+
+``panel_ingest``
+  Sample buffer from ``fh_clk`` to ``core_clk`` in one ``epd_rf_64x64_2clk``
+  (entry: ``{tuser[3:0], tlast, tdata[47:0]}``, 53 of 64 bits). Gray write
+  and read pointers cross through ``epd_sync2``. On the ``fh_clk`` side,
+  ``smp_tready`` comes from a flop and is low when the buffer is full or the
+  fh reset is asserted. A reset of ``fh_clk`` flushes the buffer: the core
+  side sees its synchronised copy of ``fh_rst_n`` (a level crossing through
+  ``epd_sync2``), stops reading at once, raises a flush acknowledge that
+  crosses back, and the fh side clears its write pointer only when it sees
+  the acknowledge; the core side then clears its read pointer and pulses
+  ``sts_abort``. Core-side output: a valid/ready stream of buffered beats.
+
+``panel_chan_store``
+  Four ``epd_sram_256x64`` banks. Write port: one 64-bit bank word a cycle
+  (bank = channel beat index mod 4, word = group x 32 + antenna). Read
+  port: a word address and a bank mask (banks {0,1}, {2,3} or all four).
+  Read pipeline, counted from the address register (edge 0): the banks
+  capture the address at edge 1, the selected banks' outputs pass the bank
+  select into the read register at edge 2, and the lane operand registers
+  capture at edge 3. The latency is exactly three cycles.
+
+``panel_lane`` (``LANES`` copies)
+  Complex multiply of a 16-bit channel operand, conjugated, by a 16-bit
+  operand (a channel entry in the Gram phase, a 12-bit sample sign-extended
+  in the data phase), into 40-bit accumulators that close in one cycle. The
+  multiplier is pipelined ahead of the accumulator. Two accumulators, used
+  alternately in the data phase (layers k and k+4); one in the Gram phase.
+
+``panel_gram_acc``
+  One ``epd_rf_128x64`` used as the partial-sum output queue between the
+  lanes and the link: finished partials, rounded and saturated to 32+32
+  bits, are written in stream order and read by ``panel_link_tx``. The
+  lanes stall while the queue lacks room for the next set of results.
+
+``panel_link_tx``
+  Full register slice (skid buffer) driving ``psum_*``; every output comes
+  from a flop.
+
+``panel_ctrl``
+  Slot phases (idle, channel load, Gram, data), group and subcarrier-symbol
+  counters, discarding after an abort, and status.
+
+Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
+
+* Channel load: ``128 x G`` beats. The first accepted beat must carry slot
+  start; beats before it are dropped and counted. Its slot number ``K`` is
+  kept.
+* Gram: for each group, 9 rounds of 32 cycles. In round ``m`` lane ``k``
+  computes entry ``4m + k`` of the upper-triangle order, reading all four
+  banks of antenna ``a`` in cycle ``a`` of the round.
+* Data: for each subcarrier-symbol, 64 cycles: in cycle ``2a`` banks {0,1}
+  of antenna ``a`` (layers 0 to 3), in cycle ``2a+1`` banks {2,3} (layers 4
+  to 7). Lane ``k`` accumulates layer ``k`` and layer ``k+4``. One sample
+  beat (two antennas) is consumed every four cycles. Sample beats before a
+  slot-start beat with slot number ``K`` are dropped and counted.
+
+The Gram and data phases may overlap only in that the data phase waits for
+the queue to drain; ``sts_slot_done`` rises after the last MF read.
+
+Top (``epd_node``)
+------------------
+
+``node_reset``
+  One ``epd_reset_sync`` for each of ``core_clk`` and ``cfg_clk``. The
+  panels have their own.
+
+``node_cfg`` (``cfg_clk``)
+  AXI4-Lite slave and the pending register copies; status and drop
+  counters. ``cfg_clk`` is synchronous to ``core_clk`` at half its rate, so
+  signals between the two domains are timed as ordinary paths. A pulse from
+  ``core_clk`` to ``cfg_clk`` is carried as a toggle, so that no event is
+  lost between two ``cfg_clk`` edges.
+
+``node_seq``
+  Starts a slot in all panels in one cycle when ``CTRL.enable`` is set and
+  every panel shows ``sts_slot_done``; copies the pending parameters to the
+  active set of the new slot's parity; raises ``ctl_abort`` from an abort
+  (``sts_abort`` of any panel, or a reset of ``cfg_clk`` alone) until the
+  next slot start.
+
+``node_link_rx`` (4 copies)
+  Two full register slices a link: one placed under the panel's link pins
+  and one at the combiner.
+
+``node_combiner``
+  Round-robin over the four links, one beat a cycle, into the partial-sum
+  store (``epd_rf_128x64``, one cycle read latency, read-modify-write, with
+  forwarding for an update of the same word within two cycles). The word of
+  a beat is its position in the slot's stream modulo 128. A word is released
+  when all four panels have added to it and its consumer has taken it. A
+  link is held whose next beat would open a word while 128 are in use.
+  Complete Gram words are scaled and written to ``node_gram_store``; complete
+  MF words are scaled and offered to the EP core, in order.
+
+``node_gram_store``
+  Two ``epd_sram_256x64``, one for each slot parity; group ``g`` uses words
+  ``18g`` to ``18g+17``, two 16+16 entries a word in upper-triangle order
+  (entry ``2w`` in bits [31:0] of word ``w``). A buffer takes writes only
+  while it is free; it is marked busy at its first write and free again when
+  the EP core releases that parity.
+
+``node_ep_core``
+  Two solve lanes with eight subcarrier-symbols each in rotation, the solve
+  vectors in flops, one reciprocal unit for each lane, the moment unit, the
+  cavity update and the Gram cache for two groups in flops. The cavity store
+  (``epd_rf_128x64``) holds, at word ``slot x 8 + layer`` (slot 0 to 15), the
+  right-hand side ``r`` in [31:0] and ``d`` in [47:32]; after the last moment
+  of a layer the word is overwritten with its soft symbol. It sees at most
+  one read and one write a cycle.
+
+``node_soft_out``
+  Full register slice driving ``soft_*``.
+
+Signals between the top's units
+-------------------------------
+
+Combiner to EP core, MF words (valid/ready, one word a beat, layers 0 to 7
+in order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``mf_valid``, ``mf_ready``
+     - 1
+     - handshake
+   * - ``mf_data``
+     - 32
+     - ``b`` of the layer, [15:0] I, [31:16] Q
+   * - ``mf_layer``
+     - 3
+     - layer
+   * - ``mf_group``
+     - 3
+     - group of the subcarrier-symbol
+   * - ``mf_parity``
+     - 1
+     - slot parity
+   * - ``mf_slot_num``
+     - 3
+     - slot number ``K`` from the channel stream
+   * - ``mf_slot_first``
+     - 1
+     - first subcarrier-symbol of its slot
+   * - ``mf_slot_last``
+     - 1
+     - last subcarrier-symbol of its slot
+
+The EP core asserts ``mf_ready`` on layer 0 only when it has a free slot in
+its rotation and the group's Gram is ready, and then takes the eight words
+without a gap.
+
+Gram store to EP core: ``gram_ready[2][8]`` (parity, group: all 18 words
+written), a read port ``gram_rd_en``, ``gram_rd_parity``,
+``gram_rd_addr[7:0]`` with ``gram_rd_data[63:0]`` two cycles after
+``gram_rd_en``, and ``gram_release[1:0]`` from the EP core, a pulse when it
+has retired the last subcarrier-symbol of a slot of that parity, or, during
+an abort, when none of that parity is left in flight.
+
+Sequencer to combiner and EP core: ``prm_gram_shift[2]``,
+``prm_mf_shift[2]``, ``prm_noise_var[2]``, ``prm_damping[2]`` indexed by
+slot parity, ``cur_parity``, ``abort``.
+
+EP core to soft output (valid/ready): ``so_mean[31:0]``, ``so_var[15:0]``,
+``so_layer[2:0]``, ``so_last``, ``so_abort``, ``so_slot_start``,
+``so_slot_num[2:0]``.
+
+Schedule of the EP core
+-----------------------
+
+Each solve lane visits its eight subcarrier slots in turn, one row update of
+eight cycles each (seven off-diagonal complex MACs and one finishing cycle),
+so a subcarrier-symbol's next row starts 64 cycles after its previous one
+and must find ``x`` of that row already written. Sixteen row updates (two
+iterations) take 1,024 cycles, and the two lanes together finish one
+subcarrier-symbol every 64 cycles. A slot that waits for its results to be
+read out is skipped in the rotation, so back-pressure on ``soft_tready``
+stops admission and never a row in flight.

@@ -1,0 +1,67 @@
+Test vectors
+============
+
+The reference model writes the vectors that the testbench reads with
+``$readmemh``. Each case is a folder under ``tests/cases/``, and every file
+holds one hexadecimal value a line, with no comments and no address marks.
+The generator is ``model/gen_cases.py``; ``make cases`` writes the folders
+again, and the written files carry no header, since ``$readmemh`` reads
+values only.
+
+Subcarrier-symbol samples repeat with a period of 96: subcarrier-symbol
+``n`` of a slot uses sample pattern ``n mod 96``. The soft symbols then
+repeat with the period ``P = lcm(48 G, 96)``, so a case holds the expected
+output of ``P`` subcarrier-symbols for each slot, and the testbench checks
+every subcarrier-symbol of the slot against entry ``n mod P``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - content
+   * - ``params.hex``
+     - 6 per slot
+     - for each slot in order: ``GROUPS``, ``NOISE_VAR``, ``DAMPING``,
+       ``SCALE``, slot number ``K`` (0 to 7), number of slots in the case
+       (the same on every slot's sixth line)
+   * - ``chan_pP.hex``
+     - 128 G per slot
+     - channel beats of panel P (``chanP_tdata``), slot after slot
+   * - ``smp_pP.hex``
+     - 96 x 16
+     - sample patterns of panel P (``smpP_tdata``), shared by all slots
+   * - ``soft_sS.hex``
+     - 8 P
+     - expected ``soft_tdata[47:0]`` of slot S (0 or 1), subcarrier-symbol
+       after subcarrier-symbol, layer 0 first
+   * - ``psum_pP_sS.hex``
+     - 36 G + 8 P
+     - expected partial-sum beats of panel P, slot S (Gram beats of all
+       groups, then MF beats of the first P subcarrier-symbols); for
+       debugging, since the testbench does not see the link
+
+The soft-symbol flags (layer, abort, slot start, slot number) and
+``soft_tlast`` are not in the files; the testbench computes them.
+
+Cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - slots
+     - groups
+     - use
+   * - ``g1``
+     - 1
+     - 1
+     - sustained workload and short runs
+   * - ``g8``
+     - 1
+     - 8
+     - the largest group count, a full slot
+   * - ``cfg2``
+     - 2
+     - 2, then 1
+     - a parameter and group-count change at a slot boundary
