@@ -114,17 +114,22 @@ For each axis ``z`` (the I or the Q part of ``x_i``)::
   c   = -2048 if z < -1024;  2048 if z >= 1024;  else 0
   u   = clamp(((z - c) * rh) >> 11, -4096, 4096)      arithmetic shift
   p   = c + (u >> 2)                                  arithmetic shift
-  e   = 4096 - ((u * u) >> 12)
+  e   = 4096 - ((u * u) >> 12) + min(h, 16384)
 
 ``p`` is the posterior mean on that axis (2^10 units) and ``e`` its variance
-(2^12 units). This is the two-nearest-points approximation of the 16-QAM
-posterior, with a linear limiter in place of tanh. The complex results are
-``p_i = pI + j pQ`` and ``e_i = eI + eQ``.
+(2^12 units). The mean is the two-nearest-points approximation of the 16-QAM
+posterior, with a linear limiter in place of tanh. That approximation alone
+caps the variance at one squared unit, far below the prior's five when the
+linear estimate is poor, and the cavity update then pulls hard towards a
+wrong point, so the term ``min(h, 16384)`` adds the linear-stage variance,
+which brings the variance to the prior's level when ``h`` is large. The
+complex results are ``p_i = pI + j pQ`` and ``e_i = eI + eQ`` (at most
+40,960).
 
 Cavity update (first iteration only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``A_i`` of the row and the clamped variance ``ec = clamp(e_i, 65, 8192)``::
+With ``A_i`` of the row and the clamped variance ``ec = max(e_i, 65)``::
 
   re     = floor(2^24 / ec)                           unsigned 18 bits
   w      = (s2 * re) >> 12                            sigma^2 / e, Gram units, unsigned
@@ -135,13 +140,14 @@ With ``A_i`` of the row and the clamped variance ``ec = clamp(e_i, 65, 8192)``::
   r_new  = sat(b_i + ((beta * (t1 - t2)) >> 8), 16)   complex, arithmetic shift
 
 ``r_new`` and ``d_new`` replace ``r_i`` and ``d_i`` for the second
-iteration.
+iteration, except when ``w <= A_i``: the new cavity precision would then be
+negative, and ``r_i = b_i`` and ``d_i`` are kept.
 
 Output (second iteration)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The soft symbol of layer ``i`` is the moment of layer ``i`` in the second
-iteration: mean ``p_i`` (16+16) and variance ``min(e_i, 65535)`` (16 bits).
+iteration: mean ``p_i`` (16+16) and variance ``e_i`` (16 bits).
 
 Reference widths
 ----------------
@@ -165,3 +171,13 @@ Reference widths
      - 22 unsigned (``s2 x re`` is at most 34 bits)
    * - ``t1``, ``t2``
      - 24 signed
+   * - ``(z - c) x rh``, ``w x p``
+     - 35 signed
+   * - ``A_i x x_i``, ``s2 x q_i``
+     - 34
+   * - ``beta x (t1 - t2)``
+     - 32 signed
+   * - ``e_i``
+     - 16 unsigned
+   * - rounding in the combiner (``S + 2^(s-1)``)
+     - 33 signed

@@ -192,7 +192,7 @@ SLVERR; a write to it answers SLVERR.
      - 0x4550_0104: [31:16] 0x4550, [15:8] design revision, [7:0] lanes
 
 Reset values: ``CTRL`` 0, ``GROUPS`` 8, ``NOISE_VAR`` 0x0100, ``DAMPING``
-256, ``SCALE`` 0.
+64, ``SCALE`` 0x0B0C.
 
 Written values go to a pending copy. The pending copy becomes the active
 copy at the next slot start, in the ``core_clk`` cycle of ``ctl_slot_start``,
