@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against Perlite-EPD: partition hand-off sheet before
+design work began, by working concrete cases through it. The first review
+(R1 to R14) covered ordinary operation, limits, errors, mode changes and the
+budgets. The second (R15 to R20) was made on the plan with those fixes in
+place. In the first review the floorplan outlines, macro areas and
+perimeter, pin counts, channels, keep-out, the three-cycle SRAM read, the
+port budgets and the slot arithmetic were recomputed and held.
+Every fix below is in :doc:`specification` and the chapters it links.
+
+The last column names the testbench run (``+test=NAME``) or the check that
+covers each finding. It says what covers the case, not whether it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two solve lanes read one ``x_j`` a cycle each, 128 reads a
+       subcarrier-symbol against 72 cycles on a one-port cavity store. The
+       EP state of 16 subcarriers (14,336 bits) also exceeds the store's
+       8,192, and MF sums left in the partial-sum store for 1,024 cycles
+       leave about 14 words for alignment.
+     - serious
+     - Solve vectors in flops (4,096). MF sums are copied into the cavity
+       store at admission as the first ``r``, and each word holds ``r`` and
+       ``d``. The top estimate rises to about 24,000 cells.
+     - ``workload``, and the RTL assertion on the cavity-store schedule
+   * - R2
+     - With a registered ready on both sides of the link, a link held 3
+       cycles in 4 drops one beat and sends the next twice.
+     - serious
+     - Full register slices on both sides of every valid/ready interface.
+     - ``backpressure``
+   * - R3
+     - 273 RB is 68.25 groups, so at least four nodes need 9 groups,
+       which needs 2,304 entries and 439,200 cycles against 2,048 and
+       425,000.
+     - serious, product level
+     - None in the block, since the hand-off sheet fixes the capacity and
+       the 4-lane rate. The limit of 8 groups is stated in the
+       specification and :doc:`integration`.
+     - ``full8`` (a slot of 8 groups within 425,000 cycles)
+   * - R4
+     - At ``LANES`` of 5 or 6 the MF still reads two banks and takes 64
+       cycles, against 57.6 and 48.
+     - serious if 5 or 6 is chosen
+     - Above 4 lanes all four banks are read and the MF takes
+       ``ceil(256 / LANES)`` cycles.
+     - ``workload`` and ``full8`` against ``288 / LANES``
+   * - R5
+     - Three top chains of 600 hold 1,800 flops, and the Gram cache alone
+       has 2,304.
+     - serious
+     - Chains per domain from the synthesized flop count, ports sized to
+       match.
+     - ``scripts/check_floorplan.tcl`` in CI (chain count and length),
+       scan shift simulation
+   * - R6
+     - An fh reset with panel 0 at subcarrier-symbol 1,000 and panel 3 at
+       990 leaves entries 991 to 1,000 without their fourth add, and the
+       combiner hangs or mixes Gram into MF sums.
+     - serious
+     - Node-wide slot abort through ``sts_abort``, ``ctl_abort`` and
+       ``psum_first``, with the abort flag on soft symbols.
+     - ``reset_fh``
+   * - R7
+     - A core reset at channel beat 300 of 1,024 makes the panel write the
+       rest as group 0, and it stays two groups off.
+     - serious
+     - ``chanP_tuser`` marks the slot start, and beats up to it are
+       discarded after a reset.
+     - ``reset_core``
+   * - R8
+     - Panels that start up to 1,080 cycles apart see a write of
+       ``GROUPS`` between their starts and run with 8 and 4 groups.
+     - serious
+     - One node-wide slot start, and pending copies made active at it.
+     - ``cfg_change``
+   * - R9
+     - ``core_rst_n`` falls 300 ps after an edge, ``chan_tready`` stays high
+       to the next edge, and the beat is retired by the source but lost.
+       The same holds for ``axil_awready`` and ``smpP_tready``.
+     - serious
+     - Every ready and valid output forced low by its domain's internal
+       reset. Since R17 the gate closes on the second edge, and a stream
+       beat taken before it is discarded with the aborted slot.
+     - ``reset_fh``, ``reset_core``, ``reset_cfg`` (no handshake on the
+       third or a later edge of a reset)
+   * - R10
+     - A group count of 0 never opens ``chanP_tready``, and 9 to 15 alias
+       group 0 in the channel store.
+     - minor
+     - ``GROUPS`` accepts 1 to 8 and answers SLVERR otherwise.
+     - ``axil``
+   * - R11
+     - On an fh reset the Gray pointer can reach the core side a cycle
+       before the flush request, and stale entries are read.
+     - minor
+     - The core side stops reading on its synchronised copy of the reset,
+       and the write pointer clears only after the acknowledge.
+     - ``reset_fh`` (the reset in each cycle of a transfer), ``reset_min``
+   * - R12
+     - Moments that wait for the full sweep put 16 layers on the moment
+       unit in 8 cycles.
+     - minor
+     - The moment of layer ``i`` is issued right after row ``i``.
+     - ``workload``
+   * - R13
+     - With ``soft_tready`` low for 1.4 us all 128 words hold untaken
+       sums and the 17th subcarrier-symbol overwrites the oldest. At a slot
+       start panel 0 sends 137 Gram entries before panel 3 sends one.
+     - serious
+     - Flow control by words in use, holding each link whose next beat
+       would open a new word.
+     - ``soft_stall`` (store filled, channel streams skewed by over 1,000
+       cycles)
+   * - R14
+     - ``smpP_tready`` is low for 3,328 cycles a slot, while up to about
+       1,925 beats arrive in a symbol burst against a 64-entry buffer.
+     - minor
+     - The deframer must hold about 2,000 beats a panel, as stated in
+       :doc:`integration`.
+     - ``backpressure`` (the source keeps offering through the stall)
+   * - R15
+     - An abort during the Gram phase leaves that slot's samples queued
+       upstream. The panels discard channel beats to the next slot start
+       but take the queued samples at the old slot's start, and pair them
+       with the next slot's channel.
+     - serious
+     - Slot numbers in ``tuser[3:1]`` of both streams. Samples are
+       discarded up to the slot start whose number equals the channel's.
+     - ``reset_fh`` (abort during the Gram phase)
+   * - R16
+     - A full-scale Gram sum over 32 antennas reaches 2^36, which overflows
+       the 32+32-bit link word and the sum of four panels.
+     - serious
+     - 40-bit accumulators and a fixed rounded shift in the panel, 8 bits
+       for Gram and 4 for MF, before the 32-bit saturation.
+     - reference model self-test of the widths, ``workload`` and
+       ``full8`` against the model
+   * - R17
+     - A reset port gating the handshake outputs asynchronously changes
+       ``smpP_tready`` between edges, so the deframer's pointer and count
+       can sample it on either side of the change and disagree.
+     - serious
+     - Assertion retimed through two plain flops after the synchroniser,
+       with one internal signal for the functional reset and the gates.
+     - ``reset_fh``, ``reset_core``, ``reset_cfg``, ``reset_min``
+   * - R18
+     - A write for the next slot becomes active at its start while the
+       last 16 subcarrier-symbols of the previous slot are still in the EP
+       core, and they use the new noise variance and damping.
+     - serious
+     - Two parameter sets selected by slot parity.
+     - ``cfg_change``
+   * - R19
+     - After an abort the combiner takes beats of the aborted slot still in
+       the link slices as the new slot's, and admits finished sums of the
+       aborted slot.
+     - serious
+     - The ``psum_slot`` parity bit on the link, beats dropped up to a
+       ``psum_first`` of the new parity, and every word not admitted
+       cleared.
+     - ``reset_fh`` (panels out of step), ``reset_core``
+   * - R20
+     - The soft-symbol stream carries no slot mark, so after a run of
+       aborted subcarrier-symbols the demapper cannot find the next slot's
+       first one.
+     - serious
+     - Slot-start bit and slot number in ``soft_tdata[55:52]``.
+     - every run (flags checked on every beat), ``reset_fh``

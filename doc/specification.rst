@@ -1,0 +1,632 @@
+Specification
+=============
+
+``epd_node`` detects eight spatial layers from 128 antennas on its share of
+a 100 MHz carrier at 30 kHz spacing. The chip carries eight nodes, and each
+serves one eighth of the subcarriers. Four copies of the hardened panel
+partition ``epd_panel`` hold the channel of 32 antennas each and produce the
+partial Gram matrix of every 4-RB precoding group and the partial
+matched-filter (MF) output of every subcarrier-symbol. The top sums the four
+partials and runs an expectation-propagation (EP) detector with a 16-QAM
+prior. Soft symbols leave on an AXI4-Stream to the demapper. The node is
+built on ASAP7 for 850 MHz against the SRAM release that withdraws
+``fakeram_256x128`` (see :doc:`memory_change`).
+
+The ports, registers and resets are given in :doc:`interface`, the units
+and their internal signals in :doc:`units`, the bit-exact arithmetic in
+:doc:`arithmetic` and the test vectors in :doc:`vectors`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``epd_node``
+   * - panel partition
+     - ``epd_panel``, instances ``u_panel0`` to ``u_panel3`` from west to
+       east
+   * - clocks
+     - ``core_clk``, ``cfg_clk``, ``fh_clk``
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``, ``fh_rst_n``, active low
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``LANES`` in ``epd_pkg``, 4 to 6, set to 4
+   * - withdrawn macro
+     - ``fakeram_256x128``
+
+Work per slot
+-------------
+
+A slot lasts 500 us (425,000 ``core_clk`` cycles) and carries 14 OFDM
+symbols. The node serves ``G`` precoding groups of 48 subcarriers, 1 to 8,
+because the channel store holds 32 antennas x 8 layers x 8 groups (2,048
+entries). A slot of ``G`` groups therefore has ``14 x 48 x G``
+subcarrier-symbols, 5,376 at ``G`` = 8.
+
+``node_seq`` starts a slot in all four panels in the same cycle
+(``ctl_slot_start``) once every panel has finished the previous slot's MF
+reads. Parameters written over AXI4-Lite become active at that slot start.
+Each panel then runs three phases:
+
+1. Channel load. Each group arrives as 128 beats of two entries on
+   ``chanP`` and is written into the channel store. The first beat carries
+   the slot start and the slot number ``K`` in ``chanP_tuser``. The store
+   holds one slot, so ``chanP_tready`` stays low from the end of the load
+   until the next slot start.
+2. Gram. For each group the four lanes compute the 36 upper-triangle
+   entries over 32 antennas (1,152 complex MACs) in 9 rounds of 32 cycles.
+   The partials go over the link, and the combiner sums and scales them into
+   the back buffer of the Gram store.
+3. Data. For each subcarrier-symbol the panel takes 16 sample beats of two
+   antennas and makes 256 complex MACs in 64 cycles. Lane ``k`` accumulates
+   layers ``k`` and ``k+4`` alternately. Eight MF partials go over the link.
+   Sample beats ahead of the slot start that carries ``K`` are discarded.
+
+.. list-table:: Slot at ``G`` = 8 and ``LANES`` = 4
+   :header-rows: 1
+
+   * - phase
+     - cost
+     - count
+     - cycles
+   * - channel load
+     - 128 beats a group
+     - 8
+     - 1,024
+   * - Gram
+     - 288 cycles a group
+     - 8
+     - 2,304
+   * - data
+     - 72 cycles a subcarrier-symbol
+     - 5,376
+     - 387,072
+   * - total
+     -
+     -
+     - 390,400
+
+The slot uses 390,400 of its 425,000 cycles at the rate of the hand-off
+sheet, a margin of 34,600 cycles (8.1%). The MF and the EP core each need
+only 64 of the 72 cycles a subcarrier-symbol, so the design can finish a
+slot in 347,392 cycles when samples are always waiting. Samples arrive at
+the fronthaul rate, so in operation the data phase follows their arrival.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The node delivers one 8-layer subcarrier-symbol every ``288 / LANES`` core
+cycles or faster. The testbench measures it as the mean interval between
+``soft_tlast`` beats over at least 64 subcarrier-symbols in steady state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - required interval
+     - MF
+     - EP core
+   * - 4
+     - 72
+     - 64
+     - 64
+   * - 5
+     - 57.6
+     - 52
+     - 40
+   * - 6
+     - 48
+     - 43
+     - 40
+
+At ``LANES`` = 4 an MF read reaches two banks (128 bits, four layers of one
+antenna). At 5 or 6 it reaches all four banks (256 bits, one antenna), a
+rotator replaces the bank select, and the MF takes ``ceil(256 / LANES)``
+cycles with per-layer accumulators that are summed across lanes at the end
+of a subcarrier-symbol. Each solve lane then gets a second complex
+multiplier (``SOLVE_MACS`` = 2) and a row update takes 5 cycles.
+
+The EP core gives each subcarrier-symbol two iterations of 8 row updates.
+A row update is 7 off-diagonal complex MACs and one finishing cycle, so a
+subcarrier-symbol costs 2 x 8 x 8 cycles on one solve lane, and two lanes
+finish one every 64 cycles. Each lane visits its eight subcarriers in
+rotation, one row each, so a subcarrier-symbol stays 16 x 64 = 1,024 cycles
+in the core and 16 are in flight. A row update must write its ``x_i`` back
+within the 64 cycles before the same subcarrier's next row reads it. The
+moment of layer ``i`` is issued right after row ``i``, which loads the
+moment unit with two layers every 8 cycles.
+
+The cavity store has one read and one write port. In 64 cycles it serves 16
+row reads and 8 soft-symbol reads, and 8 MF writes at admission, 8 cavity
+updates and 8 soft-symbol writes, which is 24 of 64 on each port.
+
+The combiner takes one beat a cycle. In the data phase the four panels
+offer 32 beats every 64 cycles, and in the Gram phase 144 beats every 288
+cycles, so it is loaded to 50% in both.
+
+Coverage of the carrier
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 100 MHz carrier at 30 kHz spacing has 273 RB (3GPP TS 38.104, NR, Base
+Station (BS) radio transmission and reception, section 5.3.2). An eighth
+is 34.1 RB (409.5 subcarriers, 8.5 groups), so at least four of the eight
+nodes would need 9 groups. The node serves at most 8 groups (384
+subcarriers), and the chip is 17 RB short of the full carrier. This is a
+product-level limit. Nine groups would need 2,304 channel entries a panel,
+and at 72 cycles a 9-group slot would take 439,200 cycles, so full
+coverage also needs ``LANES`` of at least 5. The hand-off sheet fixes both
+the channel-store capacity and the 4-lane rate, so neither is changed here.
+
+Panel partition
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - macros
+   * - ``panel_ingest``
+     - sample buffer from ``fh_clk`` to ``core_clk``, Gray pointers, flush
+       on a reset of ``fh_clk``
+     - 1 x ``fakeregfile_64x64``
+   * - ``panel_chan_store``
+     - channel store, 2,048 x 32 bits in four banks
+     - 4 x ``fakeram_256x64``
+   * - ``panel_lane`` (``LANES`` copies)
+     - complex MAC lane, 40-bit accumulators that close in one cycle
+     -
+   * - ``panel_gram_acc``
+     - queue of finished partials ahead of the link
+     - 1 x ``fakeregfile_128x64``
+   * - ``panel_link_tx``
+     - full register slice on ``psum_*``
+     -
+   * - ``panel_ctrl``
+     - slot phases, counters, discarding after an abort, status
+     -
+
+Every panel port is registered at the boundary, and every valid/ready
+interface is a full register slice (skid buffer) in which no ready is
+delayed by a plain register. The top registers the same signals on its
+side, so the top's wire is the only wire in a boundary path. The panel's
+own ports are therefore budgeted at half the period of their clock (588 ps
+on ``core_clk``, 1,017 ps on ``fh_clk``).
+
+Before the link, each partial is rounded and shifted by a fixed amount (8
+bits for Gram, 4 for MF) and saturated to 32 bits. A full-scale Gram sum
+over 32 antennas reaches 2^36 and an MF sum 2^32, so the 40-bit
+accumulators never overflow and the sum of four panels stays within the
+32-bit link word (:doc:`arithmetic`).
+
+Channel store
+~~~~~~~~~~~~~
+
+Entry ``e = group x 256 + antenna x 8 + layer`` is held in bank ``e[2:1]``
+at word ``e[10:3]``, in the low half of the word if ``e[0]`` is 0. One
+antenna's eight layers sit at one word address across the four banks. At
+``LANES`` = 4 a data-phase read takes banks {0,1} (layers 0 to 3) or {2,3}
+(layers 4 to 7) at the same address and selects 128 of the 256 bits.
+
+The read takes three cycles from the address register to the lane operand,
+as it did before the release. The address register launches at edge 0 and
+the banks capture it at edge 1. The macro output passes the bank select and
+the wire into the read register at edge 2, and the lane operand registers
+capture at edge 3. The SRAM cycle from edge 1 to edge 2 sets the margin.
+
+.. list-table:: SRAM read cycle at SS
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - ``core_clk`` period
+     - 1,176
+   * - macro clock to output, 218 typical with the 10% derate
+     - 240
+   * - setup uncertainty
+     - 35
+   * - read register setup
+     - about 25
+   * - left for select and wire before the 5% derate
+     - about 876
+   * - left after the 5% derate
+     - about 834
+
+About 800 ps is planned for the bank select and the wire, and the rest is
+kept for clock skew between the banks and the read register. The macro has
+a typical view only, so this budget is an estimate until the timing run at
+SS confirms it. The path must close with at most 35% SLVT cells in the
+panel.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - macros
+   * - ``node_reset``
+     - reset synchronisers for ``core_clk`` and ``cfg_clk``, test bypass
+     -
+   * - ``node_cfg``
+     - AXI4-Lite slave on ``cfg_clk``, pending parameters, status and drop
+       counters
+     -
+   * - ``node_seq``
+     - node-wide slot start, slot parity, active parameter sets, abort
+     -
+   * - ``node_link_rx`` (4 copies)
+     - two full register slices a link, one under the panel and one at the
+       combiner
+     -
+   * - ``node_combiner``
+     - sums the four panels' partials, one beat a cycle, round robin
+     - 1 x ``fakeregfile_128x64`` (partial-sum store)
+   * - ``node_gram_store``
+     - Gram store, 18 words a group, one buffer for each slot parity
+     - 2 x ``fakeram_256x64``
+   * - ``node_ep_core``
+     - two solve lanes with their solve vectors in flops, reciprocals,
+       moment unit, cavity update, Gram cache for two groups
+     - 1 x ``fakeregfile_128x64`` (cavity store)
+   * - ``node_soft_out``
+     - full register slice on ``soft_*``
+     -
+
+The combiner keeps a partial-sum word for each beat position modulo 128.
+Flow control counts the words in use (open, complete but not yet taken,
+and Gram), and with all 128 in use a link is held whose next beat would
+open a new word. The EP core copies a subcarrier-symbol's eight MF sums
+into the cavity store when it admits it, so the word is free from then on.
+Each link beat carries the slot parity (``psum_slot``), so that after an
+abort the combiner can drop the aborted slot's beats.
+
+Each soft-symbol beat carries the abort flag, a slot-start bit on the
+slot's first subcarrier-symbol and the slot number ``K`` of the channel
+stream, so the demapper can find slot boundaries after an abort.
+
+Two parameter sets are kept, one for each slot parity. Each
+subcarrier-symbol in the EP core uses the set of its own slot, so a new
+slot's parameters never reach the up to 16 subcarrier-symbols of the
+previous slot still in flight.
+
+The solve vectors of a lane's eight subcarriers are held in flops (2 x 8 x
+8 x 32 = 4,096 flops), because a row update reads one ``x_j`` a cycle and
+the cavity store has one read port. Each cavity word holds the right-hand
+side ``r`` and the regularizer ``d`` (48 of 64 bits), which suffices for
+exactly two iterations.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ps)
+     - setup / hold uncertainty (ps)
+   * - ``core_clk``
+     - port
+     - 1,176
+     - 35 / 10
+   * - ``cfg_clk``
+     - port, ``core_clk`` divided by two outside the node, rising edges
+       aligned
+     - 2,352
+     - 35 / 10
+   * - ``fh_clk``
+     - port, asynchronous to the others, panels only
+     - 2,034
+     - 60 / 60
+   * - all three in ``shift``
+     - ports
+     - 10,000
+     - 35 / 10
+
+``cfg_clk`` is timed synchronously with ``core_clk``, and its tree is
+balanced to the ``core_clk`` insertion delay at the crossings. A pulse from
+``core_clk`` to ``cfg_clk`` is carried as a toggle. ``fh_clk`` meets
+``core_clk`` only in ``panel_ingest``, through Gray pointers and the flush
+handshake in two-stage synchronisers. These crossings are bounded with
+``set_max_delay -ignore_clock_latency`` and excluded from hold. There are no
+clock groups. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV in
+both modes, and hold also at FF.
+
+.. list-table:: Port budgets of ``epd_node``
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - external delay (ps)
+   * - samples ``smpP_*``
+     - ``fh_clk``
+     - 915
+   * - channel estimates ``chanP_*``
+     - ``core_clk``
+     - 470
+   * - soft symbols ``soft_*``
+     - ``core_clk``
+     - 590
+   * - AXI4-Lite ``axil_*``
+     - ``cfg_clk``
+     - 1,290
+
+A budget is the external delay measured from the mean clock arrival at the
+port registers. The minimum input and output delay is 0.
+
+Resets
+------
+
+Each reset is asserted and released asynchronously at its port. Inside, it
+passes two flops with an asynchronous reset (``DFFASRHQNx1``) and two plain
+flops, so the internal reset asserts on the second clock edge after the
+port falls and releases on the fourth or fifth edge after it rises. The one
+internal signal resets the domain's registers synchronously and forces its
+ready and valid outputs low. Because assertion is retimed as well, no
+handshake output changes between clock edges, and a neighbour in another
+domain or outside the node samples a stable value. A transfer can still
+complete on the first two edges after the port falls, and never later
+while it is low. ``test_mode`` bypasses the synchronisers, which stay out
+of the scan chains.
+
+A reset of one domain alone leaves the other domains running and aborts
+the current slot node-wide. After an abort, each panel discards channel
+beats up to the next slot start and sample beats up to the slot start that
+carries the channel's slot number. The combiner clears every word that the
+EP core has not admitted and drops each link's beats up to a
+``psum_first`` of the new parity. The EP core finishes what it has admitted,
+and those subcarrier-symbols leave with the abort flag set. The detailed
+behaviour is given in :doc:`interface`, section Resets.
+
+The minimum lengths follow from the synchroniser depth and the fh flush
+handshake. A port held low for ``L`` cycles gives at least ``L + 2``
+edges of synchronous reset, and every functional register clears on one,
+so the 8 cycles required of ``core_rst_n`` and ``cfg_rst_n`` leave ample
+margin.
+For ``fh_rst_n`` the internal reset asserts after 2 ``fh_clk`` edges, the
+flush request crosses two ``core_clk`` stages (about 2 ``fh_clk`` cycles),
+the core side acknowledges in one cycle, and the acknowledge crosses two
+``fh_clk`` stages before the write pointer clears.
+That is about 10 ``fh_clk`` cycles, and 16 is required to leave margin for
+the synchroniser uncertainty on both sides.
+
+Test
+----
+
+The design is full scan in two modes, ``func`` and ``shift`` (100 MHz).
+Flops are swapped for ``SDFHx1`` after the floorplan and stitched by
+location after global placement. ``SDFHx1`` has only a QN output, so each
+chain inverts at every stage. Clock gates are ``ICGx1`` cells whose SE
+input is ``scan_en``, so shift opens every gate. Chains stay within one
+clock domain and hold at most 600 flops each, and none ends on the first
+stage of a synchroniser. SRAM outputs are not observed in shift.
+
+The number of chains in each domain is the synthesized flop count divided
+by 600, rounded up, and is set in ``epd_pkg`` (``PANEL_CORE_CHAINS``,
+``PANEL_FH_CHAINS``, ``NODE_CORE_CHAINS``, ``NODE_CFG_CHAINS``). The top's
+scan ports carry its own chains and then each panel's chains in turn. The
+Gram cache (2,304 flops) and the solve vectors (4,096) alone need 11 chains
+in the top's ``core_clk`` domain.
+
+Floorplan
+---------
+
+Panel outline
+~~~~~~~~~~~~~
+
+The panel is a 1.4:1 rectangle with the long side east-west, at 53%
+starting utilization (synthesized cell area plus macro area, over the core
+area). For the estimated 24,000 cells at about 0.13 um2 each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells
+     - about 3,100 um2
+   * - macros
+     - 3,324 um2
+   * - core area at 53%
+     - about 12,120 um2
+   * - outline at 1.4:1
+     - about 130 x 93 um
+
+The outline is recomputed by the same rule from the synthesized cell area.
+
+Channel banks 0 and 1 are stacked on the west edge, mirrored so that their
+M4 pins face east, and banks 2 and 3 on the east edge in R0 with pins
+facing west. A column of two banks is 84 um tall, which leaves about 9 um
+of the 93 um height for the halo between them. The lanes sit between the
+two columns, which keeps the bank-select wire short on both sides. The
+sample buffer is flush with the north edge near the sample pins, and the
+Gram accumulator is flush with the south edge near the link pins.
+
+.. list-table:: Panel pins
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - count
+   * - north
+     - ``smp_*``, ``chan_*``, ``fh_clk``, ``fh_rst_n``
+     - 128
+   * - south
+     - ``psum_*``, ``ctl_*``, ``sts_*``, ``core_clk``, ``core_rst_n``,
+       ``scan_en``, ``test_mode``
+     - 92
+   * - south
+     - ``scan_in``, ``scan_out``
+     - 2 per chain
+
+The panel routes on M1 to M5.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 3.5:1 rectangle. Four panels of 130 um with three 10 um
+channels and 4 um at each end give a width of 558 um, and the height is
+558 / 3.5 = 159.4 um. The panels sit in a row, all R0, 4 um below the north
+edge. Below them a 10 um channel and a south strip of about 52 um remain.
+The channels are within the 12 um limit of the hand-off sheet.
+
+The south strip holds one link stage under the link pins of each panel,
+the combiner and the partial-sum store at the centre between panels 1 and
+2, the two Gram banks on either side of it, and the EP core with the
+cavity store west of centre. The tallest macro in the strip is a Gram bank
+at 42 um. Soft symbols and AXI4-Lite leave from the south edge west of
+centre. The sample and channel pins of panel P lie on the north edge above
+panel P, in line with the panel's own pins.
+
+Each 64-bit partial-sum bus runs about 210 um from the link stage under an
+outer panel to the combiner. The two register slices of ``node_link_rx``
+give that wire a whole cycle. The buses run on M5 to M7 and stay north of
+the keep-out.
+
+The 30 x 30 um keep-out for the chip's process monitor sits at the
+south-east corner, below the east end of panel 3. It gets a placement
+blockage and routing blockages on M1 to M4. Panel 3's link stage is placed
+west of it.
+
+The top routes on M1 to M7, and M8 and M9 carry only power. ``core_clk``
+enters at the south centre, ``cfg_clk`` beside the AXI4-Lite pins and
+``fh_clk`` at the north centre. The ``core_clk`` tree drives the panels'
+clock pins as sinks with the latency of their timing models, and the SRAM
+clock pins hang on the register tree.
+
+Power
+-----
+
+The panel grid has rails on M1 and M2 and straps and supply pins on M5.
+The top adds M6 and M7 straps, which cross the panels and drop onto their
+M5 pins, and a mesh on M8 and M9. For static IR the top is fed at M9
+points on a 40 um pitch for each rail.
+
+The two levels' drops add, so the 2.5% limit on each rail is shared out as
+1.0% in the panel and 1.5% in the top. The top takes the larger share
+because its grid carries the current of all four panels down to their M5
+pins.
+
+.. list-table:: Macro power at full activity
+   :header-rows: 1
+
+   * - level
+     - macros
+     - mW
+   * - ``epd_panel``
+     - 4 x 256x64 at 1.6, 128x64 at 1.1, 64x64 two-clock at 0.9
+     - 8.4
+   * - ``epd_node`` own
+     - 2 x 256x64 at 1.6, 2 x 128x64 at 1.1
+     - 5.4
+   * - whole node
+     - 28 macros
+     - 39.0
+
+The switching activity of the standard cells comes from the testbench's
+sustained workload run.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (estimate)
+     - macros
+     - macro area (um2)
+   * - ``epd_panel``
+     - 24,000
+     - 4 x ``fakeram_256x64``, 1 x ``fakeregfile_128x64``, 1 x
+       ``fakeregfile_64x64``
+     - 3,324
+   * - ``epd_node`` own
+     - 19,000, and about 24,000 with the solve-vector flops
+     - 2 x ``fakeram_256x64``, 2 x ``fakeregfile_128x64``
+     - 1,966
+   * - whole node
+     - 115,000
+     - 28
+     - 15,262
+
+``LANES`` is chosen at the first synthesis to bring the panel nearest its
+estimate.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup
+     - met at SS with 5% OCV in both modes
+   * - hold
+     - met at SS and FF
+   * - SLVT cells
+     - at most 35% at each level
+   * - panel starting utilization
+     - 53%
+   * - channels between partitions
+     - at most 12 um wide
+   * - static IR drop
+     - at most 2.5% a rail, 1.0% panel and 1.5% top
+   * - channel-store read
+     - 3 core cycles from address register to lane operand
+   * - throughput
+     - one subcarrier-symbol every ``288 / LANES`` core cycles
+   * - ``fakeram_256x128``
+     - no instance in any netlist or GDS
+
+These are the targets of Perlite-EPD: partition hand-off sheet, Targets,
+with the throughput from its section Function.
+
+Flow
+----
+
+OpenROAD-flow-scripts runs synthesis only, at the slow corner, keeping the
+hierarchy. A set-up script writes the run-time macro list without
+``fakeram_256x128``, so that any use of the withdrawn shape fails at build
+time. The project's own Tcl stages follow: floorplan, scan swap, power
+grid, placement, scan stitch, clock tree, timing repair, global and
+detailed routing, ECO, fill, GDS, and the panel's abstract and timing
+models at SS and FF. The panel is closed first, and the top reads its LEF
+and Liberty.
+
+The SRAM and register-file macros have typical views only. Their timing
+carries a 10% derate, and every figure that rests on them is an estimate.
+
+Verification
+------------
+
+A bit-accurate Python reference model (``model/epd_model.py``) follows
+:doc:`arithmetic` and writes the vectors of :doc:`vectors`. The
+self-checking testbench drives ``epd_node`` at its ports and checks every
+soft symbol against the model. The panels are tested where they stand.
+The runs cover a sustained workload that measures the throughput, a full
+slot of 8 groups, configuration changes at a slot boundary, back-pressure
+on every stream, a long stall of the soft-symbol output, each reset alone
+in mid-traffic, the resets at their minimum length alone and together, and
+the AXI4-Lite register rules. :doc:`design_review` names the run that
+covers each finding of the design reviews.
+
+The RTL carries assertions that check the three-cycle channel-store read,
+that no handshake completes while its domain is in reset, that the ingest
+buffer never overflows and that the cavity store follows its port
+schedule.
+
+Each level is signed off with the ``signoff`` command, configured in
+``signoff/`` for ``epd_panel`` and ``epd_node``. The project's own scripts
+cover the rest: a scan shift simulation through every chain, a short
+four-state simulation in Icarus in which no control output is unknown
+after reset, flat timing of the top with the panels' netlists and
+parasitics, and the targets above that the command does not measure, such
+as the absence of ``fakeram_256x128`` in every netlist and GDS.
