@@ -1,0 +1,161 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+PANEL := $(BUILD)/epd_panel
+NODE := $(BUILD)/epd_node
+CHECKS := $(BUILD)/checks
+
+THREADS := 4
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+KLAYOUT := klayout -b
+
+# the platform sets DONT_USE_CELLS with '=', so the list must come from make's command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+RTL_COMMON := rtl/epd_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_PANEL := $(sort $(wildcard rtl/panel/*.sv))
+RTL_NODE := $(sort $(wildcard rtl/node/*.sv))
+
+# A stage's inputs are hashed into a stamp that is rewritten only when the hash
+# changes, because the checkout is laid anew each session and its file dates
+# say nothing.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); yosys -V; openroad -version; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all macros synth-panel synth-node floorplan-panel place-panel ci-flow \
+  check-scripts check-floorplan check-withdrawn early-panel early-node signoff-ci ci FORCE
+
+all: place-panel synth-node check-floorplan
+
+# macro list of the memory release
+macros:
+	@python3 flow/setup_macros.py --platform $(PLATFORM_DIR) --out $(BUILD)/macros
+
+# synthesis
+synth-panel: $(PANEL)/synth/1_synth.v
+
+$(PANEL)/synth.inputs: FORCE | macros
+	$(call stamp,$@,$(RTL_COMMON) $(RTL_PANEL) flow/epd_panel/config.mk $(BUILD)/macros/macros.sha256)
+
+$(PANEL)/synth/1_synth.v: $(PANEL)/synth.inputs
+	rm -rf $(PANEL)/orfs $(PANEL)/synth
+	mkdir -p $(PANEL)/synth
+	MODE=flow $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/epd_panel/config.mk WORK_HOME=$(CURDIR)/$(PANEL)/orfs synth
+	cp $(PANEL)/orfs/results/asap7/epd_panel/base/1_2_yosys.v $(PANEL)/synth/1_synth.v.tmp
+	cp $(PANEL)/orfs/reports/asap7/epd_panel/base/synth_stat.txt $(PANEL)/synth/synth_stat.txt
+	python3 scripts/check_withdrawn.py $(PANEL)/synth/1_synth.v.tmp
+	mv $(PANEL)/synth/1_synth.v.tmp $@
+
+synth-node: $(NODE)/synth/1_synth.v
+
+$(NODE)/synth.inputs: FORCE | macros
+	$(call stamp,$@,$(RTL_COMMON) $(RTL_PANEL) $(RTL_NODE) flow/epd_node/config.mk flow/epd_node/canonicalize.tcl $(BUILD)/macros/macros.sha256)
+
+# the panel is a black box here, so the netlist is taken from Yosys without an OpenROAD database
+$(NODE)/synth/1_synth.v: $(NODE)/synth.inputs
+	rm -rf $(NODE)/orfs $(NODE)/synth
+	mkdir -p $(NODE)/synth
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/epd_node/config.mk WORK_HOME=$(CURDIR)/$(NODE)/orfs \
+	  $(CURDIR)/$(NODE)/orfs/results/asap7/epd_node/base/1_2_yosys.v
+	cp $(NODE)/orfs/results/asap7/epd_node/base/1_2_yosys.v $(NODE)/synth/1_synth.v.tmp
+	cp $(NODE)/orfs/reports/asap7/epd_node/base/synth_stat.txt $(NODE)/synth/synth_stat.txt
+	python3 scripts/check_withdrawn.py $(NODE)/synth/1_synth.v.tmp
+	mv $(NODE)/synth/1_synth.v.tmp $@
+
+# panel floorplan, scan swap and power grid
+PANEL_SHARED := flow/panel/open.tcl constraints/epd_panel.sdc rtl/epd_pkg.sv $(BUILD)/macros/macros.sha256
+
+floorplan-panel: $(PANEL)/3_pdn.odb
+
+$(PANEL)/floorplan.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/floorplan.tcl $(PANEL_SHARED))
+
+$(PANEL)/2_floorplan.odb: $(PANEL)/floorplan.inputs $(PANEL)/synth/1_synth.v
+	mkdir -p $(PANEL)/logs
+	$(OPENROAD) flow/panel/floorplan.tcl 2>&1 | tee $(PANEL)/logs/2_floorplan.log
+
+$(PANEL)/scan.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/scan_swap.tcl $(PANEL_SHARED))
+
+$(PANEL)/2_scan.odb: $(PANEL)/scan.inputs $(PANEL)/2_floorplan.odb
+	$(OPENROAD) flow/panel/scan_swap.tcl 2>&1 | tee $(PANEL)/logs/2_scan.log
+
+$(PANEL)/pdn.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/pdn.tcl $(PANEL_SHARED))
+
+$(PANEL)/3_pdn.odb: $(PANEL)/pdn.inputs $(PANEL)/2_scan.odb
+	$(OPENROAD) flow/panel/pdn.tcl 2>&1 | tee $(PANEL)/logs/3_pdn.log
+
+# panel placement, in two steps so that CI stops after global placement
+$(PANEL)/global.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/global_place.tcl $(PANEL_SHARED))
+
+$(PANEL)/4_1_global.odb: $(PANEL)/global.inputs $(PANEL)/3_pdn.odb
+	$(OPENROAD) flow/panel/global_place.tcl 2>&1 | tee $(PANEL)/logs/4_1_global.log
+
+ci-flow: $(PANEL)/4_1_global.odb
+
+place-panel: $(PANEL)/4_place.odb
+
+$(PANEL)/place.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/place.tcl $(PANEL_SHARED))
+
+$(PANEL)/4_place.odb: $(PANEL)/place.inputs $(PANEL)/4_1_global.odb
+	$(OPENROAD) flow/panel/place.tcl 2>&1 | tee $(PANEL)/logs/4_place.log
+
+# own checks
+check-withdrawn: $(PANEL)/synth/1_synth.v $(NODE)/synth/1_synth.v
+	python3 scripts/check_withdrawn.py $^ $(wildcard $(PANEL)/final.gds $(NODE)/final.gds)
+
+PLACED_DB ?= $(PANEL)/4_1_global.odb
+
+check-floorplan: $(PLACED_DB)
+	FLOORPLAN_DB=$(PANEL)/2_floorplan.odb PLACED_DB=$(PLACED_DB) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# each check must pass its good input and fail every bad one; a fault named
+# start_* is planted in the floorplan database, the others in the placed one
+check-scripts: $(PLACED_DB)
+	mkdir -p $(CHECKS)
+	$(KLAYOUT) -r tests/cases/withdrawn/write_gds.py -rd out=$(CHECKS)
+	python3 scripts/check_withdrawn.py tests/cases/withdrawn/good.v $(CHECKS)/good.gds
+	for bad in tests/cases/withdrawn/bad.v $(CHECKS)/bad.gds $(CHECKS)/missing.gds; do \
+	  if python3 scripts/check_withdrawn.py $$bad; then echo "check_withdrawn.py passed $$bad"; exit 1; fi; \
+	done
+	FLOORPLAN_DB=$(PANEL)/2_floorplan.odb PLACED_DB=$(PLACED_DB) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_good.log 2>&1 || { cat $(CHECKS)/floorplan_good.log; exit 1; }
+	for fault in $(filter-out %/plant.tcl,$(wildcard tests/cases/floorplan/*.tcl)); do \
+	  name=$$(basename $$fault .tcl); \
+	  start=$(PANEL)/2_floorplan.odb; placed=$(PLACED_DB); \
+	  case $$name in start_*) start=$(CHECKS)/$$name.odb; input=$(PANEL)/2_floorplan.odb;; *) placed=$(CHECKS)/$$name.odb; input=$(PLACED_DB);; esac; \
+	  IN=$$input FAULT=$$fault OUT=$(CHECKS)/$$name.odb $(OPENROAD) tests/cases/floorplan/plant.tcl > $(CHECKS)/$$name.plant.log 2>&1 \
+	    || { cat $(CHECKS)/$$name.plant.log; exit 1; }; \
+	  if FLOORPLAN_DB=$$start PLACED_DB=$$placed $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/$$name.log 2>&1; then \
+	    echo "check_floorplan.tcl passed the fault $$name"; exit 1; fi; \
+	  echo "$$name: $$(grep -c '^FAIL' $(CHECKS)/$$name.log) failures, first: $$(grep -m1 '^FAIL' $(CHECKS)/$$name.log)"; \
+	done
+
+# sign-off
+early-panel: $(PANEL)/4_1_global.odb
+	signoff run signoff/epd_panel.toml --early $(PANEL)/4_1_global.odb
+
+early-node: $(NODE)/synth/1_synth.v
+	signoff run signoff/epd_node.toml --early $(NODE)/synth/1_synth.v
+
+signoff-ci:
+	signoff run signoff/epd_node.toml --only lock,design,bench
+
+ci:
+	scripts/ci_steps.sh ci-flow check-floorplan check-scripts check-withdrawn early-panel early-node signoff-ci
+
+FORCE:
+
+-include flow/node.mk

@@ -1,0 +1,235 @@
+module node_ep_solve_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               row_load,
+  input  logic [2:0]         row_slot,
+  input  logic [2:0]         row_layer,
+  input  logic               row_second,
+  input  logic               row_entry,
+  output logic               gram_entry,
+  output logic [5:0]         gram_index,
+  input  logic [31:0]        gram_value,
+  input  logic [31:0]        rhs,
+  output logic signed [39:0] acc_re,
+  output logic signed [39:0] acc_im,
+  input  logic               write,
+  input  logic [2:0]         write_slot,
+  input  logic [2:0]         write_layer,
+  input  logic [31:0]        write_data,
+  input  logic               clear,
+  input  logic [2:0]         clear_slot
+);
+
+  localparam int LAST_STEP = 6;
+
+  logic [31:0] solution [8][8];
+  logic [7:0]  written [8];
+
+  // solve vector, one clock gate a word
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    for (genvar l = 0; l < 8; l++) begin : g_layer
+      logic word_clk;
+
+      epd_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (write && write_slot == 3'(s) && write_layer == 3'(l)),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      logic [31:0] value;
+
+      always_ff @(posedge word_clk) begin
+        value <= write_data;
+      end
+
+      assign solution[s][l] = value;
+    end
+  end
+
+  // a word reads as zero until this subcarrier-symbol has written it
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n) begin
+        written[s] <= '0;
+      end else if (clear && clear_slot == 3'(s)) begin
+        written[s] <= '0;
+      end else if (write && write_slot == 3'(s)) begin
+        written[s][write_layer] <= 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [2:0] column(logic [2:0] layer, logic [2:0] step);
+    return (step < layer) ? step : step + 3'd1;
+  endfunction
+
+  function automatic logic [5:0] row_start(logic [2:0] layer);
+    case (layer)
+      3'd0: return 6'd0;
+      3'd1: return 6'd8;
+      3'd2: return 6'd15;
+      3'd3: return 6'd21;
+      3'd4: return 6'd26;
+      3'd5: return 6'd30;
+      3'd6: return 6'd33;
+      default: return 6'd35;
+    endcase
+  endfunction
+
+  // upper-triangle position of element (a, b), a < b
+  function automatic logic [5:0] triangle_index(logic [2:0] a, logic [2:0] b);
+    return row_start(a) + 6'(b - a);
+  endfunction
+
+  // operand selection
+  logic       row_active;
+  logic [2:0] row_step;
+  logic [2:0] context_slot;
+  logic [2:0] context_layer;
+  logic       context_second;
+  logic       context_entry;
+  logic [2:0] select_column;
+  logic       select_conjugate;
+  logic [2:0] next_step;
+  logic [2:0] next_layer;
+  logic [2:0] next_column;
+
+  assign next_step = row_load ? 3'd0 : row_step + 3'd1;
+  assign next_layer = row_load ? row_layer : context_layer;
+  assign next_column = column(next_layer, next_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_active <= 1'b0;
+    end else if (row_load) begin
+      row_active <= 1'b1;
+    end else if (row_step == 3'(LAST_STEP)) begin
+      row_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load || row_active) begin
+      row_step <= next_step;
+      select_column <= next_column;
+      select_conjugate <= next_column < next_layer;
+      if (next_column < next_layer) begin
+        gram_index <= triangle_index(next_column, next_layer);
+      end else begin
+        gram_index <= triangle_index(next_layer, next_column);
+      end
+    end
+    if (row_load) begin
+      context_slot <= row_slot;
+      context_layer <= row_layer;
+      context_second <= row_second;
+      context_entry <= row_entry;
+    end
+  end
+
+  assign gram_entry = context_entry;
+
+  // operand registers
+  logic        select_written;
+  logic [31:0] operand_gram;
+  logic [31:0] operand_solution;
+  logic        operand_valid;
+  logic        operand_first;
+  logic        operand_conjugate;
+
+  assign select_written = written[context_slot][select_column];
+
+  always_ff @(posedge clk) begin
+    operand_gram <= gram_value;
+    operand_solution <= select_written ? solution[context_slot][select_column] : 32'd0;
+    operand_conjugate <= select_conjugate;
+    operand_first <= row_step == 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= row_active;
+    end
+  end
+
+  // a row reads only words that this sweep or the last has written
+  always_ff @(posedge clk) begin
+    if (rst_n && row_active) begin
+      assert (select_written == (context_second || select_column < context_layer));
+    end
+  end
+
+  // complex multiply, two stages
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
+
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_rr (
+    .clk     (clk),
+    .a       (operand_gram[15:0]),
+    .b       (operand_solution[15:0]),
+    .product (product_rr)
+  );
+
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ii (
+    .clk     (clk),
+    .a       (operand_gram[31:16]),
+    .b       (operand_solution[31:16]),
+    .product (product_ii)
+  );
+
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ri (
+    .clk     (clk),
+    .a       (operand_gram[15:0]),
+    .b       (operand_solution[31:16]),
+    .product (product_ri)
+  );
+
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ir (
+    .clk     (clk),
+    .a       (operand_gram[31:16]),
+    .b       (operand_solution[15:0]),
+    .product (product_ir)
+  );
+
+  logic [1:0] product_valid;
+  logic [1:0] product_first;
+  logic [1:0] product_conjugate;
+
+  always_ff @(posedge clk) begin
+    product_first <= {product_first[0], operand_first};
+    product_conjugate <= {product_conjugate[0], operand_conjugate};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= '0;
+    end else begin
+      product_valid <= {product_valid[0], operand_valid};
+    end
+  end
+
+  // accumulate, closes in one cycle
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+  logic signed [39:0] term_ii;
+  logic signed [39:0] term_ir;
+
+  assign base_re = product_first[1] ? 40'(signed'(rhs[15:0])) <<< 12 : acc_re;
+  assign base_im = product_first[1] ? 40'(signed'(rhs[31:16])) <<< 12 : acc_im;
+  assign term_ii = product_conjugate[1] ? -40'(product_ii) : 40'(product_ii);
+  assign term_ir = product_conjugate[1] ? -40'(product_ir) : 40'(product_ir);
+
+  always_ff @(posedge clk) begin
+    if (product_valid[1]) begin
+      acc_re <= base_re - 40'(product_rr) + term_ii;
+      acc_im <= base_im - 40'(product_ri) - term_ir;
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+module node_reset (
+  input  logic core_clk,
+  input  logic cfg_clk,
+  input  logic core_rst_n,
+  input  logic cfg_rst_n,
+  input  logic test_mode,
+  output logic core_rst_sync_n,
+  output logic cfg_rst_sync_n
+);
+
+  epd_reset_sync u_core_sync (
+    .clk         (core_clk),
+    .rst_n_async (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_rst_sync_n)
+  );
+
+  epd_reset_sync u_cfg_sync (
+    .clk         (cfg_clk),
+    .rst_n_async (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (cfg_rst_sync_n)
+  );
+
+endmodule

@@ -1,0 +1,382 @@
+module panel_ctrl
+  import epd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ctl_slot_start,
+  input  logic        ctl_slot_parity,
+  input  logic [2:0]  ctl_num_groups,
+  input  logic        ctl_enable,
+  input  logic        ctl_abort,
+  output logic        sts_slot_done,
+  output logic [7:0]  sts_drop_count,
+
+  input  logic        chan_valid,
+  input  logic [63:0] chan_data,
+  input  logic        chan_last,
+  input  logic [3:0]  chan_user,
+  output logic        chan_room_many,
+  output logic        chan_room_one,
+
+  input  logic        sample_valid,
+  input  logic [47:0] sample_data,
+  input  logic [3:0]  sample_user,
+  output logic        sample_pop,
+
+  output logic [3:0]  store_banks,
+  output logic        store_write,
+  output logic [7:0]  store_addr,
+  output logic [63:0] store_wdata,
+  output logic        store_upper,
+  output logic        store_all,
+
+  output logic        read_valid,
+  output logic        read_gram,
+  output logic        read_first,
+  output logic        read_last,
+  output logic        read_half,
+  output logic [3:0]  read_round,
+  output logic [31:0] read_sample,
+
+  input  logic        room_gram,
+  input  logic        room_data,
+  output logic        reserve,
+  output logic        reserve_data,
+  output logic        flush,
+  output logic        set_gram,
+  output logic        set_first,
+  output logic        set_last,
+  output logic        set_parity
+);
+
+  localparam int ROUNDS = (GRAM_ENTRIES + LANES - 1) / LANES;
+  localparam int LAST_ANTENNA = ANTENNAS - 1;
+  localparam int LAST_SUBCARRIER = SUBCARRIERS_PER_GROUP - 1;
+  localparam int LAST_SYMBOL = SYMBOLS_PER_SLOT - 1;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    GRAM,
+    DATA
+  } phase_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       gram;
+    logic       first;
+    logic       last;
+    logic       half;
+    logic       odd;
+    logic       fetch;
+    logic [3:0] round;
+  } read_tag_t;
+
+  // control inputs
+  logic       start_q;
+  logic       parity_q;
+  logic [2:0] groups_q;
+  logic       enable_q;
+  logic       abort_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      parity_q <= 1'b0;
+      groups_q <= '0;
+      enable_q <= 1'b0;
+      abort_q <= 1'b0;
+    end else begin
+      start_q <= ctl_slot_start;
+      parity_q <= ctl_slot_parity;
+      groups_q <= ctl_num_groups;
+      enable_q <= ctl_enable;
+      abort_q <= ctl_abort;
+    end
+  end
+
+  // slot state
+  phase_t     phase;
+  logic [2:0] last_group;
+  logic       slot_parity;
+  logic [2:0] slot_number;
+  logic       chan_synced;
+  logic       sample_synced;
+  logic [3:0] chan_drops;
+  logic [3:0] sample_drops;
+  logic       done_q;
+
+  logic [9:0]  load_index;
+  logic [10:0] load_left;
+  logic [2:0]  group;
+  logic [4:0]  antenna;
+  logic [3:0]  round;
+  logic        half;
+  logic [5:0]  subcarrier;
+  logic [3:0]  symbol;
+
+  logic       slot_begin;
+  logic       stop;
+  logic [2:0] begin_last_group;
+  logic [10:0] begin_load_left;
+  logic       chan_keep;
+  logic       chan_drop;
+  logic       sample_match;
+  logic       sample_skip;
+  logic       fetch_needed;
+  logic       set_open;
+  logic       issue_gram;
+  logic       issue_data;
+  logic       set_end;
+  logic       load_next;
+  logic [10:0] left_next;
+
+  read_tag_t  tag0;
+  read_tag_t  tag1;
+  read_tag_t  tag2;
+  read_tag_t  issue_tag;
+  logic [47:0] sample_hold;
+  logic [23:0] sample_half;
+  logic        unused_fetch;
+
+  // a start in the same cycle as an abort wins
+  assign slot_begin = start_q && enable_q && phase == IDLE;
+  assign stop = abort_q && !slot_begin;
+  assign flush = stop;
+
+  assign begin_last_group = groups_q - 3'd1;
+  assign begin_load_left = 11'({1'b0, begin_last_group} + 4'd1) << 7;
+
+  // channel load
+  assign chan_keep = chan_valid && phase == LOAD && !stop && (chan_synced || chan_user[0]);
+  assign chan_drop = chan_valid && !chan_keep;
+
+  assign load_next = slot_begin || (phase == LOAD && !stop && !(chan_keep && load_left == 11'd1));
+  assign left_next = slot_begin ? begin_load_left : load_left - 11'(chan_keep);
+  assign chan_room_many = load_next && left_next >= 11'd2;
+  assign chan_room_one = load_next && left_next == 11'd1;
+
+  // samples before the slot start of this slot number are dropped
+  assign sample_match = sample_valid && sample_user[0] && sample_user[3:1] == slot_number;
+  assign sample_skip = sample_valid && !sample_match && !sample_synced && chan_synced && phase != IDLE && !stop;
+  assign sample_pop = sample_skip || (tag1.valid && tag1.fetch);
+
+  // read issue
+  assign fetch_needed = !antenna[0] && !half;
+  assign set_open = antenna == '0 && !half;
+  assign issue_gram = phase == GRAM && !stop && (!set_open || room_gram);
+  assign issue_data = phase == DATA && !stop && (!set_open || room_data)
+                   && (!fetch_needed || (sample_synced && sample_valid));
+  assign set_end = antenna == 5'(LAST_ANTENNA) && (issue_gram || (issue_data && half));
+
+  assign reserve = set_open && (issue_gram || issue_data);
+  assign reserve_data = phase == DATA;
+
+  always_comb begin
+    issue_tag.valid = issue_gram || issue_data;
+    issue_tag.gram = phase == GRAM;
+    issue_tag.first = antenna == '0;
+    issue_tag.last = antenna == 5'(LAST_ANTENNA);
+    issue_tag.half = phase == DATA && half;
+    issue_tag.odd = antenna[0];
+    issue_tag.fetch = issue_data && fetch_needed;
+    issue_tag.round = round;
+  end
+
+  always_comb begin
+    store_banks = 4'b0000;
+    store_write = 1'b0;
+    store_addr = {group, antenna};
+    if (chan_keep) begin
+      store_banks = 4'b0001 << load_index[1:0];
+      store_write = 1'b1;
+      store_addr = {load_index[9:7], load_index[6:2]};
+    end else if (issue_gram) begin
+      store_banks = 4'b1111;
+    end else if (issue_data) begin
+      store_banks = half ? 4'b1100 : 4'b0011;
+    end
+  end
+
+  assign store_wdata = chan_data;
+
+  // phases and counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      done_q <= 1'b1;
+      last_group <= '0;
+      slot_parity <= 1'b0;
+      slot_number <= '0;
+      chan_synced <= 1'b0;
+      sample_synced <= 1'b0;
+      load_index <= '0;
+      load_left <= '0;
+      group <= '0;
+      antenna <= '0;
+      round <= '0;
+      half <= 1'b0;
+      subcarrier <= '0;
+      symbol <= '0;
+    end else if (slot_begin) begin
+      phase <= LOAD;
+      done_q <= 1'b0;
+      last_group <= begin_last_group;
+      slot_parity <= parity_q;
+      chan_synced <= 1'b0;
+      sample_synced <= 1'b0;
+      load_index <= '0;
+      load_left <= begin_load_left;
+      group <= '0;
+      antenna <= '0;
+      round <= '0;
+      half <= 1'b0;
+      subcarrier <= '0;
+      symbol <= '0;
+    end else if (stop) begin
+      phase <= IDLE;
+      done_q <= 1'b1;
+    end else begin
+      if (sample_match && chan_synced && phase != IDLE) begin
+        sample_synced <= 1'b1;
+      end
+
+      if (chan_keep) begin
+        load_index <= load_index + 10'd1;
+        load_left <= load_left - 11'd1;
+        if (!chan_synced) begin
+          chan_synced <= 1'b1;
+          slot_number <= chan_user[3:1];
+        end
+        if (load_left == 11'd1) begin
+          phase <= GRAM;
+        end
+      end
+
+      if (issue_gram) begin
+        antenna <= antenna + 5'd1;
+        if (antenna == 5'(LAST_ANTENNA)) begin
+          if (round == 4'(ROUNDS - 1)) begin
+            round <= '0;
+            if (group == last_group) begin
+              group <= '0;
+              phase <= DATA;
+            end else begin
+              group <= group + 3'd1;
+            end
+          end else begin
+            round <= round + 4'd1;
+          end
+        end
+      end
+
+      if (issue_data) begin
+        half <= !half;
+        if (half) begin
+          antenna <= antenna + 5'd1;
+          if (antenna == 5'(LAST_ANTENNA)) begin
+            if (subcarrier == 6'(LAST_SUBCARRIER)) begin
+              subcarrier <= '0;
+              if (group == last_group) begin
+                group <= '0;
+                if (symbol == 4'(LAST_SYMBOL)) begin
+                  symbol <= '0;
+                  phase <= IDLE;
+                  done_q <= 1'b1;
+                end else begin
+                  symbol <= symbol + 4'd1;
+                end
+              end else begin
+                group <= group + 3'd1;
+              end
+            end else begin
+              subcarrier <= subcarrier + 6'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // drop counts since the slot start, saturating
+  always_ff @(posedge clk) begin
+    if (!rst_n || slot_begin) begin
+      chan_drops <= '0;
+      sample_drops <= '0;
+    end else begin
+      if (chan_drop && chan_drops != 4'hf) begin
+        chan_drops <= chan_drops + 4'd1;
+      end
+      if (sample_skip && sample_drops != 4'hf) begin
+        sample_drops <= sample_drops + 4'd1;
+      end
+    end
+  end
+
+  assign sts_slot_done = done_q;
+  assign sts_drop_count = {sample_drops, chan_drops};
+
+  // flags of the set whose last read was issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_gram <= 1'b0;
+      set_first <= 1'b0;
+      set_last <= 1'b0;
+      set_parity <= 1'b0;
+    end else if (set_end) begin
+      set_gram <= phase == GRAM;
+      set_first <= phase == GRAM && group == '0 && round == '0;
+      set_last <= round == 4'(ROUNDS - 1);
+      set_parity <= slot_parity;
+    end
+  end
+
+  // read tags, alongside the address register, the banks and the read register
+  always_ff @(posedge clk) begin
+    tag0 <= issue_tag;
+    tag1 <= tag0;
+    tag2 <= tag1;
+    if (!rst_n || stop) begin
+      tag0.valid <= 1'b0;
+      tag1.valid <= 1'b0;
+      tag2.valid <= 1'b0;
+    end
+  end
+
+  assign store_upper = tag1.half;
+  assign store_all = tag1.valid && tag1.gram;
+
+  // sample beat, taken from the buffer as its first read reaches the banks
+  always_ff @(posedge clk) begin
+    if (tag1.valid && tag1.fetch) begin
+      sample_hold <= sample_data;
+    end
+  end
+
+  assign sample_half = tag2.odd ? sample_hold[47:24] : sample_hold[23:0];
+
+  assign read_valid = tag2.valid;
+  assign read_gram = tag2.gram;
+  assign read_first = tag2.first;
+  assign read_last = tag2.last;
+  assign read_half = tag2.half;
+  assign read_round = tag2.round;
+  assign unused_fetch = tag2.fetch;
+  assign read_sample = {{4{sample_half[23]}}, sample_half[23:12], {4{sample_half[11]}}, sample_half[11:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (start_q && enable_q) begin
+        assert (phase == IDLE);
+      end
+      if (tag1.valid && tag1.fetch) begin
+        assert (sample_valid);
+      end
+      if (chan_keep) begin
+        assert (chan_last == (load_index[6:0] == 7'h7f));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1175 @@
+`timescale 1ns/1ps
+
+module epd_node_tb;
+
+  import epd_pkg::*;
+  import epd_tb_pkg::*;
+
+  localparam int GUARD_CYCLES = 300;
+  localparam real FH_PERIOD_NS = 2.034;
+
+  // clocks
+  real core_period_ns;
+  logic core_clk;
+  logic cfg_clk;
+  logic fh_clk;
+  realtime fh_last_edge;
+  longint core_cycle;
+
+  initial begin
+    core_period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fh_clk = 1'b0;
+    #0.737;
+    forever begin
+      #(FH_PERIOD_NS / 2.0);
+      fh_clk = ~fh_clk;
+    end
+  end
+
+  initial begin
+    core_cycle = 0;
+    fh_last_edge = 0.0;
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge fh_clk)
+    fh_last_edge <= $realtime;
+
+  // dut
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic fh_rst_n;
+
+  logic [PANELS-1:0][47:0] smp_tdata;
+  logic [PANELS-1:0]       smp_tvalid;
+  logic [PANELS-1:0]       smp_tready;
+  logic [PANELS-1:0]       smp_tlast;
+  logic [PANELS-1:0][3:0]  smp_tuser;
+  logic [PANELS-1:0][63:0] chan_tdata;
+  logic [PANELS-1:0]       chan_tvalid;
+  logic [PANELS-1:0]       chan_tready;
+  logic [PANELS-1:0]       chan_tlast;
+  logic [PANELS-1:0][3:0]  chan_tuser;
+
+  logic [63:0] soft_tdata;
+  logic        soft_tvalid;
+  logic        soft_tready;
+  logic        soft_tlast;
+
+  logic [5:0]  axil_awaddr;
+  logic [2:0]  axil_awprot;
+  logic        axil_awvalid;
+  logic        axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_wvalid;
+  logic        axil_wready;
+  logic [1:0]  axil_bresp;
+  logic        axil_bvalid;
+  logic        axil_bready;
+  logic [5:0]  axil_araddr;
+  logic [2:0]  axil_arprot;
+  logic        axil_arvalid;
+  logic        axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+  logic        axil_rvalid;
+  logic        axil_rready;
+
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [NODE_CHAINS-1:0] scan_in;
+  logic [NODE_CHAINS-1:0] scan_out;
+
+  epd_node dut (
+    .core_clk     (core_clk),
+    .cfg_clk      (cfg_clk),
+    .fh_clk       (fh_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_rst_n    (cfg_rst_n),
+    .fh_rst_n     (fh_rst_n),
+    .smp0_tdata   (smp_tdata[0]),
+    .smp0_tvalid  (smp_tvalid[0]),
+    .smp0_tready  (smp_tready[0]),
+    .smp0_tlast   (smp_tlast[0]),
+    .smp0_tuser   (smp_tuser[0]),
+    .smp1_tdata   (smp_tdata[1]),
+    .smp1_tvalid  (smp_tvalid[1]),
+    .smp1_tready  (smp_tready[1]),
+    .smp1_tlast   (smp_tlast[1]),
+    .smp1_tuser   (smp_tuser[1]),
+    .smp2_tdata   (smp_tdata[2]),
+    .smp2_tvalid  (smp_tvalid[2]),
+    .smp2_tready  (smp_tready[2]),
+    .smp2_tlast   (smp_tlast[2]),
+    .smp2_tuser   (smp_tuser[2]),
+    .smp3_tdata   (smp_tdata[3]),
+    .smp3_tvalid  (smp_tvalid[3]),
+    .smp3_tready  (smp_tready[3]),
+    .smp3_tlast   (smp_tlast[3]),
+    .smp3_tuser   (smp_tuser[3]),
+    .chan0_tdata  (chan_tdata[0]),
+    .chan0_tvalid (chan_tvalid[0]),
+    .chan0_tready (chan_tready[0]),
+    .chan0_tlast  (chan_tlast[0]),
+    .chan0_tuser  (chan_tuser[0]),
+    .chan1_tdata  (chan_tdata[1]),
+    .chan1_tvalid (chan_tvalid[1]),
+    .chan1_tready (chan_tready[1]),
+    .chan1_tlast  (chan_tlast[1]),
+    .chan1_tuser  (chan_tuser[1]),
+    .chan2_tdata  (chan_tdata[2]),
+    .chan2_tvalid (chan_tvalid[2]),
+    .chan2_tready (chan_tready[2]),
+    .chan2_tlast  (chan_tlast[2]),
+    .chan2_tuser  (chan_tuser[2]),
+    .chan3_tdata  (chan_tdata[3]),
+    .chan3_tvalid (chan_tvalid[3]),
+    .chan3_tready (chan_tready[3]),
+    .chan3_tlast  (chan_tlast[3]),
+    .chan3_tuser  (chan_tuser[3]),
+    .soft_tdata   (soft_tdata),
+    .soft_tvalid  (soft_tvalid),
+    .soft_tready  (soft_tready),
+    .soft_tlast   (soft_tlast),
+    .axil_awaddr  (axil_awaddr),
+    .axil_awprot  (axil_awprot),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_bresp   (axil_bresp),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_araddr  (axil_araddr),
+    .axil_arprot  (axil_arprot),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // stimulus controls
+  int chan_gap_percent;
+  int smp_gap_percent;
+  int soft_ready_percent;
+  logic soft_stall;
+  logic [PANELS-1:0] chan_pause;
+  logic [PANELS-1:0] smp_pause;
+  logic [PANELS-1:0] chan_hold;
+  logic [PANELS-1:0] smp_hold;
+  int jump_count;
+  int jump_slot;
+  int slot_limit;
+  logic check_enable;
+
+  int chan_slot [PANELS];
+  int chan_beat [PANELS];
+  longint chan_first_cycle [PANELS];
+  int smp_slot [PANELS];
+  int smp_symbol [PANELS];
+  logic [PANELS-1:0] chan_started;
+  logic [PANELS-1:0] smp_started;
+
+  for (genvar p = 0; p < PANELS; p++) begin : g_panel
+    chan_source #(
+      .PANEL (p)
+    ) u_chan (
+      .clk              (core_clk),
+      .tdata            (chan_tdata[p]),
+      .tvalid           (chan_tvalid[p]),
+      .tready           (chan_tready[p]),
+      .tlast            (chan_tlast[p]),
+      .tuser            (chan_tuser[p]),
+      .gap_percent      (chan_gap_percent),
+      .pause            (chan_pause[p]),
+      .hold             (chan_hold[p]),
+      .jump_count       (jump_count),
+      .jump_slot        (jump_slot),
+      .slot_limit       (slot_limit),
+      .slot             (chan_slot[p]),
+      .beat             (chan_beat[p]),
+      .started          (chan_started[p]),
+      .first_beat_cycle (chan_first_cycle[p])
+    );
+
+    sample_source #(
+      .PANEL (p)
+    ) u_smp (
+      .clk         (fh_clk),
+      .tdata       (smp_tdata[p]),
+      .tvalid      (smp_tvalid[p]),
+      .tready      (smp_tready[p]),
+      .tlast       (smp_tlast[p]),
+      .tuser       (smp_tuser[p]),
+      .gap_percent (smp_gap_percent),
+      .pause       (smp_pause[p]),
+      .hold        (smp_hold[p]),
+      .jump_count  (jump_count),
+      .jump_slot   (jump_slot),
+      .slot_limit  (slot_limit),
+      .slot        (smp_slot[p]),
+      .symbol      (smp_symbol[p]),
+      .started     (smp_started[p])
+    );
+  end
+
+  int out_slot;
+  int out_symbol;
+  logic out_done;
+  int check_errors;
+
+  soft_checker u_check (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .enable        (check_enable),
+    .tdata         (soft_tdata),
+    .tvalid        (soft_tvalid),
+    .tready        (soft_tready),
+    .tlast         (soft_tlast),
+    .ready_percent (soft_ready_percent),
+    .stall         (soft_stall),
+    .slot_limit    (slot_limit),
+    .slot          (out_slot),
+    .symbol        (out_symbol),
+    .done          (out_done),
+    .errors        (check_errors)
+  );
+
+  int axil_errors;
+
+  axil_master u_axil (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .enable  (check_enable),
+    .awaddr  (axil_awaddr),
+    .awvalid (axil_awvalid),
+    .awready (axil_awready),
+    .wdata   (axil_wdata),
+    .wstrb   (axil_wstrb),
+    .wvalid  (axil_wvalid),
+    .wready  (axil_wready),
+    .bresp   (axil_bresp),
+    .bvalid  (axil_bvalid),
+    .bready  (axil_bready),
+    .araddr  (axil_araddr),
+    .arvalid (axil_arvalid),
+    .arready (axil_arready),
+    .rdata   (axil_rdata),
+    .rresp   (axil_rresp),
+    .rvalid  (axil_rvalid),
+    .rready  (axil_rready),
+    .errors  (axil_errors)
+  );
+
+  // handshakes against each reset
+  logic [PANELS:0] core_handshake;
+  logic [PANELS-1:0] fh_handshake;
+  logic [4:0] cfg_handshake;
+  int core_monitor_errors;
+  int fh_monitor_errors;
+  int cfg_monitor_errors;
+  int core_resets;
+  int fh_resets;
+  int cfg_resets;
+
+  assign axil_awprot = 3'b000;
+  assign axil_arprot = 3'b000;
+
+  assign core_handshake = {soft_tvalid & soft_tready, chan_tvalid & chan_tready};
+  assign fh_handshake = smp_tvalid & smp_tready;
+  assign cfg_handshake = {axil_awvalid & axil_awready, axil_wvalid & axil_wready, axil_bvalid & axil_bready,
+                          axil_arvalid & axil_arready, axil_rvalid & axil_rready};
+
+  reset_monitor #(
+    .PORTS  (PANELS + 1),
+    .DOMAIN ("core")
+  ) u_core_monitor (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .handshake (core_handshake),
+    .errors    (core_monitor_errors),
+    .resets    (core_resets)
+  );
+
+  reset_monitor #(
+    .PORTS  (PANELS),
+    .DOMAIN ("fh")
+  ) u_fh_monitor (
+    .clk       (fh_clk),
+    .rst_n     (fh_rst_n),
+    .handshake (fh_handshake),
+    .errors    (fh_monitor_errors),
+    .resets    (fh_resets)
+  );
+
+  reset_monitor #(
+    .PORTS  (5),
+    .DOMAIN ("cfg")
+  ) u_cfg_monitor (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .handshake (cfg_handshake),
+    .errors    (cfg_monitor_errors),
+    .resets    (cfg_resets)
+  );
+
+  // bench state
+  string test;
+  int errors;
+  int unsigned random_state;
+  logic [31:0] params [0:6*MAX_CASE_SLOTS-1];
+  int lanes;
+  int abort_bound;
+  longint cycle_limit;
+  longint idle_limit;
+  longint idle_cycles;
+  int flagged_before;
+
+  function automatic int unsigned random_next();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic int groups_of(int case_slot);
+    return int'(params[6*case_slot]);
+  endfunction
+
+  function automatic int symbols_of(int case_slot);
+    return SLOT_SYMBOLS_PER_GROUP * groups_of(case_slot);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + check_errors + axil_errors + core_monitor_errors + fh_monitor_errors + cfg_monitor_errors;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t %s: %s", $realtime, test, message);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = total_errors();
+    $display("errors: bench %0d, soft %0d, axil %0d, reset monitors core %0d fh %0d cfg %0d",
+             errors, check_errors, axil_errors, core_monitor_errors, fh_monitor_errors, cfg_monitor_errors);
+    $display("soft beats %0d, abort-flagged subcarrier-symbols %0d, core cycles %0d",
+             u_check.beats_total, u_check.flagged_total, core_cycle);
+    $display("resets seen: core %0d, fh %0d, cfg %0d", core_resets, fh_resets, cfg_resets);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  task automatic fh_cycles(int count);
+    repeat (count) @(posedge fh_clk);
+  endtask
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (|core_handshake || |fh_handshake)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    if (cycle_limit > 0 && core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeds %0d core cycles (soft slot %0d symbol %0d)",
+                     cycle_limit, out_slot, out_symbol));
+      finish();
+    end
+    if (idle_limit > 0 && idle_cycles > idle_limit) begin
+      fail($sformatf("watchdog: no stream handshake for %0d core cycles (soft slot %0d symbol %0d)",
+                     idle_limit, out_slot, out_symbol));
+      $display("chan_tvalid %b chan_tready %b smp_tvalid %b smp_tready %b soft_tvalid %b soft_tready %b",
+               chan_tvalid, chan_tready, smp_tvalid, smp_tready, soft_tvalid, soft_tready);
+      $display("channel slots %0d %0d %0d %0d beats %0d %0d %0d %0d, sample slots %0d %0d %0d %0d symbols %0d %0d %0d %0d",
+               chan_slot[0], chan_slot[1], chan_slot[2], chan_slot[3], chan_beat[0], chan_beat[1], chan_beat[2],
+               chan_beat[3], smp_slot[0], smp_slot[1], smp_slot[2], smp_slot[3], smp_symbol[0], smp_symbol[1],
+               smp_symbol[2], smp_symbol[3]);
+      finish();
+    end
+    if (total_errors() > 200) begin
+      fail("too many errors");
+      finish();
+    end
+  end
+
+  // registers
+  task automatic program_slot(int case_slot);
+    u_axil.write_check(ADDR_GROUPS, params[6*case_slot], RESP_OKAY);
+    u_axil.write_check(ADDR_NOISE_VAR, params[6*case_slot+1], RESP_OKAY);
+    u_axil.write_check(ADDR_DAMPING, params[6*case_slot+2], RESP_OKAY);
+    u_axil.write_check(ADDR_SCALE, params[6*case_slot+3], RESP_OKAY);
+  endtask
+
+  task automatic check_programmed(int case_slot);
+    u_axil.read_check(ADDR_GROUPS, params[6*case_slot], 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_NOISE_VAR, params[6*case_slot+1], 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, params[6*case_slot+2], 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_SCALE, params[6*case_slot+3], 32'hffff_ffff, RESP_OKAY);
+  endtask
+
+  task automatic check_reset_values();
+    u_axil.read_check(ADDR_CTRL, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_GROUPS, 32'h8, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_NOISE_VAR, 32'h100, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, 32'h100, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_SCALE, 32'h0, 32'hffff_ffff, RESP_OKAY);
+  endtask
+
+  task automatic enable_detection();
+    u_axil.write_check(ADDR_CTRL, 32'h1, RESP_OKAY);
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    u_axil.read_value(ADDR_ID, id);
+    if (id != {16'h4550, 8'h01, 8'(LANES)})
+      fail($sformatf("ID reads %08h", id));
+    lanes = int'(id[7:0]);
+  endtask
+
+  // status after slots that ran with no abort
+  task automatic check_clean_status(int slots);
+    logic [31:0] status;
+    logic [31:0] drops;
+    core_cycles(500);
+    u_axil.read_value(ADDR_STATUS, status);
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (status[15:8] != 8'(slots))
+      fail($sformatf("STATUS %08h counts %0d completed slots, expected %0d", status, status[15:8], slots));
+    if (status[1])
+      fail($sformatf("STATUS %08h shows an abort", status));
+    if (drops != 32'h0)
+      fail($sformatf("DROPS reads %08h", drops));
+  endtask
+
+  // resets, asserted and released between edges of their own clock
+  task automatic pulse_core_reset(int cycles, real phase);
+    @(posedge core_clk);
+    #(phase * core_period_ns);
+    core_rst_n = 1'b0;
+    begin_abort();
+    repeat (cycles) @(posedge core_clk);
+    #(0.5 * core_period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles, real phase);
+    @(posedge cfg_clk);
+    #(phase * 2.0 * core_period_ns);
+    cfg_rst_n = 1'b0;
+    begin_abort();
+    repeat (cycles) @(posedge cfg_clk);
+    #(core_period_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fh_reset(int cycles, real phase);
+    @(posedge fh_clk);
+    #(phase * FH_PERIOD_NS);
+    fh_rst_n = 1'b0;
+    begin_abort();
+    repeat (cycles) @(posedge fh_clk);
+    #(0.5 * FH_PERIOD_NS);
+    fh_rst_n = 1'b1;
+  endtask
+
+  // all three fall at one instant that is clear of every edge, each held for its own minimum
+  task automatic pulse_all_resets();
+    realtime next_fh;
+    @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    next_fh = fh_last_edge + FH_PERIOD_NS;
+    if (next_fh - $realtime < 0.1 && next_fh - $realtime > -0.1)
+      #0.25;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fh_rst_n = 1'b0;
+    begin_abort();
+    fork
+      begin
+        repeat (8) @(posedge core_clk);
+        #(0.5 * core_period_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge cfg_clk);
+        #(core_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        repeat (16) @(posedge fh_clk);
+        #(0.5 * FH_PERIOD_NS);
+        fh_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // abort handling: the sources finish what they are sending but start no new slot,
+  // and after the guard time they move on to a fresh slot with its own slot number
+  task automatic begin_abort();
+    int top;
+    chan_hold = '1;
+    smp_hold = '1;
+    top = 0;
+    for (int p = 0; p < PANELS; p++) begin
+      if (chan_slot[p] + int'(chan_started[p]) > top)
+        top = chan_slot[p] + int'(chan_started[p]);
+      if (smp_slot[p] + int'(smp_started[p]) > top)
+        top = smp_slot[p] + int'(smp_started[p]);
+    end
+    if (top > abort_bound)
+      abort_bound = top;
+    u_check.mark_abort(abort_bound);
+    $display("%0t reset with channel slots %0d %0d %0d %0d, sample slots %0d %0d %0d %0d, soft slot %0d symbol %0d; next slot %0d",
+             $realtime, chan_slot[0], chan_slot[1], chan_slot[2], chan_slot[3],
+             smp_slot[0], smp_slot[1], smp_slot[2], smp_slot[3], out_slot, out_symbol, abort_bound);
+  endtask
+
+  task automatic finish_abort(int following);
+    core_cycles(GUARD_CYCLES);
+    jump_slot = abort_bound;
+    slot_limit = abort_bound + following;
+    jump_count++;
+    chan_hold = '0;
+    smp_hold = '0;
+  endtask
+
+  task automatic wait_done();
+    while (!out_done)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_output_symbol(int slot, int symbol);
+    while (out_slot < slot || (out_slot == slot && out_symbol < symbol))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_sample_symbol(int panel, int slot, int symbol);
+    while (smp_slot[panel] < slot || (smp_slot[panel] == slot && smp_symbol[panel] < symbol))
+      @(posedge fh_clk);
+  endtask
+
+  task automatic wait_chan_beats(int slot, int beats);
+    bit reached;
+    reached = 0;
+    while (!reached) begin
+      @(posedge core_clk);
+      reached = 1;
+      for (int p = 0; p < PANELS; p++)
+        if (chan_slot[p] < slot || (chan_slot[p] == slot && chan_beat[p] < beats))
+          reached = 0;
+    end
+  endtask
+
+  task automatic wait_sample_handshake(int panel);
+    do
+      @(posedge fh_clk);
+    while (!(smp_tvalid[panel] && smp_tready[panel]));
+  endtask
+
+  function automatic real mean_interval(int slot, int case_slot);
+    longint span;
+    span = u_check.measure_end_cycle[slot] - u_check.measure_start_cycle[slot];
+    return real'(span) / real'(symbols_of(case_slot) - 64);
+  endfunction
+
+  // abort flags seen must match the aborted subcarrier-symbols counted in DROPS
+  task automatic check_abort_count();
+    logic [31:0] drops;
+    int seen;
+    core_cycles(500);
+    u_axil.read_value(ADDR_DROPS, drops);
+    seen = u_check.flagged_total - flagged_before;
+    if (seen > 255)
+      seen = 255;
+    if (int'(drops[31:24]) != seen)
+      fail($sformatf("DROPS %08h counts %0d aborted subcarrier-symbols, %0d were sent with the abort flag",
+                     drops, drops[31:24], seen));
+    flagged_before = u_check.flagged_total;
+  endtask
+
+  // a reset alone in a slot's data phase must end that slot early
+  task automatic check_truncated(int slot);
+    if (u_check.slot_symbols[slot] >= symbols_of(slot % int'(params[5])))
+      fail($sformatf("slot %0d ran to its end through the reset", slot));
+  endtask
+
+  // subcarrier-symbols in flight when an fh or cfg reset aborts the slot leave with the abort flag
+  task automatic check_flagged(int slot);
+    if (u_check.slot_flagged[slot] == 0)
+      fail($sformatf("slot %0d was aborted in mid-traffic but no subcarrier-symbol carried the abort flag", slot));
+  endtask
+
+  task automatic clear_counters();
+    logic [31:0] value;
+    u_axil.read_value(ADDR_STATUS, value);
+    u_axil.read_value(ADDR_DROPS, value);
+    flagged_before = u_check.flagged_total;
+  endtask
+
+  task automatic start_detection();
+    program_slot(0);
+    enable_detection();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real mean;
+    slot_limit = 1;
+    start_detection();
+    wait_done();
+    mean = mean_interval(0, 0);
+    $display("FIGURE symbol_cycles %0d", int'($ceil(mean)));
+    $display("FIGURE lanes %0d", lanes);
+    $display("mean interval %.2f core cycles over %0d subcarrier-symbols", mean, symbols_of(0) - 64);
+    check_clean_status(1);
+  endtask
+
+  task automatic run_full8();
+    longint first;
+    longint span;
+    real mean;
+    slot_limit = 1;
+    start_detection();
+    wait_done();
+    first = chan_first_cycle[0];
+    for (int p = 1; p < PANELS; p++)
+      if (chan_first_cycle[p] < first)
+        first = chan_first_cycle[p];
+    span = u_check.slot_last_cycle[0] - first + 1;
+    mean = mean_interval(0, 0);
+    $display("FIGURE slot_cycles %0d", span);
+    $display("slot of %0d subcarrier-symbols in %0d core cycles, mean interval %.2f", symbols_of(0), span, mean);
+    if (span > 425000)
+      fail($sformatf("slot takes %0d core cycles from the first channel beat to the last soft beat", span));
+    if (mean * lanes > 288.0)
+      fail($sformatf("mean interval %.2f core cycles exceeds 288 / %0d", mean, lanes));
+    check_clean_status(1);
+  endtask
+
+  task automatic run_cfg_change();
+    int writes;
+    logic [5:0] address;
+    logic [31:0] value;
+    int index;
+    int after;
+    bit started;
+    slot_limit = 2;
+    start_detection();
+
+    // set B lands during slot 0 and must act from slot 1
+    wait_chan_beats(0, 1);
+    program_slot(1);
+    check_programmed(1);
+
+    // rewrite set B back to back across the start of slot 1
+    wait_sample_symbol(0, 1, 0);
+    wait_sample_symbol(1, 1, 0);
+    wait_sample_symbol(2, 1, 0);
+    wait_sample_symbol(3, 1, 0);
+    writes = 0;
+    index = 0;
+    started = 0;
+    after = 0;
+    while (after < 64) begin
+      case (index % 4)
+        0: address = ADDR_GROUPS;
+        1: address = ADDR_NOISE_VAR;
+        2: address = ADDR_DAMPING;
+        default: address = ADDR_SCALE;
+      endcase
+      value = params[6 + index % 4];
+      u_axil.write_check(address, value, RESP_OKAY);
+      writes++;
+      index++;
+      if (random_next() % 2 == 1)
+        cfg_cycles(1);
+      if (!started) begin
+        started = 1;
+        for (int p = 0; p < PANELS; p++)
+          if (chan_slot[p] < 1 || (chan_slot[p] == 1 && chan_beat[p] == 0))
+            started = 0;
+      end
+      if (started)
+        after++;
+    end
+    $display("%0d register writes around the start of slot 1", writes);
+
+    // set A written after slot 1 started belongs to the slot after it
+    program_slot(0);
+    check_programmed(0);
+    wait_done();
+    check_clean_status(2);
+  endtask
+
+  task automatic run_backpressure();
+    slot_limit = 2;
+    chan_gap_percent = 30;
+    smp_gap_percent = 30;
+    soft_ready_percent = 60;
+    start_detection();
+    fork
+      wait_done();
+      begin
+        while (!out_done) begin
+          core_cycles(random_range(500, 3000));
+          soft_stall = 1'b1;
+          core_cycles(random_range(1, 300));
+          soft_stall = 1'b0;
+        end
+      end
+    join
+    check_clean_status(2);
+  endtask
+
+  task automatic run_soft_stall();
+    longint lead;
+    int blocked;
+    slot_limit = 2;
+    start_detection();
+    wait_chan_beats(0, 1);
+    chan_hold[3:1] = 3'b111;
+
+    // stall long enough to fill every word of the partial-sum store
+    wait_output_symbol(0, 100);
+    soft_stall = 1'b1;
+    blocked = 0;
+    repeat (6000) begin
+      @(posedge core_clk);
+      if (smp_tready == '0)
+        blocked++;
+    end
+    soft_stall = 1'b0;
+    if (blocked < 1000)
+      fail($sformatf("the soft-symbol stall held every sample port for only %0d core cycles", blocked));
+
+    // channel streams of slot 1 start 400 core cycles apart
+    while (!(chan_slot[0] == 1 && chan_beat[0] > 0))
+      @(posedge core_clk);
+    lead = core_cycle;
+    for (int p = 1; p < PANELS; p++) begin
+      while (core_cycle < lead + 400 * p)
+        @(posedge core_clk);
+      chan_hold[p] = 1'b0;
+    end
+    wait_done();
+    check_clean_status(2);
+  endtask
+
+  task automatic check_abort_seen();
+    logic [31:0] status;
+    u_axil.read_value(ADDR_STATUS, status);
+    if (!status[1])
+      fail($sformatf("STATUS %08h does not show the abort", status));
+    u_axil.read_value(ADDR_STATUS, status);
+    if (status[1])
+      fail($sformatf("STATUS %08h still shows the abort after it was read", status));
+  endtask
+
+  task automatic run_reset_fh();
+    slot_limit = 1;
+    start_detection();
+
+    // panel 3 falls behind, then the fh reset lands with the panels out of step
+    wait_sample_symbol(0, 0, 60);
+    clear_counters();
+    smp_pause[3] = 1'b1;
+    fh_cycles(400);
+    pulse_fh_reset(20, 0.37);
+    smp_pause[3] = 1'b0;
+    finish_abort(1);
+    check_abort_seen();
+
+    // the reset lands in each fh cycle after a sample beat is written
+    for (int k = 0; k < 6; k++) begin
+      wait_sample_symbol(0, abort_bound, 10);
+      wait_sample_handshake(0);
+      fh_cycles(k);
+      pulse_fh_reset(16, 0.2 + 0.1 * k);
+      finish_abort(1);
+    end
+
+    // abort in the Gram phase while the sample sources are held by back-pressure
+    wait_chan_beats(abort_bound, CHAN_BEATS_PER_GROUP * groups_of(0) - 1);
+    core_cycles(100);
+    if (smp_tvalid == '0)
+      fail("sample sources are not held when the Gram-phase reset lands");
+    pulse_fh_reset(16, 0.61);
+    finish_abort(1);
+
+    wait_done();
+    check_truncated(0);
+    check_flagged(0);
+    check_abort_count();
+  endtask
+
+  task automatic run_reset_core();
+    slot_limit = 1;
+    start_detection();
+
+    // mid-traffic, with soft symbols leaving
+    wait_output_symbol(0, 50);
+    pulse_core_reset(12, 0.41);
+    finish_abort(1);
+
+    // during the channel load of the next slot
+    wait_chan_beats(abort_bound, 60);
+    pulse_core_reset(10, 0.63);
+    finish_abort(1);
+
+    wait_done();
+    check_truncated(0);
+    check_programmed(0);
+    u_axil.read_check(ADDR_CTRL, 32'h1, 32'hffff_ffff, RESP_OKAY);
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] id;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    realtime accepted;
+    slot_limit = 1;
+    start_detection();
+
+    // reset mid-traffic with a read and a write offered from inside the reset
+    wait_output_symbol(0, 50);
+    fork
+      pulse_cfg_reset(10, 0.35);
+      begin
+        wait (cfg_rst_n == 1'b0);
+        cfg_cycles(3);
+        fork
+          u_axil.read(ADDR_ID, id, read_response, accepted);
+          u_axil.write(ADDR_NOISE_VAR, params[1], 4'hf, 0, 0, write_response, accepted);
+        join
+      end
+    join
+    if (read_response != RESP_OKAY || id != {16'h4550, 8'h01, 8'(LANES)})
+      fail($sformatf("ID read through the reset gave %08h, response %0d", id, read_response));
+    if (write_response != RESP_OKAY)
+      fail($sformatf("NOISE_VAR write through the reset answered %0d", write_response));
+    u_axil.read_check(ADDR_CTRL, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_GROUPS, 32'h8, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_NOISE_VAR, params[1], 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, 32'h100, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_SCALE, 32'h0, 32'hffff_ffff, RESP_OKAY);
+
+    // recovery
+    program_slot(0);
+    finish_abort(1);
+    enable_detection();
+    wait_done();
+    check_truncated(0);
+    check_flagged(0);
+  endtask
+
+  task automatic run_reset_min();
+    int order [8];
+    int swap;
+    int pick;
+    slot_limit = 1;
+    chan_gap_percent = 20;
+    smp_gap_percent = 20;
+    soft_ready_percent = 85;
+    start_detection();
+
+    // core, cfg, fh, all together, then the core reset in each core cycle after a sample beat
+    for (int i = 0; i < 8; i++)
+      order[i] = i;
+    for (int i = 0; i < 4; i++) begin
+      pick = random_range(i, 3);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      if (order[i] < 4) begin
+        core_cycles(random_range(0, 6000));
+      end else begin
+        wait_sample_symbol(0, abort_bound, 10);
+        wait_sample_handshake(0);
+        core_cycles(order[i] - 4);
+      end
+      $display("%0t reset event %0d", $realtime, order[i]);
+      case (order[i])
+        0: pulse_core_reset(8, 0.1 * real'(random_range(1, 9)));
+        1: pulse_cfg_reset(8, 0.1 * real'(random_range(1, 9)));
+        2: pulse_fh_reset(16, 0.1 * real'(random_range(1, 9)));
+        3: pulse_all_resets();
+        default: pulse_core_reset(8, 0.5);
+      endcase
+      if (order[i] == 1 || order[i] == 3) begin
+        program_slot(0);
+        finish_abort(1);
+        enable_detection();
+      end else begin
+        finish_abort(1);
+      end
+    end
+    wait_done();
+  endtask
+
+  task automatic run_axil();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [1:0] second_response;
+    realtime read_time;
+    realtime write_time;
+    logic [31:0] masks [5];
+    logic [3:0] strobes [6];
+    logic [5:0] writable [5];
+    bit met;
+
+    writable[0] = ADDR_CTRL;
+    writable[1] = ADDR_GROUPS;
+    writable[2] = ADDR_NOISE_VAR;
+    writable[3] = ADDR_DAMPING;
+    writable[4] = ADDR_SCALE;
+    masks[0] = 32'h0000_0001;
+    masks[1] = 32'h0000_000f;
+    masks[2] = 32'h0000_ffff;
+    masks[3] = 32'h0000_01ff;
+    masks[4] = 32'h0000_1f1f;
+    strobes[0] = 4'h0;
+    strobes[1] = 4'h1;
+    strobes[2] = 4'h3;
+    strobes[3] = 4'h7;
+    strobes[4] = 4'h8;
+    strobes[5] = 4'he;
+
+    // reset values
+    check_reset_values();
+    u_axil.read_check(ADDR_STATUS, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DROPS, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_ID, {16'h4550, 8'h01, 8'(LANES)}, 32'hffff_ffff, RESP_OKAY);
+
+    // write and read back
+    for (int g = 1; g <= 8; g++) begin
+      u_axil.write_check(ADDR_GROUPS, g, RESP_OKAY);
+      u_axil.read_check(ADDR_GROUPS, g, 32'hffff_ffff, RESP_OKAY);
+    end
+    foreach (writable[i]) begin
+      if (writable[i] == ADDR_GROUPS)
+        continue;
+      for (int n = 0; n < 4; n++) begin
+        if (writable[i] == ADDR_DAMPING)
+          new_value = (n == 0) ? 32'd0 : (n == 1) ? 32'd256 : 32'(random_range(0, 256));
+        else
+          new_value = (n == 0) ? 32'h0 : (n == 1) ? masks[i] : random_next() & masks[i];
+        u_axil.write_check(writable[i], new_value, RESP_OKAY);
+        u_axil.read_check(writable[i], new_value, 32'hffff_ffff, RESP_OKAY);
+      end
+    end
+
+    // out-of-range values are refused and not taken
+    u_axil.write_check(ADDR_GROUPS, 32'd5, RESP_OKAY);
+    u_axil.write_check(ADDR_GROUPS, 32'd0, RESP_SLVERR);
+    for (int g = 9; g <= 15; g++)
+      u_axil.write_check(ADDR_GROUPS, g, RESP_SLVERR);
+    u_axil.read_check(ADDR_GROUPS, 32'd5, 32'hffff_ffff, RESP_OKAY);
+    u_axil.write_check(ADDR_DAMPING, 32'd200, RESP_OKAY);
+    u_axil.write_check(ADDR_DAMPING, 32'd257, RESP_SLVERR);
+    u_axil.write_check(ADDR_DAMPING, 32'd300, RESP_SLVERR);
+    u_axil.write_check(ADDR_DAMPING, 32'd511, RESP_SLVERR);
+    u_axil.read_check(ADDR_DAMPING, 32'd200, 32'hffff_ffff, RESP_OKAY);
+
+    // partial strobes are refused with no change
+    foreach (writable[i]) begin
+      u_axil.read_value(writable[i], old_value);
+      foreach (strobes[k]) begin
+        u_axil.write(writable[i], ~old_value & masks[i], strobes[k], 0, 0, write_response, write_time);
+        if (write_response != RESP_SLVERR)
+          fail($sformatf("write to %02h with strobe %h answered %0d", writable[i], strobes[k], write_response));
+      end
+      u_axil.read_check(writable[i], old_value, 32'hffff_ffff, RESP_OKAY);
+    end
+
+    // unmapped addresses
+    for (int a = 32; a < 64; a += 4) begin
+      u_axil.read_check(6'(a), 32'h0, 32'hffff_ffff, RESP_SLVERR);
+      u_axil.write_check(6'(a), 32'hffff_ffff, RESP_SLVERR);
+    end
+
+    // read-only registers keep their contents
+    u_axil.write(ADDR_ID, 32'h0, 4'hf, 0, 0, write_response, write_time);
+    u_axil.write(ADDR_STATUS, 32'hffff_ffff, 4'hf, 0, 0, write_response, write_time);
+    u_axil.write(ADDR_DROPS, 32'hffff_ffff, 4'hf, 0, 0, write_response, write_time);
+    u_axil.read_check(ADDR_ID, {16'h4550, 8'h01, 8'(LANES)}, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_STATUS, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DROPS, 32'h0, 32'hffff_ffff, RESP_OKAY);
+
+    // address before data, data before address
+    u_axil.write(ADDR_NOISE_VAR, 32'h1234, 4'hf, 0, 5, write_response, write_time);
+    if (write_response != RESP_OKAY)
+      fail("write with the address first was refused");
+    u_axil.read_check(ADDR_NOISE_VAR, 32'h1234, 32'hffff_ffff, RESP_OKAY);
+    u_axil.write(ADDR_NOISE_VAR, 32'h4321, 4'hf, 5, 0, write_response, write_time);
+    if (write_response != RESP_OKAY)
+      fail("write with the data first was refused");
+    u_axil.read_check(ADDR_NOISE_VAR, 32'h4321, 32'hffff_ffff, RESP_OKAY);
+    u_axil.write(ADDR_SCALE, 32'h0a0b, 4'hf, 1, 0, write_response, write_time);
+    u_axil.read_check(ADDR_SCALE, 32'h0a0b, 32'hffff_ffff, RESP_OKAY);
+
+    // a second write waits while the first response is held
+    u_axil.write_behind_held_response(ADDR_NOISE_VAR, 32'h0055, ADDR_DAMPING, 32'd77, 12,
+                                      write_response, second_response);
+    if (write_response != RESP_OKAY || second_response != RESP_OKAY)
+      fail("writes behind a held response were refused");
+    u_axil.read_check(ADDR_NOISE_VAR, 32'h0055, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, 32'd77, 32'hffff_ffff, RESP_OKAY);
+
+    // a read and a write of one register in the same cycle return the old value
+    foreach (writable[i]) begin
+      met = 0;
+      for (int attempt = 0; attempt < 4 && !met; attempt++) begin
+        u_axil.read_value(writable[i], old_value);
+        if (writable[i] == ADDR_GROUPS)
+          new_value = (old_value == 32'd3) ? 32'd6 : 32'd3;
+        else if (writable[i] == ADDR_DAMPING)
+          new_value = (old_value == 32'd100) ? 32'd150 : 32'd100;
+        else
+          new_value = ~old_value & masks[i];
+        cfg_cycles(attempt);
+        fork
+          u_axil.read(writable[i], data, read_response, read_time);
+          u_axil.write(writable[i], new_value, 4'hf, 0, 0, write_response, write_time);
+        join
+        met = read_time == write_time;
+        if (met && data != old_value)
+          fail($sformatf("read of %02h in the cycle of a write gave %08h, expected the old %08h",
+                         writable[i], data, old_value));
+        if (!met && read_time < write_time && data != old_value)
+          fail($sformatf("read of %02h before a write gave %08h, expected %08h", writable[i], data, old_value));
+        if (!met && read_time > write_time && data != new_value)
+          fail($sformatf("read of %02h after a write gave %08h, expected %08h", writable[i], data, new_value));
+        if (read_response != RESP_OKAY || write_response != RESP_OKAY)
+          fail($sformatf("read and write of %02h answered %0d and %0d", writable[i], read_response, write_response));
+        u_axil.read_check(writable[i], new_value, 32'hffff_ffff, RESP_OKAY);
+      end
+      if (!met)
+        fail($sformatf("a read and a write of %02h were never accepted in the same cycle", writable[i]));
+    end
+    u_axil.write_check(ADDR_CTRL, 32'h0, RESP_OKAY);
+  endtask
+
+  // main sequence
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    test = test_name();
+    random_state = mix_seed(test_seed(), 32'h400);
+    errors = 0;
+    lanes = 0;
+    abort_bound = 0;
+    idle_cycles = 0;
+    flagged_before = 0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fh_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    chan_gap_percent = 0;
+    smp_gap_percent = 0;
+    soft_ready_percent = 100;
+    soft_stall = 1'b0;
+    chan_pause = '0;
+    smp_pause = '0;
+    chan_hold = '0;
+    smp_hold = '0;
+    jump_count = 0;
+    jump_slot = 0;
+    slot_limit = 0;
+    check_enable = 1'b0;
+    for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
+      params[i] = '0;
+    $readmemh(case_file("params.hex"), params);
+
+    case (test)
+      "full8": cycle_limit = 600000;
+      "cfg_change": cycle_limit = 400000;
+      "axil": cycle_limit = 30000;
+      default: cycle_limit = 300000;
+    endcase
+    idle_limit = (test == "axil") ? 0 : 40000;
+    $display("test %s, case %s, seed %0d, core period %.3f ns", test, case_of_test(test), test_seed(),
+             core_period_ns);
+
+    // power-on reset
+    repeat (40) @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    fh_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(0.45 * core_period_ns);
+    core_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    #(0.7 * core_period_ns);
+    cfg_rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+    check_enable = 1'b1;
+    read_id();
+
+    case (test)
+      "workload": run_workload();
+      "full8": run_full8();
+      "cfg_change": run_cfg_change();
+      "backpressure": run_backpressure();
+      "soft_stall": run_soft_stall();
+      "reset_fh": run_reset_fh();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_min": run_reset_min();
+      "axil": run_axil();
+      default: fail("unknown test");
+    endcase
+    if (test != "axil") begin
+      core_cycles(2000);
+      if (u_check.slot_symbols[slot_limit - 1] != symbols_of((slot_limit - 1) % int'(params[5])))
+        fail("last slot incomplete");
+    end
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,115 @@
+`timescale 1ns/1ps
+
+module sample_source #(
+  parameter int PANEL = 0
+) (
+  input  logic        clk,
+  output logic [47:0] tdata,
+  output logic        tvalid,
+  input  logic        tready,
+  output logic        tlast,
+  output logic [3:0]  tuser,
+  input  int          gap_percent,
+  input  logic        pause,
+  input  logic        hold,
+  input  int          jump_count,
+  input  int          jump_slot,
+  input  int          slot_limit,
+  output int          slot,
+  output int          symbol,
+  output logic        started
+);
+
+  import epd_tb_pkg::*;
+
+  logic [47:0] patterns [0:SAMPLE_PATTERNS*SAMPLE_BEATS_PER_SYMBOL-1];
+  logic [31:0] params [0:6*MAX_CASE_SLOTS-1];
+  int case_slots;
+  int groups [MAX_CASE_SLOTS];
+  logic [2:0] first_number;
+  int unsigned random_state;
+  int beat;
+  int seen_jump;
+  bit offering;
+
+  function automatic int unsigned random_next();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int symbols_in_slot(int index);
+    return SLOT_SYMBOLS_PER_GROUP * groups[index % case_slots];
+  endfunction
+
+  function automatic bit may_offer();
+    if (pause || slot >= slot_limit)
+      return 0;
+    if (hold && symbol == 0 && beat == 0)
+      return 0;
+    return (random_next() % 100) >= gap_percent;
+  endfunction
+
+  // load the case
+  initial begin
+    for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
+      params[i] = '0;
+    $readmemh(case_file("params.hex"), params);
+    $readmemh(case_file($sformatf("smp_p%0d.hex", PANEL)), patterns);
+    case_slots = int'(params[5]);
+    for (int s = 0; s < MAX_CASE_SLOTS; s++)
+      groups[s] = (s < case_slots) ? int'(params[6*s]) : 0;
+    first_number = params[4][2:0];
+  end
+
+  // stream
+  initial begin
+    random_state = mix_seed(test_seed(), 32'h200 + PANEL);
+    tdata = '0;
+    tvalid = 1'b0;
+    tlast = 1'b0;
+    tuser = '0;
+    slot = 0;
+    symbol = 0;
+    beat = 0;
+    started = 1'b0;
+    seen_jump = 0;
+    offering = 0;
+  end
+
+  always @(posedge clk) begin
+    if (tvalid && tready) begin
+      offering = 0;
+      beat++;
+      if (beat == SAMPLE_BEATS_PER_SYMBOL) begin
+        beat = 0;
+        symbol++;
+        if (symbol == symbols_in_slot(slot)) begin
+          symbol = 0;
+          slot++;
+        end
+      end
+    end
+
+    if (jump_count != seen_jump) begin
+      seen_jump = jump_count;
+      slot = jump_slot;
+      symbol = 0;
+      beat = 0;
+      offering = 0;
+    end
+
+    // the slot number field is only read on a slot-start beat, so other beats carry noise there
+    if (!offering && may_offer()) begin
+      tdata <= patterns[(symbol % SAMPLE_PATTERNS) * SAMPLE_BEATS_PER_SYMBOL + beat];
+      tlast <= beat == SAMPLE_BEATS_PER_SYMBOL - 1;
+      if (symbol == 0 && beat == 0)
+        tuser <= {first_number + 3'(slot), 1'b1};
+      else
+        tuser <= {3'(random_next()), 1'b0};
+      offering = 1;
+    end
+    tvalid <= offering;
+    started = offering || symbol != 0 || beat != 0;
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+`timescale 1ns/1ps
+
+module soft_checker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [63:0] tdata,
+  input  logic        tvalid,
+  output logic        tready,
+  input  logic        tlast,
+  input  int          ready_percent,
+  input  logic        stall,
+  input  int          slot_limit,
+  output int          slot,
+  output int          symbol,
+  output logic        done,
+  output int          errors
+);
+
+  import epd_tb_pkg::*;
+
+  localparam int MAX_SLOTS = 64;
+  localparam int MEASURE_SKIP = 32;
+
+  logic [47:0] expected_first [0:4095];
+  logic [47:0] expected_second [0:4095];
+  logic [31:0] params [0:6*MAX_CASE_SLOTS-1];
+  int case_slots;
+  int groups [MAX_CASE_SLOTS];
+  int period [MAX_CASE_SLOTS];
+  logic [2:0] first_number;
+
+  int eligible_below;
+  int layer_position;
+  bit symbol_abort;
+  bit slot_aborted;
+  bit pending;
+  logic [63:0] pending_data;
+  logic pending_last;
+  logic rst_n_last;
+  int unsigned random_state;
+  longint cycle;
+
+  // per-slot record, read by the testbench top
+  longint slot_last_cycle [MAX_SLOTS];
+  longint measure_start_cycle [MAX_SLOTS];
+  longint measure_end_cycle [MAX_SLOTS];
+  int slot_symbols [MAX_SLOTS];
+  int slot_flagged [MAX_SLOTS];
+  int flagged_total;
+  longint beats_total;
+
+  function automatic int unsigned random_next();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int symbols_in_slot(int index);
+    return SLOT_SYMBOLS_PER_GROUP * groups[index % case_slots];
+  endfunction
+
+  function automatic logic [2:0] slot_number(int index);
+    return first_number + 3'(index);
+  endfunction
+
+  task automatic report(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t soft slot %0d symbol %0d layer %0d: %s", $realtime, slot, symbol, layer_position, message);
+  endtask
+
+  // slots below the bound may end early or carry the abort flag
+  task automatic mark_abort(int bound);
+    if (bound > eligible_below)
+      eligible_below = bound;
+  endtask
+
+  task automatic start_symbol(logic [2:0] number, bit flag_abort);
+    int original;
+    int skipped;
+    original = slot;
+    skipped = 0;
+    while (number != slot_number(slot) || symbol >= symbols_in_slot(slot)) begin
+      if (symbol < symbols_in_slot(slot) && slot >= eligible_below)
+        report($sformatf("slot %0d ended after %0d of %0d subcarrier-symbols with no abort",
+                         slot, symbol, symbols_in_slot(slot)));
+      slot++;
+      symbol = 0;
+      slot_aborted = 0;
+      skipped++;
+      if (slot >= slot_limit || skipped > 8) begin
+        slot = original;
+        report($sformatf("slot number %0d matches no expected slot", number));
+        break;
+      end
+    end
+    symbol_abort = flag_abort;
+    if (flag_abort) begin
+      if (slot >= eligible_below)
+        report("abort flag set in a slot that was not aborted");
+      slot_aborted = 1;
+      slot_flagged[slot]++;
+      flagged_total++;
+    end else if (slot_aborted) begin
+      report("subcarrier-symbol without the abort flag after aborted ones in the same slot");
+    end
+  endtask
+
+  task automatic take_beat();
+    logic [2:0] layer;
+    logic [2:0] number;
+    bit flag_abort;
+    bit flag_start;
+    int entry;
+    logic [47:0] want;
+    layer = tdata[50:48];
+    flag_abort = tdata[51];
+    flag_start = tdata[52];
+    number = tdata[55:53];
+    beats_total++;
+
+    if (done) begin
+      report("soft beat after the last expected slot");
+      return;
+    end
+    if (layer_position == 0)
+      start_symbol(number, flag_abort);
+
+    if (layer != 3'(layer_position))
+      report($sformatf("layer field %0d", layer));
+    if (flag_abort != symbol_abort)
+      report("abort flag changes within a subcarrier-symbol");
+    if (flag_start != (symbol == 0))
+      report($sformatf("slot-start flag %0d", flag_start));
+    if (number != slot_number(slot))
+      report($sformatf("slot number %0d, expected %0d", number, slot_number(slot)));
+    if (tdata[63:56] != 8'h00)
+      report($sformatf("bits 63:56 are %02h", tdata[63:56]));
+    if (tlast != (layer_position == 7))
+      report($sformatf("soft_tlast %0d", tlast));
+    if (!symbol_abort) begin
+      entry = (symbol % period[slot % case_slots]) * 8 + layer_position;
+      want = (slot % case_slots == 0) ? expected_first[entry] : expected_second[entry];
+      if (tdata[47:0] != want)
+        report($sformatf("soft_tdata[47:0] %012h, expected %012h (mean %04h %04h, variance %04h)",
+                         tdata[47:0], want, want[15:0], want[31:16], want[47:32]));
+    end
+
+    layer_position++;
+    if (layer_position == 8) begin
+      layer_position = 0;
+      if (symbol == MEASURE_SKIP)
+        measure_start_cycle[slot] = cycle;
+      if (symbol == symbols_in_slot(slot) - MEASURE_SKIP)
+        measure_end_cycle[slot] = cycle;
+      slot_last_cycle[slot] = cycle;
+      symbol++;
+      slot_symbols[slot] = symbol;
+      if (slot == slot_limit - 1 && symbol == symbols_in_slot(slot))
+        done = 1'b1;
+    end
+  endtask
+
+  // load the case
+  initial begin
+    for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
+      params[i] = '0;
+    for (int i = 0; i < 4096; i++) begin
+      expected_first[i] = '0;
+      expected_second[i] = '0;
+    end
+    $readmemh(case_file("params.hex"), params);
+    case_slots = int'(params[5]);
+    for (int s = 0; s < MAX_CASE_SLOTS; s++) begin
+      groups[s] = (s < case_slots) ? int'(params[6*s]) : 1;
+      period[s] = lcm(48 * groups[s], SAMPLE_PATTERNS);
+    end
+    $readmemh(case_file("soft_s0.hex"), expected_first);
+    if (case_slots > 1)
+      $readmemh(case_file("soft_s1.hex"), expected_second);
+    first_number = params[4][2:0];
+  end
+
+  // sink and check
+  initial begin
+    random_state = mix_seed(test_seed(), 32'h300);
+    tready = 1'b0;
+    slot = 0;
+    symbol = 0;
+    done = 1'b0;
+    errors = 0;
+    eligible_below = 0;
+    layer_position = 0;
+    symbol_abort = 0;
+    slot_aborted = 0;
+    pending = 0;
+    pending_data = '0;
+    pending_last = 1'b0;
+    rst_n_last = 1'b0;
+    cycle = 0;
+    flagged_total = 0;
+    beats_total = 0;
+    for (int j = 0; j < MAX_SLOTS; j++) begin
+      slot_last_cycle[j] = -1;
+      measure_start_cycle[j] = -1;
+      measure_end_cycle[j] = -1;
+      slot_symbols[j] = 0;
+      slot_flagged[j] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // a core reset may cut a subcarrier-symbol short
+    if (rst_n && !rst_n_last && layer_position != 0) begin
+      if (slot >= eligible_below)
+        report("subcarrier-symbol cut short by a core reset in a slot that was not aborted");
+      layer_position = 0;
+      symbol++;
+    end
+
+    if (enable) begin
+      if (pending && rst_n && !(tvalid && tdata == pending_data && tlast == pending_last))
+        report("soft_tvalid, soft_tdata or soft_tlast changed before the beat was taken");
+      if (tvalid && tready)
+        take_beat();
+    end
+    pending = enable && rst_n && tvalid && !tready;
+    pending_data = tdata;
+    pending_last = tlast;
+    rst_n_last = rst_n;
+
+    tready <= !stall && (ready_percent >= 100 || (random_next() % 100) < ready_percent);
+  end
+
+endmodule

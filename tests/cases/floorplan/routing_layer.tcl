@@ -1,0 +1,2 @@
+# signal routing allowed up to M7
+$block setMaxRoutingLayer 7
