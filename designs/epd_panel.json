@@ -59,12 +59,9 @@
       "rtl/node/node_cfg.sv",
       "rtl/node/node_combiner.sv",
       "rtl/node/node_combiner_scale.sv",
-      "rtl/node/node_ep_cavity.sv",
       "rtl/node/node_ep_core.sv",
-      "rtl/node/node_ep_finish.sv",
       "rtl/node/node_ep_gram_cache.sv",
       "rtl/node/node_ep_hold.sv",
-      "rtl/node/node_ep_moment.sv",
       "rtl/node/node_ep_multiplier.sv",
       "rtl/node/node_ep_output.sv",
       "rtl/node/node_ep_recip.sv",

@@ -70,6 +70,7 @@ module epd_panel
   logic [47:0] sample_data;
   logic [3:0]  sample_user;
   logic        sample_pop;
+  logic        sample_flush;
 
   panel_ingest u_ingest (
     .fh_clk       (fh_clk),
@@ -85,6 +86,7 @@ module epd_panel
     .sample_data  (sample_data),
     .sample_user  (sample_user),
     .sample_pop   (sample_pop),
+    .flush_start  (sample_flush),
     .sts_abort    (sts_abort)
   );
 
@@ -152,6 +154,7 @@ module epd_panel
     .chan_user       (chan_user),
     .chan_room_many  (chan_room_many),
     .chan_room_one   (chan_room_one),
+    .sample_flush    (sample_flush),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
     .sample_user     (sample_user),

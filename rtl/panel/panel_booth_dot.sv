@@ -1,5 +1,5 @@
 module panel_booth_dot #(
-  parameter int WIDTH = 40,
+  parameter int WIDTH = 34,
   parameter bit SUBTRACT = 1'b0
 ) (
   input  logic [15:0]      multiplicand_first,
@@ -13,32 +13,27 @@ module panel_booth_dot #(
   localparam int DIGITS = 8;
   localparam int ROWS = 2 * DIGITS + 2;
 
-  // each partial product keeps 17 bits and an inverted sign; the -2^17 that
-  // this leaves out of every row is added back once, modulo 2^WIDTH
-  function automatic logic [WIDTH-1:0] sign_correction();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      total = total - (WIDTH'(1) << (17 + 2 * digit));
-    end
-    return total + total;
-  endfunction
+  logic [WIDTH-1:0] rows [ROWS];
+  logic [WIDTH-1:0] hot [2];
+  logic [15:0]      multiplicands [2];
+  logic [15:0]      multipliers [2];
 
-  localparam logic [WIDTH-1:0] CORRECTION = sign_correction();
+  assign multiplicands[0] = multiplicand_first;
+  assign multiplicands[1] = multiplicand_second;
+  assign multipliers[0] = multiplier_first;
+  assign multipliers[1] = multiplier_second;
 
-  logic [ROWS-1:0][WIDTH-1:0] rows;
-  logic [WIDTH-1:0] hot_first;
-  logic [WIDTH-1:0] hot_second;
-
-  // radix-4 Booth digits and partial products
+  // radix-4 Booth digits and partial products. Each partial product keeps
+  // an inverted sign in place of its sign extension, so that sum + carry is
+  // the result plus 0x5555 x 2^18, which is positive and below 2^34.
   for (genvar product = 0; product < 2; product++) begin : products
     logic [15:0] multiplicand;
     logic [15:0] multiplier;
     logic [16:0] multiplier_extended;
     logic [DIGITS-1:0] negative;
 
-    assign multiplicand = product == 0 ? multiplicand_first : multiplicand_second;
-    assign multiplier = product == 0 ? multiplier_first : multiplier_second;
+    assign multiplicand = multiplicands[product];
+    assign multiplier = multipliers[product];
     assign multiplier_extended = {multiplier, 1'b0};
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : digits
@@ -60,22 +55,17 @@ module panel_booth_dot #(
     end
 
     // the +1 of each negated partial product
-    always_comb begin
-      logic [WIDTH-1:0] hot;
-      hot = '0;
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        hot[2*digit] = negative[digit];
-      end
-      if (product == 0) begin
-        hot_first = hot;
-      end else begin
-        hot_second = hot;
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : hot_bits
+      if (bit_index % 2 == 0 && bit_index < 2 * DIGITS) begin : used
+        assign hot[product][bit_index] = negative[bit_index/2];
+      end else begin : empty
+        assign hot[product][bit_index] = 1'b0;
       end
     end
   end
 
-  assign rows[2*DIGITS] = hot_first | CORRECTION;
-  assign rows[2*DIGITS+1] = hot_second;
+  assign rows[2*DIGITS] = hot[0];
+  assign rows[2*DIGITS+1] = hot[1];
 
   // carry-save reduction to two rows, three rows into two at every level
   function automatic int rows_after(input int count);
@@ -84,14 +74,14 @@ module panel_booth_dot #(
 
   function automatic int levels_for(input int count);
     int left;
-    int levels;
+    int depth;
     left = count;
-    levels = 0;
+    depth = 0;
     while (left > 2) begin
       left = rows_after(left);
-      levels = levels + 1;
+      depth = depth + 1;
     end
-    return levels;
+    return depth;
   endfunction
 
   function automatic int rows_after_level(input int level);
@@ -105,37 +95,40 @@ module panel_booth_dot #(
 
   localparam int LEVELS = levels_for(ROWS);
 
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
-
-  assign tree[0] = rows;
-
   for (genvar level = 0; level < LEVELS; level++) begin : levels
     localparam int COUNT = rows_after_level(level);
-    localparam int NEXT = rows_after(COUNT);
     localparam int GROUPS = COUNT / 3;
+    localparam int NEXT = rows_after(COUNT);
+
+    logic [WIDTH-1:0] level_in [COUNT];
+    logic [WIDTH-1:0] level_out [NEXT];
+
+    for (genvar row = 0; row < COUNT; row++) begin : inputs
+      if (level == 0) begin : first
+        assign level_in[row] = rows[row];
+      end else begin : later
+        assign level_in[row] = levels[level-1].level_out[row];
+      end
+    end
 
     for (genvar group = 0; group < GROUPS; group++) begin : adders
       logic [WIDTH-1:0] x;
       logic [WIDTH-1:0] y;
       logic [WIDTH-1:0] z;
 
-      assign x = tree[level][3*group];
-      assign y = tree[level][3*group+1];
-      assign z = tree[level][3*group+2];
-      assign tree[level+1][2*group] = x ^ y ^ z;
-      assign tree[level+1][2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      assign x = level_in[3*group];
+      assign y = level_in[3*group+1];
+      assign z = level_in[3*group+2];
+      assign level_out[2*group] = x ^ y ^ z;
+      assign level_out[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
     end
 
     for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : passed
-      assign tree[level+1][row - GROUPS] = tree[level][row];
-    end
-
-    for (genvar row = NEXT; row < ROWS; row++) begin : unused
-      assign tree[level+1][row] = '0;
+      assign level_out[row - GROUPS] = level_in[row];
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  assign sum = levels[LEVELS-1].level_out[0];
+  assign carry = levels[LEVELS-1].level_out[1];
 
 endmodule

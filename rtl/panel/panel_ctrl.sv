@@ -19,6 +19,7 @@ module panel_ctrl
   output logic        chan_room_many,
   output logic        chan_room_one,
 
+  input  logic        sample_flush,
   input  logic        sample_valid,
   input  logic [47:0] sample_data,
   input  logic [3:0]  sample_user,
@@ -140,9 +141,10 @@ module panel_ctrl
   logic [23:0] sample_half;
   logic        unused_fetch;
 
-  // a start in the same cycle as an abort wins
+  // a start in the same cycle as an abort wins. A flush of the sample buffer
+  // ends the slot at once, ahead of the abort that the top will send.
   assign slot_begin = start_q && enable_q && phase == IDLE;
-  assign stop = abort_q && !slot_begin;
+  assign stop = (abort_q || sample_flush) && !slot_begin;
   assign flush = stop;
 
   assign begin_last_group = groups_q - 3'd1;
@@ -314,7 +316,7 @@ module panel_ctrl
     end
   end
 
-  assign sts_slot_done = done_q;
+  assign sts_slot_done = done_q & rst_n;
   assign sts_drop_count = {sample_drops, chan_drops};
 
   // flags of the set whose last read was issued
@@ -370,7 +372,7 @@ module panel_ctrl
       if (start_q && enable_q) begin
         assert (phase == IDLE);
       end
-      if (tag1.valid && tag1.fetch) begin
+      if (tag1.valid && tag1.fetch && !stop) begin
         assert (sample_valid);
       end
       if (chan_keep) begin

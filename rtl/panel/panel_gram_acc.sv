@@ -29,7 +29,7 @@ module panel_gram_acc
 
   localparam int DEPTH = 128;
 
-  // reserved words: the lanes start a set only when its results fit
+  // words reserved for results, so that a set starts only when it fits
   logic [7:0] level;
   logic [3:0] reserve_size;
   logic       read_issue;

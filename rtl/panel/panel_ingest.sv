@@ -15,6 +15,7 @@ module panel_ingest (
   output logic [3:0]  sample_user,
   input  logic        sample_pop,
 
+  output logic        flush_start,
   output logic        sts_abort
 );
 
@@ -140,11 +141,12 @@ module panel_ingest (
   );
 
   assign fh_reset_seen = !fh_rst_n_core;
+  assign flush_start = fh_reset_seen && !flush_ack;
   assign flushing = fh_reset_seen || flush_ack;
   assign empty = read_gray == write_gray_core;
 
-  // the acknowledge is held until the cleared write pointer has arrived; it
-  // is kept out of the core reset so that a flush completes during one
+  // the acknowledge is held until the cleared write pointer has arrived. It
+  // is kept out of the core reset so that a flush can complete during one.
   always_ff @(posedge core_clk) begin
     flush_ack <= fh_reset_seen || (flush_ack && write_gray_core != '0);
   end
@@ -178,7 +180,7 @@ module panel_ingest (
     if (!core_rst_n) begin
       sts_abort <= 1'b0;
     end else begin
-      sts_abort <= fh_reset_seen && !flush_ack;
+      sts_abort <= flush_start;
     end
   end
 

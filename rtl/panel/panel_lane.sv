@@ -25,6 +25,8 @@ module panel_lane
 
   localparam int ROUNDS = (GRAM_ENTRIES + LANES - 1) / LANES;
   localparam int PART_BITS = 30;
+  localparam int ROW_BITS = 34;
+  localparam logic [ACC_BITS-1:0] ROW_BIAS = ACC_BITS'(64'h5555 << 18);
 
   typedef struct packed {
     logic gram;
@@ -34,8 +36,8 @@ module panel_lane
   } lane_control_t;
 
   // row and column layer of this lane's Gram entry in each round
-  function automatic logic [15:0][5:0] pair_table(input int lane);
-    logic [15:0][5:0] pairs;
+  function automatic logic [95:0] pair_table(input int lane);
+    logic [95:0] pairs;
     int entry;
     int row;
     int left;
@@ -49,13 +51,13 @@ module panel_lane
           left = left - (LAYERS - row);
           row = row + 1;
         end
-        pairs[step] = {3'(row), 3'(row + left)};
+        pairs[6*step +: 6] = {3'(row), 3'(row + left)};
       end
     end
     return pairs;
   endfunction
 
-  localparam logic [15:0][5:0] PAIRS = pair_table(INDEX);
+  localparam logic [95:0] PAIRS = pair_table(INDEX);
 
   // operand select, edge 3
   logic [5:0]  pair;
@@ -65,7 +67,7 @@ module panel_lane
   logic [31:0] operand_b;
   lane_control_t operand_control;
 
-  assign pair = PAIRS[read_round];
+  assign pair = PAIRS[6*read_round +: 6];
   assign row_layer = read_gram ? pair[5:3] : 3'(INDEX);
   assign column_layer = pair[2:0];
 
@@ -75,80 +77,80 @@ module panel_lane
     operand_control <= {read_gram, read_first, read_last, read_half};
   end
 
-  // partial products, edge 4
-  logic signed [15:0] left_factor [4];
-  logic signed [15:0] right_factor [4];
-  logic signed [7:0]  right_high [4];
-  logic signed [8:0]  right_low [4];
-  logic signed [23:0] partial_high [4];
-  logic signed [23:0] partial_low [4];
-  lane_control_t product_control;
-  logic product_valid;
-
-  // conj(a) * b: real = ar br + ai bi, imag = ar bi - ai br
-  assign left_factor[0] = operand_a[15:0];
-  assign left_factor[1] = operand_a[31:16];
-  assign left_factor[2] = operand_a[15:0];
-  assign left_factor[3] = operand_a[31:16];
-  assign right_factor[0] = operand_b[15:0];
-  assign right_factor[1] = operand_b[31:16];
-  assign right_factor[2] = operand_b[31:16];
-  assign right_factor[3] = operand_b[15:0];
-
-  for (genvar term = 0; term < 4; term++) begin : terms
-    assign right_high[term] = right_factor[term][15:8];
-    assign right_low[term] = {1'b0, right_factor[term][7:0]};
-
-    always_ff @(posedge clk) begin
-      partial_high[term] <= 24'(left_factor[term]) * 24'(right_high[term]);
-      partial_low[term] <= 24'(left_factor[term]) * 24'(right_low[term]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_control <= operand_control;
-  end
-
-  // complex sum, edge 5
-  logic signed [32:0] sum_real;
-  logic signed [32:0] sum_imag;
+  // carry-save dot products, edge 4
+  logic [ROW_BITS-1:0] real_sum;
+  logic [ROW_BITS-1:0] real_carry;
+  logic [ROW_BITS-1:0] imag_sum;
+  logic [ROW_BITS-1:0] imag_carry;
+  logic [ROW_BITS-1:0] rows_real_sum;
+  logic [ROW_BITS-1:0] rows_real_carry;
+  logic [ROW_BITS-1:0] rows_imag_sum;
+  logic [ROW_BITS-1:0] rows_imag_carry;
   lane_control_t sum_control;
   logic sum_valid;
 
+  // conj(a) * b: real = ar br + ai bi, imag = ar bi - ai br
+  panel_booth_dot #(
+    .WIDTH    (ROW_BITS),
+    .SUBTRACT (1'b0)
+  ) u_real (
+    .multiplicand_first  (operand_a[15:0]),
+    .multiplier_first    (operand_b[15:0]),
+    .multiplicand_second (operand_a[31:16]),
+    .multiplier_second   (operand_b[31:16]),
+    .sum                 (rows_real_sum),
+    .carry               (rows_real_carry)
+  );
+
+  panel_booth_dot #(
+    .WIDTH    (ROW_BITS),
+    .SUBTRACT (1'b1)
+  ) u_imag (
+    .multiplicand_first  (operand_a[15:0]),
+    .multiplier_first    (operand_b[31:16]),
+    .multiplicand_second (operand_a[31:16]),
+    .multiplier_second   (operand_b[15:0]),
+    .sum                 (rows_imag_sum),
+    .carry               (rows_imag_carry)
+  );
+
   always_ff @(posedge clk) begin
-    sum_real <= (33'(partial_high[0]) <<< 8) + 33'(partial_low[0])
-              + (33'(partial_high[1]) <<< 8) + 33'(partial_low[1]);
-    sum_imag <= (33'(partial_high[2]) <<< 8) + 33'(partial_low[2])
-              - (33'(partial_high[3]) <<< 8) - 33'(partial_low[3]);
-    sum_control <= product_control;
+    real_sum <= rows_real_sum;
+    real_carry <= rows_real_carry;
+    imag_sum <= rows_imag_sum;
+    imag_carry <= rows_imag_carry;
+    sum_control <= operand_control;
   end
 
-  // accumulate, edge 6
+  // accumulate, edge 5
   logic signed [ACC_BITS-1:0] lower_real;
   logic signed [ACC_BITS-1:0] lower_imag;
   logic signed [ACC_BITS-1:0] upper_real;
   logic signed [ACC_BITS-1:0] upper_imag;
   logic signed [ACC_BITS-1:0] rounding;
+  logic signed [ACC_BITS-1:0] start;
   logic signed [ACC_BITS-1:0] base_real;
   logic signed [ACC_BITS-1:0] base_imag;
   logic signed [ACC_BITS-1:0] next_real;
   logic signed [ACC_BITS-1:0] next_imag;
 
-  // the first term of a sum is added to the rounding constant in place of
-  // zero, so the final sum only needs its bits picked out
+  // a sum starts from its rounding constant less the bias of its 32 terms,
+  // so the final sum only needs its bits picked out. Every sum has exactly
+  // one term per antenna.
   assign rounding = sum_control.gram ? ACC_BITS'(1 << (GRAM_LINK_SHIFT - 1)) : ACC_BITS'(1 << (MF_LINK_SHIFT - 1));
+  assign start = rounding - ACC_BITS'(ANTENNAS) * ROW_BIAS;
 
   always_comb begin
     base_real = sum_control.half ? upper_real : lower_real;
     base_imag = sum_control.half ? upper_imag : lower_imag;
     if (sum_control.first) begin
-      base_real = rounding;
-      base_imag = rounding;
+      base_real = start;
+      base_imag = start;
     end
   end
 
-  assign next_real = base_real + ACC_BITS'(sum_real);
-  assign next_imag = base_imag + ACC_BITS'(sum_imag);
+  assign next_real = base_real + ACC_BITS'(real_sum) + ACC_BITS'(real_carry);
+  assign next_imag = base_imag + ACC_BITS'(imag_sum) + ACC_BITS'(imag_carry);
 
   always_ff @(posedge clk) begin
     if (sum_valid && !sum_control.half) begin
@@ -161,7 +163,7 @@ module panel_lane
     end
   end
 
-  // result, edge 7
+  // result, edge 6
   logic finish_valid;
   logic finish_gram;
   logic finish_half;
@@ -215,14 +217,12 @@ module panel_lane
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       operand_valid <= 1'b0;
-      product_valid <= 1'b0;
       sum_valid <= 1'b0;
       finish_valid <= 1'b0;
       result_done <= 1'b0;
     end else begin
       operand_valid <= read_valid;
-      product_valid <= operand_valid;
-      sum_valid <= product_valid;
+      sum_valid <= operand_valid;
       finish_valid <= sum_valid && sum_control.last;
       result_done <= finish_valid && (finish_gram || finish_half);
     end
