@@ -45,8 +45,8 @@ module node_combiner
   localparam int GRAM_DEPTH = 4;
 
   // link pairs (a, b) with a < b
-  localparam logic [1:0] PAIR_A [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
-  localparam logic [1:0] PAIR_B [PAIRS] = '{2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3};
+  localparam logic [2*PAIRS-1:0] PAIR_A = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [2*PAIRS-1:0] PAIR_B = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
   function automatic int pair_of(input int a, input int b);
     if (a == 0) begin
@@ -58,14 +58,14 @@ module node_combiner
     return 5;
   endfunction
 
-  // link state: word position, pairwise lead and resynchronisation
+  // link state: word position, pairwise distance and resynchronisation
   logic [PANELS-1:0][6:0] position;
-  logic [PAIRS-1:0][8:0]  lead;
+  logic [PAIRS-1:0][8:0]  distance;
   logic [PANELS-1:0]      discard;
   logic [1:0]             rr_next;
 
-  // a link's next word is in use by m links ahead of it; a leader may not
-  // open a word while the slowest link is 128 words behind
+  // a beat adds to a word that the links ahead of it have opened; the
+  // front link may not open a word while the slowest link is 128 words behind
   logic [PANELS-1:0] fresh;
   logic [PANELS-1:0] complete;
   logic [PANELS-1:0] full;
@@ -79,15 +79,15 @@ module node_combiner
         if (m != l) begin
           logic       ahead;
           logic       at_limit;
-          logic [8:0] pair_lead;
+          logic [8:0] pair_distance;
           if (l < m) begin
-            pair_lead = lead[pair_of(l, m)];
-            ahead     = pair_lead[8];
-            at_limit  = (pair_lead == 9'h080);
+            pair_distance = distance[pair_of(l, m)];
+            ahead         = pair_distance[8];
+            at_limit      = (pair_distance == 9'h080);
           end else begin
-            pair_lead = lead[pair_of(m, l)];
-            ahead     = !pair_lead[8] && (pair_lead != 9'h000);
-            at_limit  = (pair_lead == 9'h180);
+            pair_distance = distance[pair_of(m, l)];
+            ahead         = !pair_distance[8] && (pair_distance != 9'h000);
+            at_limit      = (pair_distance == 9'h180);
           end
           if (ahead) begin
             fresh[l] = 1'b0;
@@ -161,7 +161,7 @@ module node_combiner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position  <= '0;
-      lead      <= '0;
+      distance      <= '0;
       discard   <= '1;
       rr_next   <= '0;
       psum_drop <= 1'b0;
@@ -172,16 +172,16 @@ module node_combiner
       end
       if (abort) begin
         position <= '0;
-        lead     <= '0;
+        distance     <= '0;
         discard  <= '1;
       end else if (accept) begin
         position[granted] <= position[granted] + 7'd1;
         discard[granted]  <= 1'b0;
         for (int k = 0; k < PAIRS; k++) begin
-          if (granted == PAIR_A[k]) begin
-            lead[k] <= lead[k] + 9'd1;
-          end else if (granted == PAIR_B[k]) begin
-            lead[k] <= lead[k] - 9'd1;
+          if (granted == PAIR_A[2*k +: 2]) begin
+            distance[k] <= distance[k] + 9'd1;
+          end else if (granted == PAIR_B[2*k +: 2]) begin
+            distance[k] <= distance[k] - 9'd1;
           end
         end
       end

@@ -32,22 +32,22 @@ module node_ep_core (
   output logic [1:0]      ep_busy
 );
 
-  // Rows start every fourth cycle, alternating between the lanes, and slot g
-  // starts its row when the rotation count equals 4g. Every step below sits
-  // at a fixed offset from its row start, so its slot follows from the count.
+  // rows start every fourth cycle, alternating between the lanes, and slot g
+  // starts its row when the rotation count equals 4g; every step below sits
+  // at a fixed offset from its row start, which gives its slot
   localparam int T_ISSUE = -10;
   localparam int T_ROW_DATA = -9;
   localparam int T_LOAD = -1;
   localparam int T_SPREAD = 2;
   localparam int T_RHS = 3;
   localparam int T_ACC = 10;
-  localparam int T_SOLUTION = 14;
-  localparam int T_SOFT = 21;
-  localparam int T_REREAD = 29;
-  localparam int T_REREAD_DATA = 30;
-  localparam int T_WEIGHT = 32;
-  localparam int T_DAMPING = 36;
-  localparam int T_CAVITY_WRITE = 44;
+  localparam int T_SOLUTION = 15;
+  localparam int T_SOFT = 25;
+  localparam int T_REREAD = 37;
+  localparam int T_WEIGHT = 37;
+  localparam int T_REREAD_DATA = 38;
+  localparam int T_DAMPING = 41;
+  localparam int T_CAVITY_WRITE = 51;
   localparam int DEPTH = T_CAVITY_WRITE - T_ISSUE;
 
   // an admission is written out within this many cycles of its decision
@@ -90,28 +90,53 @@ module node_ep_core (
   logic [15:0]      slot_last;
   logic [15:0]      slot_abort;
   logic [2:0]       slot_number [16];
-  logic [15:0]      slot_noise_var [16];
-  logic [8:0]       slot_damping [16];
+  logic [3:0]       admit_slot;
+  logic             activate;
 
-  function automatic logic [3:0] row_of(logic [3:0] next_row);
-    return next_row - 4'd1;
-  endfunction
+  // row issue; each row carries its index, gram entry and parity down the
+  // pipeline, so that no step looks up slot state by a counted slot number
+  logic [3:0]       issue_slot;
+  logic             issue;
+  logic [DEPTH:0]   row_valid;
+  logic [DEPTH:0][3:0] row_index;
+  logic [DEPTH:0]   row_entry;
+  logic [DEPTH:0]   row_parity;
 
-  // row issue and validity along the pipeline
-  logic [3:0]   issue_slot;
-  logic         issue;
-  logic [DEPTH:0] row_valid;
+  // the issue is decided a cycle ahead, counting a slot that turns active now
+  logic [3:0] issue_slot_next;
+  logic       issue_next;
 
   assign issue_slot = slot_at(rotation, T_ISSUE);
-  assign issue = aligned(rotation, T_ISSUE) && slot_active[issue_slot];
-  assign row_valid[0] = issue;
+  assign issue_slot_next = slot_at(rotation, T_ISSUE - 1);
+  assign issue_next = aligned(rotation, T_ISSUE - 1)
+                    && (slot_active[issue_slot_next] || (activate && admit_slot == issue_slot_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_valid[DEPTH:1] <= '0;
+      issue <= 1'b0;
     end else begin
-      row_valid[DEPTH:1] <= row_valid[DEPTH-1:0];
+      issue <= issue_next;
     end
+  end
+  logic [DEPTH:1]      valid_pipe;
+  logic [DEPTH:1][3:0] index_pipe;
+  logic [DEPTH:1]      entry_pipe;
+  logic [DEPTH:1]      parity_pipe;
+
+  assign row_valid = {valid_pipe, issue};
+  assign row_index = {index_pipe, slot_next_row[issue_slot]};
+  assign row_entry = {entry_pipe, slot_entry[issue_slot]};
+  assign row_parity = {parity_pipe, slot_parity[issue_slot]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= row_valid[DEPTH-1:0];
+    end
+    index_pipe <= row_index[DEPTH-1:0];
+    entry_pipe <= row_entry[DEPTH-1:0];
+    parity_pipe <= row_parity[DEPTH-1:0];
   end
 
   function automatic int stage(int offset);
@@ -119,16 +144,11 @@ module node_ep_core (
   endfunction
 
   // slot of each step and the row it is working on
-  logic [3:0] data_slot;
   logic [3:0] load_slot;
-  logic [3:0] spread_slot;
   logic [3:0] acc_slot;
   logic [3:0] solution_slot;
   logic [3:0] soft_slot;
-  logic [3:0] weight_slot;
   logic [3:0] reread_slot;
-  logic [3:0] cavity_data_slot;
-  logic [3:0] damping_slot;
   logic [3:0] cavity_write_slot;
   logic [3:0] data_row;
   logic [3:0] load_row;
@@ -138,24 +158,19 @@ module node_ep_core (
   logic [3:0] cavity_data_row;
   logic [3:0] cavity_write_row;
 
-  assign data_slot = slot_at(rotation, T_ROW_DATA);
   assign load_slot = slot_at(rotation, T_LOAD);
-  assign spread_slot = slot_at(rotation, T_SPREAD);
   assign acc_slot = slot_at(rotation, T_ACC);
   assign solution_slot = slot_at(rotation, T_SOLUTION);
   assign soft_slot = slot_at(rotation, T_SOFT);
-  assign weight_slot = slot_at(rotation, T_WEIGHT);
   assign reread_slot = slot_at(rotation, T_REREAD);
-  assign cavity_data_slot = slot_at(rotation, T_REREAD_DATA);
-  assign damping_slot = slot_at(rotation, T_DAMPING);
   assign cavity_write_slot = slot_at(rotation, T_CAVITY_WRITE);
-  assign data_row = row_of(slot_next_row[data_slot]);
-  assign load_row = row_of(slot_next_row[load_slot]);
-  assign solution_row = row_of(slot_next_row[solution_slot]);
-  assign soft_row = row_of(slot_next_row[soft_slot]);
-  assign reread_row = row_of(slot_next_row[reread_slot]);
-  assign cavity_data_row = row_of(slot_next_row[cavity_data_slot]);
-  assign cavity_write_row = row_of(slot_next_row[cavity_write_slot]);
+  assign data_row = row_index[stage(T_ROW_DATA)];
+  assign load_row = row_index[stage(T_LOAD)];
+  assign solution_row = row_index[stage(T_SOLUTION)];
+  assign soft_row = row_index[stage(T_SOFT)];
+  assign reread_row = row_index[stage(T_REREAD)];
+  assign cavity_data_row = row_index[stage(T_REREAD_DATA)];
+  assign cavity_write_row = row_index[stage(T_CAVITY_WRITE)];
 
   logic row_load;
   logic cavity_keep;
@@ -192,8 +207,7 @@ module node_ep_core (
   logic            cache_load;
   logic            cache_load_entry;
   logic [4:0]      cache_load_word;
-  logic [1:0]      lane_gram_entry;
-  logic [1:0][5:0] lane_gram_index;
+  logic [1:0][71:0] lane_gram_select;
   logic [1:0][31:0] lane_gram_value;
   logic [1:0]      diag_entry;
   logic [1:0][2:0] diag_layer;
@@ -206,17 +220,16 @@ module node_ep_core (
     .load_entry (cache_load_entry),
     .load_word  (cache_load_word),
     .load_data  (gram_rd_data),
-    .lane_entry (lane_gram_entry),
-    .lane_index (lane_gram_index),
+    .lane_select (lane_gram_select),
     .lane_value (lane_gram_value),
     .diag_entry (diag_entry),
     .diag_layer (diag_layer),
     .diag_value (diag_value)
   );
 
-  assign diag_entry[0] = slot_entry[data_slot];
+  assign diag_entry[0] = row_entry[stage(T_ROW_DATA)];
   assign diag_layer[0] = data_row[2:0];
-  assign diag_entry[1] = slot_entry[cavity_data_slot];
+  assign diag_entry[1] = row_entry[stage(T_REREAD_DATA)];
   assign diag_layer[1] = cavity_data_row[2:0];
 
   // regularized diagonal of the row; the sum stays below 2^17, so the
@@ -227,7 +240,7 @@ module node_ep_core (
     row_precision <= {2'b00, diag_value[0][15] ? 16'd0 : diag_value[0]} + {2'b00, store_rd_data[47:32]};
   end
 
-  // shared reciprocal: q requests in cycles 0 mod 4, 4h in 1, 16 ec in 2
+  // shared reciprocal: q requests in cycles 0 mod 4, 4h in 2, 16 ec in 3
   logic [19:0] recip_divisor;
   logic [17:0] recip_quotient;
   logic [17:0] variance_divisor;
@@ -235,9 +248,9 @@ module node_ep_core (
 
   always_comb begin
     case (rotation[1:0])
-      2'd0: recip_divisor = {2'b00, row_precision};
-      2'd1: recip_divisor = {2'b00, variance_divisor};
-      default: recip_divisor = cavity_divisor;
+      2'd2: recip_divisor = {2'b00, variance_divisor};
+      2'd3: recip_divisor = cavity_divisor;
+      default: recip_divisor = {2'b00, row_precision};
     endcase
   end
 
@@ -250,10 +263,11 @@ module node_ep_core (
   // right-hand side held for the first accumulate of the lanes
   logic [5:0]  start_row_data;
   logic [5:0]  start_rhs;
+  logic [31:0] rhs_read;
   logic [31:0] rhs_held;
 
   assign start_row_data = row_start(rotation, T_ROW_DATA);
-  assign start_rhs = row_start(rotation, T_RHS);
+  assign start_rhs = row_start(rotation, T_RHS - 1);
 
   node_ep_hold #(.WIDTH(32), .DEPTH(4)) u_rhs_hold (
     .clk         (clk),
@@ -261,8 +275,12 @@ module node_ep_core (
     .write_index (start_row_data[3:2]),
     .write_data  (store_rd_data[31:0]),
     .read_index  (start_rhs[3:2]),
-    .read_data   (rhs_held)
+    .read_data   (rhs_read)
   );
+
+  always_ff @(posedge clk) begin
+    rhs_held <= rhs_read;
+  end
 
   // solve lanes
   logic signed [39:0] lane_acc_re [2];
@@ -280,9 +298,8 @@ module node_ep_core (
       .row_slot    (load_slot[3:1]),
       .row_layer   (load_row[2:0]),
       .row_second  (load_row[3]),
-      .row_entry   (slot_entry[load_slot]),
-      .gram_entry  (lane_gram_entry[l]),
-      .gram_index  (lane_gram_index[l]),
+      .row_entry   (row_entry[stage(T_LOAD)]),
+      .gram_select (lane_gram_select[l]),
       .gram_value  (lane_gram_value[l]),
       .rhs         (rhs_held),
       .acc_re      (lane_acc_re[l]),
@@ -306,9 +323,9 @@ module node_ep_core (
     .clk              (clk),
     .rotation         (rotation),
     .recip            (recip_quotient),
-    .noise_var_spread (slot_noise_var[spread_slot]),
-    .noise_var_weight (slot_noise_var[weight_slot]),
-    .damping          (slot_damping[damping_slot]),
+    .noise_var_spread (prm_noise_var[row_parity[stage(T_SPREAD)]]),
+    .noise_var_weight (prm_noise_var[row_parity[stage(T_WEIGHT)]]),
+    .damping          (prm_damping[row_parity[stage(T_DAMPING)]]),
     .acc_re           (lane_acc_re[acc_slot[0]]),
     .acc_im           (lane_acc_im[acc_slot[0]]),
     .rhs              (store_rd_data[31:0]),
@@ -329,7 +346,6 @@ module node_ep_core (
 
   admit_state_t admit_state;
   logic        admit_ready;
-  logic [3:0]  admit_slot;
   logic [2:0]  admit_received;
   logic [3:0]  admit_written;
   logic        admit_draining;
@@ -342,44 +358,22 @@ module node_ep_core (
   logic [6:0]  admit_wait;
   logic        admit_pending;
   logic        admit_complete;
-  logic        activate;
 
-  // Free slot whose row issue comes first once the admission is written.
-  // First rows are kept at least 15 turns (60 cycles) apart, so that no two
+  // free slot whose row issue comes first once the admission is written;
+  // first rows are kept at least 15 turns (60 cycles) apart, so that no two
   // subcarrier-symbols finish within one readout and admission of each other
-  // and the rotation settles at one subcarrier-symbol every 64 cycles.
+  // and the rotation settles at one subcarrier-symbol every 64 cycles
   localparam int SPACING = 15;
 
   logic [5:0]  start_search;
-  logic [3:0]  search_base;
   logic        search_advance;
   logic [4:0]  spacing;
-  logic [31:0] free_twice;
-  logic [15:0] free_rotated;
-  logic [15:0] free_allowed;
   logic        free_found;
   logic [3:0]  free_offset;
   logic [3:0]  free_slot;
 
   assign start_search = row_start(rotation, T_ISSUE - ADMIT_LEAD - 3);
-  assign search_base = start_search[5:2];
   assign search_advance = start_search[1:0] == 2'b11;
-  assign free_twice = {~slot_occupied, ~slot_occupied} >> search_base;
-  assign free_rotated = free_twice[15:0];
-  assign free_allowed = spacing[4] ? 16'd0 : free_rotated & (16'hffff << spacing[3:0]);
-
-  always_comb begin
-    free_found = 1'b0;
-    free_offset = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (free_allowed[i]) begin
-        free_found = 1'b1;
-        free_offset = 4'(i);
-      end
-    end
-  end
-
-  assign free_slot = search_base + free_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,6 +383,43 @@ module node_ep_core (
     end else if (search_advance && spacing != 5'd0) begin
       spacing <= spacing - 5'd1;
     end
+  end
+
+  // the search runs a cycle ahead and is registered; two admissions are
+  // never decided in consecutive cycles, so its result is never stale
+  logic [5:0]  start_search_next;
+  logic [3:0]  base_next;
+  logic [4:0]  spacing_next;
+  logic [31:0] free_twice;
+  logic [15:0] free_allowed;
+  logic        found_next;
+  logic [3:0]  offset_next;
+
+  assign start_search_next = row_start(rotation, T_ISSUE - ADMIT_LEAD - 4);
+  assign base_next = start_search_next[5:2];
+  assign spacing_next = (search_advance && spacing != 5'd0) ? spacing - 5'd1 : spacing;
+  assign free_twice = {~slot_occupied, ~slot_occupied} >> base_next;
+  assign free_allowed = spacing_next[4] ? 16'd0 : free_twice[15:0] & (16'hffff << spacing_next[3:0]);
+
+  always_comb begin
+    found_next = 1'b0;
+    offset_next = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (free_allowed[i]) begin
+        found_next = 1'b1;
+        offset_next = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_found <= 1'b0;
+    end else begin
+      free_found <= found_next;
+    end
+    free_offset <= offset_next;
+    free_slot <= base_next + offset_next;
   end
 
   // cache lookup for the subcarrier-symbol at the head of the stream
@@ -401,6 +432,7 @@ module node_ep_core (
   logic        hit_entry;
   logic        group_ready;
   logic        head_waiting;
+  logic [15:0] ready_flat;
 
   always_comb begin
     entry_used = '0;
@@ -417,8 +449,9 @@ module node_ep_core (
 
   assign hit = |entry_hit;
   assign hit_entry = entry_hit[1];
-  logic [15:0] ready_flat;
 
+  // read through a flat copy, since Icarus takes no variable index into a
+  // two-dimensional packed port
   assign ready_flat = gram_ready;
   assign group_ready = ready_flat[{mf_parity, mf_group}];
   assign head_waiting = admit_state == ADMIT_IDLE && !admit_ready && mf_valid && mf_layer == 3'd0 && !abort && group_ready;
@@ -445,11 +478,15 @@ module node_ep_core (
 
   assign mf_ready = admit_ready && rst_n;
 
+  // d = (s2 410) / 2^12 is first written two cycles after the decision
+  logic [15:0] admit_noise_var;
+
   always_ff @(posedge clk) begin
     if (admit_start) begin
       admit_slot <= free_slot;
-      admit_regularizer <= 16'((prm_noise_var[mf_parity] * 26'd410) >> 12);
+      admit_noise_var <= prm_noise_var[mf_parity];
     end
+    admit_regularizer <= 16'((admit_noise_var * 26'd410) >> 12);
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_admit_word
@@ -505,8 +542,8 @@ module node_ep_core (
   assign admit_write = admit_draining && admit_written < admit_arrived && !soft_write && !cavity_write;
   assign admit_done = admit_write && admit_written == 4'd7;
 
-  // A slot turns active no earlier than 60 cycles before its planned first
-  // row, or it would start at its turn before, ahead of older rows.
+  // a slot turns active no earlier than 60 cycles before its planned first
+  // row, or it would start at its turn before, ahead of older rows
   localparam int ACTIVATE_WINDOW = 60;
 
   assign activate = admit_pending && admit_complete && admit_wait <= 7'(ACTIVATE_WINDOW);
@@ -703,29 +740,6 @@ module node_ep_core (
     end
   end
 
-  // parameters of each slot, kept for its whole residence
-  for (genvar g = 0; g < 16; g++) begin : g_slot_parameters
-    logic parameter_clk;
-
-    epd_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (admit_start && free_slot == 4'(g)),
-      .scan_en (scan_en),
-      .gclk    (parameter_clk)
-    );
-
-    logic [15:0] noise_var;
-    logic [8:0]  damping;
-
-    always_ff @(posedge parameter_clk) begin
-      noise_var <= prm_noise_var[mf_parity];
-      damping <= prm_damping[mf_parity];
-    end
-
-    assign slot_noise_var[g] = noise_var;
-    assign slot_damping[g] = damping;
-  end
-
   // readout
   logic [3:0]  head_slot;
   logic        output_read;
@@ -734,13 +748,27 @@ module node_ep_core (
 
   assign fixed_read = issue || reread;
 
+  // completion of the oldest slot, a cycle late; the readout waits a cycle
+  // after each retire for it to follow the new head
+  logic head_valid;
+  logic head_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_complete <= 1'b0;
+    end else begin
+      head_complete <= head_valid && slot_soft_count[head_slot] == 4'd8 && !retire;
+    end
+  end
+
   node_ep_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
     .push          (admit_start),
     .push_slot     (free_slot),
+    .head_valid    (head_valid),
     .head_slot     (head_slot),
-    .head_complete (slot_soft_count[head_slot] == 4'd8),
+    .head_complete (head_complete),
     .head_abort    (slot_abort[head_slot] || (abort && slot_occupied[head_slot])),
     .head_first    (slot_first[head_slot]),
     .head_number   (slot_number[head_slot]),
@@ -765,7 +793,7 @@ module node_ep_core (
   always_comb begin
     store_rd_en = 1'b1;
     if (issue) begin
-      store_rd_addr = {issue_slot, slot_next_row[issue_slot][2:0]};
+      store_rd_addr = {issue_slot, row_index[0][2:0]};
     end else if (reread) begin
       store_rd_addr = {reread_slot, reread_row[2:0]};
     end else begin
@@ -797,7 +825,7 @@ module node_ep_core (
       assert (!issue || rotation[1:0] == 2'd2);
       assert (!reread || rotation[1:0] == 2'd1);
       assert (!soft_write || rotation[1:0] == 2'd1);
-      assert (!cavity_write || rotation[1:0] == 2'd0);
+      assert (!cavity_write || rotation[1:0] == 2'd3);
       assert (!(output_read && fixed_read));
       assert (!(admit_write && (soft_write || cavity_write)));
       assert (!(store_rd_en && store_wr_en && store_rd_addr == store_wr_addr));

@@ -5,8 +5,7 @@ module node_ep_gram_cache (
   input  logic            load_entry,
   input  logic [4:0]      load_word,
   input  logic [63:0]     load_data,
-  input  logic [1:0]      lane_entry,
-  input  logic [1:0][5:0] lane_index,
+  input  logic [1:0][71:0] lane_select,
   output logic [1:0][31:0] lane_value,
   input  logic [1:0]      diag_entry,
   input  logic [1:0][2:0] diag_layer,
@@ -61,7 +60,17 @@ module node_ep_gram_cache (
     logic [5:0]  diagonal;
     logic [31:0] diagonal_element;
 
-    assign lane_value[p] = element(word[lane_entry[p]][lane_index[p][5:1]], lane_index[p][0]);
+    always_comb begin
+      lane_value[p] = '0;
+      for (int e = 0; e < 2; e++) begin
+        for (int k = 0; k < 2 * WORDS; k++) begin
+          if (lane_select[p][36*e + k]) begin
+            lane_value[p] = lane_value[p] | element(word[e][k / 2], 1'(k % 2));
+          end
+        end
+      end
+    end
+
     assign diagonal = diagonal_index(diag_layer[p]);
     assign diagonal_element = element(word[diag_entry[p]][diagonal[5:1]], diagonal[0]);
     assign diag_value[p] = diagonal_element[15:0];

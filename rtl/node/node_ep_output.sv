@@ -3,6 +3,7 @@ module node_ep_output (
   input  logic        rst_n,
   input  logic        push,
   input  logic [3:0]  push_slot,
+  output logic        head_valid,
   output logic [3:0]  head_slot,
   input  logic        head_complete,
   input  logic        head_abort,
@@ -59,6 +60,7 @@ module node_ep_output (
     end
   end
 
+  assign head_valid = order_count != 5'd0;
   assign head_slot = order[order_head];
 
   // readout, one layer a free read cycle
@@ -71,7 +73,7 @@ module node_ep_output (
 
   assign pop = so_valid && so_ready;
   assign credit = buffer_count + 2'(pending) - 2'(pop);
-  assign read = rst_n && order_count != 5'd0 && head_complete && port_free && credit < 2'd2;
+  assign read = rst_n && head_valid && head_complete && port_free && credit < 2'd2;
   assign read_address = {head_slot, read_layer};
   assign retire = read && read_layer == 3'd7;
   assign retire_slot = head_slot;
@@ -111,13 +113,25 @@ module node_ep_output (
   end
 
   // two-entry output buffer
-  logic [55:0] buffer [2];
+  logic [47:0] buffer_data [2];
+  logic [7:0]  buffer_flags [2];
   logic        buffer_write;
   logic        buffer_read;
 
+  // the flag fields are reset, so that no flag output is unknown while idle
   always_ff @(posedge clk) begin
     if (pending) begin
-      buffer[buffer_write] <= {pending_number, pending_first, pending_abort, pending_layer, read_data[47:0]};
+      buffer_data[buffer_write] <= read_data[47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!rst_n) begin
+        buffer_flags[e] <= '0;
+      end else if (pending && buffer_write == 1'(e)) begin
+        buffer_flags[e] <= {pending_number, pending_first, pending_abort, pending_layer};
+      end
     end
   end
 
@@ -138,12 +152,12 @@ module node_ep_output (
   end
 
   assign so_valid = rst_n && buffer_count != 2'd0;
-  assign so_mean = buffer[buffer_read][31:0];
-  assign so_var = buffer[buffer_read][47:32];
-  assign so_layer = buffer[buffer_read][50:48];
-  assign so_last = buffer[buffer_read][50:48] == 3'd7;
-  assign so_abort = buffer[buffer_read][51];
-  assign so_slot_start = buffer[buffer_read][52];
-  assign so_slot_num = buffer[buffer_read][55:53];
+  assign so_mean = buffer_data[buffer_read][31:0];
+  assign so_var = buffer_data[buffer_read][47:32];
+  assign so_layer = buffer_flags[buffer_read][2:0];
+  assign so_last = buffer_flags[buffer_read][2:0] == 3'd7;
+  assign so_abort = buffer_flags[buffer_read][3];
+  assign so_slot_start = buffer_flags[buffer_read][4];
+  assign so_slot_num = buffer_flags[buffer_read][7:5];
 
 endmodule

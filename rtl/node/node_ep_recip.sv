@@ -9,56 +9,69 @@ module node_ep_recip (
   localparam logic [19:0] LIMIT = 20'd1024;
 
   logic [19:0] stage_divisor   [STAGES];
+  logic [21:0] stage_triple    [STAGES];
   logic [19:0] stage_remainder [STAGES];
   logic [17:0] stage_quotient  [STAGES];
   logic        stage_saturate  [STAGES];
 
-  function automatic logic [20:0] divide_step(logic [19:0] remainder, logic [19:0] divisor_value);
-    logic [20:0] doubled;
-    logic [21:0] difference;
-    doubled = {remainder, 1'b0};
-    difference = {1'b0, doubled} - {2'b00, divisor_value};
-    if (difference[21]) begin
-      return {1'b0, doubled[19:0]};
+  // radix-4 step with the three trial subtractions side by side, so that a
+  // stage is one subtraction deep; the remainder stays below the divisor
+  function automatic logic [21:0] divide_step(logic [19:0] remainder, logic [19:0] divisor_value,
+                                              logic [21:0] triple);
+    logic [21:0] shifted;
+    logic [22:0] minus_one;
+    logic [22:0] minus_two;
+    logic [22:0] minus_three;
+    shifted = {remainder, 2'b00};
+    minus_one = {1'b0, shifted} - {3'b000, divisor_value};
+    minus_two = {1'b0, shifted} - {2'b00, divisor_value, 1'b0};
+    minus_three = {1'b0, shifted} - {1'b0, triple};
+    if (!minus_three[22]) begin
+      return {2'd3, minus_three[19:0]};
     end
-    return {1'b1, difference[19:0]};
+    if (!minus_two[22]) begin
+      return {2'd2, minus_two[19:0]};
+    end
+    if (!minus_one[22]) begin
+      return {2'd1, minus_one[19:0]};
+    end
+    return {2'd0, shifted[19:0]};
   endfunction
 
   // input register
   always_ff @(posedge clk) begin
     stage_divisor[0] <= divisor;
+    stage_triple[0] <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
     stage_remainder[0] <= LIMIT;
     stage_quotient[0] <= '0;
     stage_saturate[0] <= (divisor <= LIMIT);
   end
 
-  // quotient bits 17 down to 0
+  // quotient bits 17 down to 2
   for (genvar s = 1; s < STAGES; s++) begin : g_stage
-    logic [20:0] first_step;
-    logic [20:0] second_step;
+    logic [21:0] step;
 
-    assign first_step = divide_step(stage_remainder[s-1], stage_divisor[s-1]);
-    assign second_step = divide_step(first_step[19:0], stage_divisor[s-1]);
+    assign step = divide_step(stage_remainder[s-1], stage_divisor[s-1], stage_triple[s-1]);
 
     always_ff @(posedge clk) begin
       stage_divisor[s] <= stage_divisor[s-1];
-      stage_remainder[s] <= second_step[19:0];
-      stage_quotient[s] <= {stage_quotient[s-1][15:0], first_step[20], second_step[20]};
+      stage_triple[s] <= stage_triple[s-1];
+      stage_remainder[s] <= step[19:0];
+      stage_quotient[s] <= {stage_quotient[s-1][15:0], step[21:20]};
       stage_saturate[s] <= stage_saturate[s-1];
     end
   end
 
-  logic [20:0] last_first_step;
-  logic [20:0] last_second_step;
+  // bits 1 and 0
+  logic [21:0] last_step;
 
-  assign last_first_step = divide_step(stage_remainder[STAGES-1], stage_divisor[STAGES-1]);
-  assign last_second_step = divide_step(last_first_step[19:0], stage_divisor[STAGES-1]);
+  assign last_step = divide_step(stage_remainder[STAGES-1], stage_divisor[STAGES-1], stage_triple[STAGES-1]);
 
   always_ff @(posedge clk) begin
     if (stage_saturate[STAGES-1]) begin
       quotient <= '1;
     end else begin
-      quotient <= {stage_quotient[STAGES-1][15:0], last_first_step[20], last_second_step[20]};
+      quotient <= {stage_quotient[STAGES-1][15:0], last_step[21:20]};
     end
   end
 

@@ -7,8 +7,7 @@ module node_ep_solve_lane (
   input  logic [2:0]         row_layer,
   input  logic               row_second,
   input  logic               row_entry,
-  output logic               gram_entry,
-  output logic [5:0]         gram_index,
+  output logic [71:0]        gram_select,
   input  logic [31:0]        gram_value,
   input  logic [31:0]        rhs,
   output logic signed [39:0] acc_re,
@@ -91,14 +90,31 @@ module node_ep_solve_lane (
   logic       context_second;
   logic       context_entry;
   logic [2:0] select_column;
+  logic [7:0] select_slot;
+  logic [7:0] select_layer;
   logic       select_conjugate;
   logic [2:0] next_step;
   logic [2:0] next_layer;
   logic [2:0] next_column;
+  logic       next_entry;
+  logic [6:0] next_position;
 
   assign next_step = row_load ? 3'd0 : row_step + 3'd1;
   assign next_layer = row_load ? row_layer : context_layer;
   assign next_column = column(next_layer, next_step);
+  assign next_entry = row_load ? row_entry : context_entry;
+
+  // one select bit for each element of both cache entries
+  always_comb begin
+    if (next_column < next_layer) begin
+      next_position = 7'(triangle_index(next_column, next_layer));
+    end else begin
+      next_position = 7'(triangle_index(next_layer, next_column));
+    end
+    if (next_entry) begin
+      next_position = next_position + 7'd36;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,14 +130,12 @@ module node_ep_solve_lane (
     if (row_load || row_active) begin
       row_step <= next_step;
       select_column <= next_column;
+      select_layer <= 8'd1 << next_column;
       select_conjugate <= next_column < next_layer;
-      if (next_column < next_layer) begin
-        gram_index <= triangle_index(next_column, next_layer);
-      end else begin
-        gram_index <= triangle_index(next_layer, next_column);
-      end
+      gram_select <= 72'd1 << next_position;
     end
     if (row_load) begin
+      select_slot <= 8'd1 << row_slot;
       context_slot <= row_slot;
       context_layer <= row_layer;
       context_second <= row_second;
@@ -129,21 +143,59 @@ module node_ep_solve_lane (
     end
   end
 
-  assign gram_entry = context_entry;
-
   // operand registers
   logic        select_written;
-  logic [31:0] operand_gram;
-  logic [31:0] operand_solution;
   logic        operand_valid;
   logic        operand_first;
   logic        operand_conjugate;
 
   assign select_written = written[context_slot][select_column];
 
+  // one-hot selection keeps the 64-word read to an and-or tree
+  logic [31:0] selected_solution;
+
+  always_comb begin
+    selected_solution = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (select_slot[s] && select_layer[l] && written[s][l]) begin
+          selected_solution = selected_solution | solution[s][l];
+        end
+      end
+    end
+  end
+
+  // complex product by three real multiplies: with M = a + jb and x = c + jd,
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d); b = -Gi for a conjugate,
+  // which only flips the sign of k3
+  logic signed [15:0] gram_re;
+  logic signed [15:0] gram_im;
+  logic signed [15:0] solution_re;
+  logic signed [15:0] solution_im;
+
+  assign gram_re = gram_value[15:0];
+  assign gram_im = gram_value[31:16];
+  assign solution_re = selected_solution[15:0];
+  assign solution_im = selected_solution[31:16];
+
+  logic signed [15:0] operand_gram_re;
+  logic signed [15:0] operand_gram_im;
+  logic signed [16:0] operand_gram_sum;
+  logic signed [15:0] operand_solution_re;
+  logic signed [16:0] operand_solution_difference;
+  logic signed [16:0] operand_solution_sum;
+
   always_ff @(posedge clk) begin
-    operand_gram <= gram_value;
-    operand_solution <= select_written ? solution[context_slot][select_column] : 32'd0;
+    operand_gram_re <= gram_re;
+    operand_gram_im <= gram_im;
+    if (select_conjugate) begin
+      operand_gram_sum <= 17'(gram_re) - 17'(gram_im);
+    end else begin
+      operand_gram_sum <= 17'(gram_re) + 17'(gram_im);
+    end
+    operand_solution_re <= solution_re;
+    operand_solution_difference <= 17'(solution_im) - 17'(solution_re);
+    operand_solution_sum <= 17'(solution_re) + 17'(solution_im);
     operand_conjugate <= select_conjugate;
     operand_first <= row_step == 3'd0;
   end
@@ -164,37 +216,29 @@ module node_ep_solve_lane (
   end
 
   // complex multiply, two stages
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  logic signed [32:0] product_common;
+  logic signed [32:0] product_gram;
+  logic signed [32:0] product_solution;
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_rr (
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_common (
     .clk     (clk),
-    .a       (operand_gram[15:0]),
-    .b       (operand_solution[15:0]),
-    .product (product_rr)
+    .a       (operand_solution_re),
+    .b       (operand_gram_sum),
+    .product (product_common)
   );
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ii (
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_gram (
     .clk     (clk),
-    .a       (operand_gram[31:16]),
-    .b       (operand_solution[31:16]),
-    .product (product_ii)
+    .a       (operand_gram_re),
+    .b       (operand_solution_difference),
+    .product (product_gram)
   );
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ri (
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_solution (
     .clk     (clk),
-    .a       (operand_gram[15:0]),
-    .b       (operand_solution[31:16]),
-    .product (product_ri)
-  );
-
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(16), .LOW_BITS(8)) u_mult_ir (
-    .clk     (clk),
-    .a       (operand_gram[31:16]),
-    .b       (operand_solution[15:0]),
-    .product (product_ir)
+    .a       (operand_gram_im),
+    .b       (operand_solution_sum),
+    .product (product_solution)
   );
 
   logic [1:0] product_valid;
@@ -217,18 +261,17 @@ module node_ep_solve_lane (
   // accumulate, closes in one cycle
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
-  logic signed [39:0] term_ii;
-  logic signed [39:0] term_ir;
+  logic signed [39:0] term_solution;
 
-  assign base_re = product_first[1] ? 40'(signed'(rhs[15:0])) <<< 12 : acc_re;
-  assign base_im = product_first[1] ? 40'(signed'(rhs[31:16])) <<< 12 : acc_im;
-  assign term_ii = product_conjugate[1] ? -40'(product_ii) : 40'(product_ii);
-  assign term_ir = product_conjugate[1] ? -40'(product_ir) : 40'(product_ir);
+  // the sum starts at r 2^12 + 2^11, which carries the rounding of res
+  assign base_re = product_first[1] ? {{12{rhs[15]}}, rhs[15:0], 12'h800} : acc_re;
+  assign base_im = product_first[1] ? {{12{rhs[31]}}, rhs[31:16], 12'h800} : acc_im;
+  assign term_solution = product_conjugate[1] ? -40'(product_solution) : 40'(product_solution);
 
   always_ff @(posedge clk) begin
     if (product_valid[1]) begin
-      acc_re <= base_re - 40'(product_rr) + term_ii;
-      acc_im <= base_im - 40'(product_ri) - term_ir;
+      acc_re <= base_re - 40'(product_common) + term_solution;
+      acc_im <= base_im - 40'(product_common) - 40'(product_gram);
     end
   end
 

@@ -86,12 +86,12 @@ module node_gram_store
   end
 
   // buffer state; a write in the cycle of a release belongs to the next slot
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy       <= '0;
-      gram_ready <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[p]       <= 1'b0;
+        gram_ready[p] <= '0;
+      end else begin
         if (gram_release[p]) begin
           busy[p]       <= 1'b0;
           gram_ready[p] <= '0;

@@ -76,10 +76,14 @@ module node_seq
   logic       abort_q;
   logic [3:0] holdoff;
   logic       abort_event;
+  logic       abort_drain;
   logic       start_next;
 
+  // an abort is held until the ep core has nothing left in flight, because
+  // it frees the gram buffer of an aborted slot only while the abort is raised
   assign abort_event = (|panel_abort_q) || !cfg_rst_n;
-  assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event;
+  assign abort_drain = abort_q && (|ep_busy);
+  assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event && !abort_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,23 +183,32 @@ module node_seq
 
   // panel drop counts restart at every slot start, so a count below the
   // previous one is taken as the new slot's total
-  logic [5:0] chan_drop_sum;
-  logic [5:0] smp_drop_sum;
+  logic [PANELS-1:0][3:0] chan_drop_new;
+  logic [PANELS-1:0][3:0] smp_drop_new;
+  logic [5:0]             chan_drop_sum;
+  logic [5:0]             smp_drop_sum;
+
+  for (genvar panel = 0; panel < PANELS; panel++) begin : g_drop
+    logic [3:0] chan_now;
+    logic [3:0] chan_before;
+    logic [3:0] smp_now;
+    logic [3:0] smp_before;
+
+    assign chan_now    = drop_q[panel][3:0];
+    assign chan_before = drop_prev[panel][3:0];
+    assign smp_now     = drop_q[panel][7:4];
+    assign smp_before  = drop_prev[panel][7:4];
+
+    assign chan_drop_new[panel] = (chan_now >= chan_before) ? chan_now - chan_before : chan_now;
+    assign smp_drop_new[panel]  = (smp_now >= smp_before) ? smp_now - smp_before : smp_now;
+  end
 
   always_comb begin
     chan_drop_sum = '0;
     smp_drop_sum  = '0;
     for (int panel = 0; panel < PANELS; panel++) begin
-      if (drop_q[panel][3:0] >= drop_prev[panel][3:0]) begin
-        chan_drop_sum = chan_drop_sum + 6'(drop_q[panel][3:0] - drop_prev[panel][3:0]);
-      end else begin
-        chan_drop_sum = chan_drop_sum + 6'(drop_q[panel][3:0]);
-      end
-      if (drop_q[panel][7:4] >= drop_prev[panel][7:4]) begin
-        smp_drop_sum = smp_drop_sum + 6'(drop_q[panel][7:4] - drop_prev[panel][7:4]);
-      end else begin
-        smp_drop_sum = smp_drop_sum + 6'(drop_q[panel][7:4]);
-      end
+      chan_drop_sum = chan_drop_sum + 6'(chan_drop_new[panel]);
+      smp_drop_sum  = smp_drop_sum + 6'(smp_drop_new[panel]);
     end
   end
 
