@@ -40,7 +40,7 @@ macros:
 	@python3 flow/setup_macros.py --platform $(PLATFORM_DIR) --out $(BUILD)/macros
 
 # synthesis
-synth-panel: $(PANEL)/synth/1_synth.v
+synth-panel: $(PANEL)/synth/1_synth.v $(PANEL)/synth/counts.txt
 
 $(PANEL)/synth.inputs: FORCE | macros
 	$(call stamp,$@,$(RTL_COMMON) $(RTL_PANEL) flow/epd_panel/config.mk $(BUILD)/macros/macros.sha256)
@@ -54,7 +54,19 @@ $(PANEL)/synth/1_synth.v: $(PANEL)/synth.inputs
 	python3 scripts/check_withdrawn.py $(PANEL)/synth/1_synth.v.tmp
 	mv $(PANEL)/synth/1_synth.v.tmp $@
 
-synth-node: $(NODE)/synth/1_synth.v
+# cells, threshold voltages and flops per clock of each synthesized level
+$(BUILD)/synth_report.inputs: FORCE
+	$(call stamp,$@,flow/synth_report.tcl)
+
+$(PANEL)/synth/counts.txt: $(PANEL)/synth/1_synth.v $(BUILD)/synth_report.inputs
+	NETLIST=$< TOP=epd_panel SDC=constraints/epd_panel.sdc REPORT=$@ \
+	  sta -no_splash -exit flow/synth_report.tcl > $(PANEL)/synth/counts.log 2>&1
+
+$(NODE)/synth/counts.txt: $(NODE)/synth/1_synth.v $(BUILD)/synth_report.inputs
+	NETLIST=$< TOP=epd_node SDC=constraints/epd_node.sdc REPORT=$@ \
+	  sta -no_splash -exit flow/synth_report.tcl > $(NODE)/synth/counts.log 2>&1
+
+synth-node: $(NODE)/synth/1_synth.v $(NODE)/synth/counts.txt
 
 $(NODE)/synth.inputs: FORCE | macros
 	$(call stamp,$@,$(RTL_COMMON) $(RTL_PANEL) $(RTL_NODE) flow/epd_node/config.mk flow/epd_node/canonicalize.tcl $(BUILD)/macros/macros.sha256)
@@ -103,13 +115,19 @@ $(PANEL)/4_1_global.odb: $(PANEL)/global.inputs $(PANEL)/3_pdn.odb
 
 ci-flow: $(PANEL)/4_1_global.odb
 
-place-panel: $(PANEL)/4_place.odb
+place-panel: $(PANEL)/4_place.odb $(PANEL)/reports/4_place.png
 
 $(PANEL)/place.inputs: FORCE | macros
 	$(call stamp,$@,flow/panel/place.tcl $(PANEL_SHARED))
 
 $(PANEL)/4_place.odb: $(PANEL)/place.inputs $(PANEL)/4_1_global.odb
 	$(OPENROAD) flow/panel/place.tcl 2>&1 | tee $(PANEL)/logs/4_place.log
+
+$(PANEL)/image.inputs: FORCE
+	$(call stamp,$@,flow/panel/layout_image.py)
+
+$(PANEL)/reports/4_place.png: $(PANEL)/image.inputs $(PANEL)/4_place.odb
+	$(KLAYOUT) -r flow/panel/layout_image.py -rd boxes=$(PANEL)/reports/4_place.boxes -rd out=$@
 
 # own checks
 check-withdrawn: $(PANEL)/synth/1_synth.v $(NODE)/synth/1_synth.v
@@ -129,6 +147,14 @@ check-scripts: $(PLACED_DB)
 	python3 scripts/check_withdrawn.py tests/cases/withdrawn/good.v $(CHECKS)/good.gds
 	for bad in tests/cases/withdrawn/bad.v $(CHECKS)/bad.gds $(CHECKS)/missing.gds; do \
 	  if python3 scripts/check_withdrawn.py $$bad; then echo "check_withdrawn.py passed $$bad"; exit 1; fi; \
+	done
+	for case in uses_released uses_withdrawn; do \
+	  rm -rf $(CHECKS)/orfs_$$case; \
+	  if $(ORFS) DESIGN_CONFIG=$(CURDIR)/tests/cases/withdrawn/config.mk CASE=$$case WORK_HOME=$(CURDIR)/$(CHECKS)/orfs_$$case \
+	    $(CURDIR)/$(CHECKS)/orfs_$$case/results/asap7/$$case/base/1_2_yosys.v > $(CHECKS)/$$case.synth.log 2>&1; \
+	  then result=built; else result=stopped; fi; \
+	  echo "synthesis of $$case $$result"; \
+	  case $$case$$result in uses_releasedbuilt|uses_withdrawnstopped) ;; *) exit 1;; esac; \
 	done
 	FLOORPLAN_DB=$(PANEL)/2_floorplan.odb PLACED_DB=$(PLACED_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_good.log 2>&1 || { cat $(CHECKS)/floorplan_good.log; exit 1; }

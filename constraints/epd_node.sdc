@@ -6,10 +6,18 @@ if {[info exists ::env(MODE)]} {
 set core_period 1176
 set cfg_period 2352
 set fh_period 2034
+set smp_budget 915
+set chan_budget 470
+set soft_budget 590
+set axil_budget 1290
 if {$mode eq "shift"} {
   set core_period 10000
   set cfg_period 10000
   set fh_period 10000
+  set smp_budget 5000
+  set chan_budget 5000
+  set soft_budget 5000
+  set axil_budget 5000
 }
 
 # core_clk
@@ -46,6 +54,9 @@ if {$mode eq "func"} {
   # shift with the reset synchronisers bypassed
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # the flow's own mode leaves scan_en free and keeps the synchronisers
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # on-chip variation
@@ -97,35 +108,35 @@ foreach port [get_ports {scan_in* scan_out*}] {
 set fh_outside [at_mean_arrival fh_clk]
 set fh_inputs [get_ports {smp*_tdata* smp*_tvalid smp*_tlast smp*_tuser*}]
 set fh_outputs [get_ports smp*_tready]
-set_input_delay {*}$fh_outside -max 915 $fh_inputs
+set_input_delay {*}$fh_outside -max $smp_budget $fh_inputs
 set_input_delay {*}$fh_outside -min 0 $fh_inputs
-set_output_delay {*}$fh_outside -max 915 $fh_outputs
+set_output_delay {*}$fh_outside -max $smp_budget $fh_outputs
 set_output_delay {*}$fh_outside -min 0 $fh_outputs
 
 # north edge channel estimates, core_clk
 set core_outside [at_mean_arrival core_clk]
 set chan_inputs [get_ports {chan*_tdata* chan*_tvalid chan*_tlast chan*_tuser*}]
 set chan_outputs [get_ports chan*_tready]
-set_input_delay {*}$core_outside -max 470 $chan_inputs
+set_input_delay {*}$core_outside -max $chan_budget $chan_inputs
 set_input_delay {*}$core_outside -min 0 $chan_inputs
-set_output_delay {*}$core_outside -max 470 $chan_outputs
+set_output_delay {*}$core_outside -max $chan_budget $chan_outputs
 set_output_delay {*}$core_outside -min 0 $chan_outputs
 
 # south edge soft symbols, core_clk
 set soft_inputs [get_ports soft_tready]
 set soft_outputs [get_ports {soft_tdata* soft_tvalid soft_tlast}]
-set_input_delay {*}$core_outside -max 590 $soft_inputs
+set_input_delay {*}$core_outside -max $soft_budget $soft_inputs
 set_input_delay {*}$core_outside -min 0 $soft_inputs
-set_output_delay {*}$core_outside -max 590 $soft_outputs
+set_output_delay {*}$core_outside -max $soft_budget $soft_outputs
 set_output_delay {*}$core_outside -min 0 $soft_outputs
 
 # south edge AXI4-Lite, cfg_clk
 set cfg_outside [at_mean_arrival cfg_clk]
 set axil_inputs [get_ports {axil_aw* axil_w* axil_bready axil_ar* axil_rready} -filter "direction == input"]
 set axil_outputs [get_ports {axil_aw* axil_w* axil_b* axil_ar* axil_r*} -filter "direction == output"]
-set_input_delay {*}$cfg_outside -max 1290 $axil_inputs
+set_input_delay {*}$cfg_outside -max $axil_budget $axil_inputs
 set_input_delay {*}$cfg_outside -min 0 $axil_inputs
-set_output_delay {*}$cfg_outside -max 1290 $axil_outputs
+set_output_delay {*}$cfg_outside -max $axil_budget $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # scan, half a period of the chain's clock
@@ -143,10 +154,9 @@ foreach domain {core cfg fh} {
 }
 
 # The flow times scan_en as a core_clk input, so that the shift paths get hold
-# repair, and holds test_mode at 0. The input delay of scan_en is 0 because its
-# tree reaches every flop and it has a whole shift period in test.
+# repair. Its input delay is 0 because its tree reaches every flop and it has
+# a whole shift period in test.
 if {$mode eq "flow"} {
-  set_case_analysis 0 [get_ports test_mode]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }

@@ -38,6 +38,9 @@ if {$mode eq "func"} {
   # shift with the reset synchronisers bypassed
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # the flow's own mode leaves scan_en free and keeps the synchronisers
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # on-chip variation
@@ -100,10 +103,9 @@ set_output_delay {*}$fh_outside -max $fh_budget [get_ports $fh_scan_out]
 set_output_delay {*}$fh_outside -min 0 [get_ports $fh_scan_out]
 
 # The flow times scan_en as a core_clk input, so that the shift paths get hold
-# repair, and holds test_mode at 0. The input delay of scan_en is 0 because its
-# tree reaches every flop and it has a whole shift period in test.
+# repair. Its input delay is 0 because its tree reaches every flop and it has
+# a whole shift period in test.
 if {$mode eq "flow"} {
-  set_case_analysis 0 [get_ports test_mode]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   # scan_en changes only while the clocks are stopped, and fh_clk has no

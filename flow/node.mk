@@ -7,7 +7,7 @@ ABSTRACT_STAGE ?= 4_place
 .PHONY: abstract-panel floorplan-node place-node
 
 # panel abstract and timing models, one corner a session
-abstract-panel: $(VIEWS)/epd_panel.lef $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_ff.lib
+abstract-panel: $(VIEWS)/epd_panel.lef $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_tt.lib $(VIEWS)/epd_panel_ff.lib
 
 $(PANEL)/abstract.inputs: FORCE | macros
 	$(call stamp,$@,flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/epd_panel.sdc $(BUILD)/macros/macros.sha256)
@@ -44,13 +44,19 @@ $(NODE)/pdn.inputs: FORCE | macros
 $(NODE)/3_pdn.odb: $(NODE)/pdn.inputs $(NODE)/2_scan.odb
 	$(NODE_OPENROAD) flow/node/pdn.tcl 2>&1 | tee $(NODE)/logs/3_pdn.log
 
-# node placement, scan stitch and setup repair at the slow corner
+# node global placement with the scan stitch, then repair and legal placement
 place-node: $(NODE)/4_place.odb $(NODE)/reports/4_place.png
 
-$(NODE)/place.inputs: FORCE | macros
-	$(call stamp,$@,flow/node/place.tcl flow/node/scan_stitch.tcl $(NODE_SHARED))
+$(NODE)/global.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/global_place.tcl flow/node/scan_stitch.tcl $(NODE_SHARED))
 
-$(NODE)/4_place.odb: $(NODE)/place.inputs $(NODE)/3_pdn.odb
+$(NODE)/4_1_global.odb: $(NODE)/global.inputs $(NODE)/3_pdn.odb
+	$(NODE_OPENROAD) flow/node/global_place.tcl 2>&1 | tee $(NODE)/logs/4_1_global.log
+
+$(NODE)/place.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/place.tcl $(NODE_SHARED))
+
+$(NODE)/4_place.odb: $(NODE)/place.inputs $(NODE)/4_1_global.odb
 	$(NODE_OPENROAD) flow/node/place.tcl 2>&1 | tee $(NODE)/logs/4_place.log
 
 $(NODE)/reports/4_place.png: $(NODE)/4_place.odb flow/node/image.tcl

@@ -14,7 +14,7 @@ odb::read_db $start_db $::env(FLOORPLAN_DB)
 set start [[$start_db getChip] getBlock]
 set dbu [$start getDbUnitsPerMicron]
 proc area_um2 {box dbu} {
-  return [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
 }
 set used 0.0
 foreach inst [$start getInsts] {
@@ -195,7 +195,11 @@ foreach net [$block getNets] {
         incr high_shapes
       }
       if {[$box isVia]} {
-        foreach via_box [[$box getTechVia] getBoxes] {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        foreach via_box [$via getBoxes] {
           set via_layer [$via_box getTechLayer]
           if {[$via_layer getRoutingLevel] > $top_level} {
             incr high_shapes

@@ -12,7 +12,7 @@ if {[info exists ::env(ABSTRACT_STAGE)]} {
   set stage $::env(ABSTRACT_STAGE)
 }
 set corner $::env(CORNER)
-set corner_tag [dict get {ss SS ff FF} $corner]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 source build/macros/macros.tcl
 source $platform/liberty_suppressions.tcl
 

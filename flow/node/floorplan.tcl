@@ -89,7 +89,6 @@ foreach panel $panels {
   place_macro -macro_name [$panel getName] -location [list $panel_x $panel_y] -orientation R0
   incr index
 }
-set panel_bottom [microns [[[lindex $panels 0] getBBox] yMin]]
 
 # south strip: partial-sum store east of the centre, pins facing west into
 # the gap where core_clk enters; Gram bank 0 across that gap, mirrored so that
@@ -137,8 +136,10 @@ foreach inst [concat $panels $banks $psum_stores $cavity_stores] {
     [expr {min([$core yMax], [$box yMax] + round($halo * $dbu))}]
 }
 
-# rows are cut around the macros and the keep-out before the taps go in
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Rows are cut around the macros and the keep-out before the taps go in. The
+# strips beside the outer panels are too narrow for a scan flop between two
+# end caps, so rows under 5 um are dropped.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 5.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] <= [lindex $keepout_box 0] || [$box yMin] >= [lindex $keepout_box 3]} {

@@ -85,6 +85,72 @@ proc check_supplies {} {
   }
 }
 
+# the clock port behind a register, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The node's own chains, core_clk on the first scan bits and then cfg_clk,
+# each chain at most 600 flops long, with the counts of epd_pkg. Returns the
+# scan flops by clock, the chain count by clock and the length limit.
+proc scan_plan {} {
+  set package [open rtl/epd_pkg.sv]
+  set text [read $package]
+  close $package
+  set chain_count {}
+  foreach {port name} {core_clk NODE_CORE_CHAINS cfg_clk NODE_CFG_CHAINS} {
+    if {![regexp "$name\\s*=\\s*(\\d+)\\s*;" $text -> count]} {
+      error "rtl/epd_pkg.sv gives no number for $name"
+    }
+    dict set chain_count $port $count
+  }
+  set max_length 600
+
+  set flops [dict create core_clk {} cfg_clk {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $flops $port]} {
+      error "scan flop [$inst getName] is clocked from $port"
+    }
+    dict lappend flops $port $inst
+  }
+  dict for {port chains} $chain_count {
+    set count [llength [dict get $flops $port]]
+    puts "$port: $count scan flops for $chains chains"
+    if {$count > $chains * $max_length} {
+      error "$count scan flops on $port need more than $chains chains of $max_length"
+    }
+  }
+  return [list $flops $chain_count $max_length]
+}
+
 proc write_stage {name} {
   write_db $::node_dir/$name.odb
   puts "wrote $::node_dir/$name.odb"

@@ -1,59 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# chain counts
-set package [open rtl/epd_pkg.sv]
-set package_text [read $package]
-close $package
-foreach name {NODE_CORE_CHAINS NODE_CFG_CHAINS} {
-  if {![regexp "$name\\s*=\\s*(\\d+)\\s*;" $package_text -> chain_count($name)]} {
-    error "rtl/epd_pkg.sv gives no number for $name"
-  }
-}
-set max_length 600
-
-# the clock port behind a register, through clock gates and buffers
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # scan flops by domain
-set flops(core_clk) {}
-set flops(cfg_clk) {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set port [clock_port [$inst findITerm CLK]]
-  if {![info exists flops($port)]} {
-    error "scan flop [$inst getName] is clocked from '$port'"
-  }
-  lappend flops($port) $inst
-}
+lassign [scan_plan] flops chain_count max_length
 
 # location order: equal vertical bands, each walked in rows of 5 um that
 # alternate in direction, so that neighbours in a chain are neighbours on the die
@@ -77,7 +26,7 @@ proc location_order {insts bands} {
       lappend rows [list $row $along $inst]
     }
     set rows [lsort -integer -index 1 $rows]
-    set rows [lsort -integer -index 0 -stable $rows]
+    set rows [lsort -integer -index 0 $rows]
     set chain {}
     foreach item $rows {
       lappend chain [lindex $item 2]
@@ -133,13 +82,9 @@ proc stitch {chain bit} {
 
 # core_clk chains on the first scan bits, then cfg_clk
 set first_bit 0
-foreach {port chains} [list core_clk $chain_count(NODE_CORE_CHAINS) cfg_clk $chain_count(NODE_CFG_CHAINS)] {
-  set count [llength $flops($port)]
-  if {$count > $chains * $max_length} {
-    error "$count scan flops on $port need more than $chains chains of $max_length"
-  }
+dict for {port chain_total} $chain_count {
   set bit $first_bit
-  foreach chain [location_order $flops($port) $chains] {
+  foreach chain [location_order [dict get $flops $port] $chain_total] {
     # a chain must not end on the first stage of a synchroniser
     if {[string match *stage1* [[lindex $chain end] getName]]} {
       set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
@@ -149,5 +94,5 @@ foreach {port chains} [list core_clk $chain_count(NODE_CORE_CHAINS) cfg_clk $cha
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr bit
   }
-  incr first_bit $chains
+  incr first_bit $chain_total
 }

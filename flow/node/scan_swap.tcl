@@ -42,4 +42,7 @@ foreach master_name [dict keys $kept] {
   }
 }
 
+# the chains that the package allows must hold every scan flop
+scan_plan
+
 write_stage 2_scan

@@ -8,6 +8,19 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Synthesis leaves about two fifths of the cells in SLVT, over the cap of 35%.
+# They go to their LVT twins here, and timing repair takes back only those
+# that it needs.
+set db [ord::get_db]
+set relaxed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(\w+_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}L]
+    incr relaxed
+  }
+}
+puts "moved $relaxed SLVT cells to LVT"
+
 # outline from the synthesized area
 set cell_area 0.0
 set macro_area 0.0
@@ -105,15 +118,7 @@ foreach inst [concat $banks $buffers $accumulators] {
   $inst setPlacementStatus FIRM
 }
 
-# no cells in the strips above the bank stacks
 set halo 1.08
-set stack_top [expr {round(($core_ly + 2.0 * $bank_height) * $dbu)}]
-if {$stack_top < [$core yMax]} {
-  set west_edge [expr {round(($core_lx + $bank_width + $halo) * $dbu)}]
-  set east_edge [expr {round(($east_x - $halo) * $dbu)}]
-  odb::dbBlockage_create $block [$core xMin] $stack_top $west_edge [$core yMax]
-  odb::dbBlockage_create $block $east_edge $stack_top [$core xMax] [$core yMax]
-}
 
 # rows are cut around the macros with a halo, then the taps go in
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -129,9 +134,9 @@ proc spread_pins {names layer edge from to} {
   foreach name $names {
     set along [expr {round(($from + ($index + 0.5) * $step - 0.012) / 0.048) * 0.048 + 0.012}]
     if {$edge eq "north"} {
-      set location [list $along $die_height]
+      set location [list $along [expr {$die_height - 0.096}]]
     } else {
-      set location [list $along 0]
+      set location [list $along 0.096]
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
     incr index

@@ -185,7 +185,12 @@ foreach inst $flops {
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_input -net_name test_mode_buffered
+estimate_parasitics -placement
 repair_design
+
+# legal placement, so that CI can hold this database to the floorplan
+detailed_placement
+check_placement -verbose
 global_connect
 check_supplies
 
@@ -220,6 +225,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 write_stage 4_1_global

@@ -1,11 +1,18 @@
-# the scan input of the tenth flop on chain 0 left open
-set net [[$block findBTerm {scan_in[0]}] getNet]
-for {set count 0} {$count < 10} {incr count} {
+# the scan input of one flop in the middle of a chain left open
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  set fed_by_flop 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set flop [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set fed_by_flop 1
     }
   }
-  set net [[$flop findITerm QN] getNet]
+  if {$fed_by_flop} {
+    [$inst findITerm SI] disconnect
+    puts "opened [$inst getName]/SI"
+    break
+  }
 }
-[$flop findITerm SI] disconnect

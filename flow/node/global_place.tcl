@@ -1,0 +1,118 @@
+source flow/node/open.tcl
+
+open_stage $node_dir/3_pdn.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# clock nets are estimated on M5, whose resistance is a third of the platform's clock figure
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each panel's first link slice is seeded under the panel's link pins and held
+# there through global placement, because wirelength alone would let it slide
+# anywhere along the bus to the combiner. A flop takes the x of the link pin
+# that reaches it through at most two gates, in four rows under the halo.
+proc pin_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[pin_loads [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_ly [[$block getCoreArea] yMin]
+set seeded {}
+foreach panel_index {0 1 2 3} {
+  set panel [$block findInst u_panel$panel_index]
+  set slice u_link_rx$panel_index/u_panel_slice/*
+  set flop_x {}
+  foreach iterm [$panel getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match psum_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach inst [pin_loads $net 2] {
+      if {[string match $slice [$inst getName]] && ![dict exists $flop_x $inst]} {
+        dict set flop_x $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {![dict size $flop_x]} {
+    error "no flop of u_link_rx$panel_index/u_panel_slice is reached from a link pin"
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}[dict values $flop_x]] + [tcl::mathfunc::max {*}[dict values $flop_x]]) / 2}]
+  set bit_x {}
+  dict for {inst x} $flop_x {
+    if {[regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      dict set bit_x $bit $x
+    }
+  }
+  set slice_top [expr {[[$panel getBBox] yMin] - round(1.08 * $dbu)}]
+  set slice_top [expr {$core_ly + (($slice_top - $core_ly) / $row_height) * $row_height}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $slice [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x $middle_x
+    if {[dict exists $flop_x $inst]} {
+      set x [dict get $flop_x $inst]
+    } elseif {[regexp {\[(\d+)\\?\]} [$inst getName] -> bit] && [dict exists $bit_x $bit]} {
+      set x [dict get $bit_x $bit]
+    }
+    set row [expr {$count % 4}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$slice_top - ($row + 1) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend seeded $inst
+    incr count
+  }
+  puts "seeded $count flops of u_link_rx$panel_index/u_panel_slice under u_panel$panel_index,\
+    [dict size $flop_x] of them below their link pin"
+}
+
+# global placement at a density a little above the free area's utilization
+set free_area 0.0
+set movable_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    continue
+  } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set movable_area [expr {$movable_area + $area}]
+  }
+}
+set density [expr {min(0.90, $movable_area / $free_area + 0.08)}]
+puts [format "cells %.0f um2 on %.0f um2 of free rows, target density %.2f" \
+  [expr {$movable_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $density]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+
+# scan chains by location
+source flow/node/scan_stitch.tcl
+
+write_stage 4_1_global
