@@ -194,6 +194,12 @@ SLVERR; a write to it answers SLVERR.
 Reset values: ``CTRL`` 0, ``GROUPS`` 8, ``NOISE_VAR`` 0x0100, ``DAMPING``
 64, ``SCALE`` 0x0B0C.
 
+``CTRL.enable`` acts at once: while it is set and every panel has finished
+its previous slot, ``node_seq`` starts a slot. Clearing it starts no further
+slot, and a slot already started runs to its end. ``STATUS`` bit 0 is set
+from a slot start until the EP core releases that slot's Gram buffer, so it
+stays set while a started slot waits for its channel estimates.
+
 Written values go to a pending copy. The pending copy becomes the active
 copy at the next slot start, in the ``core_clk`` cycle of ``ctl_slot_start``,
 so that every panel and the top see one parameter set for the whole slot.

@@ -1038,7 +1038,8 @@ module epd_node_tb;
     u_axil.write(ADDR_STATUS, 32'hffff_ffff, 4'hf, 0, 0, write_response, write_time);
     u_axil.write(ADDR_DROPS, 32'hffff_ffff, 4'hf, 0, 0, write_response, write_time);
     u_axil.read_check(ADDR_ID, {16'h4550, 8'h01, 8'(LANES)}, 32'hffff_ffff, RESP_OKAY);
-    u_axil.read_check(ADDR_STATUS, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    // the enable written above started a slot, which waits for its channel
+    u_axil.read_check(ADDR_STATUS, 32'h1, 32'hffff_ffff, RESP_OKAY);
     u_axil.read_check(ADDR_DROPS, 32'h0, 32'hffff_ffff, RESP_OKAY);
 
     // address before data, data before address
