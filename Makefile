@@ -31,7 +31,8 @@ define stamp
 endef
 
 .PHONY: all macros synth-panel synth-node floorplan-panel place-panel ci-flow \
-  check-scripts check-floorplan check-withdrawn early-panel early-node signoff-ci ci FORCE
+  check-scripts check-floorplan check-withdrawn early-panel early-node signoff-ci ci FORCE \
+  cases model-test signoff-node-bench signoff-panel-bench mutants-node
 
 all: place-panel synth-node check-floorplan
 
@@ -176,11 +177,28 @@ early-panel: $(PANEL)/4_1_global.odb
 early-node: $(NODE)/synth/1_synth.v
 	signoff run signoff/epd_node.toml --early $(NODE)/synth/1_synth.v
 
-signoff-ci:
-	signoff run signoff/epd_node.toml --only lock,design,bench
+# reference model and vectors
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+signoff-ci: signoff-node-bench signoff-panel-bench
+
+signoff-node-bench:
+	signoff run signoff/epd_node.toml --only lock,design,bench --out $(BUILD)/signoff/epd_node.bench
+
+signoff-panel-bench:
+	signoff run signoff/epd_panel.toml --only lock,design,bench --out $(BUILD)/signoff/epd_panel.bench
+
+# the draw covers the panel's modules too, since the node's RTL holds them
+mutants-node:
+	signoff run signoff/epd_node.toml --only mutants --out $(BUILD)/signoff/epd_node.mutants
 
 ci:
-	scripts/ci_steps.sh ci-flow check-floorplan check-scripts check-withdrawn early-panel early-node signoff-ci
+	scripts/ci_steps.sh model-test signoff-node-bench signoff-panel-bench ci-flow check-floorplan check-scripts \
+	  check-withdrawn early-panel early-node mutants-node
 
 FORCE:
 
