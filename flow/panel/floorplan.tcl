@@ -8,9 +8,9 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesis leaves about two fifths of the cells in SLVT, over the cap of 35%.
-# They go to their LVT twins here, and timing repair takes back only those
-# that it needs.
+# Synthesis leaves more than a third of the cells in SLVT, over the cap of
+# 35%. They go to their LVT twins here, and timing repair takes back only
+# those that it needs.
 set db [ord::get_db]
 set relaxed 0
 foreach inst [$block getInsts] {
@@ -41,9 +41,9 @@ set site_width 0.054
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # die of aspect 1.4 whose core, inside the margin, has the target area
-set half_b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$half_b + sqrt($half_b * $half_b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
@@ -118,15 +118,14 @@ foreach inst [concat $banks $buffers $accumulators] {
   $inst setPlacementStatus FIRM
 }
 
-set halo 1.08
-
 # rows are cut around the macros with a halo, then the taps go in
+set halo 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
 # pins by interface and edge
 proc spread_pins {names layer edge from to} {
-  global die_width die_height
+  global die_height
   set names [lsort -dictionary $names]
   set count [llength $names]
   set step [expr {($to - $from) / double($count)}]
@@ -157,10 +156,9 @@ proc port_names {pattern} {
 
 set inner_west [expr {$core_lx + $bank_width + $halo}]
 set inner_east [expr {$east_x - $halo}]
-set inner_width [expr {$inner_east - $inner_west}]
 
 # north: samples west of the buffer, then fh clock and reset, then channel estimates
-set north_samples [concat [port_names smp_t*]]
+set north_samples [port_names smp_t*]
 set north_fh [concat [port_names fh_clk] [port_names fh_rst_n]]
 set north_channel [port_names chan_t*]
 spread_pins $north_samples M5 north $inner_west [expr {$buffer_x - 1.0}]
@@ -189,8 +187,7 @@ if {[llength $unplaced]} {
   error "ports without a pin: $unplaced"
 }
 
-set routing_top M5
-set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
+set_routing_layers -signal M2-M5 -clock M2-M5
 
 report_design_area
 write_stage 2_floorplan
