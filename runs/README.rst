@@ -21,11 +21,21 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - record
    * - trial-1
      - ``epd_panel``
-     - placement
-     - see record
-     - see record
-     - see record
+     - detailed placement
+     - +1.0
+     - 0
+     - -14.2 (ideal clocks)
      - not routed
      - not routed
-     - see record
+     - 4,846 cells + 3,324 macros
+     - :doc:`trial-1`
+   * - trial-1
+     - ``epd_node``
+     - floorplan and grid; placement only in a scratch copy
+     - -1,807 before repair (scratch)
+     - not recorded
+     - not measured
+     - not routed
+     - not routed
+     - not measured
      - :doc:`trial-1`
