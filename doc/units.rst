@@ -86,7 +86,11 @@ Top (``epd_node``)
   every panel shows ``sts_slot_done``; copies the pending parameters to the
   active set of the new slot's parity; raises ``ctl_abort`` from an abort
   (``sts_abort`` of any panel, or a reset of ``cfg_clk`` alone) until the
-  next slot start.
+  next slot start. After an abort the next start also waits until the EP
+  core has nothing in flight, so that the abort lasts long enough for the
+  EP core to release both Gram buffers. The slot number ``K`` is taken from
+  ``chan0_tuser[3:1]`` of the first slot-start beat accepted at the top's
+  ports after the start.
 
 ``node_link_rx`` (4 copies)
   Two full register slices a link: one placed under the panel's link pins
@@ -96,11 +100,17 @@ Top (``epd_node``)
   Round-robin over the four links, one beat a cycle, into the partial-sum
   store (``epd_rf_128x64``, one cycle read latency, read-modify-write, with
   forwarding for an update of the same word within two cycles). The word of
-  a beat is its position in the slot's stream modulo 128. A word is released
-  when all four panels have added to it and its consumer has taken it. A
-  link is held whose next beat would open a word while 128 are in use.
-  Complete Gram words are scaled and written to ``node_gram_store``; complete
-  MF words are scaled and offered to the EP core, in order.
+  a beat is its link's position counter modulo 128. The counters run on
+  across slots, because a slot's length is not a multiple of 128, and
+  restart only after an abort or a reset. A registered distance between each
+  pair of links tells whether a beat opens its word (no other link is ahead)
+  or completes it (all three others are ahead), and the leading link is held
+  while it is 128 words ahead of the slowest. A complete word leaves the
+  store at once through the rounding stage into an output queue (16 MF
+  words, 4 Gram entries), whose space is reserved when the completing beat
+  is granted. Gram entries go to ``node_gram_store``; a subcarrier-symbol is
+  offered to the EP core once all eight of its MF words are queued, so that
+  it goes out without a gap.
 
 ``node_gram_store``
   Two ``epd_sram_256x64``, one for each slot parity; group ``g`` uses words
@@ -111,8 +121,12 @@ Top (``epd_node``)
 
 ``node_ep_core``
   Two solve lanes with eight subcarrier-symbols each in rotation, the solve
-  vectors in flops, one reciprocal unit for each lane, the moment unit, the
-  cavity update and the Gram cache for two groups in flops. The cavity store
+  vectors in flops, one pipelined reciprocal unit shared in fixed phases by
+  the row (``q``), the moment (``rh``) and the cavity update (``re``), one
+  update unit for the row finish, the moment and the cavity update on four
+  shared multipliers, and the Gram cache for two groups in flops. Rows start
+  every four cycles, alternating between the lanes, and soft symbols are read
+  out in admission order. The cavity store
   (``epd_rf_128x64``) holds, at word ``slot x 8 + layer`` (slot 0 to 15), the
   right-hand side ``r`` in [31:0] and ``d`` in [47:32]; after the last moment
   of a layer the word is overwritten with its soft symbol. It sees at most
