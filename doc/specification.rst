@@ -557,7 +557,28 @@ Size
      - 15,262
 
 ``LANES`` is chosen at the first synthesis to bring the panel nearest its
-estimate.
+estimate. The first syntheses gave the counts below (run trial-1), so
+``LANES`` stays at 4, the setting nearest the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - flops
+     - scan chains
+   * - ``epd_panel``
+     - 47,539 at the first synthesis, 38,811 with Booth lanes
+     - 2,813 ``core_clk``, 143 ``fh_clk``
+     - 5 and 1
+   * - ``epd_node`` own
+     - 118,265 at the first synthesis, 86,166 with shared EP multipliers
+     - 14,769 ``core_clk``, 200 ``cfg_clk``
+     - 25 and 1
+
+Both levels are above the plan's estimates. The panel outline grows to
+151.1 x 108.0 um by the rule above. The top's own cells exceed the planned
+size by far, mostly in the EP core, and reducing them is open work.
 
 Targets
 -------
