@@ -37,7 +37,7 @@ module node_ep_core (
   // at a fixed offset from its row start, which gives its slot
   localparam int T_ISSUE = -10;
   localparam int T_ROW_DATA = -9;
-  localparam int T_LOAD = -1;
+  localparam int T_LOAD = -3;
   localparam int T_SPREAD = 2;
   localparam int T_RHS = 3;
   localparam int T_ACC = 10;
@@ -232,32 +232,41 @@ module node_ep_core (
   assign diag_entry[1] = row_entry[stage(T_REREAD_DATA)];
   assign diag_layer[1] = cavity_data_row[2:0];
 
-  // regularized diagonal of the row; the sum stays below 2^17, so the
-  // limit of 2^18 - 1 never acts
-  logic [17:0] row_precision;
+  // regularized diagonal of the row; both parts are registered here and
+  // added in the first stage of the reciprocal, and as the sum stays below
+  // 2^17 the limit of 2^18 - 1 never acts
+  logic [15:0] row_diagonal;
+  logic [15:0] row_regularizer;
 
   always_ff @(posedge clk) begin
-    row_precision <= {2'b00, diag_value[0][15] ? 16'd0 : diag_value[0]} + {2'b00, store_rd_data[47:32]};
+    row_diagonal <= diag_value[0][15] ? 16'd0 : diag_value[0];
+    row_regularizer <= store_rd_data[47:32];
   end
 
   // shared reciprocal: q requests in cycles 0 mod 4, 4h in 2, 16 ec in 3
-  logic [19:0] recip_divisor;
+  logic [19:0] recip_addend;
+  logic [15:0] recip_regularizer;
   logic [17:0] recip_quotient;
   logic [17:0] variance_divisor;
   logic [19:0] cavity_divisor;
 
   always_comb begin
+    recip_regularizer = '0;
     case (rotation[1:0])
-      2'd2: recip_divisor = {2'b00, variance_divisor};
-      2'd3: recip_divisor = cavity_divisor;
-      default: recip_divisor = {2'b00, row_precision};
+      2'd2: recip_addend = {2'b00, variance_divisor};
+      2'd3: recip_addend = cavity_divisor;
+      default: begin
+        recip_addend = {4'd0, row_diagonal};
+        recip_regularizer = row_regularizer;
+      end
     endcase
   end
 
   node_ep_recip u_recip (
-    .clk      (clk),
-    .divisor  (recip_divisor),
-    .quotient (recip_quotient)
+    .clk         (clk),
+    .addend      (recip_addend),
+    .regularizer (recip_regularizer),
+    .quotient    (recip_quotient)
   );
 
   // right-hand side held for the first accumulate of the lanes

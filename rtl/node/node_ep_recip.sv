@@ -1,10 +1,12 @@
 module node_ep_recip (
   input  logic        clk,
-  input  logic [19:0] divisor,
+  input  logic [19:0] addend,
+  input  logic [15:0] regularizer,
   output logic [17:0] quotient
 );
 
-  // floor(2^28 / divisor) limited to 2^18 - 1, two quotient bits a stage
+  // floor(2^28 / (addend + regularizer)) limited to 2^18 - 1, two quotient
+  // bits a stage
   localparam int STAGES = 9;
   localparam logic [19:0] LIMIT = 20'd1024;
 
@@ -12,7 +14,7 @@ module node_ep_recip (
   logic [21:0] stage_triple    [STAGES];
   logic [19:0] stage_remainder [STAGES];
   logic [17:0] stage_quotient  [STAGES];
-  logic        stage_saturate  [STAGES];
+  logic        stage_saturate  [1:STAGES-1];
 
   // radix-4 step with the three trial subtractions side by side, so that a
   // stage is one subtraction deep; the remainder stays below the divisor
@@ -38,13 +40,28 @@ module node_ep_recip (
     return {2'd0, shifted[19:0]};
   endfunction
 
-  // input register
+  // input register; the triple of the divisor comes from two carry-save
+  // levels, so that the sum of the diagonal and d costs no extra stage
+  logic [21:0] parts [4];
+  logic [21:0] first_sum;
+  logic [21:0] first_carry;
+  logic [21:0] second_sum;
+  logic [21:0] second_carry;
+
+  assign parts[0] = {2'b00, addend};
+  assign parts[1] = {1'b0, addend, 1'b0};
+  assign parts[2] = {6'd0, regularizer};
+  assign parts[3] = {5'd0, regularizer, 1'b0};
+  assign first_sum = parts[0] ^ parts[1] ^ parts[2];
+  assign first_carry = ((parts[0] & parts[1]) | (parts[0] & parts[2]) | (parts[1] & parts[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ parts[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & parts[3]) | (first_carry & parts[3])) << 1;
+
   always_ff @(posedge clk) begin
-    stage_divisor[0] <= divisor;
-    stage_triple[0] <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+    stage_divisor[0] <= addend + {4'd0, regularizer};
+    stage_triple[0] <= second_sum + second_carry;
     stage_remainder[0] <= LIMIT;
     stage_quotient[0] <= '0;
-    stage_saturate[0] <= (divisor <= LIMIT);
   end
 
   // quotient bits 17 down to 2
@@ -58,7 +75,17 @@ module node_ep_recip (
       stage_triple[s] <= stage_triple[s-1];
       stage_remainder[s] <= step[19:0];
       stage_quotient[s] <= {stage_quotient[s-1][15:0], step[21:20]};
-      stage_saturate[s] <= stage_saturate[s-1];
+    end
+
+    // the limit is compared a stage late, off the path of the input add
+    if (s == 1) begin : g_limit
+      always_ff @(posedge clk) begin
+        stage_saturate[s] <= (stage_divisor[s-1] <= LIMIT);
+      end
+    end else begin : g_carry
+      always_ff @(posedge clk) begin
+        stage_saturate[s] <= stage_saturate[s-1];
+      end
     end
   end
 

@@ -82,39 +82,13 @@ module node_ep_solve_lane (
     return row_start(a) + 6'(b - a);
   endfunction
 
-  // operand selection
+  // row context and step count
   logic       row_active;
   logic [2:0] row_step;
   logic [2:0] context_slot;
   logic [2:0] context_layer;
   logic       context_second;
   logic       context_entry;
-  logic [2:0] select_column;
-  logic [7:0] select_slot;
-  logic [7:0] select_layer;
-  logic       select_conjugate;
-  logic [2:0] next_step;
-  logic [2:0] next_layer;
-  logic [2:0] next_column;
-  logic       next_entry;
-  logic [6:0] next_position;
-
-  assign next_step = row_load ? 3'd0 : row_step + 3'd1;
-  assign next_layer = row_load ? row_layer : context_layer;
-  assign next_column = column(next_layer, next_step);
-  assign next_entry = row_load ? row_entry : context_entry;
-
-  // one select bit for each element of both cache entries
-  always_comb begin
-    if (next_column < next_layer) begin
-      next_position = 7'(triangle_index(next_column, next_layer));
-    end else begin
-      next_position = 7'(triangle_index(next_layer, next_column));
-    end
-    if (next_entry) begin
-      next_position = next_position + 7'd36;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,27 +101,62 @@ module node_ep_solve_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (row_load || row_active) begin
-      row_step <= next_step;
-      select_column <= next_column;
-      select_layer <= 8'd1 << next_column;
-      select_conjugate <= next_column < next_layer;
-      gram_select <= 72'd1 << next_position;
-    end
     if (row_load) begin
-      select_slot <= 8'd1 << row_slot;
+      row_step <= '0;
       context_slot <= row_slot;
       context_layer <= row_layer;
       context_second <= row_second;
       context_entry <= row_entry;
+    end else if (row_active) begin
+      row_step <= row_step + 3'd1;
     end
   end
 
-  // operand registers
-  logic        select_written;
-  logic        operand_valid;
-  logic        operand_first;
-  logic        operand_conjugate;
+  // operand selection, from registered context only
+  logic [2:0] step_column;
+  logic [6:0] step_position;
+
+  assign step_column = column(context_layer, row_step);
+
+  // one select bit for each element of both cache entries
+  always_comb begin
+    if (step_column < context_layer) begin
+      step_position = 7'(triangle_index(step_column, context_layer));
+    end else begin
+      step_position = 7'(triangle_index(context_layer, step_column));
+    end
+    if (context_entry) begin
+      step_position = step_position + 7'd36;
+    end
+  end
+
+  logic       select_valid;
+  logic       select_first;
+  logic [2:0] select_column;
+  logic [7:0] select_slot;
+  logic [7:0] select_layer;
+  logic       select_conjugate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= row_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_active) begin
+      select_first <= row_step == 3'd0;
+      select_column <= step_column;
+      select_slot <= 8'd1 << context_slot;
+      select_layer <= 8'd1 << step_column;
+      select_conjugate <= step_column < context_layer;
+      gram_select <= 72'd1 << step_position;
+    end
+  end
+
+  logic select_written;
 
   assign select_written = written[context_slot][select_column];
 
@@ -165,6 +174,28 @@ module node_ep_solve_lane (
     end
   end
 
+  // read registers, so that no arithmetic follows the wide selections
+  logic        read_valid;
+  logic        read_first;
+  logic        read_conjugate;
+  logic [31:0] read_solution;
+  logic [31:0] read_gram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_first <= select_first;
+    read_conjugate <= select_conjugate;
+    read_solution <= selected_solution;
+    read_gram <= gram_value;
+  end
+
   // complex product by three real multiplies: with M = a + jb and x = c + jd,
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d); b = -Gi for a conjugate,
   // which only flips the sign of k3
@@ -173,10 +204,10 @@ module node_ep_solve_lane (
   logic signed [15:0] solution_re;
   logic signed [15:0] solution_im;
 
-  assign gram_re = gram_value[15:0];
-  assign gram_im = gram_value[31:16];
-  assign solution_re = selected_solution[15:0];
-  assign solution_im = selected_solution[31:16];
+  assign gram_re = read_gram[15:0];
+  assign gram_im = read_gram[31:16];
+  assign solution_re = read_solution[15:0];
+  assign solution_im = read_solution[31:16];
 
   logic signed [15:0] operand_gram_re;
   logic signed [15:0] operand_gram_im;
@@ -184,11 +215,14 @@ module node_ep_solve_lane (
   logic signed [15:0] operand_solution_re;
   logic signed [16:0] operand_solution_difference;
   logic signed [16:0] operand_solution_sum;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_conjugate;
 
   always_ff @(posedge clk) begin
     operand_gram_re <= gram_re;
     operand_gram_im <= gram_im;
-    if (select_conjugate) begin
+    if (read_conjugate) begin
       operand_gram_sum <= 17'(gram_re) - 17'(gram_im);
     end else begin
       operand_gram_sum <= 17'(gram_re) + 17'(gram_im);
@@ -196,58 +230,67 @@ module node_ep_solve_lane (
     operand_solution_re <= solution_re;
     operand_solution_difference <= 17'(solution_im) - 17'(solution_re);
     operand_solution_sum <= 17'(solution_re) + 17'(solution_im);
-    operand_conjugate <= select_conjugate;
-    operand_first <= row_step == 3'd0;
+    operand_conjugate <= read_conjugate;
+    operand_first <= read_first;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= row_active;
+      operand_valid <= read_valid;
     end
   end
 
   // a row reads only words that this sweep or the last has written
   always_ff @(posedge clk) begin
-    if (rst_n && row_active) begin
+    if (rst_n && select_valid) begin
       assert (select_written == (context_second || select_column < context_layer));
     end
   end
 
-  // complex multiply, two stages
-  logic signed [32:0] product_common;
-  logic signed [32:0] product_gram;
-  logic signed [32:0] product_solution;
+  // partial products in carry-save form, negated where the sum takes them off
+  localparam int TERM_BITS = 34;
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_common (
-    .clk     (clk),
-    .a       (operand_solution_re),
-    .b       (operand_gram_sum),
-    .product (product_common)
+  logic [TERM_BITS-1:0] common_sum;
+  logic [TERM_BITS-1:0] common_carry;
+  logic [TERM_BITS-1:0] gram_sum;
+  logic [TERM_BITS-1:0] gram_carry;
+  logic [TERM_BITS-1:0] solution_sum;
+  logic [TERM_BITS-1:0] solution_carry;
+
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .WIDTH(TERM_BITS)) u_mult_common (
+    .clk           (clk),
+    .a             (operand_solution_re),
+    .b             (operand_gram_sum),
+    .negate        (1'b1),
+    .partial_sum   (common_sum),
+    .partial_carry (common_carry)
   );
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_gram (
-    .clk     (clk),
-    .a       (operand_gram_re),
-    .b       (operand_solution_difference),
-    .product (product_gram)
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .WIDTH(TERM_BITS)) u_mult_gram (
+    .clk           (clk),
+    .a             (operand_gram_re),
+    .b             (operand_solution_difference),
+    .negate        (1'b1),
+    .partial_sum   (gram_sum),
+    .partial_carry (gram_carry)
   );
 
-  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .LOW_BITS(8)) u_mult_solution (
-    .clk     (clk),
-    .a       (operand_gram_im),
-    .b       (operand_solution_sum),
-    .product (product_solution)
+  node_ep_multiplier #(.A_BITS(16), .B_BITS(17), .WIDTH(TERM_BITS)) u_mult_solution (
+    .clk           (clk),
+    .a             (operand_gram_im),
+    .b             (operand_solution_sum),
+    .negate        (operand_conjugate),
+    .partial_sum   (solution_sum),
+    .partial_carry (solution_carry)
   );
 
   logic [1:0] product_valid;
   logic [1:0] product_first;
-  logic [1:0] product_conjugate;
 
   always_ff @(posedge clk) begin
     product_first <= {product_first[0], operand_first};
-    product_conjugate <= {product_conjugate[0], operand_conjugate};
   end
 
   always_ff @(posedge clk) begin
@@ -258,20 +301,40 @@ module node_ep_solve_lane (
     end
   end
 
+  // terms of the sum, four carry-save rows into one
+  function automatic logic [TERM_BITS-1:0] add_four(logic [TERM_BITS-1:0] w, logic [TERM_BITS-1:0] x,
+                                                    logic [TERM_BITS-1:0] y, logic [TERM_BITS-1:0] z);
+    logic [TERM_BITS-1:0] first_sum;
+    logic [TERM_BITS-1:0] first_carry;
+    logic [TERM_BITS-1:0] second_sum;
+    logic [TERM_BITS-1:0] second_carry;
+    first_sum = w ^ x ^ y;
+    first_carry = ((w & x) | (w & y) | (x & y)) << 1;
+    second_sum = first_sum ^ first_carry ^ z;
+    second_carry = ((first_sum & first_carry) | (first_sum & z) | (first_carry & z)) << 1;
+    return second_sum + second_carry;
+  endfunction
+
+  logic signed [TERM_BITS-1:0] term_re;
+  logic signed [TERM_BITS-1:0] term_im;
+
+  always_ff @(posedge clk) begin
+    term_re <= add_four(common_sum, common_carry, solution_sum, solution_carry);
+    term_im <= add_four(common_sum, common_carry, gram_sum, gram_carry);
+  end
+
   // accumulate, closes in one cycle
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
-  logic signed [39:0] term_solution;
 
   // the sum starts at r 2^12 + 2^11, which carries the rounding of res
   assign base_re = product_first[1] ? {{12{rhs[15]}}, rhs[15:0], 12'h800} : acc_re;
   assign base_im = product_first[1] ? {{12{rhs[31]}}, rhs[31:16], 12'h800} : acc_im;
-  assign term_solution = product_conjugate[1] ? -40'(product_solution) : 40'(product_solution);
 
   always_ff @(posedge clk) begin
     if (product_valid[1]) begin
-      acc_re <= base_re - 40'(product_common) + term_solution;
-      acc_im <= base_im - 40'(product_common) - 40'(product_gram);
+      acc_re <= base_re + 40'(term_re);
+      acc_im <= base_im + 40'(term_im);
     end
   end
 

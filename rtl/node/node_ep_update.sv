@@ -78,19 +78,33 @@ module node_ep_update (
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_mult
-    node_ep_multiplier #(.A_BITS(19), .B_BITS(19), .LOW_BITS(9)) u_mult_ab (
-      .clk     (clk),
-      .a       (register_a[m]),
-      .b       (register_b[m]),
-      .product (product_ab[m])
+    logic [37:0] ab_sum;
+    logic [37:0] ab_carry;
+    logic [39:0] cd_sum;
+    logic [39:0] cd_carry;
+
+    node_ep_multiplier #(.A_BITS(19), .B_BITS(19)) u_mult_ab (
+      .clk           (clk),
+      .a             (register_a[m]),
+      .b             (register_b[m]),
+      .negate        (1'b0),
+      .partial_sum   (ab_sum),
+      .partial_carry (ab_carry)
     );
 
-    node_ep_multiplier #(.A_BITS(16), .B_BITS(24), .LOW_BITS(12)) u_mult_cd (
-      .clk     (clk),
-      .a       (register_c[m]),
-      .b       (register_d[m]),
-      .product (product_cd[m])
+    node_ep_multiplier #(.A_BITS(16), .B_BITS(24)) u_mult_cd (
+      .clk           (clk),
+      .a             (register_c[m]),
+      .b             (register_d[m]),
+      .negate        (1'b0),
+      .partial_sum   (cd_sum),
+      .partial_carry (cd_carry)
     );
+
+    always_ff @(posedge clk) begin
+      product_ab[m] <= $signed(ab_sum + ab_carry);
+      product_cd[m] <= $signed(cd_sum + cd_carry);
+    end
   end
 
   // h = clamp(s2 q / 2^16, 1, 65535), sent on as 4h
@@ -302,14 +316,16 @@ module node_ep_update (
     rhs_held <= rhs_read;
   end
 
-  // A of the row from the word read again; the sum stays below 2^17, so the
-  // limit of 2^18 - 1 never acts
-  logic [17:0] precision [3];
+  // A of the row from the word read again, added a cycle after the read so
+  // that the cache and store outputs go straight to registers; the sum stays
+  // below 2^17, so the limit of 2^18 - 1 never acts
+  logic [15:0] diagonal_held;
+  logic [17:0] precision [1:2];
   logic [15:0] regularizer_delay [3];
 
   always_ff @(posedge clk) begin
-    precision[0] <= {2'b00, diagonal[15] ? 16'd0 : diagonal} + {2'b00, regularizer};
-    precision[1] <= precision[0];
+    diagonal_held <= diagonal[15] ? 16'd0 : diagonal;
+    precision[1] <= {2'b00, diagonal_held} + {2'b00, regularizer_delay[0]};
     precision[2] <= precision[1];
     regularizer_delay[0] <= regularizer;
     regularizer_delay[1] <= regularizer_delay[0];
