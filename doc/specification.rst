@@ -573,8 +573,8 @@ estimate. The first syntheses gave the counts below (run trial-1), so
      - 5 and 1
    * - ``epd_node`` own
      - 118,265 at the first synthesis, 86,166 with shared EP multipliers
-     - 14,769 ``core_clk``, 200 ``cfg_clk``
-     - 25 and 1
+     - 15,040 ``core_clk``, 200 ``cfg_clk`` (with the repipelined EP core)
+     - 26 and 1
 
 Both levels are above the plan's estimates. The panel outline grows to
 151.1 x 108.0 um by the rule above. The top's own cells exceed the planned

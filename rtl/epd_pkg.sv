@@ -23,7 +23,7 @@ package epd_pkg;
   localparam int PANEL_CORE_CHAINS = 5;
   localparam int PANEL_FH_CHAINS = 1;
   localparam int PANEL_CHAINS = PANEL_CORE_CHAINS + PANEL_FH_CHAINS;
-  localparam int NODE_CORE_CHAINS = 25;
+  localparam int NODE_CORE_CHAINS = 26;
   localparam int NODE_CFG_CHAINS = 1;
   localparam int NODE_OWN_CHAINS = NODE_CORE_CHAINS + NODE_CFG_CHAINS;
   localparam int NODE_CHAINS = NODE_OWN_CHAINS + PANELS * PANEL_CHAINS;

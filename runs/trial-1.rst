@@ -44,7 +44,10 @@ level (ORFS synthesis, ``-noabc``, LVT, RVT and SLVT):
 ``LANES`` stays at 4, its smallest value, since the panel is above its
 estimate of 24,000 cells at every setting. The scan chain counts follow from
 the flop counts at 600 flops a chain: 5 core and 1 fh chain in the panel,
-25 core and 1 cfg chain at the top.
+25 core and 1 cfg chain at the top, and 26 core chains once the
+repipelined EP core brought the top's ``core_clk`` flops to 15,040 (the
+scan swap stage stopped on 25: "15040 scan flops on core_clk need more than
+25 chains of 600").
 
 The top's own logic is far above the plan's 24,000 cells and above the
 sign-off size limit (1.5 x 38,000). The EP core alone is about 54,000 cells
