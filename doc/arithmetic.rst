@@ -143,6 +143,15 @@ With ``A_i`` of the row and the clamped variance ``ec = max(e_i, 65)``::
 iteration, except when ``w <= A_i``: the new cavity precision would then be
 negative, and ``r_i = b_i`` and ``d_i`` are kept.
 
+Note that the variance term makes ``e_i`` at least ``2h`` while ``h`` is
+below 16,384, so ``w`` is at most about ``A_i / 2`` and the update is kept
+out at every ordinary operating point: in the cases ``g1``, ``g8`` and
+``cfg2`` it is never taken, and the second iteration then repeats the
+Gauss-Seidel sweep with the prior. Only extreme parameters (case ``edge``,
+slot 1) take it. The detector is therefore at present two regularized
+Gauss-Seidel sweeps with a 16-QAM soft output, and the cavity update needs a
+better moment approximation before it adds anything.
+
 Output (second iteration)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -65,3 +65,10 @@ Cases:
      - 2
      - 2, then 1
      - a parameter and group-count change at a slot boundary
+   * - ``edge``
+     - 2
+     - 1, then 1
+     - full-scale channel and samples with shifts that saturate the
+       combiner both ways, then a very weak channel with the largest noise
+       variance, which exercises the cavity update and a wide range of
+       divider operands

@@ -18,6 +18,7 @@ class SlotSpec:
     gram_shift: int
     mf_shift: int
     number: int
+    channel_gain: float = 1.0
 
     def params(self):
         scale = self.gram_shift | (self.mf_shift << 8)
@@ -29,6 +30,9 @@ CASES = {
     "g8": (18, [SlotSpec(groups=8, noise_var=128, damping=64, gram_shift=12, mf_shift=11, number=5)]),
     "cfg2": (22, [SlotSpec(groups=2, noise_var=512, damping=16, gram_shift=12, mf_shift=11, number=6),
                   SlotSpec(groups=1, noise_var=64, damping=96, gram_shift=11, mf_shift=10, number=7)]),
+    "edge": (29, [SlotSpec(groups=1, noise_var=4, damping=256, gram_shift=6, mf_shift=5, number=4, channel_gain=64.0),
+                  SlotSpec(groups=1, noise_var=65535, damping=192, gram_shift=15, mf_shift=7, number=5,
+                           channel_gain=0.05)]),
 }
 
 
@@ -41,9 +45,15 @@ def quantize(value, bits):
 
 
 # the deviation per axis puts the summed Gram diagonal at 4096 after the link
-# shift and the slot's Gram shift, since 128 x 2 x dev^2 / 2^(8 + gs) = 4096
+# shift and the slot's Gram shift, since 128 x 2 x dev^2 / 2^(8 + gs) = 4096.
+# A channel gain other than 1 leaves that point on purpose. The edge case
+# drives the lanes to full scale and the combiner's scaling into saturation.
+# Its second slot (weak channel, large noise variance, small matched-filter
+# shift) is the only one in the cases whose cavity updates are taken
+# (w > A_i). In the others w stays near half of A_i or below, because the
+# moment's variance is never below h while h is under 16,384
 def draw_channel(rng, spec):
-    deviation = math.sqrt(2.0 ** (12 + spec.gram_shift))
+    deviation = spec.channel_gain * math.sqrt(2.0 ** (12 + spec.gram_shift))
     channel = []
     for panel in range(model.PANELS):
         groups = []

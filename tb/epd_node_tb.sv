@@ -741,14 +741,23 @@ module epd_node_tb;
     check_clean_status(2);
   endtask
 
+  // a third slot, so that its slot number is taken while slot 1 is still leaving the core
   task automatic run_backpressure();
-    slot_limit = 2;
+    slot_limit = 3;
     chan_gap_percent = 30;
     smp_gap_percent = 30;
     soft_ready_percent = 60;
     start_detection();
     fork
       wait_done();
+
+      // each slot's set is written once the slot before it has started
+      begin
+        wait_chan_beats(0, 1);
+        program_slot(1);
+        wait_chan_beats(1, 1);
+        program_slot(0);
+      end
       begin
         while (!out_done) begin
           core_cycles(random_range(500, 3000));
@@ -758,7 +767,7 @@ module epd_node_tb;
         end
       end
     join
-    check_clean_status(2);
+    check_clean_status(3);
   endtask
 
   task automatic run_soft_stall();
@@ -858,6 +867,7 @@ module epd_node_tb;
 
     wait_done();
     check_truncated(0);
+    check_abort_count();
     check_programmed(0);
     u_axil.read_check(ADDR_CTRL, 32'h1, 32'hffff_ffff, RESP_OKAY);
   endtask

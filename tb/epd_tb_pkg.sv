@@ -42,6 +42,7 @@ package epd_tb_pkg;
     case (name)
       "full8": return "g8";
       "cfg_change": return "cfg2";
+      "backpressure": return "edge";
       default: return "g1";
     endcase
   endfunction
