@@ -177,3 +177,38 @@ covers each finding. It says what covers the case, not whether it passes.
      - serious
      - Slot-start bit and slot number in ``soft_tdata[55:52]``.
      - every run (flags checked on every beat), ``reset_fh``
+
+Findings from the work since
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - With the two-nearest-points moment alone, the variance is capped at
+       one squared unit, so after a poor first sweep the cavity update
+       pulled towards wrong points (g1 channel, NOISE_VAR 32, DAMPING 256:
+       495 of 768 symbols wrong, against 0 without the update).
+     - serious
+     - The moment adds the linear-stage variance, and a negative cavity
+       precision keeps the prior. This removes the loss, but also keeps the
+       update out at every ordinary operating point (``e_i >= 2h``), so the
+       detector is two regularized sweeps with a soft output. A better
+       moment approximation is open.
+     - reference model self-tests; ``backpressure`` (case ``edge`` takes
+       the update path)
+   * - R22
+     - After an fh reset in the Gram phase, ``node_seq`` started the next
+       slot one cycle after the abort, before the EP core had drained the
+       aborted slot, so its Gram buffer was never released and the node
+       hung in the following slot.
+     - serious
+     - The next start waits while the abort is raised and the EP core has
+       anything in flight.
+     - ``reset_fh``
