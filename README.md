@@ -18,26 +18,37 @@ queue at the south edge, M5 straps over the lanes.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints, synthesis and
-the panel's placement are in place; the top is synthesized and floorplanned
-but not yet placed to timing, and neither level is routed. Figures below come
-from commit `HEAD` of this branch as recorded in `runs/README.rst`.
+The design is **not signed off**. RTL, reference model, testbench,
+constraints, synthesis and the panel's placement are in place. The top is
+synthesized and floorplanned; its placement runs in the committed flow but
+has not been closed to timing, and neither level is routed. Figures below
+name the run that gave them; runs are described in `runs/`.
 
-| target (Perlite-EPD: partition hand-off sheet, Targets) | measured | source |
+| target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +138.6 ps WNS at placement, ideal clocks; top not placed | `runs/trial-1.rst` |
+| Setup at SS with 5% OCV, every mode | panel +1.0 ps WNS at placement (ideal clocks); top not placed | trial-1 |
 | Hold at SS and FF | not measured (no clock tree yet) | |
-| SLVT at most 35% of cells, each level | panel 0.0% at placement; top not placed | `runs/trial-1.rst` |
-| Starting utilization, panel 53% | 53.5% | `runs/trial-1.rst` |
-| Channels between partitions at most 12 um | 10.0 um in the top floorplan | `runs/trial-1.rst` |
+| SLVT at most 35% of cells, each level | panel 0.0% (3 cells) at placement; top not placed | trial-1 |
+| Starting utilization, panel 53% | 53.0% at the floorplan, 53.7% after placement | trial-1 |
+| Channels between partitions at most 12 um | 9.996 um in the top floorplan | trial-1 |
 | Static IR drop at most 2.5% per rail | not measured | |
-| Channel-store read at most 3 core cycles | 3 cycles by design, asserted in the RTL | `rtl/panel/epd_panel.sv` |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists | `scripts/check_withdrawn.py` |
-| Throughput at 4 lanes, one subcarrier-symbol every 72 cycles | 68 cycles (`FIGURE symbol_cycles`) | testbench run `workload` |
-| Full 8-group slot within 425,000 cycles | 369,965 cycles | testbench run `full8` |
+| Channel-store read at most 3 core cycles | 3 cycles by construction, asserted in the RTL (control timing only) | bench |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists; no GDS yet | `make check-withdrawn` |
+| One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
+| Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
 
-Open items are listed in `signoff/pending` and in the closing section of
-`runs/README.rst`.
+Open, in short:
+
+- The top's own logic synthesizes to 86,166 cells against a limit of 57,000
+  (`signoff/pending`), most of it in the EP core.
+- The EP detector's cavity update is never taken at ordinary operating
+  points (see the Arithmetic chapter), so detection is at present two
+  regularized Gauss-Seidel sweeps with a 16-QAM soft output.
+- No clock tree, routing, GDS, IR, DRC, LVS, coverage, gate simulation or
+  equivalence run yet; the bench's runs take about 50 s together, over the
+  40 s that the sign-off tool asks for.
+- The panel's `scan_en` net is a buffer chain with almost no margin in the
+  flow's own timing mode.
 
 ## Layout of the repository
 
@@ -67,7 +78,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, own checks and their planted faults, the panel through global placement, `signoff --early` on both levels, and `signoff run --only lock,design,bench` on both levels |
+| `make ci` | the test command, run by CI: model tests, `signoff run --only lock,design,bench` on both levels, the panel through global placement, own checks and their planted faults, `signoff --early` on both levels, and the mutants of the node |
 | `make place-panel` | the panel from synthesis to detailed placement |
 | `make synth-node`, `make place-node` | the top's synthesis and placement |
 | `make cases` | writes the test vectors again from the model |
