@@ -4,7 +4,8 @@ trial-1: first synthesis and placement
 The first full-size RTL was synthesized at both levels, the panel was taken
 through detailed placement, and the top through its floorplan. Timing is at
 SS with 5% OCV and the clock uncertainty, with ideal clocks. Nothing was
-routed.
+routed. The panel ran on the RTL and package of commit ``1635f3c`` with the
+flow of ``50de32d``.
 
 Synthesis
 ---------

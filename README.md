@@ -22,7 +22,10 @@ The design is **not signed off**. RTL, reference model, testbench,
 constraints, synthesis and the panel's placement are in place. The top is
 synthesized and floorplanned; its placement runs in the committed flow but
 has not been closed to timing, and neither level is routed. Figures below
-name the run that gave them; runs are described in `runs/`.
+name the run that gave them; runs are described in `runs/`. The panel's
+placement figures come from the panel RTL and package of commit `1635f3c`
+(the panel RTL has not changed since) and its flow as committed in
+`50de32d`; the bench figures come from commit `71ac5e3`.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
