@@ -203,3 +203,5 @@ ci:
 FORCE:
 
 -include flow/node.mk
+-include flow/panel.mk
+-include flow/own_checks.mk

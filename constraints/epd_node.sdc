@@ -154,11 +154,12 @@ foreach domain {core cfg fh} {
 }
 
 # The flow times scan_en as a core_clk input, so that the shift paths get hold
-# repair. Its input delay is 0 because its tree reaches every flop and it has
-# a whole shift period in test.
+# repair. Its setup is bounded by half the shift period, because scan_en only
+# changes between shift and capture in test, with the clocks at 100 MHz.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # resets

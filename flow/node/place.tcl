@@ -16,6 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+global_connect
 check_supplies
 
 # reports
