@@ -59,5 +59,61 @@ $(NODE)/place.inputs: FORCE | macros
 $(NODE)/4_place.odb: $(NODE)/place.inputs $(NODE)/4_1_global.odb
 	$(NODE_OPENROAD) flow/node/place.tcl 2>&1 | tee $(NODE)/logs/4_place.log
 
-$(NODE)/reports/4_place.png: $(NODE)/4_place.odb flow/node/image.tcl
-	QT_QPA_PLATFORM=offscreen $(NODE_OPENROAD) -gui flow/node/image.tcl 2>&1 | tee $(NODE)/logs/4_place_image.log
+# layout pictures drawn by klayout from a listing of the stage's boxes
+$(NODE)/reports/%.png: $(NODE)/%.odb flow/node/image.tcl flow/panel/layout_image.py
+	mkdir -p $(NODE)/reports
+	STAGE=$* $(NODE_OPENROAD) flow/node/image.tcl 2>&1 | tee $(NODE)/logs/$*_image.log
+	$(KLAYOUT) -r flow/panel/layout_image.py -rd boxes=$(NODE)/reports/$*.boxes -rd out=$@
+
+# node clock tree, routing and finish
+NODE_ROUTE_CPUS ?= 8-13
+NODE_ROUTE_OPENROAD := NODE_THREADS=6 taskset -c $(NODE_ROUTE_CPUS) $(OPENROAD)
+
+.PHONY: cts-node route-node final-node
+
+cts-node: $(NODE)/4_cts.odb
+
+$(NODE)/cts.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/cts.tcl $(NODE_SHARED))
+
+$(NODE)/4_cts.odb: $(NODE)/cts.inputs $(NODE)/4_place.odb $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_ff.lib
+	$(NODE_OPENROAD) flow/node/cts.tcl 2>&1 | tee $(NODE)/logs/4_cts.log
+
+route-node: $(NODE)/5_route.odb
+
+$(NODE)/grt.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/global_route.tcl $(NODE_SHARED))
+
+$(NODE)/5_1_grt.odb: $(NODE)/grt.inputs $(NODE)/4_cts.odb
+	$(NODE_OPENROAD) flow/node/global_route.tcl 2>&1 | tee $(NODE)/logs/5_1_grt.log
+
+$(NODE)/route.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/route.tcl $(NODE_SHARED))
+
+$(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_1_grt.odb
+	$(NODE_ROUTE_OPENROAD) flow/node/route.tcl 2>&1 | tee $(NODE)/logs/5_route.log
+
+# fill, netlist, constraints, parasitics and GDS with the panels' layout
+final-node: $(NODE)/final.gds
+
+$(NODE)/finish.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
+
+$(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/5_route.odb
+	$(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log
+	python3 scripts/check_withdrawn.py $(NODE)/final.v
+
+NODE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+NODE_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(NODE)/final.gds: $(NODE)/final.def $(PANEL)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(NODE)/klayout.lyt --reference-dir $(NODE) \
+	  --lef-files $(NODE_LEFS) $$(sed -n 's/^ *\(\/.*\.lef\).*/\1/p' $(BUILD)/macros/macros.mk) $(CURDIR)/$(VIEWS)/epd_panel.lef
+	GDS_ALLOW_EMPTY='fake.*' taskset -c $(NODE_CPUS) klayout -zz -rd design_name=epd_node \
+	  -rd in_def=$(NODE)/final.def -rd in_files="$(NODE_GDS) $(PANEL)/final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(NODE)/klayout.lyt -rd out_file=$(NODE)/final.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(NODE)/logs/6_stream.log
+	python3 scripts/check_withdrawn.py $(NODE)/final.tmp.gds
+	mv $(NODE)/final.tmp.gds $@

@@ -1,15 +1,32 @@
-read_db build/epd_node/4_place.odb
+set stage 4_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+source flow/node/open.tcl
+read_db $node_dir/$stage.odb
 
+# outline, cells, macros and pins for the layout picture
 set block [ord::get_db_block]
+set listing [open $node_dir/reports/$stage.boxes w]
 set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-
-# cells and macros without the supply mesh, which would hide them
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-
-# an explicit area, because the offscreen window has no size of its own
-save_image -resolution 0.5 -area $area build/epd_node/reports/4_place.png
+puts $listing "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+  set box [$inst getBBox]
+  puts $listing "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $listing "pin [expr {[$box xMin] - 600}] [expr {[$box yMin] - 600}] [expr {[$box xMax] + 600}] [expr {[$box yMax] + 600}]"
+    }
+  }
+}
+close $listing
