@@ -39,3 +39,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not measured
      - :doc:`trial-1`
+   * - trial-2
+     - ``epd_node``
+     - detailed placement
+     - +0.1
+     - 0
+     - +6.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 12,740.5 (83,963 cells) + panels and 4 macros
+     - :doc:`trial-2`
