@@ -93,6 +93,7 @@
       "+test=backpressure",
       "+test=soft_stall",
       "+test=reset_fh",
+      "+test=reset_slot_end",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_min +seed=1",

@@ -212,3 +212,21 @@ Findings from the work since
      - The next start waits while the abort is raised and the EP core has
        anything in flight.
      - ``reset_fh``
+   * - R23
+     - An fh reset just after slot 1's first sample beats were taken
+       flushes the slot start from panels 0 to 2, while the first channel
+       beat of slot 1 is still offered. The sources then carry on in order,
+       as the integration notes allow. Those panels keep channel slot 1 and
+       skip every sample until a slot start numbered 1, which never comes,
+       so the node hangs (``sample slots 3 3 3 1`` at the watchdog).
+     - serious
+     - Open. The panel must realign both streams to a sample slot start
+       that is newer than the channel's, while still skipping the older
+       numbers after an abort.
+     - ``reset_slot_end`` (fails)
+   * - R24
+     - ``node_cfg`` reset ``DAMPING`` to 256 and ``SCALE`` to 0, against the
+       reset values of the interface chapter (64 and 0x0B0C).
+     - minor
+     - The reset values now follow the interface chapter.
+     - ``axil``, ``reset_cfg``

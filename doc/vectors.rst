@@ -14,6 +14,14 @@ repeat with the period ``P = lcm(48 G, 96)``, so a case holds the expected
 output of ``P`` subcarrier-symbols for each slot, and the testbench checks
 every subcarrier-symbol of the slot against entry ``n mod P``.
 
+Since the patterns repeat, a run whose purpose needs no complete last slot
+checks only the first subcarrier-symbols of that slot and then holds
+``soft_tready`` low until it ends. The counts are 160 in ``workload``, 144 in
+``cfg_change``, 96 in ``backpressure``, 160 in ``soft_stall`` and 96 in the
+slot after the last reset of a reset run. Every other slot runs to its end.
+The throughput in ``workload`` is measured between the 32nd and the 128th
+subcarrier-symbol, and ``full8`` checks a whole slot of 8 groups.
+
 .. list-table::
    :header-rows: 1
 
@@ -63,7 +71,7 @@ Cases:
      - the largest group count, a full slot
    * - ``cfg2``
      - 2
-     - 2, then 1
+     - 1, then 2
      - a parameter and group-count change at a slot boundary
    * - ``edge``
      - 2

@@ -28,8 +28,8 @@ class SlotSpec:
 CASES = {
     "g1": (11, [SlotSpec(groups=1, noise_var=256, damping=32, gram_shift=12, mf_shift=11, number=3)]),
     "g8": (18, [SlotSpec(groups=8, noise_var=128, damping=64, gram_shift=12, mf_shift=11, number=5)]),
-    "cfg2": (22, [SlotSpec(groups=2, noise_var=512, damping=16, gram_shift=12, mf_shift=11, number=6),
-                  SlotSpec(groups=1, noise_var=64, damping=96, gram_shift=11, mf_shift=10, number=7)]),
+    "cfg2": (22, [SlotSpec(groups=1, noise_var=512, damping=16, gram_shift=12, mf_shift=11, number=6),
+                  SlotSpec(groups=2, noise_var=64, damping=96, gram_shift=11, mf_shift=10, number=7)]),
     "edge": (29, [SlotSpec(groups=1, noise_var=4, damping=256, gram_shift=6, mf_shift=5, number=4, channel_gain=64.0),
                   SlotSpec(groups=1, noise_var=65535, damping=192, gram_shift=15, mf_shift=7, number=5,
                            channel_gain=0.05)]),

@@ -103,7 +103,8 @@ module chan_source #(
       end
     end
 
-    if (jump_count != seen_jump) begin
+    // a beat on offer is never withdrawn, so a jump waits until it is taken
+    if (jump_count != seen_jump && !offering) begin
       seen_jump = jump_count;
       slot = jump_slot;
       beat = 0;

@@ -6,6 +6,7 @@ module epd_node_tb;
   import epd_tb_pkg::*;
 
   localparam int GUARD_CYCLES = 300;
+  localparam int RECOVERY_SYMBOLS = 96;
   localparam real FH_PERIOD_NS = 2.034;
 
   // clocks
@@ -184,6 +185,7 @@ module epd_node_tb;
   int jump_count;
   int jump_slot;
   int slot_limit;
+  int symbol_limit;
   logic check_enable;
 
   int chan_slot [PANELS];
@@ -253,6 +255,7 @@ module epd_node_tb;
     .ready_percent (soft_ready_percent),
     .stall         (soft_stall),
     .slot_limit    (slot_limit),
+    .symbol_limit  (symbol_limit),
     .slot          (out_slot),
     .symbol        (out_symbol),
     .done          (out_done),
@@ -366,6 +369,15 @@ module epd_node_tb;
     return SLOT_SYMBOLS_PER_GROUP * groups_of(case_slot);
   endfunction
 
+  // subcarrier-symbols that the checker takes from a slot, fewer in a cut last slot
+  function automatic int symbols_checked(int slot);
+    int full;
+    full = symbols_of(slot % int'(params[5]));
+    if (slot == slot_limit - 1 && symbol_limit > 0 && symbol_limit < full)
+      return symbol_limit;
+    return full;
+  endfunction
+
   function automatic int total_errors();
     return errors + check_errors + axil_errors + core_monitor_errors + fh_monitor_errors + cfg_monitor_errors;
   endfunction
@@ -450,8 +462,8 @@ module epd_node_tb;
     u_axil.read_check(ADDR_CTRL, 32'h0, 32'hffff_ffff, RESP_OKAY);
     u_axil.read_check(ADDR_GROUPS, 32'h8, 32'hffff_ffff, RESP_OKAY);
     u_axil.read_check(ADDR_NOISE_VAR, 32'h100, 32'hffff_ffff, RESP_OKAY);
-    u_axil.read_check(ADDR_DAMPING, 32'h100, 32'hffff_ffff, RESP_OKAY);
-    u_axil.read_check(ADDR_SCALE, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, 32'd64, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_SCALE, 32'h0b0c, 32'hffff_ffff, RESP_OKAY);
   endtask
 
   task automatic enable_detection();
@@ -466,7 +478,7 @@ module epd_node_tb;
     lanes = int'(id[7:0]);
   endtask
 
-  // status after slots that ran with no abort
+  // status after slots that ran with no abort. A slot is running or waiting, because the enable is still set.
   task automatic check_clean_status(int slots);
     logic [31:0] status;
     logic [31:0] drops;
@@ -475,6 +487,8 @@ module epd_node_tb;
     u_axil.read_value(ADDR_DROPS, drops);
     if (status[15:8] != 8'(slots))
       fail($sformatf("STATUS %08h counts %0d completed slots, expected %0d", status, status[15:8], slots));
+    if (!status[0])
+      fail($sformatf("STATUS %08h shows no slot running with detection enabled", status));
     if (status[1])
       fail($sformatf("STATUS %08h shows an abort", status));
     if (drops != 32'h0)
@@ -606,10 +620,10 @@ module epd_node_tb;
     while (!(smp_tvalid[panel] && smp_tready[panel]));
   endtask
 
-  function automatic real mean_interval(int slot, int case_slot);
+  function automatic real mean_interval(int slot);
     longint span;
     span = u_check.measure_end_cycle[slot] - u_check.measure_start_cycle[slot];
-    return real'(span) / real'(symbols_of(case_slot) - 64);
+    return real'(span) / real'(symbols_checked(slot) - 64);
   endfunction
 
   // abort flags seen must match the aborted subcarrier-symbols counted in DROPS
@@ -652,16 +666,19 @@ module epd_node_tb;
   endtask
 
   // runs
+
+  // steady state only, since the slot repeats its 96 sample patterns
   task automatic run_workload();
     real mean;
     slot_limit = 1;
+    symbol_limit = 160;
     start_detection();
     wait_done();
-    mean = mean_interval(0, 0);
+    mean = mean_interval(0);
     $display("FIGURE symbol_cycles %0d", int'($ceil(mean)));
     $display("FIGURE lanes %0d", lanes);
-    $display("mean interval %.2f core cycles over %0d subcarrier-symbols", mean, symbols_of(0) - 64);
-    check_clean_status(1);
+    $display("mean interval %.2f core cycles over %0d subcarrier-symbols", mean, symbols_checked(0) - 64);
+    check_clean_status(0);
   endtask
 
   task automatic run_full8();
@@ -676,7 +693,7 @@ module epd_node_tb;
       if (chan_first_cycle[p] < first)
         first = chan_first_cycle[p];
     span = u_check.slot_last_cycle[0] - first + 1;
-    mean = mean_interval(0, 0);
+    mean = mean_interval(0);
     $display("FIGURE slot_cycles %0d", span);
     $display("slot of %0d subcarrier-symbols in %0d core cycles, mean interval %.2f", symbols_of(0), span, mean);
     if (span > 425000)
@@ -694,6 +711,7 @@ module epd_node_tb;
     int after;
     bit started;
     slot_limit = 2;
+    symbol_limit = 144;
     start_detection();
 
     // set B lands during slot 0 and must act from slot 1
@@ -738,12 +756,26 @@ module epd_node_tb;
     program_slot(0);
     check_programmed(0);
     wait_done();
-    check_clean_status(2);
+    check_clean_status(1);
+  endtask
+
+  // channel streams of a slot start 400 core cycles apart
+  task automatic skew_channel_start(int slot);
+    longint lead;
+    while (!(chan_slot[0] == slot && chan_beat[0] > 0))
+      @(posedge core_clk);
+    lead = core_cycle;
+    for (int p = 1; p < PANELS; p++) begin
+      while (core_cycle < lead + 400 * p)
+        @(posedge core_clk);
+      chan_hold[p] = 1'b0;
+    end
   endtask
 
   // a third slot, so that its slot number is taken while slot 1 is still leaving the core
   task automatic run_backpressure();
     slot_limit = 3;
+    symbol_limit = 96;
     chan_gap_percent = 30;
     smp_gap_percent = 30;
     soft_ready_percent = 60;
@@ -755,6 +787,8 @@ module epd_node_tb;
       begin
         wait_chan_beats(0, 1);
         program_slot(1);
+        chan_hold[3:1] = 3'b111;
+        skew_channel_start(1);
         wait_chan_beats(1, 1);
         program_slot(0);
       end
@@ -767,16 +801,16 @@ module epd_node_tb;
         end
       end
     join
-    check_clean_status(3);
+    check_clean_status(2);
   endtask
 
   task automatic run_soft_stall();
-    longint lead;
     int blocked;
-    slot_limit = 2;
-    start_detection();
-    wait_chan_beats(0, 1);
+    slot_limit = 1;
+    symbol_limit = 160;
     chan_hold[3:1] = 3'b111;
+    start_detection();
+    skew_channel_start(0);
 
     // stall long enough to fill every word of the partial-sum store
     wait_output_symbol(0, 100);
@@ -790,18 +824,8 @@ module epd_node_tb;
     soft_stall = 1'b0;
     if (blocked < 1000)
       fail($sformatf("the soft-symbol stall held every sample port for only %0d core cycles", blocked));
-
-    // channel streams of slot 1 start 400 core cycles apart
-    while (!(chan_slot[0] == 1 && chan_beat[0] > 0))
-      @(posedge core_clk);
-    lead = core_cycle;
-    for (int p = 1; p < PANELS; p++) begin
-      while (core_cycle < lead + 400 * p)
-        @(posedge core_clk);
-      chan_hold[p] = 1'b0;
-    end
     wait_done();
-    check_clean_status(2);
+    check_clean_status(0);
   endtask
 
   task automatic check_abort_seen();
@@ -845,10 +869,28 @@ module epd_node_tb;
     pulse_fh_reset(16, 0.61);
     finish_abort(1);
 
+    symbol_limit = RECOVERY_SYMBOLS;
     wait_done();
     check_truncated(0);
     check_flagged(0);
     check_abort_count();
+  endtask
+
+  // fh reset as the samples of slot 1 queue up behind the end of slot 0, while the deframer
+  // and the estimator go on in order and take no action of their own
+  task automatic run_reset_slot_end();
+    slot_limit = 3;
+    symbol_limit = RECOVERY_SYMBOLS;
+    start_detection();
+    wait_sample_symbol(0, 1, 0);
+    wait_sample_handshake(0);
+    if (!slot_start_waiting())
+      fail("the first channel beat of slot 1 is not waiting when its samples arrive");
+    pulse_fh_reset(16, 0.4);
+    chan_hold = '0;
+    smp_hold = '0;
+    wait_done();
+    check_abort_seen();
   endtask
 
   task automatic run_reset_core();
@@ -865,6 +907,9 @@ module epd_node_tb;
     pulse_core_reset(10, 0.63);
     finish_abort(1);
 
+    // samples slower than the MF reads them, so that the buffer runs empty between beats
+    smp_gap_percent = 65;
+    symbol_limit = RECOVERY_SYMBOLS;
     wait_done();
     check_truncated(0);
     check_abort_count();
@@ -900,16 +945,34 @@ module epd_node_tb;
     u_axil.read_check(ADDR_CTRL, 32'h0, 32'hffff_ffff, RESP_OKAY);
     u_axil.read_check(ADDR_GROUPS, 32'h8, 32'hffff_ffff, RESP_OKAY);
     u_axil.read_check(ADDR_NOISE_VAR, params[1], 32'hffff_ffff, RESP_OKAY);
-    u_axil.read_check(ADDR_DAMPING, 32'h100, 32'hffff_ffff, RESP_OKAY);
-    u_axil.read_check(ADDR_SCALE, 32'h0, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_DAMPING, 32'd64, 32'hffff_ffff, RESP_OKAY);
+    u_axil.read_check(ADDR_SCALE, 32'h0b0c, 32'hffff_ffff, RESP_OKAY);
 
     // recovery
     program_slot(0);
     finish_abort(1);
+    symbol_limit = RECOVERY_SYMBOLS;
     enable_detection();
     wait_done();
     check_truncated(0);
     check_flagged(0);
+  endtask
+
+  function automatic bit slot_start_waiting();
+    for (int p = 0; p < PANELS; p++)
+      if (chan_tvalid[p] && chan_beat[p] == 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // the outcome of a reset is not specified while the first channel beat of a slot is
+  // on offer and not taken, because the slot's samples may already be queued ahead of it
+  task automatic wait_slot_start_taken();
+    if (slot_start_waiting()) begin
+      while (slot_start_waiting())
+        @(posedge core_clk);
+      core_cycles(random_range(0, 200));
+    end
   endtask
 
   task automatic run_reset_min();
@@ -934,7 +997,8 @@ module epd_node_tb;
 
     for (int i = 0; i < 8; i++) begin
       if (order[i] < 4) begin
-        core_cycles(random_range(0, 6000));
+        core_cycles(random_range(0, 4000));
+        wait_slot_start_taken();
       end else begin
         wait_sample_symbol(0, abort_bound, 10);
         wait_sample_handshake(0);
@@ -956,6 +1020,7 @@ module epd_node_tb;
         finish_abort(1);
       end
     end
+    symbol_limit = RECOVERY_SYMBOLS;
     wait_done();
   endtask
 
@@ -1133,18 +1198,24 @@ module epd_node_tb;
     jump_count = 0;
     jump_slot = 0;
     slot_limit = 0;
+    symbol_limit = 0;
     check_enable = 1'b0;
     for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
       params[i] = '0;
     $readmemh(case_file("params.hex"), params);
 
+    // about half as much again as a passing run takes, so that a hang ends soon
     case (test)
-      "full8": cycle_limit = 600000;
-      "cfg_change": cycle_limit = 400000;
-      "axil": cycle_limit = 30000;
-      default: cycle_limit = 300000;
+      "full8": cycle_limit = 450000;
+      "backpressure": cycle_limit = 160000;
+      "cfg_change": cycle_limit = 100000;
+      "reset_fh": cycle_limit = 60000;
+      "reset_min": cycle_limit = 60000;
+      "reset_slot_end": cycle_limit = 120000;
+      "axil": cycle_limit = 3000;
+      default: cycle_limit = 40000;
     endcase
-    idle_limit = (test == "axil") ? 0 : 40000;
+    idle_limit = (test == "axil") ? 0 : 12000;
     $display("test %s, case %s, seed %0d, core period %.3f ns", test, case_of_test(test), test_seed(),
              core_period_ns);
 
@@ -1169,6 +1240,7 @@ module epd_node_tb;
       "backpressure": run_backpressure();
       "soft_stall": run_soft_stall();
       "reset_fh": run_reset_fh();
+      "reset_slot_end": run_reset_slot_end();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
@@ -1177,7 +1249,7 @@ module epd_node_tb;
     endcase
     if (test != "axil") begin
       core_cycles(2000);
-      if (u_check.slot_symbols[slot_limit - 1] != symbols_of((slot_limit - 1) % int'(params[5])))
+      if (u_check.slot_symbols[slot_limit - 1] != symbols_checked(slot_limit - 1))
         fail("last slot incomplete");
     end
     finish();

@@ -90,7 +90,8 @@ module sample_source #(
       end
     end
 
-    if (jump_count != seen_jump) begin
+    // a beat on offer is never withdrawn, so a jump waits until it is taken
+    if (jump_count != seen_jump && !offering) begin
       seen_jump = jump_count;
       slot = jump_slot;
       symbol = 0;

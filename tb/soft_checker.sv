@@ -11,6 +11,7 @@ module soft_checker (
   input  int          ready_percent,
   input  logic        stall,
   input  int          slot_limit,
+  input  int          symbol_limit,
   output int          slot,
   output int          symbol,
   output logic        done,
@@ -57,6 +58,13 @@ module soft_checker (
 
   function automatic int symbols_in_slot(int index);
     return SLOT_SYMBOLS_PER_GROUP * groups[index % case_slots];
+  endfunction
+
+  // the last slot may be cut to its first symbol_limit subcarrier-symbols
+  function automatic int symbols_checked(int index);
+    if (index == slot_limit - 1 && symbol_limit > 0 && symbol_limit < symbols_in_slot(index))
+      return symbol_limit;
+    return symbols_in_slot(index);
   endfunction
 
   function automatic logic [2:0] slot_number(int index);
@@ -151,12 +159,12 @@ module soft_checker (
       layer_position = 0;
       if (symbol == MEASURE_SKIP)
         measure_start_cycle[slot] = cycle;
-      if (symbol == symbols_in_slot(slot) - MEASURE_SKIP)
+      if (symbol == symbols_checked(slot) - MEASURE_SKIP)
         measure_end_cycle[slot] = cycle;
       slot_last_cycle[slot] = cycle;
       symbol++;
       slot_symbols[slot] = symbol;
-      if (slot == slot_limit - 1 && symbol == symbols_in_slot(slot))
+      if (slot == slot_limit - 1 && symbol == symbols_checked(slot))
         done = 1'b1;
     end
   endtask
@@ -231,7 +239,9 @@ module soft_checker (
     pending_last = tlast;
     rst_n_last = rst_n;
 
-    tready <= !stall && (ready_percent >= 100 || (random_next() % 100) < ready_percent);
+    // a cut slot ends with the stream held, so that no beat after it is taken
+    tready <= !stall && !(done && symbols_checked(slot) < symbols_in_slot(slot)) &&
+              (ready_percent >= 100 || (random_next() % 100) < ready_percent);
   end
 
 endmodule

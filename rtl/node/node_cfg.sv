@@ -154,9 +154,9 @@ module node_cfg
       cfg_enable     <= 1'b0;
       cfg_groups     <= 4'd8;
       cfg_noise_var  <= 16'h0100;
-      cfg_damping    <= 9'd256;
-      cfg_gram_shift <= '0;
-      cfg_mf_shift   <= '0;
+      cfg_damping    <= 9'd64;
+      cfg_gram_shift <= 5'd12;
+      cfg_mf_shift   <= 5'd11;
     end else if (do_write && write_ok) begin
       case (write_index)
         ADDR_CTRL: begin
