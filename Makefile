@@ -200,6 +200,26 @@ ci:
 	scripts/ci_steps.sh model-test signoff-node-bench signoff-panel-bench ci-flow check-floorplan check-scripts \
 	  check-withdrawn early-panel early-node mutants-node
 
+# The whole sign-off: both levels to GDS with the panel's views taken from
+# its routed database, the sign-off command on each level, then the own
+# checks. It takes hours and runs outside CI.
+.PHONY: signoff signoff-panel signoff-node views-final
+
+views-final: final-panel
+	$(MAKE) --no-print-directory abstract-panel ABSTRACT_STAGE=final
+
+signoff:
+	$(MAKE) --no-print-directory final-panel
+	$(MAKE) --no-print-directory views-final
+	$(MAKE) --no-print-directory final-node
+	scripts/ci_steps.sh signoff-panel signoff-node own-signoff check-own-scripts
+
+signoff-panel:
+	signoff run signoff/epd_panel.toml --out $(BUILD)/signoff/epd_panel
+
+signoff-node:
+	signoff run signoff/epd_node.toml --out $(BUILD)/signoff/epd_node
+
 FORCE:
 
 -include flow/node.mk
