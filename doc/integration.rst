@@ -187,6 +187,110 @@ data inverts at every stage. ``test_mode`` bypasses the reset synchronisers
 so that the reset ports reach the registers directly. SRAM outputs are not
 observed in shift.
 
+Own sign-off checks
+-------------------
+
+``make own-signoff`` runs the checks of the hand-off sheet that the
+``signoff`` command does not make. Every part runs on the final views of
+both levels and reports each miss, and the target fails if any part fails.
+A missing file, an unparsed report or a tool that stops is a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what is checked
+     - limit
+   * - ``flat-timing``
+     - The top linked with its four panels in OpenSTA, each panel copy with
+       its own parasitics, in ``func`` and ``shift``. Setup and hold are
+       read at SS and hold at FF, one corner a session.
+     - No negative slack. Every instance has a timing model, every driver
+       with a load is annotated and the constraints give no warning. Every
+       path between ``fh_clk`` and ``core_clk`` ends on a
+       ``set_max_delay`` and none is timed for hold.
+   * - ``scan-shift``
+     - A random pattern shifted through every chain of the panel netlist and
+       of the top with the panel netlist linked in, with ``scan_en`` and
+       ``test_mode`` at 1.
+     - Each ``scan_out[i]`` repeats ``scan_in[i]`` after exactly the chain
+       length traced in the netlist, with the traced polarity. A chain holds
+       at most 600 flops, and the chain counts are those of ``epd_pkg``.
+   * - ``four-state``
+     - ``epd_node`` reset for the minimum lengths, then idle with five
+       AXI4-Lite accesses, on the RTL and on the synthesized netlists.
+     - No unknown bit on a ready, valid, last, response or scan output, or
+       on a panel's link and status outputs, from the fifth ``fh_clk`` edge
+       on.
+   * - ``check-targets``
+     - SLVT share of each level, the panel floorplan with its starting
+       utilization, the channels along the panel row, the south-east
+       keep-out, the channel-store read latency and the withdrawn macro.
+     - At most 35% SLVT, 53% starting utilization within one point,
+       channels of 0 to 12 um, no instance and no M1 to M4 shape in the
+       30 x 30 um corner, a read in at most 3 cycles, and no
+       ``fakeram_256x128`` in a netlist or GDS.
+
+The SLVT share counts the logic cells of the level itself, without taps,
+fillers and decaps, and at the top without the panels. The channels are the
+gaps between neighbouring panels, from the outer panels to the east and west
+die edges, and from each panel to the north edge. The read latency is traced
+in the panel netlist. The registers that drive a bank's address are edge 0,
+the bank captures at edge 1, and each register stage from the read data to a
+lane operand register (``operand_a``) adds a cycle, counted on the shortest
+path.
+
+``make check-own-scripts`` runs each check on its bad inputs and fails if a
+check passes one of them or fails it for another reason. The scan and
+read-latency inputs are small netlists written by the ``make_cases.py`` of
+``tests/cases/scan_shift`` and ``tests/cases/read_latency``. The target
+faults in ``tests/cases/targets`` are planted in copies of the final
+databases, and the flat-timing faults are written into copies of the final
+netlist, parasitics and constraints. The checks of the withdrawn macro and
+of the floorplan have their bad inputs under ``make check-scripts``.
+
+Both simulations use the kit's cell models in Icarus. The kit has RVT models
+only, so the LVT and SLVT cells are given the same models, and cells with
+supply pins alone get empty modules. Flop and latch outputs are delayed by
+50 ps, because the clock trees have no delay there and a register behind
+more buffers would otherwise take its neighbour's new value. The shift
+simulation shows the connection and polarity of the chains, and their
+timing is left to the ``shift`` mode of the timing runs.
+
+Flat timing reads both sets of parasitics before the constraints, so that
+the port budgets take the extracted clock arrival, and again after them,
+because a load set in between is timed wrongly until then. The panels'
+crossing exceptions are the paragraph of ``constraints/epd_panel.sdc`` under
+``# sample buffer crossings``, applied to each copy. In ``shift`` the
+constant on ``scan_en`` is moved onto the scan flops' SE pins and
+``scan_en`` is timed as a ``core_clk`` input, because OpenSTA passes no
+clock through an ICG whose SE is held at 1. OpenSTA's ``check_setup`` also
+lists an endpoint that only an unclocked input reaches (in ``shift`` the
+bypassed ``fh_rst_n`` at each panel's core-side synchroniser), and such an
+endpoint passes only if its worst path is a ``set_max_delay``. The budgets
+count from the mean arrival over every register of the flat design, panels
+included, so port slack can differ by a few picoseconds from the top's own
+sign-off.
+
+.. list-table:: Files read from the back end
+   :header-rows: 1
+
+   * - level
+     - files in ``build/LEVEL``
+   * - ``epd_panel``
+     - ``final.v``, ``final.odb``, ``final.gds``, ``final.spef`` (read at
+       both corners, as ASAP7 has one set of extraction rules), and
+       ``2_floorplan.odb`` for the starting utilization
+   * - ``epd_node``
+     - ``final.v`` with instances ``u_panel0`` to ``u_panel3`` of
+       ``epd_panel`` and no module of that name, ``final.odb``,
+       ``final.gds``, ``final.spef``
+
+The synthesized netlists (``synth/1_synth.v`` of both levels) are read as
+well. Every file can be named on the make command line instead
+(``FINAL_PANEL_NETLIST``, ``FINAL_NODE_DB``, ``FINAL_PANEL_SPEF_ss`` and so
+on).
+
 Hand-off views
 --------------
 

@@ -2,7 +2,7 @@
 NODE_CPUS ?= 8-11
 NODE_OPENROAD := taskset -c $(NODE_CPUS) $(OPENROAD)
 VIEWS := $(PANEL)/views
-ABSTRACT_STAGE ?= 4_place
+ABSTRACT_STAGE ?= final
 
 .PHONY: abstract-panel floorplan-node place-node
 
