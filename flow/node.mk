@@ -16,7 +16,7 @@ $(VIEWS)/epd_panel.lef: $(PANEL)/abstract.inputs $(PANEL)/$(ABSTRACT_STAGE).odb
 	mkdir -p $(PANEL)/logs
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(NODE_OPENROAD) flow/abstract/lef.tcl 2>&1 | tee $(PANEL)/logs/abstract_lef.log
 
-$(VIEWS)/epd_panel_%.lib: $(PANEL)/abstract.inputs $(PANEL)/$(ABSTRACT_STAGE).odb
+$(VIEWS)/epd_panel_%.lib: $(PANEL)/abstract.inputs $(PANEL)/$(ABSTRACT_STAGE).odb $(PANEL)/$(ABSTRACT_STAGE).spef
 	mkdir -p $(PANEL)/logs
 	CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(NODE_OPENROAD) flow/abstract/timing.tcl 2>&1 | tee $(PANEL)/logs/abstract_$*.log
 

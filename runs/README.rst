@@ -49,3 +49,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - 12,740.5 (83,963 cells) + panels and 4 macros
      - :doc:`trial-2`
+   * - panel-route-1
+     - ``epd_panel``
+     - detailed route, fill, GDS, views, whole sign-off run
+     - +16.9 (extracted)
+     - 0
+     - -23.0 at FF, +6.8 at SS (extracted)
+     - 0
+     - 2 (M4 spacing at the stacked banks)
+     - 5,144 (40,619 cells) + 3,324 macros
+     - :doc:`panel-route-1`

@@ -2,7 +2,7 @@ set_thread_count 4
 
 set panel_dir build/epd_panel
 set views_dir $panel_dir/views
-set stage 4_place
+set stage final
 if {[info exists ::env(ABSTRACT_STAGE)]} {
   set stage $::env(ABSTRACT_STAGE)
 }

@@ -7,7 +7,7 @@ if {[info exists ::env(FLOW_HOME)]} {
 set platform $flow_home/platforms/asap7
 set panel_dir build/epd_panel
 set views_dir $panel_dir/views
-set stage 4_place
+set stage final
 if {[info exists ::env(ABSTRACT_STAGE)]} {
   set stage $::env(ABSTRACT_STAGE)
 }
@@ -48,7 +48,7 @@ if {[file exists $panel_dir/$stage.spef]} {
 }
 
 # a placed panel has ideal clocks; from the tree on they are propagated
-if {![regexp {^[234]_} $stage]} {
+if {![regexp {^(2_|3_|4_1_|4_place)} $stage]} {
   set_propagated_clock [all_clocks]
   set clocks "propagated"
 } else {

@@ -1,0 +1,42 @@
+source flow/panel/open.tcl
+source flow/panel/corners.tcl
+source flow/panel/report.tcl
+set ::clock_tree_built 1
+open_corners_stage $panel_dir/4_cts.odb
+
+# The panel routes on M1 to M5 only, so that the top keeps M6 and M7 over
+# it. M1 carries the cells' own pins and rails. Clock nets stay on M4 and M5,
+# whose resistance the tree was built for.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+
+set report_dir $panel_dir/reports
+file mkdir $report_dir
+pin_access
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -congestion_iterations 50 -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+write_stage_report 5_1_grt_before_repair
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# ASAP7 has no antenna rules, so this finds nothing by design
+check_antennas -report_file $report_dir/5_1_antennas.txt
+
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -format end
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+write_stage_report 5_1_grt
+report_clock_slew 5_1_grt
+write_stage 5_1_grt

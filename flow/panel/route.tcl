@@ -1,0 +1,28 @@
+source flow/panel/open.tcl
+set ::clock_tree_built 1
+open_stage $panel_dir/5_1_grt.odb
+
+if {![grt::have_routes]} {
+  error "$panel_dir/5_1_grt.odb holds no global routes"
+}
+
+# detailed route along the stored guides
+set report_dir $panel_dir/reports
+set_routing_layers -signal M2-M5 -clock M4-M5
+detailed_route -output_drc $report_dir/5_route_drc.rpt \
+  -drc_report_iter_step 10 -verbose 1
+
+set violations 0
+if {[file exists $report_dir/5_route_drc.rpt]} {
+  set drc [open $report_dir/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "router violations $violations"
+
+check_antennas -report_file $report_dir/5_route_antennas.txt
+if {![design_is_routed]} {
+  error "the panel has unrouted nets"
+}
+report_design_area
+write_stage 5_route
