@@ -1,4 +1,8 @@
-set_thread_count 4
+set threads 4
+if {[info exists ::env(NODE_THREADS)]} {
+  set threads $::env(NODE_THREADS)
+}
+set_thread_count $threads
 
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
@@ -6,7 +10,13 @@ if {[info exists ::env(FLOW_HOME)]} {
 }
 set platform $flow_home/platforms/asap7
 set node_dir build/epd_node
+if {[info exists ::env(NODE_DIR)]} {
+  set node_dir $::env(NODE_DIR)
+}
 set views_dir build/epd_panel/views
+if {[info exists ::env(PANEL_VIEWS)]} {
+  set views_dir $::env(PANEL_VIEWS)
+}
 source build/macros/macros.tcl
 source $platform/liberty_suppressions.tcl
 
@@ -62,6 +72,32 @@ proc open_stage {db} {
   read_constraints
 }
 
+# From the clock tree on, hold is repaired at SS and FF together. The macros
+# have one typical view, which serves both corners under the derates.
+proc read_corner_libraries {} {
+  global platform vt_tags macro_libs views_dir
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    foreach vt_tag $vt_tags {
+      set vt ${vt_tag}VT
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
+      }
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $views_dir/epd_panel_[string tolower $tag].lib
+  }
+}
+
+proc open_stage_corners {db} {
+  read_db $db
+  read_corner_libraries
+  read_constraints
+}
+
 # every supply pin must reach a supply net
 proc check_supplies {} {
   set missing 0
@@ -88,7 +124,7 @@ proc check_supplies {} {
 # the clock port behind a register, through clock gates and buffers
 proc clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -154,4 +190,16 @@ proc scan_plan {} {
 proc write_stage {name} {
   write_db $::node_dir/$name.odb
   puts "wrote $::node_dir/$name.odb"
+}
+
+# setup and hold slack at each loaded corner
+proc report_corners {} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
 }

@@ -1,0 +1,372 @@
+source flow/node/open.tcl
+
+open_stage_corners $node_dir/4_place.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The SRAMs' timing views carry no insertion delay, so the tree builder would
+# give them a macro tree of their own and clock them well before the flops
+# that face them. Their clock pins are taken off the net here and put on the
+# register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $sram_clocks] SRAM clock pins held off the tree"
+
+# The panels' clock pins come off the tree as well. The builder reads their
+# insertion delay from the timing views as nanoseconds and then strings over a
+# thousand delay buffers into the register tree, and its four-sink fh_clk
+# tree came out 420 ps apart. Each panel pin gets a buffer chain of its own
+# from the clock port below.
+set panel_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "epd_panel"} {
+    continue
+  }
+  foreach clock {core_clk fh_clk} {
+    set iterm [$inst findITerm $clock]
+    if {[[$iterm getNet] getName] ne $clock} {
+      error "[$inst getName]/$clock is not on $clock"
+    }
+    dict lappend panel_clocks $clock $iterm
+    $iterm disconnect
+  }
+}
+puts "[llength [dict get $panel_clocks core_clk]] panels held off the trees"
+
+# Clock gate cloning. The flops behind one gate are spread along their data
+# path, up to 235 um apart, so the tree that the builder grows behind a gate
+# is two levels deep and its flops came out 180 ps after the ungated ones.
+# Each gate is copied once for every 20 um square that holds its flops, at
+# most 12 flops a copy, and each copy drives its flops directly from a leaf
+# of the tree.
+set gate_copies 0
+set bin [expr {20 * $dbu}]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set bins {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
+  }
+  set groups {}
+  dict for {key iterms} $bins {
+    for {set start 0} {$start < [llength $iterms]} {incr start 12} {
+      lappend groups [lrange $iterms $start [expr {$start + 11}]]
+    }
+  }
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_copy$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "$gate_copies clock gate copies"
+global_connect
+detailed_placement
+
+set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -dont_use_dummy_load -no_insertion_delay -repair_clock_nets -apply_ndr none \
+  -clk_nets {core_clk cfg_clk}
+
+# A buffer at each clock pin keeps the port's net short, because the tree's
+# root buffers stand far from the pins and the port's driving cell gave a
+# slow edge there.
+foreach clock {core_clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set pin_y [expr {min(max($pin_y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+  insert_buffer -net $clock -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_port_$clock -net_name clknet_port_$clock
+}
+write_db $node_dir/4_cts_tree.odb
+
+
+# SRAM clock pins on the nearest leaf of their clock's register tree
+proc leaf_nets {port} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set flop ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set flop $iterm
+      }
+    }
+    if {$driver eq "" || $flop eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {[catch {clock_port $flop} found]} {
+      puts "leaf [$net getName]: $found"
+      continue
+    }
+    if {$found eq $port} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets core_clk]
+foreach entry $sram_clocks {
+  lassign $entry iterm old_net
+  if {$old_net ne "core_clk"} {
+    error "[[$iterm getInst] getName] was clocked from $old_net, not core_clk"
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Panel chains: a BUFx12 every 90 um along an L from the clock port to the
+# panel's pin, two rows outside the panel's edge.
+proc panel_chain {iterm clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $clock]
+  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set panel [[$iterm getInst] getName]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$root_y < [$pin_box yMin]} {
+    set pin_y [expr {[$pin_box yMin] - 2 * [$master getHeight]}]
+  } else {
+    set pin_y [expr {[$pin_box yMax] + [$master getHeight]}]
+  }
+  set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set run_y [expr {abs($pin_y - $root_y)}]
+  set length [expr {abs($pin_x - $root_x) + $run_y}]
+  set count [expr {max(2, int(ceil(double($length) / (90 * $dbu))))}]
+  set net [$bterm getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($index) / ($count + 1) * $length}]
+    if {$along <= $run_y} {
+      set x $root_x
+      set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $run_y)}]
+      set y $pin_y
+    }
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master ${panel}_${clock}_chain_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${panel}_${clock}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+  puts [format "%s/%s: %d buffers over %.0f um" $panel $clock $count [expr {double($length) / $dbu}]]
+}
+
+dict for {clock iterms} $panel_clocks {
+  foreach iterm $iterms {
+    panel_chain $iterm $clock
+  }
+}
+global_connect
+detailed_placement
+
+# constraints again with the tree in place
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The panel's own latency comes from its timing view. Buffers are added at the
+# panel end of its chain until its registers are no earlier than the top's
+# mean, so the boundary paths see no more skew than one buffer.
+proc panel_latency {} {
+  set handle [open $::views_dir/epd_panel_ss.lib]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("core_clk")} $text]
+  set arc [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("([0-9.]+)"\)} $text -> latency]} {
+    error "no max_clock_tree_path for core_clk in $::views_dir/epd_panel_ss.lib"
+  }
+  return $latency
+}
+set internal [panel_latency]
+
+proc mean_latency {clock} {
+  set latencies [::clock_arrival::latencies {epd_panel fakeram_256x64 fakeregfile_128x64}]
+  if {![dict exists $latencies $clock]} {
+    error "no register clocked by $clock"
+  }
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies $clock] {
+    set total [expr {$total + [dict get $corners ss]}]
+    incr count
+  }
+  return [expr {1e12 * $total / $count}]
+}
+
+proc pin_latency {name {clock core_clk}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {1e12 * [dict get $found $clock ss]}]
+}
+
+# Delay buffers go in at the given end of a clock path until its latency
+# reaches the target less 20 ps. The step is measured after each batch,
+# because a full timing update per buffer takes a minute at this size.
+proc add_delay {net_command latency_command target prefix} {
+  set step 20.0
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set before [{*}$latency_command]
+    set missing [expr {$target - $before}]
+    if {$missing <= 20} {
+      break
+    }
+    set count [expr {max(1, int(0.6 * $missing / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr added
+      insert_buffer -net [{*}$net_command] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name ${prefix}_delay_$added -net_name ${prefix}_delayed_$added
+    }
+    estimate_parasitics -placement
+    set step [expr {max(5.0, ([{*}$latency_command] - $before) / $count)}]
+  }
+  return $added
+}
+
+proc panel_clock_net {panel {clock core_clk}} {
+  return [[[[[ord::get_db_block] findInst $panel] findITerm $clock] getNet] getName]
+}
+
+proc panel_register_latency {panel internal} {
+  return [expr {[pin_latency $panel/core_clk] + $internal}]
+}
+
+set panels {u_panel0 u_panel1 u_panel2 u_panel3}
+set core_latency [mean_latency core_clk]
+foreach panel $panels {
+  set added [add_delay [list panel_clock_net $panel] [list panel_register_latency $panel $internal] $core_latency $panel]
+  puts [format "%s: pin %.1f ps plus %.1f ps inside, top registers %.1f ps, %d delay buffers" \
+    $panel [pin_latency $panel/core_clk] $internal $core_latency $added]
+}
+
+# fh_clk reaches only the panels, which are brought to the latest of them
+set fh_latest 0.0
+foreach panel $panels {
+  set fh_latest [expr {max($fh_latest, [pin_latency $panel/fh_clk fh_clk])}]
+}
+foreach panel $panels {
+  set added [add_delay [list panel_clock_net $panel fh_clk] [list pin_latency $panel/fh_clk fh_clk] \
+    [expr {$fh_latest + 10}] ${panel}_fh]
+  puts [format "%s/fh_clk: %.1f ps, latest %.1f ps, %d delay buffers" $panel [pin_latency $panel/fh_clk fh_clk] \
+    $fh_latest $added]
+}
+
+# cfg_clk meets core_clk in node_cfg and node_reset. Its tree is much smaller
+# than core_clk's, so a delay chain ahead of its root brings its mean register
+# latency to core_clk's.
+proc port_net {port} {
+  return [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+}
+
+set core_latency [mean_latency core_clk]
+puts [format "mean register latency before balancing: core_clk %.1f ps, cfg_clk %.1f ps" $core_latency [mean_latency cfg_clk]]
+set added [add_delay {port_net cfg_clk} {mean_latency cfg_clk} $core_latency cfg_clk]
+puts [format "mean register latency after %d delay buffers: core_clk %.1f ps, cfg_clk %.1f ps" \
+  $added $core_latency [mean_latency cfg_clk]]
+detailed_placement
+estimate_parasitics -placement
+
+# repair: slew on the tree and the nets, then setup, then hold at SS and FF
+repair_clock_nets
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+set report_dir $node_dir/reports
+file mkdir $report_dir
+report_clock_skew
+report_clock_latency
+report_corners
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.rpt
+report_checks -path_delay max -scenes ss -group_path_count 1 -format end -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 1 -format end -digits 1
+
+write_stage 4_cts

@@ -1,0 +1,36 @@
+source flow/node/open.tcl
+set ::clock_tree_built 1
+open_stage_corners $node_dir/5_route.odb
+
+# fill every row
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Database, DEF and netlist are written before extraction, which drops the
+# router's patches.
+write_db $node_dir/final.odb
+write_def $node_dir/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $node_dir/final.v
+write_sdc $node_dir/final.sdc
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $node_dir/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $node_dir/final.spef
+}
+
+set report_dir $node_dir/reports
+report_clock_skew
+report_clock_latency
+report_corners
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/6_final_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+report_checks -path_delay max -scenes ss -group_path_count 1 -format end -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 1 -format end -digits 1
+report_design_area
+puts "wrote $node_dir/final.odb"
