@@ -54,8 +54,8 @@ puts "[llength [dict get $panel_clocks core_clk]] panels held off the trees"
 # path, up to 235 um apart, so the tree that the builder grows behind a gate
 # is two levels deep and its flops came out 180 ps after the ungated ones.
 # Each gate is copied once for every 20 um square that holds its flops, at
-# most 12 flops a copy, and each copy drives its flops directly from a leaf
-# of the tree.
+# most 12 flops a copy, and the gate and each copy are placed among their
+# flops and drive them directly from a leaf of the tree.
 set gate_copies 0
 set bin [expr {20 * $dbu}]
 foreach gate [$block getInsts] {
@@ -78,6 +78,16 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
+  set first_x 0
+  set first_y 0
+  foreach iterm [lindex $groups 0] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr first_x $x
+    incr first_y $y
+  }
+  set count [llength [lindex $groups 0]]
+  $gate setLocation [expr {$first_x / $count}] [expr {$first_y / $count}]
+  $gate setPlacementStatus PLACED
   foreach group [lrange $groups 1 end] {
     incr index
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
