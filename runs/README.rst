@@ -59,3 +59,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - 2 (M4 spacing at the stacked banks)
      - 5,144 (40,619 cells) + 3,324 macros
      - :doc:`panel-route-1`
+   * - trial-3
+     - ``epd_node``
+     - detailed placement
+     - -81.3
+     - -30,130
+     - +10.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 12,744.1 (83,992 cells) + panels and 4 macros
+     - :doc:`trial-3`

@@ -10,48 +10,75 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![placed panel](runs/trial-1/epd_panel_place.png)
+![routed panel](runs/panel-route-1/epd_panel_route.png)
 
-The placed panel (trial-1): channel banks 0 and 1 on the west edge and 2
-and 3 on the east edge, the sample buffer at the north edge, the partial-sum
-queue at the south edge, M5 straps over the lanes.
+The routed panel (panel-route-1): channel banks 0 and 1 on the west edge and
+2 and 3 on the east edge, the sample buffer at the north edge, the Gram
+accumulator at the south edge, M5 straps over the lanes.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench,
-constraints, synthesis and the panel's placement are in place. The top is
-synthesized and floorplanned; its placement runs in the committed flow but
-has not been closed to timing, and neither level is routed. Figures below
-name the run that gave them; runs are described in `runs/`. The panel's
-placement figures come from the panel RTL and package of commit `1635f3c`
-(the panel RTL has not changed since) and its flow as committed in
-`50de32d`; the bench figures come from commit `71ac5e3`.
+The design is **not signed off**. The panel has been taken to GDS and its
+views, and `signoff` has run on it whole. The top is placed and its clock
+tree stage is written, but it is not routed. RTL freeze has not been
+declared. Every miss stands in `signoff/pending` with its figure and cause.
+Figures below name the run that gave them (records in `runs/`).
+
+- panel-route-1: the panel RTL of `1635f3c` (unchanged since), the flow of
+  `41d8ea1`.
+- trial-3: `make place-node` on the RTL of `08656ec` and the top's flow of
+  `8868ed9`, with the panel views of panel-route-1. trial-2 had placed the
+  RTL of `f88ddff` at +0.1 ps with views from the placed panel.
+- bench: the runs at `08656ec`. Coverage and mutants ran on a scratch copy
+  of `08656ec` without the failing run `reset_slot_end`, because the
+  command runs neither while a run fails.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +1.0 ps WNS at placement (ideal clocks); top not placed | trial-1 |
-| Hold at SS and FF | not measured (no clock tree yet) | |
-| SLVT at most 35% of cells, each level | panel 0.0% (3 cells) at placement; top not placed | trial-1 |
-| Starting utilization, panel 53% | 53.0% at the floorplan, 53.7% after placement | trial-1 |
-| Channels between partitions at most 12 um | 9.996 um in the top floorplan | trial-1 |
-| Static IR drop at most 2.5% per rail | not measured | |
-| Channel-store read at most 3 core cycles | 3 cycles by construction, asserted in the RTL (control timing only) | bench |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists; no GDS yet | `make check-withdrawn` |
+| Setup at SS with 5% OCV, every mode | panel +16.9 ps in the flow (extracted), signoff `func` +108 ps at SS; top -81.3 ps at placement, ideal clocks | panel-route-1, trial-3 |
+| Hold at SS and FF | panel -23.0 ps at FF and -13.6 ps at TT (5 endpoints, signoff); top not routed | panel-route-1 |
+| SLVT at most 35% of cells, each level | panel 0.2%; top 24.9% at placement | panel-route-1, trial-3 |
+| Starting utilization, panel 53% | 53.0% at the floorplan, 55.6% routed | panel-route-1 |
+| Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | trial-3 |
+| Static IR drop at most 2.5% per rail | panel 0.52% (its share is 1.0%); top not measured | panel-route-1 |
+| Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-1 |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists and in the panel's netlist and GDS | `make check-targets` |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
 | Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
 
+The panel's whole `signoff` run passed lock, design, size, equivalence, rtl,
+placement, macros, grid, power, IR, DRC, LVS, corners, parasitics, sdc,
+constrained and exceptions. It failed on:
+
+- bench: `reset_slot_end` hangs (design review table, R23, open), so
+  coverage and mutants do not run;
+- gatesim: an EP core assertion fires from a random start before the
+  retimed reset has asserted;
+- routing: 2 M4 spacing markers where the stacked channel banks abut;
+- slack, clocks and electrical: one leaf of a gated tree lies across the
+  Gram accumulator from its flops (hold -23.0 ps at FF, clock slew 133 ps at
+  TT against 60), and four nets 1 to 16 ps over the 320 ps slew limit;
+- structure and crossings: one unread input and the crossing schemes are
+  not yet listed in the configuration;
+- record: no row in `runs/signoff.csv` yet.
+
 Open, in short:
 
-- The top's own logic synthesizes to 86,166 cells against a limit of 57,000
-  (`signoff/pending`), most of it in the EP core.
+- The top's own logic synthesizes to 82,914 cells against a limit of 57,000
+  (`signoff/pending`). The solve vectors and Gram cache that the plan puts
+  in flops, their read multiplexers and the multipliers make up most of it.
+- The top is not routed. Its placement on the current RTL and the routed
+  panel's views misses by 81 ps on a combiner-to-EP-core control path, and
+  its clock tree gives some 11,000 hold endpoints to repair, most of them
+  scan shift paths.
+- R23: after an fh reset that drops a slot's first sample beats in some
+  panels, the node hangs when the sources carry on in order.
 - The EP detector's cavity update is never taken at ordinary operating
-  points (see the Arithmetic chapter), so detection is at present two
+  points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
-- No clock tree, routing, GDS, IR, DRC, LVS, coverage, gate simulation or
-  equivalence run yet; the bench's runs take about 50 s together, over the
-  40 s that the sign-off tool asks for.
-- The panel's `scan_en` net is a buffer chain with almost no margin in the
-  flow's own timing mode.
+- The own sign-off scripts (`make own-signoff`) are written and fail their
+  bad inputs; flat timing, the top's scan shift and its targets wait for the
+  top's final views.
 
 ## Layout of the repository
 
@@ -64,7 +91,7 @@ Open, in short:
 | `tb/` | self-checking testbench of the node (the panel is tested where it stands) |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | synthesis set-up and the Tcl stages of each level |
-| `scripts/` | own checks (withdrawn macro, floorplan and scan targets) |
+| `scripts/` | own sign-off checks (flat timing, scan shift, four-state simulation, targets, withdrawn macro, floorplan and scan targets) |
 | `signoff/` | configuration of the sign-off command for each level |
 | `doc/` | specification, interface, units, arithmetic, review, integration, memory change |
 | `runs/` | run table, run records and layout pictures |
@@ -82,8 +109,11 @@ off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI: model tests, `signoff run --only lock,design,bench` on both levels, the panel through global placement, own checks and their planted faults, `signoff --early` on both levels, and the mutants of the node |
-| `make place-panel` | the panel from synthesis to detailed placement |
-| `make synth-node`, `make place-node` | the top's synthesis and placement |
+| `make place-panel`, `make final-panel` | the panel from synthesis to placement, and on to routing, fill, netlist, parasitics and GDS |
+| `make abstract-panel` | the panel's LEF and its SS, TT and FF timing views, one corner a session, from the routed panel |
+| `make synth-node`, `make place-node`, `make cts-node`, `make route-node`, `make final-node` | the top's stages |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the own checks (hours, outside CI) |
+| `make own-signoff`, `make check-own-scripts` | the own checks on the final views, and each on its bad inputs |
 | `make cases` | writes the test vectors again from the model |
 | `python3 -m pytest -q model` | the model's self-tests |
 
