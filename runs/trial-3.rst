@@ -44,7 +44,17 @@ decision and on to ``u_ep_core/slot_next_row``, 29 cells in one cycle, with
 one cell at 179 ps behind a long wire. It is a control path between two
 units with no register at their boundary, so the fix belongs in the RTL (a
 register on the MF word-ready signal into the EP core), not in the flow.
-That change was not made in this run.
+A register slice (``epd_skid_buffer``, 44 bits) between the combiner's MF
+queue and the EP core was tried on the RTL and run on the bench. Every run
+passed but ``reset_cfg`` (and ``reset_slot_end``, which fails without it):
+
+.. code-block:: text
+
+   fail run/test=reset_cfg: BENCH FAIL 1 errors, after: ERROR 24309.684 ns reset_cfg: watchdog: no stream handshake for 12000 core cycles (soft slot 0 symbol 66)
+
+A beat held in the slice when the slot is aborted reaches the EP core after
+the combiner has cleared its queue. The slice needs a flush on the abort and
+its place in the combiner's word accounting, so the change was not kept.
 
 The placement is outside the 60 ps that the trial netlist aims for. The
 clock tree stage was started on it (node-cts-1 describes the stage).
