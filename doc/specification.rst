@@ -360,6 +360,25 @@ both modes, and hold also at FF.
 A budget is the external delay measured from the mean clock arrival at the
 port registers. The minimum input and output delay is 0.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds BUF trees (BUFx4 to BUFx12) with a BUFx12 at each clock
+pin. The SRAM clock pins are taken off the nets before the tree is built and
+hung on the register tree afterwards, because their timing views carry no
+insertion delay and the tree builder would otherwise clock them well ahead
+of the flops that face them.
+
+At the top, the panels' ``core_clk`` and ``fh_clk`` pins are driven by
+buffer chains of their own from the clock ports, one BUFx12 every 90 um.
+Delay buffers at the panel end bring each panel's registers (its pin
+latency plus the ``max_clock_tree_path`` of its timing view) to the top's
+mean register latency on ``core_clk``, and the four ``fh_clk`` pins to the
+latest of them. ``cfg_clk`` gets a delay chain ahead of its root that brings
+its mean register latency to that of ``core_clk``. Each clock gate is copied
+once for every 20 um square that holds its flops (at most 12 flops a copy),
+so that every copy drives its flops directly from a leaf of the tree.
+
 Resets
 ------
 
