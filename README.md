@@ -77,8 +77,12 @@ Open, in short:
   points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
 - The own sign-off scripts (`make own-signoff`) are written and fail their
-  bad inputs; flat timing, the top's scan shift and its targets wait for the
-  top's final views.
+  bad inputs. On the panel's final views its targets pass (SLVT 0.2%,
+  starting utilization 53.0%, channel-store read in 3 cycles, no withdrawn
+  macro in its netlist or GDS) and the scan shift passes through all 6
+  chains; the four-state run passes on the RTL and on both synthesized
+  netlists. Flat timing, the top's scan shift and the top's targets wait
+  for the top's final views, so `make own-signoff` fails today.
 
 ## Layout of the repository
 
