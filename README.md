@@ -64,7 +64,7 @@ constrained and exceptions. It failed on:
 
 Open, in short:
 
-- The top's own logic synthesizes to 82,914 cells against a limit of 57,000
+- The top's own logic synthesizes to 76,938 cells (buffers and ties aside, as `signoff` counts them) against a limit of 57,000
   (`signoff/pending`). The solve vectors and Gram cache that the plan puts
   in flops, their read multiplexers and the multipliers make up most of it.
 - The top is not routed. Its placement on the current RTL and the routed
