@@ -69,3 +69,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - 12,744.1 (83,992 cells) + panels and 4 macros
      - :doc:`trial-3`
+   * - node-cts-2
+     - ``epd_node``
+     - clock tree, setup and hold repair
+     - -110.6
+     - -45,433
+     - -154.8 at SS, -147.8 at FF
+     - not routed
+     - not routed
+     - not recorded (11,891 hold buffers, 2,035 gate copies added)
+     - :doc:`node-cts-2`

@@ -29,14 +29,15 @@ Figures below name the run that gave them (records in `runs/`).
 - trial-3: `make place-node` on the RTL of `08656ec` and the top's flow of
   `8868ed9`, with the panel views of panel-route-1. trial-2 had placed the
   RTL of `f88ddff` at +0.1 ps with views from the placed panel.
+- node-cts-2: `make cts-node` with the flow of `b929584` on trial-3.
 - bench: the runs at `08656ec`. Coverage and mutants ran on a scratch copy
   of `08656ec` without the failing run `reset_slot_end`, because the
   command runs neither while a run fails.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +16.9 ps in the flow (extracted), signoff `func` +108 ps at SS; top -81.3 ps at placement, ideal clocks | panel-route-1, trial-3 |
-| Hold at SS and FF | panel -23.0 ps at FF and -13.6 ps at TT (5 endpoints, signoff); top not routed | panel-route-1 |
+| Setup at SS with 5% OCV, every mode | panel +16.9 ps in the flow (extracted), signoff `func` +108 ps at SS; top -81.3 ps at placement, -110.6 ps after the clock tree | panel-route-1, trial-3, node-cts-2 |
+| Hold at SS and FF | panel -23.0 ps at FF and -13.6 ps at TT (5 endpoints, signoff); top -154.8 ps at SS after the tree and hold repair | panel-route-1, node-cts-2 |
 | SLVT at most 35% of cells, each level | panel 0.2%; top 24.9% at placement | panel-route-1, trial-3 |
 | Starting utilization, panel 53% | 53.0% at the floorplan, 55.6% routed | panel-route-1 |
 | Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | trial-3 |
@@ -69,8 +70,8 @@ Open, in short:
   in flops, their read multiplexers and the multipliers make up most of it.
 - The top is not routed. Its placement on the current RTL and the routed
   panel's views misses by 81 ps on a combiner-to-EP-core control path, and
-  its clock tree gives some 11,000 hold endpoints to repair, most of them
-  scan shift paths.
+  after its clock tree (446 ps of `core_clk` skew, the copied gates' flops
+  latest) setup misses by 110.6 ps and hold by 154.8 ps.
 - R23: after an fh reset that drops a slot's first sample beats in some
   panels, the node hangs when the sources carry on in order.
 - The EP detector's cavity update is never taken at ordinary operating
