@@ -461,8 +461,10 @@ The outline is recomputed by the same rule from the synthesized cell area.
 
 Channel banks 0 and 1 are stacked on the west edge, mirrored so that their
 M4 pins face east, and banks 2 and 3 on the east edge in R0 with pins
-facing west. A column of two banks is 84 um tall, which leaves about 9 um
-of the 93 um height for the halo between them. The lanes sit between the
+facing west. The upper bank of each column stands 0.288 um (six M4 tracks)
+above the lower one, because the upper bank's lowest read pin would
+otherwise lie 0.048 um above the lower bank's edge and its M4 wire would
+break the spacing rule to that edge. The lanes sit between the
 two columns, which keeps the bank-select wire short on both sides. The
 sample buffer is flush with the north edge near the sample pins, and the
 Gram accumulator is flush with the south edge near the link pins.

@@ -79,3 +79,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not recorded (11,891 hold buffers, 2,035 gate copies added)
      - :doc:`node-cts-2`
+   * - panel-route-2
+     - ``epd_panel``
+     - detailed route, fill, GDS, views; sign-off not finished
+     - +87.5 in the flow (extracted)
+     - 0
+     - -1.7 at FF (sign-off, 2 endpoints)
+     - 0
+     - 0
+     - 5,112.7 (40,494 cells) + 3,324 macros
+     - :doc:`panel-route-2`

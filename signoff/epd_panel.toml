@@ -51,3 +51,40 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_num_groups[3]"]
+reason = "group counts are 1 to 8 and the panel keeps them in three bits, where 8 reads as 0 and its last group index 0 - 1 wraps to 7"
+
+# clock-domain crossings in the sample buffer and the reset synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.write_gray", "u_ingest.write_binary[6]", "u_ingest.read_gray", "u_ingest.flush_ack"]
+reason = "Gray write and read pointers and the flush acknowledge level, each through epd_sync2; synthesis merged write_gray[6] into write_binary[6], which a Gray code of the binary count always equals"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fh_reset.retime2_n"]
+to = ["u_ingest.u_fh_reset_sync.stage1"]
+reason = "the synchronised fh reset is a level that the core side of the sample buffer samples through epd_sync2 to start the flush"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_stage1", "u_core_reset.u_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input into the two asynchronously reset stages of epd_reset_sync, followed by two retime flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fh_rst_n"]
+to = ["u_fh_reset.u_stage1", "u_fh_reset.u_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input into the two asynchronously reset stages of epd_reset_sync, followed by two retime flops on fh_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fh_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so that the reset ports reach the registers directly, and while scan_en is high the scan flops take their scan inputs"

@@ -87,6 +87,195 @@ proc driver_of {net} {
   return NULL
 }
 
+# Clock wires run on M4 and M5 only, and a macro blocks M1 to M4, so a leaf
+# whose flops lie across a macro from its buffer detours around the macro's
+# open end. That gave 133 ps at the u_link_tx flops east of the Gram
+# accumulator. Such flops move to a side buffer among them, fed from the
+# leaf's parent net through a repeater at the open end, which halves the
+# detour on each net.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The detour is counted against the macro's open end. Flops that it
+# lengthens by less than 20 um stay on their leaf.
+proc open_end {macro} {
+  set box [$macro getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+    return [expr {[$box yMax] + 2 * $dbu}]
+  }
+  return [expr {[$box yMin] - 2 * $dbu}]
+}
+
+proc blocked {from_x from_y x y macro} {
+  set box [$macro getBBox]
+  foreach value [list $from_y $y] {
+    if {$value < [$box yMin] || $value > [$box yMax]} {
+      return 0
+    }
+  }
+  if {!(($from_x < [$box xMin] && $x > [$box xMax]) || ($from_x > [$box xMax] && $x < [$box xMin]))} {
+    return 0
+  }
+  set end_y [open_end $macro]
+  set detour [expr {abs($end_y - $from_y) + abs($end_y - $y) - abs($from_y - $y)}]
+  return [expr {$detour >= 20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc far_side_sinks {net macro} {
+  lassign [inst_center [[driver_of $net] getInst]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    if {[blocked $driver_x $driver_y $x $y $macro]} {
+      lappend far $iterm
+    }
+  }
+  return $far
+}
+
+set side_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# the clock port or gate above a tree buffer
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The tree builder leaves some buffers over the macros, so the sides are
+# judged after legalization.
+detailed_placement
+
+# tree nets from the clock pins down through buffers and clock gates
+set leaves_by_root {}
+set pending {}
+foreach clock {core_clk fh_clk} {
+  lappend pending [[$block findBTerm $clock] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend leaves_by_root [tree_root $net] $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+# A far flop joins a leaf of its own tree on its side within 15 um. The
+# rest of each tree's far flops share a side buffer.
+set sides {}
+set rejoined 0
+dict for {root nets} $leaves_by_root {
+  foreach net $nets {
+    set parent [[[[driver_of $net] getInst] findITerm A] getNet]
+    foreach macro $macros {
+      foreach iterm [far_side_sinks $net $macro] {
+        lassign [inst_center [$iterm getInst]] x y
+        set best NULL
+        set best_distance [expr {15 * $dbu}]
+        foreach other $nets {
+          lassign [inst_center [[driver_of $other] getInst]] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$distance < $best_distance && ![blocked $other_x $other_y $x $y $macro]} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if {$best ne "NULL"} {
+          $iterm disconnect
+          $iterm connect $best
+          incr rejoined
+        } else {
+          dict lappend sides [list $parent $macro] $iterm
+        }
+      }
+    }
+  }
+}
+puts "$rejoined far flops moved to a leaf on their side"
+
+set index 0
+dict for {key iterms} $sides {
+  lassign $key parent macro
+  set box [$macro getBBox]
+  set repeater [odb::dbInst_create $block $side_master clkbuf_end_$index]
+  set repeater_net [odb::dbNet_create $block clknet_end_$index]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm A] connect $parent
+  [$repeater findITerm Y] connect $repeater_net
+  $repeater setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [open_end $macro]
+  $repeater setPlacementStatus PLACED
+
+  set side [odb::dbInst_create $block $side_master clkbuf_side_$index]
+  set side_net [odb::dbNet_create $block clknet_side_$index]
+  $side_net setSigType CLOCK
+  [$side findITerm A] connect $repeater_net
+  [$side findITerm Y] connect $side_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $side_net
+  }
+  $side setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $side setPlacementStatus PLACED
+  puts [format "%d flops across %s from their leaves moved to clkbuf_side_%d" \
+    [llength $iterms] [$macro getName] $index]
+  incr index
+}
+
+# leaves left without flops
+set empty {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [llength [$net getITerms]] == 1} {
+    lappend empty $net
+  }
+}
+foreach net $empty {
+  set leaf [[driver_of $net] getInst]
+  puts "removed empty leaf [$leaf getName]"
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+}
+
 # A macro clock pin loads a leaf with 25 fF, which took its slew to 97 ps at
 # SS. Each macro gets a buffer of its own on the input net of the nearest
 # leaf buffer, so that it is clocked at about the leaf arrival.

@@ -91,13 +91,19 @@ if {[llength $banks] != 4 || [llength $buffers] != 1 || [llength $accumulators] 
 
 # channel banks, 0 and 1 on the west edge mirrored so that their pins face east
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
+
+# The upper bank's lowest read pin sat 0.048 um above the lower bank's top
+# edge, and its M4 wire broke the spacing to that edge. The gap of six M4
+# tracks keeps the pins on the track grid and clears the rule.
+set bank_gap 0.288
+set upper_y [expr {$core_ly + $bank_height + $bank_gap}]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_lx $core_ly] -orientation MY
-place_macro -macro_name [[lindex $banks 1] getName] -location [list $core_lx [expr {$core_ly + $bank_height}]] -orientation MY
+place_macro -macro_name [[lindex $banks 1] getName] -location [list $core_lx $upper_y] -orientation MY
 
 # channel banks 2 and 3 on the east edge, pins facing west
 set east_x [expr {$core_ux - $bank_width}]
 place_macro -macro_name [[lindex $banks 2] getName] -location [list $east_x $core_ly] -orientation R0
-place_macro -macro_name [[lindex $banks 3] getName] -location [list $east_x [expr {$core_ly + $bank_height}]] -orientation R0
+place_macro -macro_name [[lindex $banks 3] getName] -location [list $east_x $upper_y] -orientation R0
 
 # sample buffer flush with the north edge, its pins facing west toward the
 # sample pins; Gram accumulator flush with the south edge at the link pins

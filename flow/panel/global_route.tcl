@@ -16,15 +16,29 @@ pin_access
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
 # repair on global-route parasitics
+# Extraction after detailed route gave 336 ps on nets that the global routes
+# had put under the 320 ps limit, so slew is repaired to 20% under it.
 estimate_parasitics -global_routing
 write_stage_report 5_1_grt_before_repair
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# The reroute of the repaired nets moves clock and reset wires, and in the
+# first pass this left two scan inputs 18 ps short of hold at FF. Slew and
+# hold are repaired once more on the new routes.
+estimate_parasitics -global_routing
+write_stage_report 5_1_grt_first_repair
+global_route -start_incremental
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 10 -max_utilization 80
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_second.rpt
 
 # ASAP7 has no antenna rules, so this finds nothing by design
 check_antennas -report_file $report_dir/5_1_antennas.txt

@@ -25,7 +25,11 @@ declared. Every miss stands in `signoff/pending` with its figure and cause.
 Figures below name the run that gave them (records in `runs/`).
 
 - panel-route-1: the panel RTL of `1635f3c` (unchanged since), the flow of
-  `41d8ea1`.
+  `41d8ea1`, with a whole sign-off run.
+- panel-route-2: the committed panel flow (bank gap, split gated leaves, a
+  second slew and hold repair, crossing and allow entries), run in a clean
+  clone to GDS and views; its whole sign-off run had not ended at this
+  landing, so the checks below come from panel-route-1 unless marked.
 - trial-3: `make place-node` on the RTL of `08656ec` and the top's flow of
   `8868ed9`, with the panel views of panel-route-1. trial-2 had placed the
   RTL of `f88ddff` at +0.1 ps with views from the placed panel.
@@ -37,7 +41,7 @@ Figures below name the run that gave them (records in `runs/`).
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
 | Setup at SS with 5% OCV, every mode | panel +16.9 ps in the flow (extracted), signoff `func` +108 ps at SS; top -81.3 ps at placement, -110.6 ps after the clock tree | panel-route-1, trial-3, node-cts-2 |
-| Hold at SS and FF | panel -23.0 ps at FF and -13.6 ps at TT (5 endpoints, signoff); top -154.8 ps at SS after the tree and hold repair | panel-route-1, node-cts-2 |
+| Hold at SS and FF | panel -1.7 ps at FF on 2 endpoints (signoff's timing; -23.0 ps in panel-route-1); top -154.8 ps at SS after the tree and hold repair | panel-route-2, node-cts-2 |
 | SLVT at most 35% of cells, each level | panel 0.2%; top 24.9% at placement | panel-route-1, trial-3 |
 | Starting utilization, panel 53% | 53.0% at the floorplan, 55.6% routed | panel-route-1 |
 | Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | trial-3 |
@@ -55,12 +59,16 @@ constrained and exceptions. It failed on:
   coverage and mutants do not run;
 - gatesim: an EP core assertion fires from a random start before the
   retimed reset has asserted;
-- routing: 2 M4 spacing markers where the stacked channel banks abut;
+- routing: 2 M4 spacing markers where the stacked channel banks abut
+  (0 in panel-route-2, with a gap between the banks);
 - slack, clocks and electrical: one leaf of a gated tree lies across the
   Gram accumulator from its flops (hold -23.0 ps at FF, clock slew 133 ps at
-  TT against 60), and four nets 1 to 16 ps over the 320 ps slew limit;
-- structure and crossings: one unread input and the crossing schemes are
-  not yet listed in the configuration;
+  TT against 60), and four nets 1 to 16 ps over the 320 ps slew limit. In
+  panel-route-2 the clock slew is 40.1 ps, the worst slew 274 ps, and hold
+  misses by 1.7 ps on 2 endpoints, while the gated tree's port registers
+  are still too late for the port skew limit;
+- structure and crossings: one unread input and the crossing schemes were
+  not listed in the configuration (both pass in panel-route-2);
 - record: no row in `runs/signoff.csv` yet.
 
 Open, in short:
