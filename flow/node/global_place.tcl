@@ -86,12 +86,28 @@ foreach panel_index {0 1 2 3} {
     [dict size $flop_x] of them below their link pin"
 }
 
+# The band of the panels, their channels and the strip above them, is kept
+# for the north ports' buffers and the panels' clock and hold chains. A
+# blockage over it holds the core's logic below it through global placement,
+# because at this density the placer spread 5,713 cells there (1,683 of them
+# from solve lane 1) and the clock tree then hung leaves 100 um and more from
+# their branches.
+set core [$block getCoreArea]
+set band_y [$core yMax]
+foreach panel_index {0 1 2 3} {
+  set band_y [expr {min($band_y, [[[$block findInst u_panel$panel_index] getBBox] yMin] - round(1.08 * $dbu))}]
+}
+set band [odb::dbBlockage_create $block [$core xMin] $band_y [$core xMax] [$core yMax]]
+
 # global placement at a density a little above the free area's utilization
 set free_area 0.0
 set movable_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
+  set height [expr {min([$box yMax], $band_y) - [$box yMin]}]
+  if {$height > 0} {
+    set free_area [expr {$free_area + double([$box dx]) * $height}]
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -111,6 +127,7 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $band
 
 # scan chains by location
 source flow/node/scan_stitch.tcl
