@@ -53,7 +53,9 @@ puts "[llength [dict get $panel_clocks core_clk]] panels held off the trees"
 # The tree builder builds each gate's tree first and then the tree above
 # the gates, counting each gate's own insertion delay, so gated and ungated
 # flops come out level (about 30 ps apart in their means, against 170 ps
-# with that delay ignored). The SRAMs and panels are off the nets by then,
+# with that delay ignored). The gates are clustered by the macro rules,
+# whose defaults hung four gates 168 um apart on one leaf, so those rules get
+# the register clusters' size and diameter. The SRAMs and panels are off the nets by then,
 # because their views' insertion delays are read wrongly.
 #
 # Clock gate cloning. The flops behind one gate are spread along their data
@@ -61,13 +63,17 @@ puts "[llength [dict get $panel_clocks core_clk]] panels held off the trees"
 # is two levels deep and its flops came out 180 ps after the ungated ones.
 # Each gate is copied once for every 20 um square that holds its flops, at
 # most 12 flops a copy, and the gate and each copy are placed among their
-# flops and drive them directly from a leaf of the tree.
+# flops and drive them directly from a leaf of the tree. Every gate becomes an
+# ICGx4, because ICGx1 took 20 to 94 ps at FF with its load and that spread
+# went straight into the skew (its clock input is no larger).
 set gate_copies 0
 set bin [expr {20 * $dbu}]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
+  $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
   set bins {}
   foreach iterm [$gated_net getITerms] {
@@ -124,6 +130,7 @@ detailed_placement
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 20 \
   -dont_use_dummy_load -repair_clock_nets -apply_ndr none \
   -clk_nets {core_clk cfg_clk}
 
@@ -131,7 +138,8 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
 # die's south-west corner hung 318 um from its branch behind two repeaters,
 # 230 ps after the mean. A leaf more than 80 um from its branch moves to the
 # nearest branch of the same tree when that is at least 40 um nearer, and
-# repeaters left without a load are removed.
+# repeaters left without a load are removed. A branch takes at most two moved
+# leaves, because one branch took 15 of 19 when it was left open.
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -165,6 +173,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+set taken {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
     continue
@@ -175,6 +184,9 @@ foreach inst [$block getInsts] {
   }
   set best $branch
   dict for {name other} [dict get $branches $tree] {
+    if {[dict exists $taken $name] && [dict get $taken $name] >= 2} {
+      continue
+    }
     if {[distance $inst $other] < [distance $inst $best]} {
       set best $other
     }
@@ -182,6 +194,7 @@ foreach inst [$block getInsts] {
   if {[distance $inst $best] > [distance $inst $branch] - 40 * $dbu} {
     continue
   }
+  dict incr taken [$best getName]
   set input [$inst findITerm A]
   set repeater [driver_inst [$input getNet]]
   $input disconnect
@@ -243,7 +256,12 @@ proc leaf_nets {port} {
   return $leaves
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# input of the nearest leaf of the register tree, so that it comes out level
+# with that leaf. Hung on the leaf itself, two SRAMs' pins slowed one leaf
+# to 66 ps at FF and its flops came out 100 ps late.
 set leaves [leaf_nets core_clk]
+set sram_buffers 0
 foreach entry $sram_clocks {
   lassign $entry iterm old_net
   if {$old_net ne "core_clk"} {
@@ -259,16 +277,24 @@ foreach entry $sram_clocks {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no register leaf for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$sram_buffers]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on clkbuf_sram_%d beside the pin, fed as %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $sram_buffers [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Panel chains: a BUFx12 every 90 um along an L from the clock port to the
@@ -391,6 +417,54 @@ proc add_delay {net_command latency_command target prefix} {
   return $added
 }
 
+# Gated and ungated registers are brought level by delay buffers ahead of
+# the root of the earlier tree, because the builder balances the two trees
+# only coarsely and the scan shift paths between them then miss hold.
+proc tree_mean {gated} {
+  set latencies [::clock_arrival::latencies {epd_panel fakeram_256x64 fakeregfile_128x64}]
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies core_clk] {
+    set driver [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] == $gated} {
+      set total [expr {$total + [dict get $corners ss]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no [expr {$gated ? {gated} : {ungated}}] register on core_clk"
+  }
+  return [expr {1e12 * $total / $count}]
+}
+
+proc root_input {root} {
+  return [[[[ord::get_db_block] findInst $root] findITerm A] getNet] getName]
+}
+
+set gated_mean [tree_mean 1]
+set ungated_mean [tree_mean 0]
+puts [format "core_clk registers: gated %.1f ps, ungated %.1f ps" $gated_mean $ungated_mean]
+if {$gated_mean < $ungated_mean - 20} {
+  set root clkbuf_0_core_clk
+  set target [expr {$ungated_mean + 10}]
+  set gated 1
+} elseif {$ungated_mean < $gated_mean - 20} {
+  set root clkbuf_0_core_clk_regs
+  set target [expr {$gated_mean + 10}]
+  set gated 0
+} else {
+  set root ""
+}
+if {$root ne ""} {
+  insert_buffer -load_pins [list $root/A] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${root}_delay_0 \
+    -net_name ${root}_delayed
+  set added [expr {1 + [add_delay [list root_input $root] [list tree_mean $gated] $target $root]}]
+  puts [format "%d delay buffers ahead of %s: gated %.1f ps, ungated %.1f ps" $added $root [tree_mean 1] [tree_mean 0]]
+}
+
 proc panel_clock_net {panel {clock core_clk}} {
   return [[[[[ord::get_db_block] findInst $panel] findITerm $clock] getNet] getName]
 }
@@ -435,15 +509,22 @@ detailed_placement
 estimate_parasitics -placement
 
 # The panels' fh_clk inputs come straight from the north ports, timed from
-# the ideal fh_clk edge, while the panel's hold check sits behind its pin's
-# chain latency and the 60 ps hold uncertainty, some 180 ps at FF. The
-# resizer's hold repair stops after two buffers on these nets, so each such
-# pin gets a chain of its own here, sized from its measured hold slack and
-# held within its setup slack.
+# the ideal fh_clk edge (the top has no fh_clk register of its own), while the
+# panel's hold check sits behind its pin's chain latency and the 60 ps hold
+# uncertainty, some 200 ps at FF. The resizer's hold repair stops after two
+# buffers on these nets, so each such pin gets a chain of hold cells here,
+# sized from its measured hold slack and held within its setup slack. The
+# chain is placed in the rows just outside the panel's edge at the pin,
+# because cells inserted at the pin itself all land in the panel's halo.
 proc hold_chains {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
   set added 0
-  set step 12.0
+  set step 30.0
   foreach panel {u_panel0 u_panel1 u_panel2 u_panel3} {
+    set inst [$block findInst $panel]
+    set panel_box [$inst getBBox]
     foreach pin [get_pins -quiet $panel/* -filter "direction == input"] {
       set name [get_full_name $pin]
       if {[regexp {/(core_clk|fh_clk)$} $name]} {
@@ -456,11 +537,18 @@ proc hold_chains {margin} {
       set setup [get_property $pin slack_max]
       set count [expr {int(ceil(($margin - $hold) / $step))}]
       if {$setup ne "" && $setup ne "INF"} {
-        set count [expr {min($count, int(($setup - 100) / 30))}]
+        set count [expr {min($count, int(($setup - 150) / 75))}]
+      }
+      set pin_box [[$inst findITerm [lindex [split $name /] end]] getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      if {[$pin_box yMin] > ([$panel_box yMin] + [$panel_box yMax]) / 2} {
+        set y [expr {([$panel_box yMax] + 8 * [$master getHeight]) / double($dbu)}]
+      } else {
+        set y [expr {([$panel_box yMin] - 8 * [$master getHeight]) / double($dbu)}]
       }
       for {set index 0} {$index < $count} {incr index} {
         incr added
-        insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_R \
+        insert_buffer -load_pins [list $name] -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
           -buffer_name hold_chain_$added -net_name hold_chain_net_$added
       }
     }
@@ -482,6 +570,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+# Hold repair may use the two smaller hold cells in RVT and LVT. HB4 took
+# 104 to 140 ps a cell at SS and broke the setup of the soft_tready input.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
 estimate_parasitics -placement

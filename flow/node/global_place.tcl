@@ -89,9 +89,9 @@ foreach panel_index {0 1 2 3} {
 # The band of the panels, their channels and the strip above them, is kept
 # for the north ports' buffers and the panels' clock and hold chains. A
 # blockage over it holds the core's logic below it through global placement,
-# because at this density the placer spread 5,713 cells there (1,683 of them
-# from solve lane 1) and the clock tree then hung leaves 100 um and more from
-# their branches.
+# because at this density the placer spread 2,671 of the core's cells there
+# (1,683 of them from solve lane 1) and the clock tree then hung leaves 100
+# um and more from their branches.
 set core [$block getCoreArea]
 set band_y [$core yMax]
 foreach panel_index {0 1 2 3} {

@@ -24,7 +24,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+report_corners
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $report_dir/5_1_hold_before_repair.rpt
 repair_timing -setup -setup_margin 0
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
