@@ -139,3 +139,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - 0
      - 5,118.1 (40,530 cells) + 3,324 macros
      - :doc:`panel-route-3`
+   * - panel-route-4
+     - ``epd_panel``
+     - clock tree to GDS and views again from panel-route-3's placement, whole sign-off
+     - +114.0 at SS in ``func`` (sign-off, extracted)
+     - 0
+     - +2.6 at FF (sign-off)
+     - 0
+     - 0
+     - 5,122 (40,577 cells) + 3,324 macros
+     - :doc:`panel-route-4`

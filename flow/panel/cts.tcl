@@ -87,15 +87,13 @@ proc driver_of {net} {
   return NULL
 }
 
-# Clock wires run on M4 and M5 only, and a macro blocks M1 to M4, so a leaf
-# whose flops lie across a macro from its buffer detours around the macro's
-# open end. That gave 133 ps at the u_link_tx flops east of the Gram
-# accumulator. Such flops move to a repeater of their own at the open end,
-# fed from the leaf's parent net, which halves the detour on each net. A side
-# buffer among the flops behind that repeater put them a level below the
-# other leaves, 73 ps after the mean (the u_link_tx port registers, against
-# a 58.8 ps port skew limit), and feeding the repeater one level higher put
-# it on the clock gate's own output, which then took 160 ps.
+# A macro blocks M1 to M4, and the router keeps only the clock nets above
+# the leaves on M4 and M5. A leaf net, which drives flops, is routed as a
+# signal, so a leaf whose flops lie across a macro from its buffer gets a
+# long M2 and M3 wire past the macro (98 ps of clock slew at TT at the
+# u_link_tx flops east of the Gram accumulator). Such flops get a buffer of
+# their own among them, at the depth of the other leaves, fed by a buffer
+# beside the leaf's parent, whose net drives no flop and is routed as a clock.
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -143,7 +141,6 @@ proc far_side_sinks {net macro} {
   return $far
 }
 
-set side_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -199,7 +196,7 @@ while {[llength $pending]} {
 }
 
 # A far flop joins a leaf of its own tree on its side within 15 um. The
-# rest of each tree's far flops share a side buffer.
+# rest of each tree's far flops share a buffer among them.
 set sides {}
 set rejoined 0
 dict for {root nets} $leaves_by_root {
@@ -231,23 +228,48 @@ dict for {root nets} $leaves_by_root {
 }
 puts "$rejoined far flops moved to a leaf on their side"
 
+# The feed buffer stands beside the parent buffer, so that the clock gate
+# above them drives no long wire. A BUFx16f there loaded the gate's ICGx1
+# enough to delay every flop of the gated tree by 17 ps.
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set far_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 dict for {key iterms} $sides {
   lassign $key parent macro
-  set box [$macro getBBox]
-  set repeater [odb::dbInst_create $block $side_master clkbuf_end_$index]
-  set repeater_net [odb::dbNet_create $block clknet_end_$index]
-  $repeater_net setSigType CLOCK
-  [$repeater findITerm A] connect $parent
-  [$repeater findITerm Y] connect $repeater_net
-  $repeater setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [open_end $macro]
-  $repeater setPlacementStatus PLACED
+  set upper [[driver_of $parent] getInst]
+  if {![string match BUF* [[$upper getMaster] getName]]} {
+    error "flops across [$macro getName] hang on a leaf below [$upper getName], which is no tree buffer"
+  }
+  set feed [[$upper findITerm A] getNet]
+
+  set feed_buffer [odb::dbInst_create $block $feed_master clkbuf_feed_$index]
+  set feed_net [odb::dbNet_create $block clknet_feed_$index]
+  $feed_net setSigType CLOCK
+  [$feed_buffer findITerm A] connect $feed
+  [$feed_buffer findITerm Y] connect $feed_net
+  $feed_buffer setLocation {*}[$upper getLocation]
+  $feed_buffer setPlacementStatus PLACED
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set far_buffer [odb::dbInst_create $block $far_master clkbuf_far_$index]
+  set far_net [odb::dbNet_create $block clknet_far_$index]
+  $far_net setSigType CLOCK
+  [$far_buffer findITerm A] connect $feed_net
+  [$far_buffer findITerm Y] connect $far_net
+  $far_buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $far_buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect $repeater_net
+    $iterm connect $far_net
   }
-  puts [format "%d flops across %s from their leaves moved to clkbuf_end_%d" \
-    [llength $iterms] [$macro getName] $index]
+  puts [format "%d flops across %s from their leaves moved to clkbuf_far_%d, fed beside %s" \
+    [llength $iterms] [$macro getName] $index [$upper getName]]
   incr index
 }
 

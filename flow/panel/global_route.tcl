@@ -4,9 +4,48 @@ source flow/panel/report.tcl
 set ::clock_tree_built 1
 open_corners_stage $panel_dir/4_cts.odb
 
+# The test_mode port sits at the east end of the south edge, and its input
+# buffer fed both reset synchronisers' bypass over 170 um of wire, which
+# extraction put at 388 ps against the 320 ps limit. The repair passes below
+# left it there. Repeaters at most 40 um apart lead to each synchroniser
+# before routing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[lindex [[[$block findBTerm test_mode] getNet] getITerms] 0] getInst]
+lassign [$port_buffer getLocation] from_x from_y
+set test_loads {}
+foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend test_loads $iterm
+  }
+}
+set index 0
+foreach iterm $test_loads {
+  lassign [[$iterm getInst] getLocation] to_x to_y
+  set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / (40.0 * $dbu)))}]
+  set load $iterm
+  for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+    set x [expr {($from_x + ($to_x - $from_x) * $step / double($steps)) / $dbu}]
+    set y [expr {($from_y + ($to_y - $from_y) * $step / double($steps)) / $dbu}]
+    insert_buffer -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name test_mode_repeater -net_name test_mode_segment
+    foreach other [[$load getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set load [[$other getInst] findITerm A]
+      }
+    }
+    incr index
+  }
+}
+puts "$index repeaters on test_mode"
+detailed_placement
+check_placement -verbose
+
 # The panel routes on M1 to M5 only, so that the top keeps M6 and M7 over
-# it. M1 carries the cells' own pins and rails. Clock nets stay on M4 and M5,
-# whose resistance the tree was built for.
+# it. M1 carries the cells' own pins and rails. Clock nets above the leaves
+# stay on M4 and M5, whose resistance the tree was built for, and the router
+# takes the leaf nets as signals.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
@@ -51,6 +90,7 @@ report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 5 -format end
 report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
+report_check_types -max_slew -max_capacitance -violators
 write_stage_report 5_1_grt
 report_clock_slew 5_1_grt
 write_stage 5_1_grt
