@@ -141,7 +141,7 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - :doc:`panel-route-3`
    * - panel-route-4
      - ``epd_panel``
-     - clock tree to GDS and views again from panel-route-3's placement, whole sign-off
+     - clock tree to GDS and views again from panel-route-3's placement, whole sign-off: SIGNOFF PASS
      - +114.0 at SS in ``func`` (sign-off, extracted)
      - 0
      - +2.6 at FF (sign-off)

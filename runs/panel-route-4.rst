@@ -230,6 +230,19 @@ exceptions, constrained, sdc, gatesim, drc, mutants (29 of 30, and 19 of
 20 in control) and record. The DRC deck ran on 36 of the die's 176 windows,
 so most of the die was not checked by it.
 
+With the two rows removed from ``signoff/pending``, the whole run was
+repeated on the same build (output ``build/signoff-panel-whole``, 51
+minutes on three cores, without ``--record``)::
+
+   PASS  clocks       16 of 16 items passed, 2144 s
+   PASS  electrical   13 of 13 items passed, 1323 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS epd_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+So the panel of panel-route-4 is signed off. Antenna rules are not judged
+(the kit has none), and the figures in ``runs/signoff.csv`` are still those
+of panel-route-3, which this run's lie within 2% of.
+
 The fakeram and fakeregfile views are typical only and have no layout, so
 timing through the macros, power and IR drop are estimates, and DRC and LVS
 read only their LEF pins.
