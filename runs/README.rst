@@ -149,3 +149,33 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - 0
      - 5,122 (40,577 cells) + 3,324 macros
      - :doc:`panel-route-4`
+   * - node-route-1
+     - ``epd_node``
+     - detailed placement (band blockage)
+     - +60.7
+     - 0
+     - +10.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 12,525.8 (83,240 cells) + panels and 4 macros
+     - :doc:`node-route-1`
+   * - node-route-1, tree v3
+     - ``epd_node``
+     - clock tree and hold repair
+     - +4.5
+     - 0
+     - -29.4 at SS, -55.4 at FF
+     - not routed
+     - not routed
+     - not reported (12,137 hold buffers added)
+     - :doc:`node-route-1`
+   * - node-route-1, tree v3 levelled
+     - ``epd_node``
+     - global route, trees levelled, before repair
+     - -196.1
+     - -33,751.2
+     - -110.4 at SS, -120.3 at FF
+     - 0
+     - not routed
+     - not reported
+     - :doc:`node-route-1`

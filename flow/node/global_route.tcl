@@ -1,4 +1,5 @@
 source flow/node/open.tcl
+source flow/node/clock_balance.tcl
 
 set ::clock_tree_built 1
 open_stage_corners $node_dir/4_cts.odb
@@ -15,6 +16,19 @@ set report_dir $node_dir/reports
 file mkdir $report_dir
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+write_db $node_dir/5_1_grt_unrepaired.odb
+
+# The trees are levelled again on the global routes. In node-route-1 the
+# register tree's trunk read 110 ps slower there than on the placement
+# estimate, while the gates' tree moved little, so scan shift paths from
+# gated to ungated flops missed hold by up to 174 ps at FF.
+detailed_placement
+estimate_parasitics -global_routing
+set ::clock_parasitics -global_routing
+global_route -start_incremental
+balance_clocks _grt
+detailed_placement
+global_route -end_incremental
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing

@@ -1,0 +1,199 @@
+node-route-1: the frozen top through placement, clock tree and global route
+===========================================================================
+
+The top was built in clean clones of ``7cae574`` and its successors on the
+views of panel-route-3, by ``make place-node``, ``make cts-node`` and the
+global-route target of ``make route-node``, four threads a stage. Detailed
+routing has not run yet. Timing is at SS with 5% OCV and the
+clock uncertainty, on placement parasitics up to the clock tree and on
+global-route parasitics after it.
+
+.. figure:: node-route-1/epd_node_place.png
+
+   The placed top. The panels' band (their channels and the strip above
+   them) holds only port buffers and taps.
+
+Placement
+---------
+
+In trial-4 the placer had spread 2,671 of the core's cells over the panels'
+band, besides the 496 input buffers of the north ports, 1,683 of them from
+solve lane 1, at a target density of 0.38. The clock tree then
+had leaves at the north edge, 100 to 150 um from their branches in the
+south strip, and the far-leaf move of node-cts-4 could only bring them to
+about 100 um. A placement blockage over the band now holds the logic in the
+south strip during global placement and is removed before legalization, so
+that the north ports' buffers and the panels' clock and hold chains can
+still use the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - trial-4
+     - node-route-1
+   * - cells in the panels' band, taps aside
+     - 3,167
+     - 510 (496 input and 8 output buffers)
+   * - target density
+     - 0.38
+     - 0.40
+   * - WNS / TNS (ps)
+     - -0.5 / -0.5
+     - +60.7 / 0
+   * - cells, SLVT
+     - 84,756, 24.6%
+     - 83,240, 24.6%
+
+Clock tree
+----------
+
+The clock-tree stage ran three times on this placement, each run in a
+clone of its own on four cores. The first run is the stage of
+``17aab99`` without its last two changes.
+
+- v1: SRAM clock pins on buffers of their own, the far-leaf move capped at
+  two leaves a branch, the fh hold chains of HB4 cells placed outside the
+  panel edge, and hold repair free to use every HB cell.
+- v2: as v1, with every clock gate an ICGx4 and hold repair limited to HB1
+  and HB2.
+- v3: as v2, with the gates clustered by the register clusters' size (12)
+  and diameter (20 um) in place of the builder's macro defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree, placement parasitics
+     - v1
+     - v2
+     - v3
+   * - gated / ungated mean latency at SS (ps)
+     - 507.9 / 519.2
+     - 487.1 / 496.3
+     - 483.9 / 501.8
+   * - hold chain cells at the panels' inputs
+     - 1,698
+     - 1,782
+     - 1,788
+   * - hold buffers from repair
+     - 11,343
+     - 12,119
+     - 12,137
+   * - setup WNS at SS (ps)
+     - -57.9
+     - -3.1
+     - +4.5
+   * - hold WNS at SS / FF (ps)
+     - -69.9 / -79.3
+     - -46.4 / -62.4
+     - -29.4 / -55.4
+
+No far leaf was left to move in any of them (0 of 0), against 19 in
+node-cts-4, because the band holds no core logic now. The hold chains
+legalized without a failure. In v1 hold repair put two HB4 cells on the
+``soft_tready`` input (104 and 140 ps at SS), which broke its setup by
+57.9 ps. The worst hold path of v1 ran through a copied ICGx1 that took
+93.7 ps at FF with its load, and ICGx1 to ICGx4 costs no input load.
+
+Global route
+------------
+
+Each clock-tree result was routed globally with the stage of ``17aab99``.
+Every route had no overflow after about 20 extra iterations (16 to 18
+minutes, with 9 minutes of pin access before them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, before repair
+     - v1
+     - v2
+     - v3
+   * - wirelength (um)
+     - 1,167,165
+     - 1,165,113
+     - 1,161,547
+   * - setup WNS at SS (ps)
+     - -225.0
+     - -267.6
+     - -195.8
+   * - hold WNS at SS / FF (ps)
+     - -486.4 / -445.0
+     - -217.7 / -217.3
+     - -187.1 / -174.2
+
+The worst hold path of each shows what the global routes change:
+
+- v1: one leaf drove four clock gates 168 um apart (x 231.8 to 399.8 um),
+  as the builder's macro clustering allows, and the copied gate behind it
+  took 330.5 ps at FF, against 93.7 ps on placement parasitics.
+- v2: a register leaf drove 12 flops over 60 um across the SRAMs of the
+  south strip, 181.2 ps and 80.7 ps of wire at FF.
+- v3: the leaves are compact, but the register tree's first trunk net
+  (``clkbuf_1_1_0_core_clk_regs``) took 132.7 ps at FF against 23.4 ps on
+  placement parasitics, so the ungated flops arrive late against the
+  gated ones.
+
+Trees levelled again on the global routes
+-----------------------------------------
+
+On the global routes of v3 the gated registers averaged 496.5 ps at SS and
+the ungated ones 612.0 ps, 115 ps apart, against 17.9 ps on placement
+parasitics. The global-route stage now levels the trees again on its own
+parasitics, with the procedures that the clock-tree stage uses (moved to
+``flow/node/clock_balance.tcl``), before any repair. The first attempt
+crashed in the detailed placer (``dpl::Opendp::pointOffMacro`` under
+``insert_buffer``), because no legalization had run in that session; the
+stage now legalizes first. This run was resumed from the stage's own
+checkpoint after the global route (``5_1_grt_unrepaired.odb``)::
+
+   core_clk registers: gated 496.5 ps, ungated 612.0 ps
+   5 delay buffers ahead of clkbuf_0_core_clk: gated 618.9 ps, ungated 612.0 ps
+   u_panel1: pin 291.2 ps plus 325.7 ps inside, top registers 615.0 ps, 5 delay buffers
+   mean register latency after 5 delay buffers: core_clk 615.0 ps, cfg_clk 614.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - v3 on global routes, before repair
+     - as routed
+     - trees levelled
+   * - setup WNS / TNS at SS (ps)
+     - -195.8 / -51,333.9
+     - -196.1 / -33,751.2
+   * - hold WNS at SS / FF (ps)
+     - -187.1 / -174.2
+     - -110.4 / -120.3
+   * - hold TNS at FF (ps)
+     - -94,614.8
+     - -46,890.7
+
+The hold misses that are left lie inside the register tree. Its root drives
+its two first-level buffers over unequal trunks, 83.6 ps to the west one
+and 132.7 ps to the east one at FF, and some leaves that span the SRAMs of
+the south strip read 106 ps. The worst path runs between two flops of lane
+0's multiplier that sit on the two halves::
+
+   83.6  163.3 ^ clkbuf_1_0_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   53.7  361.8 ^ clkbuf_leaf_625_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+  132.7  222.9 ^ clkbuf_1_1_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+  106.3  530.9 ^ clkbuf_leaf_624_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+        -120.3   slack (VIOLATED)
+
+Setup repair on the levelled global routes then ran from -196.1 ps and
+stood at -62.2 ps after 1,124 moves when this record was written; the hold
+repair after it has not been seen to its end in any run of this stage. In
+node-grt-1 and in the v2 route it printed no progress line in 92 and 25
+minutes, and both were stopped, so no ``5_1_grt.odb`` was written and
+detailed routing has not started.
+
+What failed or went unchecked
+-----------------------------
+
+- No detailed route, GDS or sign-off run of the top exists yet.
+- The v1 clock-tree log was overwritten by a restarted run; its figures
+  above come from the lines read before that and from its reports.
+- The hold repair at global route is too slow at this size when it starts
+  100 ps and more short. The next step is to level the register tree's two
+  halves and its wide leaves on the global routes, so that it starts near
+  zero.

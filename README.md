@@ -10,69 +10,59 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed panel](runs/panel-route-3/epd_panel_route.png)
+![routed panel](runs/panel-route-4/epd_panel_route.png)
 
-The routed panel (panel-route-3): channel banks 0 and 1 on the west edge and
+The routed panel (panel-route-4): channel banks 0 and 1 on the west edge and
 2 and 3 on the east edge, the sample buffer at the north edge, the Gram
 accumulator at the south edge, M5 straps over the lanes.
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at `31d802b`
-(specification, RTL freeze). Every bench run passes at both levels, with
-coverage of 99.8% of lines and 99.2% of branches at the top (100% and 99.4%
-in the panel), and the mutant checks pass (node 26 of 30 and 18 of 20
-in the CI trial at `fab3ae1`, panel 29 of 30 and 19 of 20 in its whole
-run). The panel has been taken to GDS and its views on the frozen
-RTL and judged by `signoff`. The top of the frozen RTL is placed within
-0.5 ps of the period; its clock tree stage stopped in legalization, and the
-top is not routed.
-Every miss stands in `signoff/pending` with its figure and cause. Figures
-below name the run that gave them (records in `runs/`).
+The panel `epd_panel` is **signed off**: the whole `signoff` run on
+panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
+`epd_node` is **not signed off**: it is placed and its clock tree and
+global route are built, but it is not yet routed in detail, so it has no
+GDS, no sign-off run, no flat timing and no top scan shift. RTL freeze was
+declared at `31d802b` (specification, RTL freeze). Every bench run passes
+at both levels, with coverage of 99.8% of lines and 99.2% of branches at
+the top (100% and 99.4% in the panel), and the mutant checks pass (node 26
+of 30 and 18 of 20 in the CI trial at `fab3ae1`, panel 29 of 30 and 19 of
+20 in its whole run). Every miss stands in `signoff/pending` with its
+figure and cause. Figures below name the run that gave them (records in
+`runs/`).
 
-- panel-route-2: the panel RTL before the R23 fix, the flow of `b7461db`,
-  with sign-off on every layout, logic and timing check.
-- panel-route-3: the frozen RTL, the panel flow of `24d7826`, to GDS and
-  views, with a whole sign-off run (see below).
-- trial-4: `make place-node` on the frozen RTL with the flow of `8724295`
-  and the views of panel-route-2.
-- node-cts-3 and node-grt-1: the top's clock tree and global route on the
-  RTL of `08656ec` (before the freeze), the flow of `c640b7d`.
-- node-cts-4: the clock tree stage of `8724295` on trial-4, which failed in
-  legalization after the hold chains.
+- panel-route-4: the frozen RTL, the panel flow of `e2ed465`, rebuilt from
+  the placement of panel-route-3 (same LEF) to GDS and views, with the
+  whole sign-off run.
+- node-route-1: the frozen RTL's top, placed with the flow of `7cae574` on
+  the views of panel-route-3; three clock-tree variants and their global
+  routes; the trees levelled again on the global routes with the flow of
+  this commit.
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage`
   and `--only mutants` at `780bcab`, both levels.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +116.8 ps at SS in `func` (sign-off, extracted); top -0.5 ps at placement, -89.2 ps after the clock tree (RTL before the freeze) | panel-route-3, trial-4, node-cts-3 |
-| Hold at SS and FF | panel +1.6 ps at FF (sign-off); top -111.4 ps at SS and -88.0 ps at FF after the tree and hold repair (RTL before the freeze) | panel-route-3, node-cts-3 |
-| SLVT at most 35% of cells, each level | panel 0.1%; top 24.6% at placement | panel-route-3, trial-4 |
+| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top +60.7 ps at placement, +4.5 ps after the clock tree, -196.1 ps on global routes before repair (not routed) | panel-route-4, node-route-1 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top -29.4 ps at SS and -55.4 ps at FF after the tree and its hold repair, -110.4 and -120.3 ps on global routes before repair | panel-route-4, node-route-1 |
+| SLVT at most 35% of cells, each level | panel 0.2%; top 24.6% at placement | panel-route-4, node-route-1 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
-| Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | trial-4 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top not measured | panel-route-3 |
+| Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | node-route-1 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top not measured | panel-route-4 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-1 |
 | Withdrawn macro, zero instances | 0 in both synthesized netlists and in the panel's netlist and GDS | `make check-targets` |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
 | Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
 
-The panel's whole `signoff` run on panel-route-3 (both modes) passed lock,
-design, bench, coverage, mutants, gatesim, size, structure, equivalence,
-rtl, crossings, placement, macros, grid, routing, power (42.1 mW on the
-workload), IR, DRC, LVS, corners, parasitics, slack, sdc, constrained and
-exceptions, once the pending rows that it made stale were removed. Two
-checks miss, both in `signoff/pending`:
-
-- clocks: the far `u_link_tx` port registers of the gated trees arrive up
-  to 324.4 ps against a mean of 263.0 ps (port skew 61.4 ps against 58.8
-  at SS), and the repeater that now drives them gives 98.3 ps of clock
-  slew at TT against 60;
-- electrical: the `test_mode` net into the two reset synchronisers' bypass
-  reaches 387.8 ps of slew at SS against 320 after extraction.
-
-Its figures stand in `runs/signoff.csv`. The macros' views are typical
-only and have no layout, so timing through them, power and IR drop are
-estimates.
+The panel's sign-off passed lock, design, size, structure, LVS,
+placement, crossings, equivalence, grid, electrical, parasitics, slack
+(setup +114.0 ps at SS, hold +2.6 ps at FF), corners, routing (0
+violations), power (42.1 mW on the workload), coverage, rtl, bench, clocks
+(port skew 47.0 ps against 58.8), exceptions, constrained, sdc, IR, macros,
+DRC, gate-level simulation, mutants and record. Antenna rules are not
+judged, since the kit has none. The macros' views are typical only and have
+no layout, so timing through them, power and IR drop are estimates, and
+DRC and LVS read only their LEF pins.
 
 Open, in short:
 
@@ -80,14 +70,15 @@ Open, in short:
   as `signoff` counts them) against a limit of 57,000 (`signoff/pending`).
   The solve vectors and Gram cache that the plan puts in flops, their read
   multiplexers and the multipliers make up most of it.
-- The top is not routed. Its clock tree stage ran on the RTL before the
-  freeze (node-cts-3): the gated and ungated flops now come out level, but
-  22 leaves hung far from their branch, and after hold repair 111 ps of
-  hold and 89 ps of setup are left. A global route of that database has no
-  overflow, but its hold repair started at -399.6 ps on the clock nets of
-  the gate copies and was stopped after 92 minutes (node-grt-1). On the
-  frozen RTL the stage failed in legalization, because the hold chains at
-  the panels' inputs crowd the rows beside the panels (node-cts-4).
+- The top is not routed in detail. A placement blockage over the panels'
+  band now keeps the core's logic in the south strip (placement +60.7 ps),
+  and the clock tree meets setup with -55.4 ps of hold left at FF. On the
+  global routes (no overflow) the register tree's trunks read much slower
+  than on placement parasitics: levelling the gated and ungated trees there
+  halved the hold misses, and -120.3 ps at FF is left inside the register
+  tree, whose root drives its two halves over unequal trunks
+  (node-route-1). The global-route stage's hold repair has not yet run to
+  its end on any of these databases.
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
