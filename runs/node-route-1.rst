@@ -3,8 +3,8 @@ node-route-1: the frozen top through placement, clock tree and global route
 
 The top was built in clean clones of ``7cae574`` and its successors on the
 views of panel-route-3, by ``make place-node``, ``make cts-node`` and the
-global-route target of ``make route-node``, four threads a stage. Detailed
-routing has not run yet. Timing is at SS with 5% OCV and the
+global-route target of ``make route-node``, four threads a stage, and
+routed in detail on eight threads. Timing is at SS with 5% OCV and the
 clock uncertainty, on placement parasitics up to the clock tree and on
 global-route parasitics after it.
 
@@ -180,20 +180,40 @@ the south strip read 106 ps. The worst path runs between two flops of lane
   106.3  530.9 ^ clkbuf_leaf_624_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
         -120.3   slack (VIOLATED)
 
-Setup repair on the levelled global routes then ran from -196.1 ps and
-stood at -62.2 ps after 1,124 moves when this record was written; the hold
-repair after it has not been seen to its end in any run of this stage. In
-node-grt-1 and in the v2 route it printed no progress line in 92 and 25
-minutes, and both were stopped, so no ``5_1_grt.odb`` was written and
-detailed routing has not started.
+Repair on the levelled global routes then ran to its end (the stage
+resumed from its checkpoint, 40 minutes for levelling and both repairs on
+four cores). Setup repair took WNS from -196.1 to -2.2 ps, and hold
+repair started with 1,538 endpoints short, against 12,348 at the clock
+tree, and finished within its margin in eight minutes::
+
+       final |      16 |     296 |       33 |      1 |    17 |    +0.0% |   -2.183 |   -42855.4 |       -2.2 |      1 | u_panel1/scan_in[2]
+   [INFO RSZ-0046] Found 1538 endpoints with hold violations.
+       final |       3 |    3751 |            0 |    +0.3% |  10.001 |   0.000 | u_ep_core/g_lane[0].u_lane/g_slot[7].g_layer[1].value[6]$_DFF_P_/SI
+   ss setup WNS -228.3 ps, TNS -2893.8 ps, hold WNS 9.8 ps, TNS 0.0 ps
+   ff setup WNS 129.0 ps, TNS 0.0 ps, hold WNS 8.7 ps, TNS 0.0 ps
+
+The hold buffers, allowed to break setup, left ten setup misses at SS, the
+worst -228.3 ps from ``u_ep_core/data_row[1]`` through the Gram cache's
+read multiplexer, with four HB2 cells on it, into ``row_diagonal[14]``,
+whose last net was given 901 ps of slew on its reroute. The others are
+the Gram-cache reads (-157.8 to -59.1 ps) and the reset synchroniser's
+retimed output into ``u_cfg``. They are for repair after detailed routing,
+on extracted parasitics. The antenna repair found no diode cell in the
+kit (GRT-0246), and the kit has no antenna rules for sign-off to judge.
+
+Without the levelling, hold repair at this stage printed no progress line
+in 92 minutes (node-grt-1) and in 25 minutes (v2), and both runs were
+stopped. A second levelling step, of each tree's branches level by level
+below its root, was tried on the same checkpoint and stopped after 20
+minutes at the first level, because one round takes a full timing update;
+it is not in the flow.
 
 What failed or went unchecked
 -----------------------------
 
-- No detailed route, GDS or sign-off run of the top exists yet.
+- No sign-off run of the top exists yet.
 - The v1 clock-tree log was overwritten by a restarted run; its figures
   above come from the lines read before that and from its reports.
-- The hold repair at global route is too slow at this size when it starts
-  100 ps and more short. The next step is to level the register tree's two
-  halves and its wide leaves on the global routes, so that it starts near
-  zero.
+- The register tree's two halves still differ by about 50 ps at FF on
+  the global routes, and some of its leaves span the SRAMs of the south
+  strip; hold repair covers them with buffers.

@@ -10,8 +10,7 @@ if {![grt::have_routes]} {
 set report_dir $node_dir/reports
 file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 set violations 0
 if {[file exists $report_dir/5_route_drc.rpt]} {
