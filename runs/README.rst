@@ -179,3 +179,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not reported
      - :doc:`node-route-1`
+   * - node-route-1, tree v3 levelled
+     - ``epd_node``
+     - global route, after repair and antennas
+     - -228.3 (ten endpoints)
+     - -2,893.8
+     - +9.8 at SS, +8.7 at FF
+     - 0
+     - not routed
+     - not reported (3,751 hold buffers added)
+     - :doc:`node-route-1`

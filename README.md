@@ -20,9 +20,10 @@ accumulator at the south edge, M5 straps over the lanes.
 
 The panel `epd_panel` is **signed off**: the whole `signoff` run on
 panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
-`epd_node` is **not signed off**: it is placed and its clock tree and
-global route are built, but it is not yet routed in detail, so it has no
-GDS, no sign-off run, no flat timing and no top scan shift. RTL freeze was
+`epd_node` is **not signed off**: it is placed, its clock tree is built and
+its global route is repaired (hold met on the global routes, ten setup
+misses left), but it has no sign-off run, no flat timing and no top scan
+shift yet. RTL freeze was
 declared at `31d802b` (specification, RTL freeze). Every bench run passes
 at both levels, with coverage of 99.8% of lines and 99.2% of branches at
 the top (100% and 99.4% in the panel), and the mutant checks pass (node 26
@@ -43,8 +44,8 @@ figure and cause. Figures below name the run that gave them (records in
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top +60.7 ps at placement, +4.5 ps after the clock tree, -196.1 ps on global routes before repair (not routed) | panel-route-4, node-route-1 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top -29.4 ps at SS and -55.4 ps at FF after the tree and its hold repair, -110.4 and -120.3 ps on global routes before repair | panel-route-4, node-route-1 |
+| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top +60.7 ps at placement, +4.5 ps after the clock tree, -228.3 ps on ten endpoints after the global route's repairs (TNS -2.9 ns) | panel-route-4, node-route-1 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +9.8 ps at SS and +8.7 ps at FF on global routes after repair | panel-route-4, node-route-1 |
 | SLVT at most 35% of cells, each level | panel 0.2%; top 24.6% at placement | panel-route-4, node-route-1 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
 | Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | node-route-1 |
@@ -70,15 +71,15 @@ Open, in short:
   as `signoff` counts them) against a limit of 57,000 (`signoff/pending`).
   The solve vectors and Gram cache that the plan puts in flops, their read
   multiplexers and the multipliers make up most of it.
-- The top is not routed in detail. A placement blockage over the panels'
+- The top has no sign-off run yet. A placement blockage over the panels'
   band now keeps the core's logic in the south strip (placement +60.7 ps),
   and the clock tree meets setup with -55.4 ps of hold left at FF. On the
   global routes (no overflow) the register tree's trunks read much slower
-  than on placement parasitics: levelling the gated and ungated trees there
-  halved the hold misses, and -120.3 ps at FF is left inside the register
-  tree, whose root drives its two halves over unequal trunks
-  (node-route-1). The global-route stage's hold repair has not yet run to
-  its end on any of these databases.
+  than on placement parasitics, so the trees are levelled again there:
+  hold repair then started from 1,538 endpoints and met hold in eight
+  minutes, where it had not ended in 92. Its buffers left ten setup misses
+  (worst -228.3 ps through the Gram cache's read multiplexer), which are
+  for repair after detailed routing (node-route-1).
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
