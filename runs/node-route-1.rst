@@ -208,10 +208,31 @@ below its root, was tried on the same checkpoint and stopped after 20
 minutes at the first level, because one round takes a full timing update;
 it is not in the flow.
 
+Detailed route
+--------------
+
+``make route-node`` then ran ``flow/node/route.tcl`` on the repaired global
+route, on eight threads, with the panel views of panel-route-3. Its first
+start stopped at once, because ``detailed_route`` no longer takes its
+layer options (DRT-0509); the layers now come from ``set_routing_layers``
+alone. The second start ran two passes before it was stopped for the end
+of the session::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 31680.
+   [INFO DRT-0267] cpu time = 03:03:55, elapsed time = 00:24:39, memory = 12341.71 (MB), peak = 13534.82 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4942.
+   [INFO DRT-0267] cpu time = 03:03:54, elapsed time = 00:24:42, memory = 12612.87 (MB), peak = 13568.63 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+
+Each pass over the whole top takes about 25 minutes on eight threads, so
+the route needs a session of its own. No ``5_route.odb`` was written.
+
 What failed or went unchecked
 -----------------------------
 
-- No sign-off run of the top exists yet.
+- The top has no finished detailed route, GDS or sign-off run yet.
 - The v1 clock-tree log was overwritten by a restarted run; its figures
   above come from the lines read before that and from its reports.
 - The register tree's two halves still differ by about 50 ps at FF on

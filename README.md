@@ -22,8 +22,8 @@ The panel `epd_panel` is **signed off**: the whole `signoff` run on
 panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
 `epd_node` is **not signed off**: it is placed, its clock tree is built and
 its global route is repaired (hold met on the global routes, ten setup
-misses left), but it has no sign-off run, no flat timing and no top scan
-shift yet. RTL freeze was
+misses left), and its detailed route is not finished, so it has no GDS, no
+sign-off run, no flat timing and no top scan shift yet. RTL freeze was
 declared at `31d802b` (specification, RTL freeze). Every bench run passes
 at both levels, with coverage of 99.8% of lines and 99.2% of branches at
 the top (100% and 99.4% in the panel), and the mutant checks pass (node 26
@@ -79,7 +79,10 @@ Open, in short:
   hold repair then started from 1,538 endpoints and met hold in eight
   minutes, where it had not ended in 92. Its buffers left ten setup misses
   (worst -228.3 ps through the Gram cache's read multiplexer), which are
-  for repair after detailed routing (node-route-1).
+  for repair after detailed routing. Detailed routing ran two passes
+  (31,680 and then 4,942 violations, about 25 minutes a pass on eight
+  threads) and was stopped unfinished, so the top has no GDS yet
+  (node-route-1).
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
