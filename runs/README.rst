@@ -189,3 +189,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not reported (3,751 hold buffers added)
      - :doc:`node-route-1`
+   * - node-route-1, tree v3 levelled
+     - ``epd_node``
+     - detailed route, stopped after two passes
+     - not measured
+     - not measured
+     - not measured
+     - 0 (global route)
+     - 4,942 after the second pass
+     - not reported
+     - :doc:`node-route-1`
