@@ -377,7 +377,17 @@ mean register latency on ``core_clk``, and the four ``fh_clk`` pins to the
 latest of them. ``cfg_clk`` gets a delay chain ahead of its root that brings
 its mean register latency to that of ``core_clk``. Each clock gate is copied
 once for every 20 um square that holds its flops (at most 12 flops a copy),
-so that every copy drives its flops directly from a leaf of the tree.
+so that every copy drives its flops directly from a leaf of the tree, and
+every gate and copy is an ``ICGx4``, whose delay varies far less with its
+load than that of ``ICGx1``. The gates are clustered with the registers'
+cluster size (12) and diameter (20 um). At the top each SRAM clock pin gets
+a buffer of its own, fed like the nearest register leaf.
+
+The same balancing runs again at the top on the global routes, before
+repair, because the register tree's long trunks read there up to 115 ps
+later than on placement parasitics. It first brings the gated and ungated
+registers' mean latencies within 20 ps of each other by delay buffers ahead
+of the earlier tree's root, then the panels and ``cfg_clk`` as above.
 
 Resets
 ------
@@ -421,8 +431,9 @@ Test
 The design is full scan in two modes, ``func`` and ``shift`` (100 MHz).
 Flops are swapped for ``SDFHx1`` after the floorplan and stitched by
 location after global placement. ``SDFHx1`` has only a QN output, so each
-chain inverts at every stage. Clock gates are ``ICGx1`` cells whose SE
-input is ``scan_en``, so shift opens every gate. Chains stay within one
+chain inverts at every stage. Clock gates are ICG cells (``ICGx1`` from
+synthesis, ``ICGx4`` at the top after its clock-tree stage) whose SE input
+is ``scan_en``, so shift opens every gate. Chains stay within one
 clock domain and hold at most 600 flops each, and none ends on the first
 stage of a synchroniser. SRAM outputs are not observed in shift.
 
