@@ -191,11 +191,11 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - :doc:`node-route-1`
    * - node-route-1, tree v3 levelled
      - ``epd_node``
-     - detailed route, stopped after two passes
+     - detailed route, stopped in its fourth pass
      - not measured
      - not measured
      - not measured
      - 0 (global route)
-     - 4,942 after the second pass
+     - 3,097 after the third pass
      - not reported
      - :doc:`node-route-1`

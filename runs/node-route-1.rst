@@ -215,8 +215,8 @@ Detailed route
 route, on eight threads, with the panel views of panel-route-3. Its first
 start stopped at once, because ``detailed_route`` no longer takes its
 layer options (DRT-0509); the layers now come from ``set_routing_layers``
-alone. The second start ran two passes before it was stopped for the end
-of the session::
+alone. The second start ran three passes and part of a fourth before it
+was stopped for the end of the session::
 
    [INFO DRT-0195] Start 0th optimization iteration.
    [INFO DRT-0199]   Number of violations = 31680.
@@ -225,9 +225,14 @@ of the session::
    [INFO DRT-0199]   Number of violations = 4942.
    [INFO DRT-0267] cpu time = 03:03:54, elapsed time = 00:24:42, memory = 12612.87 (MB), peak = 13568.63 (MB)
    [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 3097.
+   [INFO DRT-0267] cpu time = 01:38:33, elapsed time = 00:13:37, memory = 11790.49 (MB), peak = 13568.63 (MB)
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 20% with 2681 violations.
 
-Each pass over the whole top takes about 25 minutes on eight threads, so
-the route needs a session of its own. No ``5_route.odb`` was written.
+The first two passes take about 25 minutes each on eight threads and the
+third 14, so the route needs a session of its own. No ``5_route.odb`` was
+written.
 
 What failed or went unchecked
 -----------------------------

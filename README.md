@@ -79,9 +79,9 @@ Open, in short:
   hold repair then started from 1,538 endpoints and met hold in eight
   minutes, where it had not ended in 92. Its buffers left ten setup misses
   (worst -228.3 ps through the Gram cache's read multiplexer), which are
-  for repair after detailed routing. Detailed routing ran two passes
-  (31,680 and then 4,942 violations, about 25 minutes a pass on eight
-  threads) and was stopped unfinished, so the top has no GDS yet
+  for repair after detailed routing. Detailed routing ran three passes
+  (31,680, 4,942 and 3,097 violations, 64 minutes on eight threads) and
+  was stopped unfinished in the fourth, so the top has no GDS yet
   (node-route-1).
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, R21), so detection is at present two
