@@ -66,8 +66,8 @@ $(NODE)/reports/%.png: $(NODE)/%.odb flow/node/image.tcl flow/panel/layout_image
 	$(KLAYOUT) -r flow/panel/layout_image.py -rd boxes=$(NODE)/reports/$*.boxes -rd out=$@
 
 # node clock tree, routing and finish
-NODE_ROUTE_CPUS ?= 8-13
-NODE_ROUTE_OPENROAD := NODE_THREADS=6 taskset -c $(NODE_ROUTE_CPUS) $(OPENROAD)
+NODE_ROUTE_CPUS ?= 4-13
+NODE_ROUTE_OPENROAD := NODE_THREADS=10 taskset -c $(NODE_ROUTE_CPUS) $(OPENROAD)
 
 .PHONY: cts-node route-node final-node
 
@@ -87,11 +87,24 @@ $(NODE)/grt.inputs: FORCE | macros
 $(NODE)/5_1_grt.odb: $(NODE)/grt.inputs $(NODE)/4_cts.odb
 	$(NODE_OPENROAD) flow/node/global_route.tcl 2>&1 | tee $(NODE)/logs/5_1_grt.log
 
+$(NODE)/grt_repair.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/grt_repair.tcl $(NODE_SHARED))
+
+$(NODE)/5_2_grt.odb: $(NODE)/grt_repair.inputs $(NODE)/5_1_grt.odb
+	$(NODE_OPENROAD) flow/node/grt_repair.tcl 2>&1 | tee $(NODE)/logs/5_2_grt.log
+
 $(NODE)/route.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/route.tcl $(NODE_SHARED))
 
-$(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_1_grt.odb
+$(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_2_grt.odb
 	$(NODE_ROUTE_OPENROAD) flow/node/route.tcl 2>&1 | tee $(NODE)/logs/5_route.log
+
+# ECO on the extracted routes; the routed database passes on if nothing misses
+$(NODE)/eco.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/eco.tcl $(NODE_SHARED))
+
+$(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb
+	$(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_3_eco.log
 
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
 final-node: $(NODE)/final.gds
@@ -99,7 +112,7 @@ final-node: $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-$(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/5_route.odb
+$(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/5_3_eco.odb
 	$(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log
 	python3 scripts/check_withdrawn.py $(NODE)/final.v
 

@@ -1,6 +1,6 @@
 source flow/node/open.tcl
 set ::clock_tree_built 1
-open_stage_corners $node_dir/5_route.odb
+open_stage_corners $node_dir/5_3_eco.odb
 
 # fill every row
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,9 +1,9 @@
 source flow/node/open.tcl
 set ::clock_tree_built 1
-open_stage $node_dir/5_1_grt.odb
+open_stage $node_dir/5_2_grt.odb
 
 if {![grt::have_routes]} {
-  error "$node_dir/5_1_grt.odb holds no global routes"
+  error "$node_dir/5_2_grt.odb holds no global routes"
 }
 
 # detailed route along the stored guides, M2 to M7

@@ -1,0 +1,166 @@
+source flow/node/open.tcl
+
+# ECO on the routed top, with parasitics extracted from its wires. Slew,
+# setup and hold misses are repaired; only new, resized and removed cells'
+# nets lose their wires, and the router then runs along new guides for
+# them. With nothing to repair the routed database passes on unchanged.
+set ::clock_tree_built 1
+open_stage_corners $node_dir/5_route.odb
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
+
+set report_dir $node_dir/reports
+file mkdir $report_dir
+
+proc read_extracted {tag} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::node_dir/5_3_$tag.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::node_dir/5_3_$tag.spef
+  }
+}
+
+proc write_reports {tag} {
+  global report_dir
+  report_corners
+  report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_3_setup_$tag.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > $report_dir/5_3_hold_$tag.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_electrical_$tag.rpt
+}
+
+# misses: setup at SS, hold at SS and FF, and every slew, load and fanout limit
+proc count_misses {} {
+  set misses 0
+  if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
+    incr misses
+  }
+  foreach corner {ss ff} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+      incr misses
+    }
+  }
+  set file [open $::report_dir/5_3_electrical_before.rpt]
+  incr misses [regexp -all {\(VIOLATED\)} [read $file]]
+  close $file
+  return $misses
+}
+
+read_extracted before
+write_reports before
+set misses [count_misses]
+puts "ECO: $misses kinds of miss and limit violations on the extracted routes"
+if {$misses == 0} {
+  write_stage 5_3_eco
+  return
+}
+
+# what each cell and each signal net is before the repair
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed, moved or are new lose their wires
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    dict set dirty $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells more, [dict size $dirty] nets changed, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+
+detailed_route -output_drc $report_dir/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $report_dir/5_3_route_drc.rpt]} {
+  set drc [open $report_dir/5_3_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "router violations $violations"
+check_antennas -report_file $report_dir/5_3_antennas.txt
+if {![design_is_routed]} {
+  error "the node has unrouted nets after the ECO"
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+read_extracted after
+write_reports after
+report_design_area
+write_stage 5_3_eco
