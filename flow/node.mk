@@ -87,10 +87,16 @@ $(NODE)/grt.inputs: FORCE | macros
 $(NODE)/5_1_grt.odb: $(NODE)/grt.inputs $(NODE)/4_cts.odb
 	$(NODE_OPENROAD) flow/node/global_route.tcl 2>&1 | tee $(NODE)/logs/5_1_grt.log
 
+$(NODE)/grt_mend.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/grt_mend.tcl $(NODE_SHARED))
+
+$(NODE)/5_2_mend.odb: $(NODE)/grt_mend.inputs $(NODE)/5_1_grt.odb
+	$(NODE_OPENROAD) flow/node/grt_mend.tcl 2>&1 | tee $(NODE)/logs/5_2_mend.log
+
 $(NODE)/grt_repair.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/grt_repair.tcl $(NODE_SHARED))
 
-$(NODE)/5_2_grt.odb: $(NODE)/grt_repair.inputs $(NODE)/5_1_grt.odb
+$(NODE)/5_2_grt.odb: $(NODE)/grt_repair.inputs $(NODE)/5_2_mend.odb
 	$(NODE_OPENROAD) flow/node/grt_repair.tcl 2>&1 | tee $(NODE)/logs/5_2_grt.log
 
 $(NODE)/route.inputs: FORCE | macros

@@ -83,8 +83,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The slew margin reaches load pins just over the limit at the end of long
+# wires, which repair_design passed by on node-route-2's global routes
+# (u_gram_store, 324 ps against 320).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5

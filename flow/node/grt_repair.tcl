@@ -1,15 +1,15 @@
 source flow/node/open.tcl
 
 # A second repair on the global routes, after the hold buffers and ahead of
-# detailed routing. In node-route-1 the 3,751 hold buffers of the global-route
-# stage left 27 pins over the 320 ps slew limit (up to 1,005 ps, HB2 cells
-# driving the multipliers' wide nets) and ten setup misses at SS (worst
+# detailed routing, on the test_mode net and tie nets that grt_mend.tcl
+# mended. In node-route-1 the 3,751 hold buffers of the global-route stage
+# left 27 pins over the 320 ps slew limit and ten setup misses at SS (worst
 # -228.3 ps, TNS -2.9 ns, paths through two and three hold buffers).
 set ::clock_tree_built 1
-open_stage_corners $node_dir/5_1_grt.odb
+open_stage_corners $node_dir/5_2_mend.odb
 
 if {![grt::have_routes]} {
-  error "$node_dir/5_1_grt.odb holds no global routes"
+  error "$node_dir/5_2_mend.odb holds no global routes"
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -25,8 +25,11 @@ estimate_parasitics -global_routing
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_2_electrical_before.rpt
 
-# slew and load first, then setup, then hold without giving setup back
+# slew and load first, with test_mode free, then setup, then hold without
+# giving setup back
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
