@@ -657,6 +657,16 @@ detailed routing, ECO, fill, GDS, and the panel's abstract and timing
 models at SS and FF. The panel is closed first, and the top reads its LEF
 and Liberty.
 
+At the top two stages follow the global route. The first mends nets that
+the flow's repairs pass by: ``test_mode``, which the flow's own mode holds
+constant, gets a buffer at its port, and a tie net with more than four
+loads or a span over 20 um gets a tie cell beside each further load. The
+second repairs slew (with ``test_mode`` free), then setup, then hold
+without giving setup back, all on global-route parasitics. After detailed
+routing an ECO stage extracts the wires, repairs slew, setup and hold on
+the extracted parasitics, legalizes only new and resized cells, and routes
+again only the nets whose pins changed.
+
 The SRAM and register-file macros have typical views only. Their timing
 carries a 10% derate, and every figure that rests on them is an estimate.
 

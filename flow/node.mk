@@ -113,7 +113,13 @@ $(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb
 	$(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_3_eco.log
 
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
-final-node: $(NODE)/final.gds
+final-node: $(NODE)/final.gds $(NODE)/reports/6_final.png
+
+$(NODE)/route_image.inputs: FORCE
+	$(call stamp,$@,flow/node/route_image.py)
+
+$(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
+	$(KLAYOUT) -r flow/node/route_image.py -rd gds=$(NODE)/final.gds -rd macros=$(NODE)/reports/6_final.macros -rd out=$@
 
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))

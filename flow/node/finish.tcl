@@ -23,6 +23,21 @@ foreach corner {ss ff} {
 }
 
 set report_dir $node_dir/reports
+file mkdir $report_dir
+
+# SRAM outlines for the layout picture (they have no layout in the kit)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set listing [open $report_dir/6_final.macros w]
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    puts $listing [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+close $listing
+
 report_clock_skew
 report_clock_latency
 report_corners
