@@ -109,7 +109,13 @@ $(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_2_grt.odb
 $(NODE)/eco.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/eco.tcl $(NODE_SHARED))
 
-$(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb
+$(NODE)/extract.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/extract.tcl $(NODE_SHARED))
+
+$(NODE)/5_route.spef: $(NODE)/extract.inputs $(NODE)/5_route.odb
+	$(NODE_ROUTE_OPENROAD) flow/node/extract.tcl 2>&1 | tee $(NODE)/logs/5_route_extract.log
+
+$(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb $(NODE)/5_route.spef
 	$(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_3_eco.log
 
 # fill, netlist, constraints, parasitics and GDS with the panels' layout

@@ -17,11 +17,11 @@ set_global_routing_layer_adjustment M4-M7 0.25
 set report_dir $node_dir/reports
 file mkdir $report_dir
 
-proc read_extracted {tag} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::node_dir/5_3_$tag.spef
+# The routed wires are extracted in a session of their own (extract.tcl),
+# since extraction drops the router's patches from the database in memory.
+proc read_spef_corners {spef} {
   foreach corner {ss ff} {
-    read_spef -corner $corner $::node_dir/5_3_$tag.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -52,7 +52,7 @@ proc count_misses {} {
   return $misses
 }
 
-read_extracted before
+read_spef_corners $node_dir/5_route.spef
 write_reports before
 set misses [count_misses]
 puts "ECO: $misses kinds of miss and limit violations on the extracted routes"
@@ -163,7 +163,11 @@ check_placement -verbose
 global_connect
 check_supplies
 
-read_extracted after
+write_stage 5_3_eco
+
+# the repaired wires, extracted after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $node_dir/5_3_eco.spef
+read_spef_corners $node_dir/5_3_eco.spef
 write_reports after
 report_design_area
-write_stage 5_3_eco
