@@ -130,8 +130,10 @@ $(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-$(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/5_3_eco.odb
-	$(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log
+FINISH_FROM ?= 5_3_eco
+
+$(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/$(FINISH_FROM).odb
+	FINISH_FROM=$(FINISH_FROM) $(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log
 	python3 scripts/check_withdrawn.py $(NODE)/final.v
 
 NODE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

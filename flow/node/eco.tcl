@@ -147,7 +147,59 @@ foreach name [dict keys $dirty] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells more, [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
-detailed_route -output_drc $report_dir/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# A pin can be left without an access point (DRT-1231) by the kept wires
+# around it; node-route-2's second ECO stopped so on a flop's SE pin five
+# minutes into the first pass. The wires of that cell's nets and of its
+# neighbours' nets then go too, and the route starts again, four times at
+# most.
+proc destroy_wires_around {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no cell $inst_name"
+  }
+  set box [$inst getBBox]
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set destroyed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1
+        || [[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  puts "ECO: $destroyed wires removed around $inst_name"
+}
+for {set attempt 1} {1} {incr attempt} {
+  # the router's messages go to a file of their own, read back for the pin
+  set route_log $report_dir/5_3_route_$attempt.log
+  utl::redirectFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $report_dir/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set log [read $file]
+  close $file
+  puts -nonewline $log
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "detailed route of the ECO: $message"
+  }
+  set pin [string map {"\\" ""} $pin]
+  destroy_wires_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
 set violations 0
 if {[file exists $report_dir/5_3_route_drc.rpt]} {
   set drc [open $report_dir/5_3_route_drc.rpt]

@@ -1,6 +1,13 @@
 source flow/node/open.tcl
 set ::clock_tree_built 1
-open_stage_corners $node_dir/5_3_eco.odb
+# FINISH_FROM names another stage to finish, such as 5_route when the ECO
+# has not run to its end
+set source_stage 5_3_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set source_stage $::env(FINISH_FROM)
+}
+puts "finishing $node_dir/$source_stage.odb"
+open_stage_corners $node_dir/$source_stage.odb
 
 # fill every row
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
