@@ -9,8 +9,13 @@ if {[info exists ::env(FINISH_FROM)]} {
 puts "finishing $node_dir/$source_stage.odb"
 open_stage_corners $node_dir/$source_stage.odb
 
-# fill every row
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill every row, each threshold voltage with its own fillers (the first
+# start, with R fillers alone, stopped on DPL-0050 at the L rows)
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
@@ -19,7 +24,7 @@ check_supplies
 # router's patches.
 write_db $node_dir/final.odb
 write_def $node_dir/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $node_dir/final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $node_dir/final.v
 write_sdc $node_dir/final.sdc
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner
