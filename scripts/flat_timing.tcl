@@ -98,8 +98,12 @@ quiet "netlist $panel_netlist" {read_verilog $panel_netlist}
 quiet "netlist $node_netlist" {read_verilog $node_netlist}
 quiet "link" {link_design epd_node}
 set panels {}
-foreach cell [get_cells u_panel*] {
-  lappend panels [get_full_name $cell]
+# the panels are the top's cells of type epd_panel (clock-chain buffers
+# beside them carry their names too)
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "epd_panel"} {
+    lappend panels [get_full_name $cell]
+  }
 }
 set panels [lsort -dictionary $panels]
 if {$panels ne {u_panel0 u_panel1 u_panel2 u_panel3}} {
