@@ -1,6 +1,9 @@
 include = "signoff/epd_node.limits.toml"
 design = "design.json"
 patience = 4
+# cfg_clk is core_clk divided by two outside the node, with rising edges
+# aligned, and is timed synchronously with it (specification, clocks)
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/epd_node/synth/1_synth.v"
@@ -58,3 +61,46 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ports that the design does not use, and outputs that it holds at zero
+[[allow]]
+what = "unread_input"
+names = ["axil_arprot", "axil_awprot", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]",
+  "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]",
+  "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "the AXI4-Lite protection bits carry no meaning for the register file, and no writable register field lies above bit 15 of the word (interface, configuration)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "soft_tdata[56]", "soft_tdata[57]", "soft_tdata[58]", "soft_tdata[59]",
+  "soft_tdata[60]", "soft_tdata[61]", "soft_tdata[62]", "soft_tdata[63]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bit is 0, and bits 63 to 56 of a soft symbol beat are zero (interface, soft symbols and configuration)"
+
+# clock-domain crossings at the top: the reset synchronisers, and the raw
+# reset ports that each panel synchronises inside (proved at its own level)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.u_stage1", "u_reset.u_core_sync.u_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input into the two asynchronously reset stages of epd_reset_sync, followed by two retime flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset.u_cfg_sync.u_stage1", "u_reset.u_cfg_sync.u_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input into the two asynchronously reset stages of epd_reset_sync, followed by two retime flops on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fh_rst_n"]
+to = ["u_panel*.core_rst_n", "u_panel*.fh_rst_n"]
+modes = ["func"]
+reason = "each panel takes the raw reset ports and synchronises them itself in epd_reset_sync, whose crossings its own sign-off run judges"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "fh_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so that the reset ports reach the registers directly, and while scan_en is high the scan flops take their scan inputs"
