@@ -269,7 +269,7 @@ proc clock_port {iterm} {
 proc next_in_chain {net} {
   set found {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
