@@ -154,7 +154,11 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion
 # most.
 proc destroy_wires_around {inst_name} {
   set block [ord::get_db_block]
+  # the router prints the database's name, brackets escaped
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "no cell $inst_name"
   }
@@ -197,7 +201,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
     error "detailed route of the ECO: $message"
   }
-  set pin [string map {"\\" ""} $pin]
   destroy_wires_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
 }
 set violations 0
