@@ -1,0 +1,89 @@
+node-route-2: the frozen top from node-route-1's global route to GDS
+===================================================================
+
+The top was taken on from the repaired global route of node-route-1
+(``5_1_grt.odb``, clock tree v3, views of panel-route-3 up to that stage)
+in the same clone, with the stages of ``56bc5c9`` to ``2f7ef6e``: the mend
+and second repair on the global routes on four threads, detailed routing
+and the ECO on ten, and finish and GDS with the views and GDS of
+panel-route-4. Timing is at SS with 5% OCV and the clock uncertainty,
+hold at SS and FF, on global-route parasitics before detailed routing and
+on extracted parasitics after it.
+
+Mend and second repair on the global routes
+-------------------------------------------
+
+Opened afresh, node-route-1's repaired global route read worse than the
+same stage had reported at its end (setup -228.3 ps, hold -65.3 ps at SS
+and -54.8 ps at FF, against +9.8 and +8.7 ps). The stage's last report
+came after an incremental global route in the same session, and the
+routes that a new session reads back from the database give other
+parasitics; the figures below all come from sessions that opened the
+database afresh. The electrical report listed 28 slew misses:
+
+- ``test_mode``, 117 fF of wire from its port to the four panels and the
+  two reset synchronisers with no buffer (490 ps at the port, 1,005 ps at
+  ``u_reset/u_cfg_sync``). The flow's own mode holds it at 0, so
+  ``buffer_ports`` and ``repair_design`` pass it by.
+- one TIELO cell of ``u_update`` driving 26 loads in both multipliers over
+  61 fF (up to 560 ps); ``repair_design`` leaves constant nets alone.
+- five pins of ``u_gram_store`` at 321.7 to 324.1 ps, at the end of a
+  110 um net.
+
+``flow/node/grt_mend.tcl`` (``5_2_mend.odb``) puts a buffer at the
+``test_mode`` port and a tie beside each further load of every tie net
+with more than four loads or a span over 20 um (218 ties).
+Its first form ran inside the repair stage and stopped the resizer at once
+(EST-0104, inconsistent parasitics state, after netlist edits by odb), so
+the repair (``flow/node/grt_repair.tcl``, ``5_2_grt.odb``) now opens the
+mended database in a session of its own::
+
+   ss setup WNS -228.3 ps, TNS -3048.8 ps, hold WNS -65.3 ps, TNS -176.8 ps
+   ff setup WNS 169.0 ps, TNS 0.0 ps, hold WNS -54.8 ps, TNS -1982.9 ps
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 5 nets.
+   [INFO RSZ-0094] Found 158 endpoints with setup violations.
+       final |       9 |     103 |       10 |      1 |     6 |    +0.0% |   -6.085 |   -42860.6 |       -6.1 |      1 | u_ep_core/row_diagonal\[14\]$_SDFF_PP0_/D
+   [INFO RSZ-0046] Found 179 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 186 hold buffers.
+   ss setup WNS -2.4 ps, TNS -2.4 ps, hold WNS 10.3 ps, TNS 0.0 ps
+   ff setup WNS 169.0 ps, TNS 0.0 ps, hold WNS 6.3 ps, TNS 0.0 ps
+
+The five ``u_gram_store`` pins were left (``repair_design`` did not count
+them); the ECO below repairs slew with a 5% margin.
+
+Detailed route
+--------------
+
+``flow/node/route.tcl`` on ten threads, 68 minutes, with no violation at
+the end and no antenna violation (the kit has no antenna rules)::
+
+   [INFO DRT-0199]   Number of violations = 32086.
+   [INFO DRT-0267] cpu time = 03:05:17, elapsed time = 00:20:40, memory = 12541.60 (MB), peak = 13913.24 (MB)
+   [INFO DRT-0199]   Number of violations = 4614.
+   [INFO DRT-0267] cpu time = 02:44:45, elapsed time = 00:18:09, memory = 12754.86 (MB), peak = 14371.14 (MB)
+   [INFO DRT-0199]   Number of violations = 2859.
+   [INFO DRT-0267] cpu time = 01:15:09, elapsed time = 00:08:27, memory = 11978.81 (MB), peak = 14371.14 (MB)
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations 0
+   Design area 81954 um^2 70% utilization.
+
+A first start of this stage on the unmended ``5_2_grt.odb`` was stopped in
+its first pass once the mend was written.
+
+ECO on the extracted routes
+---------------------------
+
+Extracted (``flow/node/extract.tcl``, ``5_route.spef``), the routed top
+read::
+
+   ss setup WNS -37.0 ps, TNS -74.0 ps, hold WNS -18.6 ps, TNS -241.7 ps
+   ff setup WNS 184.7 ps, TNS 0.0 ps, hold WNS -11.1 ps, TNS -221.5 ps
+
+with 154 slew misses, 132 of them in ``u_ep_core``, most on the test
+enable pins of lane 0's clock gates (up to 384.2 ps). The first ECO run
+extracted in its own session before routing again; its detailed route
+then found 13,770 nets broken (``checkConnectivity break``, clock nets
+among them) and crashed, because extraction drops the router's patches
+from the database in memory. Extraction now has a session of its own.
