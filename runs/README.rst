@@ -199,3 +199,23 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - 3,097 after the third pass
      - not reported
      - :doc:`node-route-1`
+   * - node-route-2
+     - ``epd_node``
+     - mend and second repair on the global routes
+     - -2.4 (global routes)
+     - -2.4
+     - +10.3 at SS, +6.3 at FF (global routes)
+     - 0
+     - not routed
+     - not reported (218 ties, 186 hold buffers added)
+     - :doc:`node-route-2`
+   * - node-route-2
+     - ``epd_node``
+     - detailed route, fill, GDS (ECO not finished), whole sign-off run
+     - -37.0 (extracted)
+     - -74.0
+     - -18.6 at SS, -11.1 at FF (extracted)
+     - 0
+     - 0 (router)
+     - 81,954 um2 with the panels, 104,925 cells
+     - :doc:`node-route-2`

@@ -87,3 +87,47 @@ extracted in its own session before routing again; its detailed route
 then found 13,770 nets broken (``checkConnectivity break``, clock nets
 among them) and crashed, because extraction drops the router's patches
 from the database in memory. Extraction now has a session of its own.
+
+The ECO then repaired every miss on the extracted parasitics (the same
+figures in both runs)::
+
+   [INFO RSZ-0034] Found 65 slew violations.
+   [INFO RSZ-0038] Inserted 52 buffers in 64 nets.
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+       final |       0 |       7 |        0 |      0 |     0 |    +0.0% |    3.633 |   -42576.1 |        0.0 |      0 | u_ep_core/g_lane\[0\].u_lane/read_solution\[2\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 119 endpoints with hold violations.
+       final |       0 |     121 |            0 |    +0.0% |   5.103 |   0.000 | u_ep_core/u_gram_cache/g_entry[0].g_word[7].value[60]$_DFF_P_/SI
+   ECO: 173 cells more, 372 nets changed, 199 wires removed
+
+These figures rest on the resizer's estimates for the new nets (EST-0027,
+no estimated parasitics), and were not confirmed on extracted wires. The
+second run's detailed route stopped five minutes into its first pass::
+
+   [ERROR DRT-1231] Pin u_ep_core/g_lane\[1\].u_lane/g_slot\[5\].g_layer\[4\].value\[4\]$_DFF_P_/SE does not have access point
+
+The stage now starts the route again, up to four times, with the wires of
+that cell's nets and of its neighbours' nets removed. A third run with
+that change was stopped in its first route attempt to free the cores for
+the CI trial, so it is untested, and the top was finished without the ECO.
+
+Finish and GDS
+--------------
+
+``make final-node FINISH_FROM=5_route`` took the routed database to fill,
+netlist, SPEF and GDS with the panels' layout of panel-route-4. Its first
+start stopped in filler placement (DPL-0050, no fillers for the L rows),
+since the stage named only the R fillers; it now fills with the fillers of
+each threshold voltage. The extracted timing equals the ECO's starting
+point above (setup -37.0 ps, hold -18.6/-11.1 ps). The stage's clock
+report shows the register tree unbalanced on the routed wires: the
+``core_clk`` registers' network latency at SS ranges from 313.5 ps to
+810.1 ps, and the worst setup path runs between the tree's two halves,
+whose first trunks differ by 30 to 40 ps at SS
+(``clkbuf_1_0_0`` 94 to 105 ps, ``clkbuf_1_1_0`` 127 ps) and whose
+branches drift further below.
+
+.. figure:: node-route-2/epd_node_route.png
+
+   The routed top (M4 green, M5 orange, M6 red, M7 blue; the SRAMs in
+   grey): the four panels in the north band, the core's logic in the south
+   strip.

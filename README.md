@@ -20,38 +20,42 @@ accumulator at the south edge, M5 straps over the lanes.
 
 The panel `epd_panel` is **signed off**: the whole `signoff` run on
 panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
-`epd_node` is **not signed off**: it is placed, its clock tree is built and
-its global route is repaired (hold met on the global routes, ten setup
-misses left), and its detailed route is not finished, so it has no GDS, no
-sign-off run, no flat timing and no top scan shift yet. RTL freeze was
-declared at `31d802b` (specification, RTL freeze). Every bench run passes
-at both levels, with coverage of 99.8% of lines and 99.2% of branches at
-the top (100% and 99.4% in the panel), and the mutant checks pass (node 26
-of 30 and 18 of 20 in the CI trial at `fab3ae1`, panel 29 of 30 and 19 of
-20 in its whole run). Every miss stands in `signoff/pending` with its
-figure and cause. Figures below name the run that gave them (records in
-`runs/`).
+`epd_node` is **not signed off**: in node-route-2 it was routed without a
+violation, finished to GDS with the panels' layout and run through the
+whole `signoff` once, which failed (see below and `signoff/pending`). RTL
+freeze was declared at `31d802b` (specification, RTL freeze). Every bench
+run passes at both levels, with coverage of 99.8% of lines and 99.2% of
+branches at the top (100% and 99.4% in the panel), and the mutant checks
+pass (node 26 of 30 and 18 of 20 in the CI trial at `fab3ae1`, panel 29 of
+30 and 19 of 20 in its whole run). Every miss stands in `signoff/pending`
+with its figure and cause. Figures below name the run that gave them
+(records in `runs/`).
 
 - panel-route-4: the frozen RTL, the panel flow of `e2ed465`, rebuilt from
   the placement of panel-route-3 (same LEF) to GDS and views, with the
   whole sign-off run.
 - node-route-1: the frozen RTL's top, placed with the flow of `7cae574` on
   the views of panel-route-3; three clock-tree variants and their global
-  routes; the trees levelled again on the global routes with the flow of
-  this commit.
+  routes; the trees levelled again on the global routes.
+- node-route-2: node-route-1's global route taken on with the top's flow of
+  `56bc5c9` to `6e0ca4c` (mend and second repair on the global routes,
+  detailed route, finish from the routed database without the ECO, GDS
+  with panel-route-4's layout); the whole `signoff` run on it in a clone
+  of `016d197`, before the top's structure and crossing entries of
+  `a1d2ef4`; the own checks with the scripts of `6617491`.
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage`
   and `--only mutants` at `780bcab`, both levels.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top +60.7 ps at placement, +4.5 ps after the clock tree, -228.3 ps on ten endpoints after the global route's repairs (TNS -2.9 ns) | panel-route-4, node-route-1 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +9.8 ps at SS and +8.7 ps at FF on global routes after repair | panel-route-4, node-route-1 |
-| SLVT at most 35% of cells, each level | panel 0.2%; top 24.6% at placement | panel-route-4, node-route-1 |
+| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top -37.0 ps on 4 endpoints (sign-off, extracted, TNS -74.0 ps); flat across the levels -304.6 ps | panel-route-4, node-route-2 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top -18.6 ps at SS and -11.1 ps at FF (sign-off, 25 and 51 endpoints); flat -20.4 ps at FF in `func` | panel-route-4, node-route-2 |
+| SLVT at most 35% of cells, each level | panel 0.2%; top 19.8% of 104,925 cells | panel-route-4, node-route-2 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
-| Channels between partitions at most 12 um | 10.0 um between panels in the top floorplan | node-route-1 |
+| Channels between partitions at most 12 um | 9.984 to 10.032 um between panels in the routed top | node-route-2 |
 | Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top not measured | panel-route-4 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-1 |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists and in the panel's netlist and GDS | `make check-targets` |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-route-2 |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
 | Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
 
@@ -71,29 +75,38 @@ Open, in short:
   as `signoff` counts them) against a limit of 57,000 (`signoff/pending`).
   The solve vectors and Gram cache that the plan puts in flops, their read
   multiplexers and the multipliers make up most of it.
-- The top has no sign-off run yet. A placement blockage over the panels'
-  band now keeps the core's logic in the south strip (placement +60.7 ps),
-  and the clock tree meets setup with -55.4 ps of hold left at FF. On the
-  global routes (no overflow) the register tree's trunks read much slower
-  than on placement parasitics, so the trees are levelled again there:
-  hold repair then started from 1,538 endpoints and met hold in eight
-  minutes, where it had not ended in 92. Its buffers left ten setup misses
-  (worst -228.3 ps through the Gram cache's read multiplexer), which are
-  for repair after detailed routing. Detailed routing ran three passes
-  (31,680, 4,942 and 3,097 violations, 64 minutes on eight threads) and
-  was stopped unfinished in the fourth, so the top has no GDS yet
-  (node-route-1).
+- The top's first whole sign-off run (node-route-2) failed. Its
+  structure and crossings items failed for want of configuration (the
+  unused AXI4-Lite bits and the top's reset crossings, and `cfg_clk` as
+  related to `core_clk`), which `a1d2ef4` adds; a run of those two checks
+  alone with it passes. Slack (setup -37.0 ps at SS on 4 endpoints, hold
+  -18.6 ps at SS and -11.1 ps at FF), electrical (126 slew misses at SS,
+  most on clock-gate test enables), clocks (port skew 86.1 ps against
+  58.8, register clock slew 212.6 ps at TT against 60) and rtl (1,827
+  registers reported different from the RTL while equivalence with the
+  synthesized netlist passes) are in `signoff/pending`. The ECO stage
+  repairs the slack and slew misses on the extracted routes, but its
+  detailed route has not yet run to its end (13,770 nets broken after
+  extraction in the same session, then a pin without an access point),
+  so the top was finished without it.
+- The top's register tree is the main fault: on the routed wires its
+  latencies at SS spread from 313.5 to 810.1 ps, and the hold buffers
+  that cover it cost setup and slew. Flat timing across the levels
+  (`make flat-timing`, node-route-2) reads setup -304.6 ps at SS on the
+  fh inputs into the panels behind the top's hold chains (the panels'
+  timing views read +40.8 ps there), hold -20.4 ps at FF in `func`, and
+  -148.1 ps at FF in `shift` from `scan_en` into clock-gate enables.
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, R21), so detection is at present two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output.
-- The own sign-off scripts (`make own-signoff`) are written and fail their
-  bad inputs. On the panel's final views of panel-route-2 its targets passed
-  (SLVT 0.2%, starting utilization 53.0%, channel-store read in 3 cycles,
-  no withdrawn macro in its netlist or GDS) and the scan shift passes
-  through all 6 chains; the four-state run passes on the RTL and on both
-  synthesized netlists. Flat timing, the top's scan shift and the top's
-  targets wait for the top's final views, so `make own-signoff` fails
-  today.
+- The own sign-off scripts (`make own-signoff`) ran on node-route-2's
+  final views: the scan shift passes through all 51 chains of the top
+  (with the panels' netlists) and all 6 of the panel, the four-state run
+  passes, and the targets pass (top SLVT 19.8% of 104,925 cells, panel
+  0.2%, channels 10.0 um between panels, channel-store read in 3 cycles,
+  no withdrawn macro in any netlist or GDS); the panel's floorplan part,
+  which had read a long hold chain on `scan_in[2]` as a broken chain,
+  passes when run again with the check of `6617491`. Flat timing fails as above, so `make own-signoff` fails.
 
 ## Layout of the repository
 
