@@ -131,3 +131,90 @@ branches drift further below.
    The routed top (M4 green, M5 orange, M6 red, M7 blue; the SRAMs in
    grey): the four panels in the north band, the core's logic in the south
    strip.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/epd_node.toml -j 8`` ran in a clone of ``016d197``
+on the final views of this run, with panel-route-4's whole run (``SIGNOFF
+PASS``, same GDS) under ``build/signoff/epd_panel`` for the levels check.
+It was started without ``--record``, so ``runs/signoff.csv`` holds no row
+for the top yet. Its lines, in the order printed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  bench        17 of 17 items passed, 124 s
+   FAIL  structure    4 of 6 items passed, 139 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 221 s
+   FAIL  crossings    1 of 2 items passed, 245 s
+   PASS  placement    4 of 4 items passed, 306 s
+   PASS  gatesim      24 of 24 items passed, 1194 s
+   FAIL  rtl          4 of 6 items passed, 1368 s
+   PASS  mutants      2 of 2 items passed, 1504 s
+   FAIL  electrical   7 of 13 items passed, 2311 s
+   PASS  parasitics   3 of 3 items passed, 2311 s
+   FAIL  slack        35 of 42 items passed, 2314 s
+   PASS  corners      11 of 11 items passed, 2314 s
+   PASS  grid         7 of 7 items passed, 2420 s
+   PASS  lvs          7 of 7 items passed, 4005 s
+   PASS  exceptions   3 of 3 items passed, 5324 s
+   PASS  constrained  19 of 19 items passed, 5325 s
+   FAIL  clocks       11 of 16 items passed, 5326 s
+   PASS  sdc          22 of 22 items passed, 5328 s
+   PASS  power        5 of 5 items passed, 5939 s
+   PASS  macros       15 of 15 items passed, 6309 s
+   FAIL  ir           0 of 2 items passed, 6926 s
+
+- structure: 22 unread inputs (``axil_arprot``, ``axil_awprot``,
+  ``axil_wdata[31:16]``) and 10 constant outputs (``axil_bresp[0]``,
+  ``axil_rresp[0]``, ``soft_tdata[63:56]``) were not listed. ``a1d2ef4``
+  lists them with the interface chapter's reasons.
+- crossings: 513 crossings had no entry. All but the reset ports' are
+  between ``cfg_clk`` and ``core_clk``, which the architecture times
+  synchronously (``core_clk`` divided by two, edges aligned); ``a1d2ef4``
+  declares them related and lists the reset crossings. ``signoff run
+  --only structure,crossings`` in a clone of ``a1d2ef4`` on the same views
+  then passed both (7 of 7 and 6 of 6 items).
+- ir: 2.17% on VDD and 2.14% on VSS against 1.5%, worst in the panels'
+  area (``u_panel0`` at 79.5, 125.2 um), with each rail fed over its 64 M9
+  pin shapes.
+- rtl, electrical, slack, clocks, ir: in ``signoff/pending`` with their
+  figures.
+
+Own checks
+----------
+
+``make own-signoff`` in a clone of ``016d197`` on the same final views,
+two cores:
+
+- scan shift: all 6 chains of the panel and all 51 of the top pass (620 s
+  for both).
+- four-state: passes.
+- targets: top 104,925 cells with SLVT 19.8%, channels 3.984 to 10.032 um,
+  panel SLVT 0.2%, channel-store read 3 cycles, no withdrawn macro in any
+  netlist or GDS. The panel's floorplan part failed, reading
+  ``scan_in[2]`` as a broken chain: the chain passes more than eight
+  buffers (a hold chain) before its first flop, the check's old limit.
+  ``6617491`` raises the limit to 64, and the part then passed on its own
+  (all six chains, 2,955 flops).
+- flat timing: the script first took the clock-chain buffers named after
+  the panels for panel instances and stopped; ``da93b0c`` picks the panels
+  by cell type. Run again (``make flat-timing``, two cores, about ten
+  minutes a corner)::
+
+     func/ss setup: worst slack -304.6 ps, total negative slack -83734.5 ps
+     func/ss hold: worst slack -18.6 ps, total negative slack -241.7 ps
+     shift/ss hold: worst slack -125.2 ps, total negative slack -824.8 ps
+     func/ff hold: worst slack -20.4 ps, total negative slack -692.6 ps
+     shift/ff hold: worst slack -148.1 ps, total negative slack -2391.9 ps
+
+  The setup misses are the fh sample inputs into the panels behind the
+  top's hold chains (seven HB4 cells, about 790 ps, on ``smp1_tvalid``),
+  which the panels' timing views read with +40.8 ps; flat timing sees the
+  logic behind the panel pin (an AO31 and a NAND2 driving 27 loads) and
+  the panel's own hold buffers. The shift hold misses run from
+  ``scan_en`` into clock-gate test enables, which sign-off holds constant
+  in ``shift``.

@@ -53,7 +53,7 @@ with its figure and cause. Figures below name the run that gave them
 | SLVT at most 35% of cells, each level | panel 0.2%; top 19.8% of 104,925 cells | panel-route-4, node-route-2 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
 | Channels between partitions at most 12 um | 9.984 to 10.032 um between panels in the routed top | node-route-2 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top not measured | panel-route-4 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top 2.17% on VDD, 2.14% on VSS (its share is 1.5%), worst in the panels' area | panel-route-4, node-route-2 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-1 |
 | Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-route-2 |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
@@ -82,7 +82,8 @@ Open, in short:
   alone with it passes. Slack (setup -37.0 ps at SS on 4 endpoints, hold
   -18.6 ps at SS and -11.1 ps at FF), electrical (126 slew misses at SS,
   most on clock-gate test enables), clocks (port skew 86.1 ps against
-  58.8, register clock slew 212.6 ps at TT against 60) and rtl (1,827
+  58.8, register clock slew 212.6 ps at TT against 60), IR drop (2.17% on
+  VDD against the top's 1.5%, worst in the panels' area) and rtl (1,827
   registers reported different from the RTL while equivalence with the
   synthesized netlist passes) are in `signoff/pending`. The ECO stage
   repairs the slack and slew misses on the extracted routes, but its
