@@ -108,7 +108,16 @@ second run's detailed route stopped five minutes into its first pass::
 The stage now starts the route again, up to four times, with the wires of
 that cell's nets and of its neighbours' nets removed. A third run with
 that change was stopped in its first route attempt to free the cores for
-the CI trial, so it is untested, and the top was finished without the ECO.
+a CI trial, and the top was finished without the ECO. A fourth run, on
+five threads beside the sign-off run, again stopped on the same pin in
+its first attempt; the retry removed 31 wires around that cell, and the
+second attempt then passed the router's first pass (2,172 violations)
+and was still in its second pass when the session ended, so there is no
+``5_3_eco.odb`` yet::
+
+   ECO: 31 wires removed around u_ep_core/g_lane\[1\].u_lane/g_slot\[5\].g_layer\[4\].value\[4\]$_DFF_P_
+   [INFO DRT-0199]   Number of violations = 2172.
+   [INFO DRT-0195] Start 1st optimization iteration.
 
 Finish and GDS
 --------------
@@ -167,6 +176,17 @@ for the top yet. Its lines, in the order printed::
    PASS  power        5 of 5 items passed, 5939 s
    PASS  macros       15 of 15 items passed, 6309 s
    FAIL  ir           0 of 2 items passed, 6926 s
+   PASS  drc          3 of 3 items passed, 7032 s
+   PASS  routing      6 of 6 items passed, 7597 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_symbol_cycles=68 bench_lanes=4 bench_slot_cycles=3.6996e+05 synth_cells=83064 die_area_um2=1.1736e+05 core_area_um2=1.1627e+05 cell_area_um2=14812 wire_length_um=9.5226e+05 power_mw=224.97 period_ns=1.176 setup_slack_ns=-0.036999 hold_slack_ns=-0.01856 timed_endpoints=67132 exceptions=10 excepted_endpoints=5088 max_delays_ns=15.562 lane_cycles_per_symbol=272
+   SIGNOFF FAIL epd_node (not signed off): 21 passed; failed: rtl, structure, crossings, ir, slack, clocks, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 127 minutes on eight cores, LVS, DRC (about 220 windows)
+and routing most of it.
 
 - structure: 22 unread inputs (``axil_arprot``, ``axil_awprot``,
   ``axil_wdata[31:16]``) and 10 constant outputs (``axil_bresp[0]``,
@@ -183,6 +203,8 @@ for the top yet. Its lines, in the order printed::
   pin shapes.
 - rtl, electrical, slack, clocks, ir: in ``signoff/pending`` with their
   figures.
+- record: ``runs/signoff.csv`` has no row for the top, since the run was
+  started without ``--record``; the next whole run records it.
 
 Own checks
 ----------
@@ -218,3 +240,17 @@ two cores:
   the panel's own hold buffers. The shift hold misses run from
   ``scan_en`` into clock-gate test enables, which sign-off holds constant
   in ``shift``.
+
+What failed or went unchecked
+-----------------------------
+
+- The ECO's route has not run to its end; its repair figures rest on the
+  resizer's estimates for new nets.
+- The top's register tree spreads 313.5 to 810.1 ps at SS on the routed
+  wires; it is behind the hold buffers, the slack, slew and clock misses
+  and the flat fh setup misses, and needs a rebuilt tree.
+- The rtl check's 1,827 differing registers were not investigated.
+- The first whole run lacked the structure and crossing configuration;
+  with it, only those two checks were run again.
+- The panel's floorplan part of ``make check-targets`` passed only when
+  run again on its own after its fix, not in a whole ``make own-signoff``.

@@ -22,7 +22,8 @@ The panel `epd_panel` is **signed off**: the whole `signoff` run on
 panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
 `epd_node` is **not signed off**: in node-route-2 it was routed without a
 violation, finished to GDS with the panels' layout and run through the
-whole `signoff` once, which failed (see below and `signoff/pending`). RTL
+whole `signoff` once, which ends `SIGNOFF FAIL` (21 checks passed, LVS,
+DRC and routing among them; see below and `signoff/pending`). RTL
 freeze was declared at `31d802b` (specification, RTL freeze). Every bench
 run passes at both levels, with coverage of 99.8% of lines and 99.2% of
 branches at the top (100% and 99.4% in the panel), and the mutant checks
@@ -75,7 +76,10 @@ Open, in short:
   as `signoff` counts them) against a limit of 57,000 (`signoff/pending`).
   The solve vectors and Gram cache that the plan puts in flops, their read
   multiplexers and the multipliers make up most of it.
-- The top's first whole sign-off run (node-route-2) failed. Its
+- The top's first whole sign-off run (node-route-2) ends `SIGNOFF FAIL`:
+  21 checks passed (among them LVS, DRC, routing, gate-level simulation,
+  equivalence, power and levels), and `runs/signoff.csv` has no row for
+  the top yet, since the run was not started with `--record`. Its
   structure and crossings items failed for want of configuration (the
   unused AXI4-Lite bits and the top's reset crossings, and `cfg_clk` as
   related to `core_clk`), which `a1d2ef4` adds; a run of those two checks
