@@ -186,6 +186,82 @@ than the 90 um the chain was spaced for. These figures come from the
 session that wrote the routes; node-route-2 read its global routes worse
 when opened afresh.
 
+Detailed route
+--------------
+
+``make route-node`` took the repaired global routes (``5_2_grt.odb``) in
+the same clone, on ten threads, with ``flow/node/route.tcl`` unchanged
+since node-route-2. It ended clean after 1 h 4 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1048561 um.
+   Total number of vias = 1172523.
+   [INFO DRT-0267] cpu time = 09:31:11, elapsed time = 01:03:33, memory = 12166.92 (MB), peak = 14773.07 (MB)
+   router violations 0
+   [INFO ANT-0002] Found 0 net violations.
+
+ECO on the extracted routes
+---------------------------
+
+The routed top was extracted in a session of its own and the ECO stage
+(``flow/node/eco.tcl``) opened it at these figures::
+
+   ss setup WNS -32.3 ps, TNS -82.0 ps, hold WNS -4.6 ps, TNS -4.6 ps
+   ff setup WNS 197.5 ps, TNS 0.0 ps, hold WNS -3.5 ps, TNS -7.1 ps
+   ECO: 15 kinds of miss and limit violations on the extracted routes
+
+It buffered 9 slew misses (8 buffers), resized 12 cells on the 4 setup
+endpoints, and added 26 hold buffers on 24 endpoints. Its detailed route
+of the 65 nets whose wires were removed went through without a pin lacking
+an access point (527 violations after the first pass, 0 at the end, 27
+minutes)::
+
+   ECO: 34 cells more, 99 nets changed, 65 wires removed
+   ss setup WNS -8.5 ps, TNS -20.3 ps, hold WNS 6.9 ps, TNS 0.0 ps
+   ff setup WNS 197.6 ps, TNS 0.0 ps, hold WNS 4.3 ps, TNS 0.0 ps
+   Design area 82283 um^2 71% utilization.
+
+The setup miss left (-8.5 ps) runs from the cavity data row in
+``u_ep_core`` through the Gram cache's read multiplexer into
+``u_update``, as in node-route-2. Twelve slew misses at SS stay, which
+``repair_design`` could not buffer (RSZ-0075 on their drivers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - slew at SS (ps)
+     - cause
+   * - ``u_panel3_core_clk_chain_2/A``
+     - 338.9 (limit 320)
+     - the chain segment from (320.5, 57.5) to (365.3, 68.6) um carries
+       41.5 fF of wire, where the next segment of 58 um read 11.5 fF on
+       the global routes; it lies below the bundle of link wires that the
+       picture shows over panel 2, which was not proven to be the cause
+   * - 11 ``SE`` pins of lane 1's clock gates
+     - 320.4 to 329.3
+     - one scan-enable net driven by a BUFx16f with 53 loads and 31 fF of
+       wire
+
+Finish
+------
+
+``make final-node`` from the ECO's database: fill, netlist, SPEF and the
+GDS with panel-route-4's layout. Its report equals the ECO's (setup -8.5
+ps at SS, hold +6.9 and +4.3 ps at SS and FF), and no
+``fakeram_256x128`` is in the netlist or GDS.
+
+.. figure:: node-route-3/epd_node_route.png
+
+   The routed top of node-route-3. The panels' links to the combiner run
+   on M7 as one bundle over panel 2.
+
+A ``make`` for the GDS with the panel's final GDS left out of its ``-o``
+list started to rebuild the panel in the same build folder, from its
+floorplan, and was stopped during the panel's clock tree. Its floorplan
+and placement databases were written again by the same stages; its
+routed database, GDS, SPEF and views were not touched.
+
 What failed or went unchecked
 -----------------------------
 
