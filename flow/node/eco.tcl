@@ -88,6 +88,85 @@ foreach net [$block getNets] {
 # (u_gram_store, 324 ps against 320).
 global_route -start_incremental
 repair_design -slew_margin 5
+
+# Loads that repair_design leaves over the slew limit (RSZ-0075 on their
+# drivers) get a buffer of their own, at their centre, on a net of their
+# own. In node-route-3 these were eleven clock-gate SE pins on one
+# scan-enable net of 53 loads, and one segment of the panel 3 core_clk
+# chain with four times the wire of its neighbours.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc split_slow_loads {} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  set net_of [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set net_of [get_full_name $net] $net
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  set added 0
+  dict for {net_name loads} $by_net {
+    set net [sta::sta_to_db_net [dict get $net_of $net_name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "ECO: no driver on $net_name, left as it is"
+      continue
+    }
+    # the clock chain keeps its own buffer type, data nets get a BUFx4
+    if {[$net getSigType] eq "CLOCK"} {
+      set master [[$driver getInst] getMaster]
+    } else {
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set count [llength $loads]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    # a single load is split at the middle of its wire
+    if {$count == 1} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    incr added
+    insert_buffer -buffer_cell [$master getName] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$added -net_name eco_slew_net_$added
+    puts [format "ECO: %d loads of %s behind eco_slew_%d (%s) at %.1f, %.1f um" $count $net_name $added \
+      [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $added
+}
+puts "ECO: [split_slow_loads] buffers for the loads left over the slew limit"
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5
