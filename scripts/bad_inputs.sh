@@ -63,7 +63,7 @@ expect fail latency_port_address "^FAIL .*address from port chan_addr" \
 
 # targets, on faults planted in the final databases
 mkdir -p "$out/targets"
-for fault in slvt channel keepout_cell keepout_wire keepout_rail; do
+for fault in slvt channel keepout_cell keepout_wire keepout_patch keepout_rail; do
   level=node
   db=$NODE_DB
   if [ $fault = slvt ]; then
@@ -81,6 +81,7 @@ for fault in slvt channel keepout_cell keepout_wire keepout_rail; do
     channel) reason="^FAIL channel u_panel2 to u_panel3 is 12.990 um" ;;
     keepout_cell) reason="^FAIL .*NAND2.*lies in the keep-out" ;;
     keepout_wire) reason="^FAIL M3 wire of .* in the keep-out" ;;
+    keepout_patch) reason="^FAIL M2 patch of .* in the keep-out" ;;
     keepout_rail) reason="^FAIL supply shape of VSS .* in the keep-out" ;;
   esac
   expect fail "targets_$fault" "$reason" env LEVEL=$level DB="$out/targets/$fault.odb" $OPENROAD scripts/check_targets.tcl

@@ -175,6 +175,7 @@ if {$level eq "node"} {
 
   # signal wires, each segment as its centre line widened by the layer's width
   set decoder [odb::dbWireDecoder]
+  set patch_nets [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -217,9 +218,12 @@ if {$level eq "node"} {
         }
         set layer [$decoder getLayer]
       } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $last] && [low_layer $layer]} {
-        lassign [$decoder getRect] dx0 dy0 dx1 dy1
+        # The decoder's getRect cannot be called from Tcl. A net with a
+        # patch within 1 um of the keep-out is read again from a DEF below.
         lassign $last x y
-        set found [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] [$layer getName]]
+        if {[inside [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]]} {
+          dict set patch_nets [$net getName] 1
+        }
       }
       if {[llength $found] && ([lindex $found 2] == 0 || [inside {*}[lrange $found 0 3]])} {
         if {$shapes < 5} {
@@ -229,6 +233,88 @@ if {$level eq "node"} {
       }
     }
   }
+  # router patches (RECT) of those nets, read from a DEF of the database
+  if {[dict size $patch_nets]} {
+    set def_file [file tempfile def_path keepout.def]
+    close $def_file
+    write_def $def_path
+    set patches 0
+    set def_file [open $def_path]
+    set net_name ""
+    set in_nets 0
+    while {[gets $def_file line] >= 0} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+        continue
+      }
+      if {[regexp {^END NETS} $line]} {
+        break
+      }
+      if {!$in_nets} {
+        continue
+      }
+      if {[regexp {^\s*- (\S+)} $line -> name]} {
+        set net_name $name
+        continue
+      }
+      if {![dict exists $patch_nets $net_name] || ![regexp {RECT} $line]} {
+        continue
+      }
+      # a route on one line: layer, points with * for an unchanged
+      # coordinate, vias, and RECT offsets from the last point
+      set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $line]]
+      set layer_name ""
+      set x ""
+      set y ""
+      set read 0
+      for {set index 0} {$index < [llength $tokens]} {incr index} {
+        set token [lindex $tokens $index]
+        if {$token in {ROUTED FIXED COVER NEW}} {
+          incr index
+          set layer_name [lindex $tokens $index]
+        } elseif {$token eq "RECT" && [lindex $tokens [expr {$index + 1}]] eq "("} {
+          lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx0 dy0 dx1 dy1
+          incr index 6
+          set layer [[[ord::get_db] getTech] findLayer $layer_name]
+          if {$layer eq "NULL" || ![string is integer -strict $x] || ![string is integer -strict $y]} {
+            break
+          }
+          incr patches
+          incr read
+          if {[low_layer $layer] && [inside [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]} {
+            if {$shapes < 5} {
+              fail "$layer_name patch of $net_name at ([microns [expr {$x + $dx0}]], [microns [expr {$y + $dy0}]]) in the keep-out"
+            }
+            incr shapes
+          }
+        } elseif {$token eq "("} {
+          set point_x [lindex $tokens [expr {$index + 1}]]
+          set point_y [lindex $tokens [expr {$index + 2}]]
+          if {$point_x ne "*"} {
+            set x $point_x
+          }
+          if {$point_y ne "*"} {
+            set y $point_y
+          }
+          while {$index < [llength $tokens] && [lindex $tokens $index] ne ")"} {
+            incr index
+          }
+        }
+      }
+      if {$read == 0} {
+        fail "unread patch of $net_name in the DEF: [string trim $line]"
+        incr shapes
+      }
+    }
+    close $def_file
+    file delete $def_path
+    if {$patches == 0} {
+      fail "no patch of [dict size $patch_nets] nets near the keep-out found in the DEF"
+      incr shapes
+    }
+    puts "[dict size $patch_nets] nets with patches near the keep-out, $patches patches read from the DEF"
+  }
+
   if {$intruders || $shapes} {
     fail "keep-out holds $intruders instances and $shapes shapes on M1 to M4"
   } else {
