@@ -259,3 +259,23 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not reported
      - :doc:`node-route-3`
+   * - node-route-3
+     - ``epd_node``
+     - detailed route, ECO on the extracted routes, fill, GDS, whole sign-off run
+     - -8.5 (extracted)
+     - -20.3
+     - met at SS, TT and FF (+4.3 at FF, extracted)
+     - 0
+     - 0 (router and sign-off)
+     - 15,140.6 um2 of cells (103,150 cells), 82,283 um2 with the panels
+     - :doc:`node-route-3`
+   * - node-route-4
+     - ``epd_node``
+     - node-route-3 with the grid of ``daad360``: placement, clock tree, global route
+     - -31.5 after the tree (as node-route-3)
+     - -761.5
+     - -9.6 at SS, -39.7 at FF after the tree
+     - 0
+     - not routed
+     - not reported
+     - :doc:`node-route-4`

@@ -262,16 +262,92 @@ floorplan, and was stopped during the panel's clock tree. Its floorplan
 and placement databases were written again by the same stages; its
 routed database, GDS, SPEF and views were not touched.
 
+Sign-off
+--------
+
+``signoff run signoff/epd_node.toml --record -j 10`` ran in a clean clone
+of ``5e0aaa3`` with the build folder of this run (and panel-route-4's
+passing sign-off run beside it for the levels check), in 2 h 37 min. It ends
+``SIGNOFF OPEN``::
+
+   OPEN  size         1 of 2 items passed, 66 s
+   OPEN  rtl          4 of 6 items passed, 2074 s
+   PASS  drc          3 of 3 items passed, 4748 s
+   OPEN  electrical   7 of 13 items passed, 4977 s
+   OPEN  slack        41 of 42 items passed, 4987 s
+   OPEN  ir           0 of 2 items passed, 5229 s
+   OPEN  clocks       14 of 16 items passed, 8516 s
+   PASS  routing      6 of 6 items passed, 9270 s
+   SIGNOFF OPEN epd_node (not signed off): 23 passed; open: size, rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against node-route-2's recorded run, slack, clocks and electrical moved
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - node-route-2
+     - node-route-3
+   * - setup at SS
+     - -37.0 ps on 4 endpoints
+     - -8.5 ps on 3 endpoints (TNS -20.3 ps)
+   * - hold at SS, TT and FF
+     - -18.6, -13.8 and -11.1 ps
+     - met
+   * - port skew at SS
+     - 86.1 ps (limit 58.8)
+     - met
+   * - register clock slew at TT
+     - 212.6 ps on 52 pins (limit 60)
+     - 181.4 ps on 18 pins (``u_combiner/s3_sum[31]``)
+   * - slew at SS
+     - 126 pins over 320 ps
+     - 9 pins at SS, 6 at TT, 12 at FF (worst 338.8 ps)
+   * - rtl
+     - 1,827 registers differ
+     - 1,755 of 15,336 registers differ, 92 SRAM inputs
+
+The rtl check no longer lists array bits named by the widened words. What
+it leaves unpaired is now 129 registers of the RTL that synthesis removed
+or merged (none of ``u_update``'s ``weight`` and ``weight_delay``, 12 of
+``blend_old``'s 25 flops, ``u_recip``'s ``stage_triple[*][0]``) and 26 of
+the final netlist, among them ``u_combiner``'s ``gram_count``,
+``gram_used`` and ``gram_rp``, whose names also stand in the RTL's
+unpaired list. Why those do not pair was not found.
+
+The own checks (``make flat-timing scan-shift four-state check-targets``
+with the scripts of ``5e0aaa3``) gave::
+
+   func/ss setup: worst slack -8.5 ps, total negative slack -20.3 ps
+   func/ss hold: worst slack 6.9 ps, total negative slack 0.0 ps
+   flat_timing shift/ss: all passed in 565 s
+   func/ff hold: worst slack -4.4 ps, total negative slack -4.4 ps
+   scan_shift: all 51 chains passed
+   netlist: four_state: no unknown control output in 164 samples
+   pass 103150 cells, LVT 25.4%, RVT 53.5%, SLVT 21.1%
+
+The flat hold miss at FF (also in ``shift``) is one path from the AXI4-Lite
+input ``axil_araddr[4]`` into ``u_cfg``'s read data register, behind the
+21 delay buffers that bring ``cfg_clk`` to ``core_clk``. The targets' keep-out
+part stopped on this layout with a Tcl error where it decoded the
+router's patches (``getRect`` cannot be called from Tcl); with the check
+of ``1410307``, which reads the patches near the keep-out from a DEF of
+the database, it passes (50 nets with patches near the keep-out, 346
+patches read) and fails its new bad input, a patch reaching 1 um into the
+keep-out.
+
 What failed or went unchecked
 -----------------------------
 
-- There is no detailed route, extraction, ECO, GDS or sign-off run of
-  node-route-3; ``5_2_grt.odb`` is ready for the detailed route.
-- The panels' ``core_clk`` chain to panel 3 has a segment at 421.9 ps of
-  slew on the global routes.
-- The rtl check has not been run on the new netlist.
+- Sign-off is open on size, rtl, IR, slack, clocks and electrical,
+  each in ``signoff/pending``; flat timing fails by -8.5 ps of setup and
+  -4.4 ps of hold.
 - The grid over the panels of ``daad360`` is not in this run; its drop is
-  a hand estimate.
-- The cause of the longer global routes (11%) was not looked into.
-- The trunk's balance was measured on placement and global-route
-  parasitics only.
+  a hand estimate until node-route-4 is signed off.
+- The ECO's split of the loads left over the slew limit (``8af480c``) came
+  after this run's ECO; its trial on this route is described below.
+- The cause of the longer global routes (11% over node-route-2) was not
+  looked into; the picture shows the panels' links crossing panel 2 on M7.
+- The trunk's balance was not measured on the extracted routes apart from
+  what the sign-off clocks check reports.
