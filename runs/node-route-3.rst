@@ -337,6 +337,26 @@ the database, it passes (50 nets with patches near the keep-out, 346
 patches read) and fails its new bad input, a patch reaching 1 um into the
 keep-out.
 
+ECO trial with the slew split
+-----------------------------
+
+The ECO stage of ``8af480c`` ran once more on this route, in a build folder
+of its own, after the sign-off run had finished. The split step found
+both nets that ``repair_design`` had left::
+
+   ECO: 1 loads of u_panel3_core_clk_1 behind eco_slew_1 (BUFx12_ASAP7_75t_L) at 343.3, 63.2 um
+   ECO: 11 loads of net28833 behind eco_slew_2 (BUFx4_ASAP7_75t_R) at 317.3, 45.6 um
+
+Setup repair then reached +0.9 ps at SS on the extracted routes with the
+changed nets estimated (24 cells resized, 6 endpoints), but hold repair
+found 160 endpoints short and added 197 hold buffers, the worst in
+``u_link_rx3``'s panel slice, which the new buffer in panel 3's
+``core_clk`` chain makes later. With 208 cells more and 203 wires removed,
+its detailed route read 1,232 violations after the first pass (527 in the
+ECO above) and was still in its second pass when the runs were
+stopped, so its result is unknown. Moving panel 3's clock is the likely
+cost, so the chain segment is better mended where the chain is built.
+
 What failed or went unchecked
 -----------------------------
 
@@ -346,7 +366,7 @@ What failed or went unchecked
 - The grid over the panels of ``daad360`` is not in this run; its drop is
   a hand estimate until node-route-4 is signed off.
 - The ECO's split of the loads left over the slew limit (``8af480c``) came
-  after this run's ECO; its trial on this route is described below.
+  after this run's ECO; its trial on this route (above) did not finish.
 - The cause of the longer global routes (11% over node-route-2) was not
   looked into; the picture shows the panels' links crossing panel 2 on M7.
 - The trunk's balance was not measured on the extracted routes apart from
