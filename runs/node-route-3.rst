@@ -353,9 +353,15 @@ found 160 endpoints short and added 197 hold buffers, the worst in
 ``u_link_rx3``'s panel slice, which the new buffer in panel 3's
 ``core_clk`` chain makes later. With 208 cells more and 203 wires removed,
 its detailed route read 1,232 violations after the first pass (527 in the
-ECO above) and was still in its second pass when the runs were
-stopped, so its result is unknown. Moving panel 3's clock is the likely
-cost, so the chain segment is better mended where the chain is built.
+ECO above) and 0 at the end. The stage's report on the new extraction::
+
+   router violations 0
+   ss setup WNS 1.8 ps, TNS 0.0 ps, hold WNS 6.9 ps, TNS 0.0 ps
+   ff setup WNS 197.5 ps, TNS 0.0 ps, hold WNS 4.3 ps, TNS 0.0 ps
+   Design area 82296 um^2 71% utilization.
+
+and its electrical report lists no slew, load or fanout violation. This
+database was not finished or signed off; those figures are the flow's own.
 
 What failed or went unchecked
 -----------------------------
@@ -366,7 +372,8 @@ What failed or went unchecked
 - The grid over the panels of ``daad360`` is not in this run; its drop is
   a hand estimate until node-route-4 is signed off.
 - The ECO's split of the loads left over the slew limit (``8af480c``) came
-  after this run's ECO; its trial on this route (above) did not finish.
+  after this run's ECO; its trial on this route (above) met setup, hold
+  and slew in the flow's report but was not finished or signed off.
 - The cause of the longer global routes (11% over node-route-2) was not
   looked into; the picture shows the panels' links crossing panel 2 on M7.
 - The trunk's balance was not measured on the extracted routes apart from

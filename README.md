@@ -86,8 +86,10 @@ Open, in short:
 - electrical: 9 pins over the 320 ps slew limit at SS (12 at FF), the
   panel 3 `core_clk` chain segment (338.8 ps) and clock-gate `SE` pins on
   one scan-enable net of 53 loads, which `repair_design` could not buffer.
-  The ECO's split step of `8af480c` targets both; its trial on
-  node-route-3 did not finish (`runs/node-route-3.rst`).
+  The ECO's split step of `8af480c` targets both. A trial of that ECO on
+  node-route-3's route read setup +1.8 ps, hold +6.9/+4.3 ps and no slew
+  miss in the flow's own report; it is neither finished nor signed off
+  (`runs/node-route-3.rst`).
 - IR: 2.17% on VDD against the top's 1.5%, drawn at the middle of the
   panels' thin M5 supply pins. node-route-3 still has node-route-2's grid;
   the grid of `daad360` (estimated 0.8% on VDD) is being built into
