@@ -349,9 +349,9 @@ both nets that ``repair_design`` had left::
 
 Setup repair then reached +0.9 ps at SS on the extracted routes with the
 changed nets estimated (24 cells resized, 6 endpoints), but hold repair
-found 160 endpoints short and added 197 hold buffers, the worst in
-``u_link_rx3``'s panel slice, which the new buffer in panel 3's
-``core_clk`` chain makes later. With 208 cells more and 203 wires removed,
+found 160 endpoints short and added 197 hold buffers, the worst at
+``u_link_rx3``'s panel slice; whether the new buffer in panel 3's
+``core_clk`` chain caused them was not checked. With 208 cells more and 203 wires removed,
 its detailed route read 1,232 violations after the first pass (527 in the
 ECO above) and 0 at the end. The stage's report on the new extraction::
 
