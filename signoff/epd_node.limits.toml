@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 154000
 
 [limits]
 ir_drop_pct = 1.5
@@ -77,3 +77,8 @@ max = 72
 figure = "lane_cycles_per_symbol"
 value = "bench_symbol_cycles * bench_lanes"
 max = 288
+
+[[goal]]
+figure = "die_area_um2"
+min = 117300
+max = 117420
