@@ -322,7 +322,7 @@ def trace_record(iteration, row, r_i, d_i, update, moment_result, cavity):
     return record
 
 
-def detect(gram, b, s2, beta, trace=None):
+def detect(gram, b, s2, beta, trace=None, moment_function=moment):
     x = [(0, 0)] * LAYERS
     r, d = detector_start(b, s2)
     soft = [None] * LAYERS
@@ -331,7 +331,7 @@ def detect(gram, b, s2, beta, trace=None):
         for i in range(LAYERS):
             update = row_update(i, gram, r[i], d[i], x)
             x[i] = update.x
-            moment_result = moment(update.x, update.q, s2)
+            moment_result = moment_function(update.x, update.q, s2)
             cavity = None
             if iteration == 0:
                 cavity = cavity_update(b[i], d[i], update.A, update.x, moment_result.p,
