@@ -149,8 +149,82 @@ out at every ordinary operating point: in the cases ``g1``, ``g8`` and
 ``cfg2`` it is never taken, and the second iteration then repeats the
 Gauss-Seidel sweep with the prior. Only extreme parameters (case ``edge``,
 slot 1) take it. The detector is therefore at present two regularized
-Gauss-Seidel sweeps with a 16-QAM soft output, and the cavity update needs a
-better moment approximation before it adds anything.
+Gauss-Seidel sweeps with a 16-QAM soft output.
+
+Moments that take the update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two moments that take the update were tried in the reference model and are
+not used. The model test ``model/test_cavity_update.py`` keeps both beside
+the present moment and runs them on fresh symbols and noise over the
+channel of case ``g8`` and of case ``g1``:
+
+* The exact posterior over the four points of each axis. The log-weights
+  are taken in eighths of a natural unit from ``2^26 / h`` at full width,
+  and ``exp(-k/8)`` is read from a 96-entry table. In the moment pipeline this costs four table reads, the
+  weighted sums and a division for each axis, where the present moment
+  needs one multiply and one square.
+* The present moment with the variance of each axis bounded by the linear
+  MMSE value ``5v / (5 + v)``, ``v = h / 2``, computed as
+  ``floor(20480 h / (40960 + h))``. This costs one more division a row.
+
+The test asks three things of a moment: the update taken on at least half
+of the first-iteration layer updates at ``NOISE_VAR`` 1,536, no more errors
+than the present moment at any of the three ``g8`` levels and fewer at one,
+and no more errors than the sweeps alone in the ``g1`` cases at
+``DAMPING`` 256.
+
+Both candidates meet the first and miss the other two (the third at
+``NOISE_VAR`` 256), and these misses stand in the test as expected
+failures. The last row of the table is the moment without its linear-stage
+term, the failing case of review finding R21. Each figure below is symbol errors
+of 1,536, and in parentheses the number of the 1,536 first-iteration layer
+updates that take the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - moment
+     - ``g8``, ``NOISE_VAR`` 1,024, ``DAMPING`` 64
+     - ``g8``, 1,536, 64
+     - ``g8``, 2,048, 64
+     - ``g1``, 32, 256
+     - ``g1``, 256, 256
+   * - present
+     - 11 (0)
+     - 64 (0)
+     - 143 (0)
+     - 0 (0)
+     - 0 (0)
+   * - four-point posterior
+     - 40 (1,364)
+     - 99 (1,239)
+     - 181 (1,125)
+     - 0 (0)
+     - 107 (1,473)
+   * - bounded by the linear MMSE value
+     - 17 (1,536)
+     - 88 (1,536)
+     - 162 (1,536)
+     - 0 (0)
+     - 70 (1,536)
+   * - two nearest points alone
+     - 67 (1,436)
+     - 127 (1,298)
+     - 201 (1,221)
+     - 0 (0)
+     - 120 (1,509)
+
+The loss comes from the estimate that the moment sees rather than from the
+approximation. The moment of layer ``i`` is taken on the first sweep's
+``x_i``, which for the early rows is computed while the rows after it are
+still zero, and ``h`` does not count that error. At ``NOISE_VAR`` 1,536 the
+first sweep's squared error of row 0 averages 3,704 (2^12 units) against
+``h`` = 1,478, and falls to 1,878 against 1,511 at row 7. A moment that is
+right for ``h`` is then confident about wrong points, and the update pulls
+the second sweep towards them. Note that at ``NOISE_VAR`` 32 no moment can
+take the update, because ``ec >= 65`` holds ``w`` at 2,016 or below, under
+every ``A_i`` of a channel scaled as in the cases.
 
 Output (second iteration)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

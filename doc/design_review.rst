@@ -192,17 +192,26 @@ Findings from the work since
      - covered by
    * - R21
      - With the two-nearest-points moment alone, the variance is capped at
-       one squared unit, so after a poor first sweep the cavity update
-       pulled towards wrong points (g1 channel, NOISE_VAR 32, DAMPING 256:
-       495 of 768 symbols wrong, against 0 without the update).
+       one squared unit and is zero once the estimate passes a point, so
+       the cavity update pulls the second sweep towards points chosen from
+       the first (g1 channel, NOISE_VAR 256, DAMPING 256: 120 of 1,536
+       symbols wrong, against 0 without the update). The case first given
+       here, NOISE_VAR 32 with 495 of 768 wrong, does not reproduce, since
+       at NOISE_VAR 32 ``ec >= 65`` keeps ``w`` below every ``A_i`` and no
+       moment takes the update.
      - serious
      - The moment adds the linear-stage variance, and a negative cavity
        precision keeps the prior. This removes the loss, but also keeps the
        update out at every ordinary operating point (``e_i >= 2h``), so the
-       detector is two regularized sweeps with a soft output. A better
-       moment approximation is open.
-     - reference model self-tests; ``backpressure`` (case ``edge`` takes
-       the update path)
+       detector is two regularized sweeps with a soft output. The exact
+       four-point posterior and a variance bounded by the linear MMSE value
+       both take the update and both lose to the sweeps, because the first
+       sweep's error is well above ``h`` (:doc:`arithmetic`, Cavity
+       update). The present moment stays, and an update that gains is
+       open.
+     - ``model/test_cavity_update.py`` (the candidates' losses are
+       expected failures); ``backpressure`` (case ``edge`` takes the update
+       path)
    * - R22
      - After an fh reset in the Gram phase, ``node_seq`` started the next
        slot one cycle after the abort, before the EP core had drained the
