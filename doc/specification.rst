@@ -463,23 +463,36 @@ Panel outline
 
 The panel is a 1.4:1 rectangle with the long side east-west, at 53%
 starting utilization (synthesized cell area plus macro area, over the core
-area). For the estimated 24,000 cells at about 0.13 um2 each:
+area). The floorplan stage derives the outline from the synthesized
+netlist. It first moves every SLVT cell to its LVT twin, then takes the core
+area as the cell and macro area over 0.53, and finds the 1.4:1 die whose
+core, inside a margin of 2.16 um (eight rows), has that area. The core
+height is rounded to whole rows (0.27 um) and the core width to whole sites
+(0.054 um).
 
-.. list-table::
+.. list-table:: Panel outline
    :header-rows: 1
 
    * - item
-     - value
+     - plan, 24,000 cells at about 0.13 um2
+     - frozen, from the frozen RTL's synthesis
    * - standard cells
      - about 3,100 um2
+     - about 4,700 um2 (38,714 cells, SLVT moved to LVT)
    * - macros
      - 3,324 um2
-   * - core area at 53%
+     - 3,323.9 um2
+   * - core
      - about 12,120 um2
-   * - outline at 1.4:1
+     - 146.448 x 103.410 um (383 rows), 15,144.2 um2
+   * - die
      - about 130 x 93 um
+     - 150.768 x 107.730 um (1.3995:1), 16,242.2 um2
 
-The outline is recomputed by the same rule from the synthesized cell area.
+The frozen outline is that of panel-route-3's floorplan, which
+panel-route-4 kept (die and core area from its sign-off figures). The locked
+limits hold it as a die-area goal of 16,234 to 16,251 um2. At the end of
+routing the cells fill 55.8% of the core (panel-route-4).
 
 Channel banks 0 and 1 are stacked on the west edge, mirrored so that their
 M4 pins face east, and banks 2 and 3 on the east edge in R0 with pins
@@ -513,11 +526,41 @@ The panel routes on M1 to M5.
 Top outline
 ~~~~~~~~~~~
 
-The top is a 3.5:1 rectangle. Four panels of 130 um with three 10 um
-channels and 4 um at each end give a width of 558 um, and the height is
-558 / 3.5 = 159.4 um. The panels sit in a row, all R0, 4 um below the north
-edge. Below them a 10 um channel and a south strip of about 52 um remain.
-The channels are within the 12 um limit of the hand-off sheet.
+The top is a 3.5:1 rectangle whose width follows from the panel row: four
+panels, three 10 um channels and 4 um at each end, rounded up to 0.432 um,
+the common multiple of the 0.054 um site and the 0.048 um pin grid. The
+height is the width over 3.5, rounded to whole rows. The plan's 130 um
+panel gave 558 x 159.4 um. The frozen panel gives the figures below, which
+are those of node-route-3.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - width
+     - 4 x 150.768 + 3 x 10 + 2 x 4 = 641.072, rounded up to 641.088 um
+   * - height
+     - 641.088 / 3.5 = 183.168, rounded to 183.060 um (678 rows)
+   * - die
+     - 641.088 x 183.060 um (3.502:1), 117,358 um2
+   * - core
+     - 638.928 x 181.980 um (margins of 1.08 um east and west, 0.54 um
+       north and south), 116,272 um2
+   * - panels
+     - lower-left corners at x 3.984, 164.784, 325.536 and 486.288 um,
+       y 71.328 um (snapped to the 0.048 um grid)
+   * - channels between panels
+     - 10.032, 9.984 and 9.984 um
+   * - panel row to the die edges
+     - 3.984 um west, 4.032 um east, 4.002 um north
+   * - south strip
+     - 71.328 um from the south edge to the panels
+
+The locked limits hold the die as a die-area goal of 117,300 to 117,420
+um2. The channels are within the 12 um limit of the hand-off sheet
+(9.984 to 10.032 um measured on the routed top by ``make check-targets``,
+node-route-3).
 
 The south strip holds one link stage under the link pins of each panel,
 the combiner and the partial-sum store at the centre between panels 1 and
@@ -527,8 +570,8 @@ at 42 um. Soft symbols and AXI4-Lite leave from the south edge west of
 centre. The sample and channel pins of panel P lie on the north edge above
 panel P, in line with the panel's own pins.
 
-Each 64-bit partial-sum bus runs about 210 um from the link stage under an
-outer panel to the combiner. The two register slices of ``node_link_rx``
+Each 64-bit partial-sum bus runs up to about 250 um from the link stage
+under an outer panel to the combiner. The two register slices of ``node_link_rx``
 give that wire a whole cycle. The buses run on M5 to M7 and stay north of
 the keep-out.
 
@@ -542,9 +585,9 @@ enters at the south centre, ``cfg_clk`` beside the AXI4-Lite pins and
 ``fh_clk`` at the north centre. The scan ports of panels 0 and 1 sit on the
 south edge west of the AXI4-Lite pins, and the other scan ports east of
 Gram bank 1, each group in the order of the panel pins that it serves, so
-that no chain crosses the die against its half-period budget. The ``core_clk`` tree drives the panels'
-clock pins as sinks with the latency of their timing models, and the SRAM
-clock pins hang on the register tree.
+that no chain crosses the die against its half-period budget. The panels'
+clock pins are driven by buffer chains of their own and the SRAM clock pins
+by buffers of their own, as given under Clock trees.
 
 Power
 -----
@@ -581,50 +624,118 @@ sustained workload run.
 Size
 ----
 
+The hand-off sheet estimates about 24,000 cells for a panel and 19,000 for
+the top's own logic, and about 115,000 cells and 28 SRAMs for the whole node
+as placed. The plan raised the top to about 24,000 for the solve-vector
+flops (finding R1 of :doc:`design_review`). Both levels synthesized far
+above these figures with ``LANES`` at its smallest setting, 4, so the
+planned sizes were corrected at RTL freeze to the measured counts. Neither
+level was padded or cut to meet a figure.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells (estimate)
+     - hand-off sheet
+     - synthesized, frozen RTL
+     - corrected planned size
+     - locked ``cells``
+   * - ``epd_panel``
+     - about 24,000
+     - 38,714 (panel-route-3, kept by panel-route-4)
+     - about 39,000
+     - 78,000
+   * - ``epd_node`` own
+     - about 19,000
+     - 82,814, of which 76,863 are neither buffers nor ties, as the
+       sign-off size check counts them (node-route-3)
+     - about 77,000
+     - 154,000
+   * - whole node
+     - about 115,000 as placed
+     - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,577 in the
+       panels (panel-route-4) and 103,150 in the top (node-route-3), 265,458
+     -
+     -
+
+The locked ``cells`` of each level is twice its corrected planned size.
+After routing the counts include the clock trees and the hold buffers, and
+exclude taps, fillers and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
      - macros
      - macro area (um2)
    * - ``epd_panel``
-     - 24,000
      - 4 x ``fakeram_256x64``, 1 x ``fakeregfile_128x64``, 1 x
        ``fakeregfile_64x64``
      - 3,324
    * - ``epd_node`` own
-     - 19,000, and about 24,000 with the solve-vector flops
      - 2 x ``fakeram_256x64``, 2 x ``fakeregfile_128x64``
      - 1,966
    * - whole node
-     - 115,000
      - 28
      - 15,262
 
 ``LANES`` is chosen at the first synthesis to bring the panel nearest its
-estimate. The first syntheses gave the counts below (run trial-1), so
-``LANES`` stays at 4, the setting nearest the estimate.
+estimate. The panel stayed above 24,000 cells at every setting, so
+``LANES`` stays at 4 (trial-1). The syntheses on the way to RTL freeze gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - cells at synthesis
+   * - level and netlist
+     - cells
      - flops
-     - scan chains
-   * - ``epd_panel``
-     - 47,539 at the first synthesis, 38,811 with Booth lanes
+     - run
+   * - ``epd_panel``, first synthesis
+     - 47,539
+     - 3,321 ``core_clk``, 143 ``fh_clk``
+     - trial-1
+   * - ``epd_panel``, Booth dot products in the lanes
+     - 38,811
      - 2,813 ``core_clk``, 143 ``fh_clk``
-     - 5 and 1
-   * - ``epd_node`` own
-     - 118,265 at the first synthesis, 86,166 with shared EP multipliers
-     - 15,040 ``core_clk``, 200 ``cfg_clk`` (with the repipelined EP core)
-     - 26 and 1
+     - trial-1
+   * - ``epd_panel``, frozen RTL
+     - 38,714
+     - 2,955 in the scan chains
+     - panel-route-3; chains counted in node-route-2's own checks
+   * - ``epd_node`` own, first synthesis
+     - 118,265
+     - 14,653 ``core_clk``, 200 ``cfg_clk``
+     - trial-1
+   * - ``epd_node`` own, shared EP multipliers
+     - 86,166
+     - 14,769 ``core_clk``, 200 ``cfg_clk``
+     - trial-1
+   * - ``epd_node`` own, frozen RTL
+     - 83,064
+     -
+     - node-route-2
+   * - ``epd_node`` own, frozen RTL with its arrays mapped to flops by word
+     - 82,814
+     - 15,083 ``core_clk``, 200 ``cfg_clk``
+     - node-route-3
 
-Both levels are above the plan's estimates. The panel outline grows to
-151.1 x 108.0 um by the rule above. The top's own cells exceed the planned
-size by far, mostly in the EP core, and reducing them is open work.
+The panel's estimate assumed about 0.13 um2 a cell, 3,100 um2 in all, and
+the panel synthesized to about twice that area (trial-1). The first
+synthesis gave 47,539 cells, radix-4 Booth dot products in the lanes
+brought it to 38,811, and the frozen RTL gives 38,714. Each lane computes the conjugate product as two dot products of two
+16 x 16 products, with the samples sign-extended to 16 bits, so the four
+lanes hold 16 multipliers and their 40-bit accumulators. The records give
+no breakdown of the panel by unit.
+
+The top's own logic is mostly the EP core, about 54,000 cells in trial-1
+and again at the synthesis of ``1acaa3b``. The EP core holds the solve
+vectors (4,096 flops) and the Gram cache for two groups (2,304 flops) in
+flops, as the plan places them, with their read multiplexers, and the
+multipliers of the row, moment and cavity-update datapaths. The plan's
+24,000 is the hand-off sheet's 19,000 with the solve-vector flops added.
+Register and multiplexer area of this kind can only be removed by moving
+the Gram cache or the solve vectors into macros, which is an architecture
+change with its own review.
 
 Targets
 -------
