@@ -4,72 +4,233 @@ Integration
 ``epd_node`` is one of the eight detector nodes of the chip. It takes the
 samples of 128 antennas from the fronthaul deframer and the channel
 estimates from the estimator, and sends soft symbols of eight layers to the
-demapper. It is delivered as a hardened block with four hardened
-``epd_panel`` instances inside. Every port is a scalar or a packed vector,
-and every output comes from a flop.
+demapper. It is delivered as a hardened block of 641.088 x 183.060 um with
+four hardened ``epd_panel`` instances of 150.768 x 107.730 um inside (the
+derivation is in :doc:`specification`, section Floorplan). Every port is a
+scalar or a packed vector. Every output comes from a flop, and the ready
+and valid outputs are also gated by their domain's internal reset.
 
-Ports and clocks
-----------------
+Beat formats, registers and the reset behaviour are given in
+:doc:`interface`. Figures below name the run that measured them (records
+in ``runs/``). The top of node-route-3 is not signed off, so its figures
+are those of its recorded sign-off run and own checks.
+
+Pins of the top
+---------------
+
+Every pin is on M5, 0.024 x 0.192 um, at the die edge. A position is the
+span along the edge over which a group is spread, or a single pin's centre,
+in um from the west die edge, as the floorplan stage
+(``flow/node/floorplan.tcl``) places them.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
+   * - edge
      - ports
-     - clock
-     - edge
-   * - samples, panel P (0 to 3)
-     - ``smpP_tdata[47:0]``, ``smpP_tvalid``, ``smpP_tready``,
-       ``smpP_tlast``, ``smpP_tuser[3:0]``
-     - ``fh_clk``
-     - north, above panel P
-   * - channel estimates, panel P
-     - ``chanP_tdata[63:0]``, ``chanP_tvalid``, ``chanP_tready``,
-       ``chanP_tlast``, ``chanP_tuser[3:0]``
-     - ``core_clk``
-     - north, above panel P
-   * - soft symbols
-     - ``soft_tdata[63:0]``, ``soft_tvalid``, ``soft_tready``,
-       ``soft_tlast``
-     - ``core_clk``
-     - south, west of centre
-   * - configuration
-     - AXI4-Lite ``axil_*``, 32-bit data, 6-bit address
-     - ``cfg_clk``
-     - south, west of centre
-   * - clocks and resets
-     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
-     -
-     - south
-   * - clocks and resets
+     - pins
+     - position (um)
+   * - north, above panel P
+     - ``smpP_*`` and ``chanP_*``, P = 0 to 3, each straight above the
+       panel's own pin
+     - 4 x 126
+     - samples at 20.0 to 70.2, channel estimates at 80.6 to 130.8 from
+       the panel's west edge (panels at 3.984, 164.784, 325.536, 486.288)
+   * - north, centre
      - ``fh_clk``, ``fh_rst_n``
-     -
-     - north, centre
-   * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     -
-     - south
+     - 2
+     - 320.5, 321.5
+   * - south
+     - scan ports of panels 0 and 1
+     - 24
+     - 9.1 to 123.2
+   * - south
+     - AXI4-Lite ``axil_*``
+     - 100
+     - 129.2 to 193.2
+   * - south
+     - ``cfg_clk``, ``cfg_rst_n``
+     - 2
+     - 195.2, 196.2
+   * - south
+     - soft symbols ``soft_*``
+     - 67
+     - 199.2 to 239.2
+   * - south, centre
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - 319.6, 320.5
+   * - south
+     - ``scan_en``, ``test_mode``, then the top's own scan ports and those
+       of panels 2 and 3
+     - 80
+     - 372.5 to 603.1
 
-Beat formats, registers and reset behaviour are given in :doc:`interface`,
-and the port budgets in :doc:`specification`, section Clocks.
+The top routes signals on M2 to M7. M8 and M9 carry only power, and the
+node's supply pins are its M9 straps.
 
-``cfg_clk`` must be ``core_clk`` divided by two outside the node, with
-rising edges aligned at the ports. The node times the two as one
-synchronous system and balances its ``cfg_clk`` tree to the ``core_clk``
-insertion delay, so any skew between the two ports at chip level comes off
-the slack of the crossings and must be included in chip timing. ``fh_clk``
-is asynchronous to both and is used only by the panels' sample buffers.
+Pins of the panel
+-----------------
 
-Floorplan and layers
---------------------
+The panel's pins are on M5, 0.024 x 0.192 um, and the panel routes on M2 to
+M5 with supply straps and pins on M5. Positions are spans in um from the
+panel's west edge, as ``flow/panel/floorplan.tcl`` places them.
 
-The node is a 3.5:1 rectangle. The 30 x 30 um area at its south-east corner
-is left for the chip's process monitor. The node places no cell there and
-routes nothing on M1 to M4 over it, so the monitor's own wiring may use
-those layers. Signals use M1 to M7, and M8 and M9 carry only power. The
-node expects supply at M9 points on a 40 um pitch for each rail. Its static
-IR drop of at most 2.5% a rail (1.5% in the top and 1.0% in each panel) is
-measured from those points, so the drop of the chip grid comes on top.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - position (um)
+   * - north
+     - ``smp_*``
+     - 55
+     - 20.0 to 70.2
+   * - north
+     - ``fh_clk``, ``fh_rst_n``
+     - 2
+     - 70.2 to 80.6
+   * - north
+     - ``chan_*``
+     - 71
+     - 80.6 to 130.8
+   * - south
+     - ``ctl_*``, ``sts_*``
+     - 18
+     - 20.0 to 51.2
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 51.2 to 55.2
+   * - south
+     - ``psum_*``
+     - 70
+     - 55.2 to 95.6
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 14
+     - 95.6 to 130.8
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - relation
+     - latency at SS
+   * - ``core_clk``
+     - 1,176
+     - reference
+     - top registers about 650 ps after the port: tap means 636.1 to
+       661.8 ps on the global routes (node-route-3); the extracted mean
+       was not recorded
+   * - ``cfg_clk``
+     - 2,352
+     - ``core_clk`` divided by two outside the node, rising edges aligned
+       at the ports
+     - brought to the ``core_clk`` mean by 21 delay buffers ahead of its
+       root (node-route-3)
+   * - ``fh_clk``
+     - 2,034
+     - asynchronous to both
+     - registers 289 ps after the port in node-route-2; not recorded for
+       node-route-3
+
+The node times ``core_clk`` and ``cfg_clk`` as one synchronous system, so
+any skew between the two ports at chip level comes off the slack of the
+crossings and must be included in chip timing. ``fh_clk`` is used only by
+the panels' sample buffers. Every port budget counts from the mean clock
+arrival at the registers, so the chip must time the ports with the
+latencies above.
+
+Inside the node each panel's ``core_clk`` and ``fh_clk`` pins are driven by
+a buffer chain of their own. Delay buffers at the panel end bring each
+panel's registers to the top's mean register latency on ``core_clk``, and
+the four ``fh_clk`` pins to the latest of them. The panel's own latency, from
+its pin to its registers, is given below. On node-route-3's global routes
+panels 2 and 3 sat 56 ps after the top's mean, which delay buffers cannot
+take back.
+
+.. list-table:: Panel clock latency at SS
+   :header-rows: 1
+
+   * - clock
+     - latency
+     - run
+   * - ``core_clk``
+     - mean 258.9 ps over the registers, ``max_clock_tree_path`` 317.2 ps
+       in the SS timing view
+     - panel-route-4
+   * - ``fh_clk``
+     - 134 ps to the registers
+     - node-route-2, with panel-route-4's panel
+
+The port registers of each level must lie within 58.8 ps (5% of the
+``core_clk`` period) of the mean clock arrival. The panel reads 47.0 ps at
+SS (panel-route-4) and the top 21.6 ps at SS (node-route-3).
+
+Port budgets
+------------
+
+A budget is the external delay from the mean clock arrival at the port
+registers. The minimum input and output delay is 0, so every input must
+also meet hold with no external delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ps)
+     - how it is met
+   * - ``smpP_*``
+     - ``fh_clk``
+     - 915
+     - no register at the top: the pins sit straight above the panel's
+       own pins, whose port registers are in the panel; up to two HB4 hold
+       cells on each ``fh_clk`` input beside the panel edge (node-route-3)
+   * - ``chanP_*``
+     - ``core_clk``
+     - 470
+     - the same, with the panel's port registers on ``core_clk``
+   * - ``soft_*``
+     - ``core_clk``
+     - 590
+     - full register slice in ``node_soft_out``, pins west of centre
+       under the EP core
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 1,290
+     - ``node_cfg``'s outputs come from flops, and its inputs have the rest
+       of the 2,352 ps period; pins beside ``cfg_clk``
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - half a period in ``func`` (588 on ``core_clk``, 1,176 on
+       ``cfg_clk``, 1,017 on ``fh_clk``), 5,000 in ``shift``
+     - each group of scan pins lies in the order of the panel pins that it
+       serves (trial-4)
+   * - reset ports
+     - their own clock
+     - one period, as ``set_max_delay`` with no hold check
+     - each enters its own synchroniser
+
+With the panels as timing views, each panel's ``fh_clk`` ports are timed
+from that panel's ``fh_clk`` pin, since the top has no ``fh_clk`` register.
+Flat timing counts them from the panels' registers, which sit the panel's
+own latency behind the pin.
+
+In node-route-3's recorded sign-off run every port meets its budget in
+setup at SS and in hold at SS, TT and FF. The three setup misses of that
+run (-8.5 ps) are internal paths of ``u_ep_core``. Flat timing of the top
+with its four panels (node-route-3) reads one hold miss at a port, -4.4 ps at
+FF in ``func`` and ``shift`` from ``axil_araddr[4]`` into ``u_cfg``'s read
+data register, behind the delay buffers of ``cfg_clk``. The panel meets
+every port budget of its own (half a period, 588 ps on ``core_clk`` and
+1,017 ps on ``fh_clk``) in its signed-off run (panel-route-4).
 
 Samples from the deframer
 -------------------------
@@ -78,9 +239,11 @@ Each panel takes one subcarrier-symbol as 16 beats (two antennas a beat)
 and the node's subcarriers in ascending order, group by group, for each of
 the slot's 14 OFDM symbols. The first beat of a slot carries the slot start
 in ``smpP_tuser[0]`` and the slot number modulo 8 in ``smpP_tuser[3:1]``.
-The number must equal the one on the channel stream of the same slot,
-because after an abort a panel discards samples up to the slot start whose
-number matches its channel.
+The number must equal the one on the channel stream of the same panel and
+slot, because after an abort a panel discards samples up to the slot start
+whose number matches its channel. Both streams carry their slots in
+ascending order, and a number may skip forward after an abort but never
+goes back.
 
 ``smpP_tready`` is low while the panels load the channel and compute the
 Gram matrices, which takes 3,328 ``core_clk`` cycles (3.9 us) at 8 groups.
@@ -97,40 +260,41 @@ Channel estimates
 
 Each group is 128 beats of two entries, with ``chanP_tlast`` on the last
 beat. The slot's first beat carries the slot start in ``chanP_tuser[0]``
-and the slot number in ``chanP_tuser[3:1]``. ``chanP_tready`` rises at the
-slot start and falls after the slot's last group, because the channel
-store holds one slot. The slot schedule assumes one beat a cycle during
-the load. The four channel streams may start at different times.
+and the slot number modulo 8 in ``chanP_tuser[3:1]``. ``chanP_tready``
+rises at the slot start and falls after the slot's last group, because the
+channel store holds one slot. The slot schedule assumes one beat a cycle
+during the load. The four channel streams may start at different times.
+They should carry the same number for a slot, since the number on the soft
+symbols is taken from ``chan0_tuser``.
 
 Soft symbols to the demapper
 ----------------------------
 
 Each subcarrier-symbol leaves as eight beats, layer 0 first, with
-``soft_tlast`` on the eighth. The beats carry, besides the mean and
-variance, the abort flag ([51]), the slot-start bit ([52]) on all eight
-beats of a slot's first subcarrier-symbol and the slot number modulo 8 of
-the channel stream ([55:53]).
+``soft_tlast`` on the eighth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``soft_tdata``
+     - slot marking
+   * - [51]
+     - abort: the subcarrier-symbol carries no valid values and must be
+       discarded
+   * - [52]
+     - slot start, on all eight beats of a slot's first subcarrier-symbol
+   * - [55:53]
+     - slot number modulo 8, from ``chan0_tuser[3:1]`` of the slot
 
 The demapper numbers the subcarrier-symbols of a slot from the one that
 carries the slot-start bit. Subcarrier-symbol ``n`` of a slot of ``G``
 groups belongs to OFDM symbol ``n / (48 G)`` and to the node's subcarrier
-``n mod (48 G)``. A subcarrier-symbol with the abort flag carries no valid
-values and must be discarded. After an abort the next valid
-subcarrier-symbol is the first of a new slot, and a slot number that skips
-shows the demapper which slot was lost. A reset of the ``core_clk`` domain
-returns the soft-symbol output to idle at once, so a subcarrier-symbol can
-be cut short without ``soft_tlast``. The demapper should share
-``core_rst_n`` or wait for the next slot-start bit after it.
-
-Carrier coverage
-----------------
-
-A node serves at most 8 precoding groups of 4 RB (384 subcarriers). An
-eighth of the 273-RB carrier is 409.5 subcarriers, so the eight nodes cover
-256 RB and leave 17 RB of the carrier undetected. Full coverage would need
-2,304 channel entries a panel and ``LANES`` of at least 5. This is a
-product-level limit, derived in :doc:`specification`, section Coverage of
-the carrier. ``GROUPS`` accepts 1 to 8.
+``n mod (48 G)``. After an abort the next valid subcarrier-symbol is the
+first of a new slot, and a slot number that skips shows the demapper which
+slot was lost. A reset of the ``core_clk`` domain returns the soft-symbol
+output to idle at once, so a subcarrier-symbol can be cut short without
+``soft_tlast``. The demapper should share ``core_rst_n`` or wait for the
+next slot-start bit after it.
 
 Configuration
 -------------
@@ -139,25 +303,50 @@ Software writes the noise variance, damping, shifts and group count over
 AXI4-Lite and then sets ``CTRL.enable``. A written value becomes active at
 the next slot start, and every subcarrier-symbol of a slot uses the values
 of its own slot. ``STATUS`` and ``DROPS`` report aborts and dropped
-transfers. After a reset of ``cfg_clk`` alone every register returns to its
-reset value with ``CTRL.enable`` clear, and the slot in progress is
-aborted, so software must write the configuration again.
+transfers.
 
 Resets
 ------
 
-Each of the three resets may be asserted and released asynchronously, alone
-or together, and must be held for at least its minimum length, given in
-:doc:`interface`, section Resets. A reset of one domain aborts the current
-slot node-wide and leaves the other domains running. The deframer and the
-estimator need no special action, because the node drops their beats up to
-the next matching slot start. The demapper and software act as described
-above. A
-transfer offered on the first two clock edges after a reset port falls can
-still complete, and none completes later while the reset is low. A stream
-beat taken in those two edges is lost with the aborted slot. An AXI4-Lite
-transfer taken then may get no response, so the AXI4-Lite master must be
-reset together with ``cfg_rst_n``.
+Each reset may be asserted and released asynchronously, alone or together,
+and must be held low for at least its minimum length. A transfer offered on
+the first two clock edges after a reset port falls can still complete, and
+none completes later while the reset is low. The internal reset is released
+on the fourth or fifth edge after the port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - a reset of this domain alone
+     - what the neighbours do
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - the panels, the combiner, the EP core and the soft-symbol output
+       return to idle, the slot is aborted, and the configuration keeps its
+       values
+     - the deframer and the estimator carry on; the demapper shares the
+       reset or waits for the next slot-start bit
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - every register returns to its reset value with ``CTRL.enable``
+       clear, and the slot in progress is aborted
+     - software writes the configuration again; the AXI4-Lite master is
+       reset with it, because a transfer taken on the first two edges may
+       get no response
+   * - ``fh_rst_n``
+     - 16 ``fh_clk`` cycles
+     - each panel's sample buffer is flushed and the slot is aborted
+       node-wide
+     - the deframer and the estimator carry on
+
+After any of them the node drops sample and channel beats up to the next
+matching slot start, so the sources need no special action. A stream beat
+taken in the first two edges of a reset is lost with the aborted slot. The
+testbench runs each reset alone in mid-traffic and all three at their
+minimum lengths, alone and together (``reset_core``, ``reset_cfg``,
+``reset_fh``, ``reset_min``).
 
 Scan
 ----
@@ -170,22 +359,107 @@ Scan
      - ``shift``
    * - ``scan_en``
      - 0
-     - 1
+     - 1, which also opens every clock gate
    * - ``test_mode``
      - 0
-     - 1
+     - 1, which bypasses the reset synchronisers
    * - ``fh_clk``, ``core_clk``, ``cfg_clk``
      - functional clocks
      - 100 MHz
 
-``scan_in`` and ``scan_out`` are ``epd_pkg::NODE_CHAINS`` bits wide. Bits 0
-to ``NODE_OWN_CHAINS - 1`` are the top's own chains, and panel P follows
-with ``PANEL_CHAINS`` bits from ``NODE_OWN_CHAINS + P x PANEL_CHAINS``.
+``scan_in`` and ``scan_out`` are 51 bits wide (``epd_pkg::NODE_CHAINS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - domain
+   * - 0 to 25
+     - 26, the top's own
+     - ``core_clk``
+   * - 26
+     - 1, the top's own
+     - ``cfg_clk``
+   * - 27 + 6P to 31 + 6P
+     - 5 of panel P (P = 0 to 3)
+     - ``core_clk``
+   * - 32 + 6P
+     - 1 of panel P
+     - ``fh_clk``
+
 Every chain stays within one clock domain and holds at most 600 flops. The
-chains are built from ``SDFHx1`` cells, which have only a QN output, so the
-data inverts at every stage. ``test_mode`` bypasses the reset synchronisers
-so that the reset ports reach the registers directly. SRAM outputs are not
-observed in shift.
+chain counts follow from the flop counts at 600 a chain: 15,083 flops on
+``core_clk`` and 200 on ``cfg_clk`` at the top (node-route-3's synthesis),
+and 2,955 scan flops in each panel (node-route-2's own checks). The chains
+are built from ``SDFHx1`` cells, which have only a QN output, so the data
+inverts at every stage. Each chain's length and polarity are traced in the final
+netlists by ``make scan-shift``, which passed through all 51 chains of the
+top and all 6 of the panel (node-route-3); they are not listed here. SRAM
+outputs are not observed in shift.
+
+Power
+-----
+
+The node's supply pins are its M9 straps, 1.6 um wide, one VDD and one VSS
+strap every 10 um, 64 for each rail. The node expects the chip to feed each
+rail at M9 points on a 40 um pitch. The sign-off IR run feeds each rail over
+all 64 of its M9 straps, so the drop along M9 between the chip's feed
+points, and the drop of the chip grid, come on top of the figures below.
+
+The two levels' drops add, so the 2.5% limit on each rail is shared out as
+1.0% in each panel and 1.5% in the top.
+
+.. list-table:: Static IR drop at the workload's power
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+     - run
+   * - ``epd_panel``
+     - 0.52%
+     - 0.49%
+     - 1.0%
+     - panel-route-4
+   * - ``epd_node`` own
+     - 2.17% (15.2 mV)
+     - 2.14% (15.0 mV)
+     - 1.5%
+     - node-route-3
+
+The top misses its share, and the two levels together reach 2.69% on VDD.
+The worst points are the panels' supply pins, where the drop is drawn at each
+pin's middle. The grid over the panels in the flow now (an M6 pair across
+the middle of the panels' supply pins and an M7 pair over every pin column)
+is estimated by hand at 0.8% on VDD and 0.9% on VSS (``daad360``).
+node-route-4 builds it
+and has not reached sign-off, so that figure is not measured. The power of
+the whole node on the workload is 227.4 mW (node-route-3), and that of one
+panel 42.1 mW (panel-route-4), both at TT.
+
+Keep-out
+--------
+
+The 30 x 30 um area at the south-east corner (x 611.088 to 641.088 um, y 0
+to 30 um) is left for the chip's process monitor. The node places no cell
+there, cuts its rows there and obstructs M1 to M4 over it, so the monitor's
+own wiring may use those layers. The node's wires on M5 and above, its power
+grid among them, may cross the area. ``make check-targets`` found no
+instance and no M1 to M4 shape there, router patches included, on
+node-route-3's final database.
+
+Carrier coverage
+----------------
+
+A node serves at most 8 precoding groups of 4 RB (384 subcarriers), and
+``GROUPS`` accepts 1 to 8. An eighth of the 273-RB carrier is 409.5
+subcarriers, so the eight nodes cover 256 RB and leave 17 RB of the carrier
+undetected. Full coverage would need 2,304 channel entries a panel and
+``LANES`` of at least 5, and the hand-off sheet fixes both the capacity and
+the 4-lane rate. This limit is the chip's to resolve, not the node's. It is
+derived in :doc:`specification`, section Coverage of the carrier.
 
 Own sign-off checks
 -------------------
@@ -239,6 +513,26 @@ in the panel netlist. The registers that drive a bank's address are edge 0,
 the bank captures at edge 1, and each register stage from the read data to a
 lane operand register (``operand_a``) adds a cycle, counted on the shortest
 path.
+
+.. list-table:: Own checks on node-route-3's final views, with panel-route-4's panel
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``flat-timing``
+     - fails: setup -8.5 ps at SS in ``func`` (the top's own path in
+       ``u_ep_core``) and hold -4.4 ps at FF in ``func`` and ``shift``
+       (``axil_araddr[4]`` into ``u_cfg``); setup in ``shift`` and hold at
+       SS pass
+   * - ``scan-shift``
+     - passes, all 51 chains of the top and all 6 of the panel
+   * - ``four-state``
+     - passes on the RTL and on the synthesized netlists
+   * - ``check-targets``
+     - passes: SLVT 21.1% of 103,150 cells at the top and 0.2% in the
+       panel, channels of 9.984 to 10.032 um between panels, the keep-out
+       clear (with the check of ``1410307``), the read in 3 cycles, and no
+       ``fakeram_256x128`` in any netlist or GDS
 
 ``make check-own-scripts`` runs each check on its bad inputs and fails if a
 check passes one of them or fails it for another reason. The scan and
