@@ -91,9 +91,11 @@ Each panel then runs three phases:
 
 The slot uses 390,400 of its 425,000 cycles at the rate of the hand-off
 sheet, a margin of 34,600 cycles (8.1%). The MF and the EP core each need
-only 64 of the 72 cycles a subcarrier-symbol, so the design can finish a
-slot in 347,392 cycles when samples are always waiting. Samples arrive at
-the fronthaul rate, so in operation the data phase follows their arrival.
+only 64 of the 72 cycles a subcarrier-symbol. With samples always waiting,
+the testbench measures one subcarrier-symbol every 68 cycles (``workload``)
+and a full slot of 8 groups in 369,965 cycles (``full8``), in the bench
+runs of node-route-3's whole sign-off run. Samples arrive at the fronthaul
+rate, so in operation the data phase follows their arrival.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -368,7 +370,10 @@ Clock trees
 ~~~~~~~~~~~
 
 Each level builds BUF trees (BUFx4 to BUFx12) with a BUFx12 at each clock
-pin. The SRAM clock pins are taken off the nets before the tree is built and
+pin. In the panel, the flops of a gated tree that lie across a macro from
+their leaf hang on a BUFx12 at their centroid, fed by a BUFx8 beside the
+leaf's parent buffer, so that they sit at the depth of the other leaves and
+the feed net is routed as a clock (panel-route-4). The SRAM clock pins are taken off the nets before the tree is built and
 hung on the register tree afterwards, because their timing views carry no
 insertion delay and the tree builder would otherwise clock them well ahead
 of the flops that face them.
@@ -377,10 +382,13 @@ At the top, ``core_clk`` reaches its registers through an H-tree of
 BUFx16f buffers across the south strip. The strip is cut into 32 columns of
 equal width (about 20 um), and every branch of one level has the same length
 and the same repeaters (one every 60 um at most), so the trunk is balanced by
-its shape. Each column has two taps, one for its registers and one for its
-clock gates, and the tree builder grows only the small trees below the taps.
-Delay buffers ahead of the earlier taps then bring every tap's mean register
-latency within 8 ps of the latest one.
+its shape. Each column has up to two taps, one for its registers and one
+for its clock gates (55 taps in all), and the tree builder grows only the
+small trees below the taps. Delay buffers ahead of the earlier taps then aim
+to bring every tap's mean register latency within 8 ps of the latest one.
+In node-route-3 the taps' means spread over 19.8 ps at placement (540.1 to
+559.9 ps at SS) and over 25.7 ps on the global routes after repair (636.1
+to 661.8 ps).
 
 The panels' ``core_clk`` and ``fh_clk`` pins are driven by buffer chains of
 their own from the clock ports, one BUFx12 every 90 um. Delay buffers at the
@@ -453,7 +461,9 @@ by 600, rounded up, and is set in ``epd_pkg`` (``PANEL_CORE_CHAINS``,
 ``PANEL_FH_CHAINS``, ``NODE_CORE_CHAINS``, ``NODE_CFG_CHAINS``). The top's
 scan ports carry its own chains and then each panel's chains in turn. The
 Gram cache (2,304 flops) and the solve vectors (4,096) alone need 11 chains
-in the top's ``core_clk`` domain.
+in the top's ``core_clk`` domain. The synthesized counts give 5 ``core_clk``
+chains and 1 ``fh_clk`` chain in the panel, and 26 ``core_clk`` chains and 1
+``cfg_clk`` chain at the top, 51 in all at the top's ports.
 
 Floorplan
 ---------
@@ -594,8 +604,12 @@ Power
 
 The panel grid has rails on M1 and M2 and straps and supply pins on M5.
 The top adds M6 and M7 straps, which cross the panels and drop onto their
-M5 pins, and a mesh on M8 and M9. For static IR the top is fed at M9
-points on a 40 um pitch for each rail.
+M5 pins, and a mesh on M8 and M9. Over each panel an M6 pair straddles the
+middle of the panel's supply pins and an M7 pair stands over every pin
+column, because static IR analysis draws each pin's current at its middle.
+The top's supply pins are its M9 straps, a VDD and a VSS strap every 10 um.
+The chip is expected to feed each rail at M9 points on a 40 um pitch, while
+the sign-off IR run feeds each rail over all its M9 straps.
 
 The two levels' drops add, so the 2.5% limit on each rail is shared out as
 1.0% in the panel and 1.5% in the top. The top takes the larger share
@@ -776,7 +790,7 @@ hierarchy. A set-up script writes the run-time macro list without
 time. The project's own Tcl stages follow: floorplan, scan swap, power
 grid, placement, scan stitch, clock tree, timing repair, global and
 detailed routing, ECO, fill, GDS, and the panel's abstract and timing
-models at SS and FF. The panel is closed first, and the top reads its LEF
+models at SS, TT and FF. The panel is closed first, and the top reads its LEF
 and Liberty.
 
 At the top two stages follow the global route. The first mends nets that
