@@ -20,6 +20,14 @@ Panel (``epd_panel``)
   the acknowledge; the core side then clears its read pointer and pulses
   ``sts_abort``. Core-side output: a valid/ready stream of buffered beats.
 
+``panel_chan_rx``
+  Register stage on ``chan_*`` ahead of the channel store. ``chan_tready``
+  comes from a flop, gated by the core reset, and is set while the store has
+  room for more than one beat, or for one beat when none is taken in that
+  cycle. The store takes a beat in every cycle of the load, so ready depends
+  only on the beats still needed, and one register stage serves as a full
+  slice.
+
 ``panel_chan_store``
   Four ``epd_sram_256x64`` banks. Write port: one 64-bit bank word a cycle
   (bank = channel beat index mod 4, word = group x 32 + antenna). Read
@@ -33,7 +41,9 @@ Panel (``epd_panel``)
   Complex multiply of a 16-bit channel operand, conjugated, by a 16-bit
   operand (a channel entry in the Gram phase, a 12-bit sample sign-extended
   in the data phase), into 40-bit accumulators that close in one cycle. The
-  multiplier is pipelined ahead of the accumulator. Two accumulators, used
+  product is formed by two ``panel_booth_dot`` units (real and imaginary
+  part, each a radix-4 Booth sum of two 16 x 16 products in carry-save
+  form) registered ahead of the accumulator. Two accumulators, used
   alternately in the data phase (layers k and k+4); one in the Gram phase.
 
 ``panel_gram_acc``

@@ -2,8 +2,10 @@ Test vectors
 ============
 
 The reference model writes the vectors that the testbench reads with
-``$readmemh``. Each case is a folder under ``tests/cases/``, and every file
-holds one hexadecimal value a line, with no comments and no address marks.
+``$readmemh``. Each case is a folder under ``tests/cases/`` (the cases are
+listed below, and the other folders there hold the inputs of the own
+checks), and every file holds one hexadecimal value a line, with no comments
+and no address marks.
 The generator is ``model/gen_cases.py``; ``make cases`` writes the folders
 again, and the written files carry no header, since ``$readmemh`` reads
 values only.
