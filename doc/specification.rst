@@ -175,6 +175,9 @@ Panel partition
      - sample buffer from ``fh_clk`` to ``core_clk``, Gray pointers, flush
        on a reset of ``fh_clk``
      - 1 x ``fakeregfile_64x64``
+   * - ``panel_chan_rx``
+     - register stage on ``chan_*``
+     -
    * - ``panel_chan_store``
      - channel store, 2,048 x 32 bits in four banks
      - 4 x ``fakeram_256x64``
@@ -238,10 +241,11 @@ capture at edge 3. The SRAM cycle from edge 1 to edge 2 sets the margin.
      - about 834
 
 About 800 ps is planned for the bank select and the wire, and the rest is
-kept for clock skew between the banks and the read register. The macro has
-a typical view only, so this budget is an estimate until the timing run at
-SS confirms it. The path must close with at most 35% SLVT cells in the
-panel.
+kept for clock skew between the banks and the read register. The path must
+close with at most 35% SLVT cells in the panel. The routed panel meets setup
+at SS over all its paths with +114.0 ps and 0.2% SLVT cells (panel-route-4).
+The slack of the read path alone was not recorded, and the macro has a
+typical view only, so the margin of this path is an estimate.
 
 Top
 ---
@@ -785,7 +789,9 @@ Flow
 ----
 
 OpenROAD-flow-scripts runs synthesis only, at the slow corner, keeping the
-hierarchy. A set-up script writes the run-time macro list without
+hierarchy. At the top the RTL's arrays are mapped to flops, one register a
+word, before synthesis can widen them, so that every register keeps the
+RTL's name for the rtl check. A set-up script writes the run-time macro list without
 ``fakeram_256x128``, so that any use of the withdrawn shape fails at build
 time. The project's own Tcl stages follow: floorplan, scan swap, power
 grid, placement, scan stitch, clock tree, timing repair, global and
@@ -800,7 +806,8 @@ loads or a span over 20 um gets a tie cell beside each further load. The
 second repairs slew (with ``test_mode`` free), then setup, then hold
 without giving setup back, all on global-route parasitics. After detailed
 routing an ECO stage extracts the wires, repairs slew, setup and hold on
-the extracted parasitics, legalizes only new and resized cells, and routes
+the extracted parasitics, gives each load that repair leaves over the slew
+limit a buffer of its own, legalizes only new and resized cells, and routes
 again only the nets whose pins changed.
 
 The SRAM and register-file macros have typical views only. Their timing
@@ -841,4 +848,6 @@ combiner's MF head register and the assertion guards, with every bench run
 passing at both levels and coverage at 99.8% of lines and 99.2% of
 branches at the top (100% and 99.4% in the panel). A later RTL change
 needs a reason from a report, a review or a failing test, and is listed
-here with it.
+here with it. At RTL freeze the planned sizes were corrected to the
+synthesized counts and the outlines were frozen (sections Size and
+Floorplan). No RTL change has been made since.
