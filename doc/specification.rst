@@ -585,8 +585,8 @@ centre. The sample and channel pins of panel P lie on the north edge above
 panel P, in line with the panel's own pins.
 
 Each 64-bit partial-sum bus runs up to about 250 um from the link stage
-under an outer panel to the combiner. The two register slices of ``node_link_rx``
-give that wire a whole cycle. The buses run on M5 to M7 and stay north of
+under an outer panel to the combiner. The two register slices of
+``node_link_rx`` give that wire a whole cycle. The buses run on M5 to M7 and stay north of
 the keep-out.
 
 The 30 x 30 um keep-out for the chip's process monitor sits at the
@@ -740,10 +740,11 @@ estimate. The panel stayed above 24,000 cells at every setting, so
 The panel's estimate assumed about 0.13 um2 a cell, 3,100 um2 in all, and
 the panel synthesized to about twice that area (trial-1). The first
 synthesis gave 47,539 cells, radix-4 Booth dot products in the lanes
-brought it to 38,811, and the frozen RTL gives 38,714. Each lane computes the conjugate product as two dot products of two
-16 x 16 products, with the samples sign-extended to 16 bits, so the four
-lanes hold 16 multipliers and their 40-bit accumulators. The records give
-no breakdown of the panel by unit.
+brought it to 38,811, and the frozen RTL gives 38,714. Each lane computes
+the conjugate product as two dot products of two 16 x 16 products, with the
+samples sign-extended to 16 bits, so the four lanes hold 16 multipliers and
+their 40-bit accumulators. The run records give no breakdown of the panel
+by unit.
 
 The top's own logic is mostly the EP core, about 54,000 cells in trial-1
 and again at the synthesis of ``1acaa3b``. The EP core holds the solve
