@@ -44,6 +44,12 @@ $(NODE)/pdn.inputs: FORCE | macros
 $(NODE)/3_pdn.odb: $(NODE)/pdn.inputs $(NODE)/2_scan.odb
 	$(NODE_OPENROAD) flow/node/pdn.tcl 2>&1 | tee $(NODE)/logs/3_pdn.log
 
+# bump feed points for static IR, written from the grid into the sign-off
+# configuration (committed; run again when the grid or the outline changes)
+.PHONY: bump-sources
+bump-sources: $(NODE)/3_pdn.odb
+	$(NODE_OPENROAD) flow/node/bump_sources.tcl 2>&1 | tee $(NODE)/logs/bump_sources.log
+
 # node global placement with the scan stitch, then repair and legal placement
 place-node: $(NODE)/4_place.odb $(NODE)/reports/4_place.png
 

@@ -1,4 +1,4 @@
-include = "signoff/epd_node.limits.toml"
+include = ["signoff/epd_node.limits.toml", "signoff/epd_node.bumps.toml"]
 design = "design.json"
 patience = 4
 # cfg_clk is core_clk divided by two outside the node, with rising edges
