@@ -4,7 +4,7 @@ NODE_OPENROAD := taskset -c $(NODE_CPUS) $(OPENROAD)
 VIEWS := $(PANEL)/views
 ABSTRACT_STAGE ?= final
 
-.PHONY: abstract-panel floorplan-node place-node
+.PHONY: abstract-panel min-arcs-panel floorplan-node place-node
 
 # panel abstract and timing models, one corner a session
 abstract-panel: $(VIEWS)/epd_panel.lef $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_tt.lib $(VIEWS)/epd_panel_ff.lib
@@ -19,6 +19,17 @@ $(VIEWS)/epd_panel.lef: $(PANEL)/abstract.inputs $(PANEL)/$(ABSTRACT_STAGE).odb
 $(VIEWS)/epd_panel_%.lib: $(PANEL)/abstract.inputs $(PANEL)/$(ABSTRACT_STAGE).odb $(PANEL)/$(ABSTRACT_STAGE).spef
 	mkdir -p $(PANEL)/logs
 	CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PANEL_OPENROAD) flow/abstract/timing.tcl 2>&1 | tee $(PANEL)/logs/abstract_$*.log
+
+# earliest clock-to-output of each panel output, one corner a session, for
+# the top's hold repair (the timing views carry the latest path only)
+min-arcs-panel: $(VIEWS)/epd_panel_ss_min_arcs.tcl $(VIEWS)/epd_panel_ff_min_arcs.tcl
+
+$(PANEL)/min_arcs.inputs: FORCE | macros
+	$(call stamp,$@,flow/abstract/min_arcs.tcl constraints/epd_panel.sdc $(BUILD)/macros/macros.sha256)
+
+$(VIEWS)/epd_panel_%_min_arcs.tcl: $(PANEL)/min_arcs.inputs $(PANEL)/$(ABSTRACT_STAGE).odb $(PANEL)/$(ABSTRACT_STAGE).spef
+	mkdir -p $(PANEL)/logs $(VIEWS)
+	CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PANEL_OPENROAD) flow/abstract/min_arcs.tcl 2>&1 | tee $(PANEL)/logs/min_arcs_$*.log
 
 # node floorplan, scan swap and power grid
 NODE_SHARED := flow/node/open.tcl constraints/epd_node.sdc rtl/epd_pkg.sv $(BUILD)/macros/macros.sha256

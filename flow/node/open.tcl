@@ -92,10 +92,40 @@ proc read_corner_libraries {} {
   }
 }
 
+# The panels' timing views carry the latest path to each output only, so the
+# earliest one, written from the routed panel, is annotated as each output
+# arc's min delay for hold at both corners.
+proc annotate_panel_min_arcs {} {
+  global views_dir
+  set panels [get_cells -filter "ref_name == epd_panel" *]
+  if {![llength $panels]} {
+    error "no epd_panel instance to annotate"
+  }
+  set annotated 0
+  foreach corner {ss ff} {
+    set path $views_dir/epd_panel_${corner}_min_arcs.tcl
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+    set panel_min_arcs {}
+    source $path
+    foreach panel $panels {
+      set name [get_full_name $panel]
+      foreach {port edge clock delay} $panel_min_arcs {
+        set_assigned_delay -cell -min -corner $corner -$edge \
+          -from [get_pins $name/$clock] -to [get_pins $name/$port] $delay
+        incr annotated
+      }
+    }
+  }
+  puts "annotated $annotated panel output arcs with their earliest delay"
+}
+
 proc open_stage_corners {db} {
   read_db $db
   read_corner_libraries
   read_constraints
+  annotate_panel_min_arcs
 }
 
 # every supply pin must reach a supply net
