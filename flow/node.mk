@@ -93,7 +93,8 @@ cts-node: $(NODE)/4_cts.odb
 $(NODE)/cts.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/cts.tcl flow/node/clock_balance.tcl flow/node/clock_trunk.tcl $(NODE_SHARED))
 
-$(NODE)/4_cts.odb: $(NODE)/cts.inputs $(NODE)/4_place.odb $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_ff.lib
+$(NODE)/4_cts.odb: $(NODE)/cts.inputs $(NODE)/4_place.odb $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_ff.lib \
+  $(VIEWS)/epd_panel_ss_min_arcs.tcl $(VIEWS)/epd_panel_ff_min_arcs.tcl
 	$(NODE_OPENROAD) flow/node/cts.tcl 2>&1 | tee $(NODE)/logs/4_cts.log
 
 route-node: $(NODE)/5_route.odb
