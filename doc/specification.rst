@@ -660,10 +660,12 @@ Flow
 ----
 
 OpenROAD-flow-scripts runs synthesis only, at the slow corner, keeping the
-hierarchy. A set-up script writes the run-time macro list without
-``fakeram_256x128``, so that any use of the withdrawn shape fails at build
-time. The project's own Tcl stages follow: floorplan, scan swap, power
-grid, placement, scan stitch, clock tree, timing repair, global and
+hierarchy. At the top every register of the RTL stays a flop of its own
+under its RTL name, and synthesis merges no two registers, even where their
+next states are equal. A set-up script writes the run-time macro list
+without ``fakeram_256x128``, so that any use of the withdrawn shape fails
+at build time. The project's own Tcl stages follow: floorplan, scan swap,
+power grid, placement, scan stitch, clock tree, timing repair, global and
 detailed routing, ECO, fill, GDS, and the panel's abstract and timing
 models at SS and FF. The panel is closed first, and the top reads its LEF
 and Liberty.
