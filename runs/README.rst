@@ -279,3 +279,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - not reported
      - :doc:`node-route-4`
+   * - node-rtl-1
+     - ``epd_node``
+     - synthesis with every register kept, rtl and equiv checks on the linked and the scan-swapped database
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 83,196 cells at synthesis
+     - :doc:`node-rtl-1`

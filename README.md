@@ -94,9 +94,12 @@ Open, in short:
   panels' thin M5 supply pins. node-route-3 still has node-route-2's grid;
   the grid of `daad360` (estimated 0.8% on VDD) is being built into
   node-route-4.
-- rtl: 1,755 of 15,336 registers reported as different from the RTL,
-  beside 129 registers of the RTL that synthesis removed or merged and
-  same-named registers that do not pair (`signoff/pending`).
+- rtl: 1,755 of 15,336 registers reported as different from the RTL in
+  node-route-3, because synthesis had merged RTL registers with equal next
+  states and the check found no partner for them. Since `040511a` the
+  top's synthesis keeps every register as its own flop, and the check
+  proves all 15,462 registers on the synthesized and scan-swapped netlist
+  (`runs/node-rtl-1.rst`). No layout has been built from that synthesis.
 - Flat timing across the levels (`make flat-timing`, node-route-3) reads
   setup -8.5 ps at SS (the top's own path) and hold -4.4 ps at FF on the
   AXI4-Lite input `axil_araddr[4]` into `u_cfg`; shift setup and SS hold
