@@ -791,11 +791,12 @@ Flow
 
 OpenROAD-flow-scripts runs synthesis only, at the slow corner, keeping the
 hierarchy. At the top the RTL's arrays are mapped to flops, one register a
-word, before synthesis can widen them, so that every register keeps the
-RTL's name for the rtl check. A set-up script writes the run-time macro list without
-``fakeram_256x128``, so that any use of the withdrawn shape fails at build
-time. The project's own Tcl stages follow: floorplan, scan swap, power
-grid, placement, scan stitch, clock tree, timing repair, global and
+word, before synthesis can widen them, and every register stays a flop of its
+own under its RTL name: synthesis merges no two registers, even where their
+next states are equal. A set-up script writes the run-time macro list
+without ``fakeram_256x128``, so that any use of the withdrawn shape fails
+at build time. The project's own Tcl stages follow: floorplan, scan swap,
+power grid, placement, scan stitch, clock tree, timing repair, global and
 detailed routing, ECO, fill, GDS, and the panel's abstract and timing
 models at SS, TT and FF. The panel is closed first, and the top reads its LEF
 and Liberty.
