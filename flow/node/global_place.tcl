@@ -99,7 +99,66 @@ foreach panel_index {0 1 2 3} {
 }
 set band [odb::dbBlockage_create $block [$core xMin] $band_y [$core xMax] [$core yMax]]
 
-# global placement at a density a little above the free area's utilization
+# Each unit of the south strip starts from a seed point set by its data
+# flow, and the placer spreads it from there at a density that keeps it
+# together. Left to wirelength at a low density, the placer spread the EP
+# core over the whole strip (its Gram cache at the east end, its update unit
+# at the west end), and the core's buses across the strip pushed the panels'
+# links onto M6 and M7 over panel 2. The EP core fills the strip west of the
+# Gram banks: its lanes at the west end, the Gram cache between them and the
+# update unit, the update unit beside the cavity store, and the output stage
+# and the AXI4-Lite slave over their south pins. The combiner, the Gram
+# store's control and the sequencer sit over the banks and the partial-sum
+# store. Fences were tried and not kept, because the placer's regions count
+# the panels as fixed area inside every region.
+set seeds {
+  u_ep_core/g_lane?0?.u_lane/*      40 35
+  u_ep_core/g_lane?1?.u_lane/*      105 35
+  u_ep_core/u_recip/*             80 60
+  u_ep_core/u_gram_cache/*        160 35
+  u_ep_core/u_update/*            215 40
+  u_ep_core/u_rhs_hold/*          225 15
+  u_ep_core/u_output/*            225 8
+  u_ep_core/*                     175 55
+  u_soft_out/*                    220 4
+  u_cfg/*                         160 6
+  u_reset/*                       175 4
+  u_link_rx0/u_panel_slice/*      80 66
+  u_link_rx1/u_panel_slice/*      240 66
+  u_link_rx2/u_panel_slice/*      400 66
+  u_link_rx3/u_panel_slice/*      560 66
+  u_link_rx*/u_combiner_slice/*   340 58
+  u_gram_store/*                  330 46
+  u_combiner/*                    345 50
+  u_seq/*                         300 62
+}
+expr {srand(1)}
+set jitter [expr {3.0 * $dbu}]
+set seeded_count [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name_plain [string map {\\ {}} [$inst getName]]
+  foreach {pattern seed_x seed_y} $seeds {
+    if {[string match $pattern $name_plain]} {
+      $inst setLocation [expr {round($seed_x * $dbu + (rand() - 0.5) * $jitter)}] \
+        [expr {round($seed_y * $dbu + (rand() - 0.5) * $jitter)}]
+      $inst setPlacementStatus PLACED
+      dict incr seeded_count $pattern
+      break
+    }
+  }
+}
+foreach {pattern seed_x seed_y} $seeds {
+  if {![dict exists $seeded_count $pattern]} {
+    error "no cell matches the seed pattern $pattern"
+  }
+  puts [format "seed %-32s at %5.1f %4.1f um: %d cells" $pattern $seed_x $seed_y [dict get $seeded_count $pattern]]
+}
+
+# Global placement from the seeds. The density lets the EP core fill the
+# strip west of the Gram banks (about 62% of its rows, counting the padding).
 set free_area 0.0
 set movable_area 0.0
 foreach row [$block getRows] {
@@ -120,10 +179,10 @@ foreach inst [$block getInsts] {
     set movable_area [expr {$movable_area + $area}]
   }
 }
-set density [expr {min(0.90, $movable_area / $free_area + 0.08)}]
+set density 0.67
 puts [format "cells %.0f um2 on %.0f um2 of free rows, target density %.2f" \
   [expr {$movable_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $density]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -skip_initial_place -timing_driven -density $density -pad_left 1 -pad_right 1
 foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
