@@ -414,6 +414,11 @@ detailed_placement
 estimate_parasitics -placement
 puts "$added hold chain buffers at the panels' inputs"
 
+# leaves whose register clock pins read over the clock slew limit at SS
+puts "[split_clock_leaves $clock_pin_slew_limit cts_clock_leaf] clock leaves split for register clock pin slew"
+detailed_placement
+estimate_parasitics -placement
+
 # repair: slew on the tree and the nets, then setup, then hold at SS and FF
 repair_clock_nets
 repair_design

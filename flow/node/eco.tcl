@@ -35,7 +35,8 @@ proc write_reports {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_electrical_$tag.rpt
 }
 
-# misses: setup at SS, hold at SS and FF, and every slew, load and fanout limit
+# misses: setup at SS, hold at SS and FF, every slew, load and fanout limit,
+# and register clock pins over the clock slew limit
 proc count_misses {} {
   set misses 0
   if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
@@ -49,6 +50,7 @@ proc count_misses {} {
   set file [open $::report_dir/5_3_electrical_before.rpt]
   incr misses [regexp -all {\(VIOLATED\)} [read $file]]
   close $file
+  incr misses [llength [slow_clock_pins $::clock_pin_slew_limit]]
   return $misses
 }
 
@@ -167,6 +169,7 @@ proc split_slow_loads {} {
   return $added
 }
 puts "ECO: [split_slow_loads] buffers for the loads left over the slew limit"
+puts "ECO: [split_clock_leaves $clock_pin_slew_limit eco_clock_leaf] clock leaves split for register clock pin slew"
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5

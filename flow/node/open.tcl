@@ -121,6 +121,97 @@ proc annotate_panel_min_arcs {} {
   puts "annotated $annotated panel output arcs with their earliest delay"
 }
 
+# register clock pins over the clock slew limit, taken at SS, where the slew
+# is larger than at TT
+set clock_pin_slew_limit 55.0
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A register clock pin at the end of a long leaf reads too much slew: in
+# node-route-3 one leaf of nine combiner flops spread over 58 um between the
+# Gram banks, routed on M2 and M3, gave 181 ps at TT against the 60 ps limit.
+# Such a leaf gets a twin of its driver (a buffer or a clock gate), fed from
+# the same nets and placed among the farther half of its sinks, which move to
+# the twin.
+proc split_clock_leaves {limit prefix} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [slow_clock_pins $limit] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaves [$net getName] $net
+  }
+  set added 0
+  dict for {name net} $leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || [[[$driver getInst] getMaster] isBlock]} {
+      puts "clock net $name cannot be split"
+      continue
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set from [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set ordered [lsort -integer -index 3 [lmap sink $sinks {list {*}$sink [expr {abs([lindex $sink $axis] - $from)}]}]]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set x 0
+    set y 0
+    foreach sink $far {
+      incr x [lindex $sink 0]
+      incr y [lindex $sink 1]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    incr added
+    set twin [odb::dbInst_create $block [[$driver getInst] getMaster] ${prefix}_$added]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${prefix}_net_$added]
+    $twin_net setSigType CLOCK
+    foreach {pin_name input_net} $inputs {
+      [$twin findITerm $pin_name] connect $input_net
+    }
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    foreach sink $far {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts [format "clock net %s split, %d of %d sinks behind %s_%d" $name [llength $far] [llength $sinks] $prefix $added]
+  }
+  global_connect
+  return $added
+}
 proc open_stage_corners {db} {
   read_db $db
   read_corner_libraries
