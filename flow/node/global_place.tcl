@@ -104,13 +104,14 @@ set band [odb::dbBlockage_create $block [$core xMin] $band_y [$core xMax] [$core
 # together. Left to wirelength at a low density, the placer spread the EP
 # core over the whole strip (its Gram cache at the east end, its update unit
 # at the west end), and the core's buses across the strip pushed the panels'
-# links onto M6 and M7 over panel 2. The EP core fills the strip west of the
+# links onto M6 and M7 over panel 2. The EP core's seeds lie west of the
 # Gram banks: its lanes at the west end, the Gram cache between them and the
 # update unit, the update unit beside the cavity store, and the output stage
 # and the AXI4-Lite slave over their south pins. The combiner, the Gram
-# store's control and the sequencer sit over the banks and the partial-sum
-# store. Fences were tried and not kept, because the placer's regions count
-# the panels as fixed area inside every region.
+# store's control and the sequencer start over the banks and the partial-sum
+# store. The seeds set where a unit starts, not where it ends: wirelength
+# still moves whole units. Fences were tried and not kept, because the
+# placer's regions count the panels as fixed area inside every region.
 set seeds {
   u_ep_core/g_lane?0?.u_lane/*      40 35
   u_ep_core/g_lane?1?.u_lane/*      105 35
@@ -157,8 +158,9 @@ foreach {pattern seed_x seed_y} $seeds {
   puts [format "seed %-32s at %5.1f %4.1f um: %d cells" $pattern $seed_x $seed_y [dict get $seeded_count $pattern]]
 }
 
-# Global placement from the seeds. The density lets the EP core fill the
-# strip west of the Gram banks (about 62% of its rows, counting the padding).
+# Global placement from the seeds, at a density that the strip west of the
+# Gram banks could hold with the EP core alone (about 62% of its rows,
+# counting the padding).
 set free_area 0.0
 set movable_area 0.0
 foreach row [$block getRows] {
