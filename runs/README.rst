@@ -289,3 +289,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - 83,196 cells at synthesis
      - :doc:`node-rtl-1`
+   * - trial-5
+     - ``epd_node``
+     - node-route-3's synthesis placed from data-flow seeds, grid of ``daad360``: placement, clock tree, global route with repair
+     - +0.1 after repair on the global routes (-238.7 before, on ``scan_en``)
+     - 0 after repair (-15,720.6 before)
+     - -10.1 at SS, -36.1 at FF before repair on the global routes
+     - 0 (9 extra iterations)
+     - not routed
+     - 12,600.6 um2 of cells (82,247 cells) after placement
+     - :doc:`trial-5`
