@@ -259,3 +259,21 @@ loop looked each new buffer up by the name it had passed, which
 ``insert_buffer`` extends with the module and a number, and so left the
 chains open. The
 scratch global routes and the reclocking trial took about 13 minutes.
+
+Whole run under the limits of ``7573078``
+-----------------------------------------
+
+The locked limits changed at RTL freeze (``cells`` 78,000 and the frozen
+outline as a die-area goal of 16,234 to 16,251 um2). The same layout went
+through ``signoff run signoff/epd_panel.toml --record -j 3`` again in a clean
+clone of ``0860695``, in 53 min on three cores::
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 887 s
+   SIGNOFF PASS epd_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace the panel's rows of ``runs/signoff.csv``: die 16,242.2
+um2, setup +114.1 ps at SS, hold +2.6 ps, 42.1 mW on the workload, 38,714
+cells at synthesis. The cell area reads 5,122.4 um2 against 5,118.7 in the
+first run on the same database; the cause of the difference was not looked
+into.
