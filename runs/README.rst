@@ -299,3 +299,13 @@ the SS corner with 5% OCV and the clock uncertainty, before the clock tree
      - not routed
      - 12,600.6 um2 of cells (82,247 cells) after placement
      - :doc:`trial-5`
+   * - node-eco-2
+     - ``epd_node``
+     - node-route-3's route through the ECO of ``8af480c``, finish, GDS, whole sign-off run
+     - -0.41 on 1 endpoint (extracted, sign-off); flat -56.9
+     - -0.41 (sign-off)
+     - +4.3 at FF (sign-off); flat -38.7 at SS
+     - 0
+     - 0 (router and sign-off)
+     - 15,153.7 um2 of cells
+     - :doc:`node-eco-2`
