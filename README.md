@@ -10,108 +10,91 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed panel](runs/panel-route-4/epd_panel_route.png)
+![routed top](runs/node-eco-2/epd_node_route.png)
 
-The routed panel (panel-route-4): channel banks 0 and 1 on the west edge and
-2 and 3 on the east edge, the sample buffer at the north edge, the Gram
-accumulator at the south edge, M5 straps over the lanes.
+The routed top (node-eco-2, node-route-3's placement and routes): four
+panels in a row under the north edge, the south strip with the Gram banks
+and the partial-sum store at the centre and the cavity store west of them.
+In this layout the panels' links still cross panel 2 on M7 (blue); the
+placement by data flow of `81133bc` removes that bundle (trial-5, M7
+demand 1.02% against 3.70%) and is in node-route-5, which is not routed
+yet.
 
 ## Status
 
-The panel `epd_panel` is **signed off**: the whole `signoff` run on
-panel-route-4 gives `SIGNOFF PASS` (28 checks passed, both modes). The node
-`epd_node` is **not signed off**. Its newest layout, node-route-3, ends
-`SIGNOFF OPEN` in its recorded whole run (clone of `5e0aaa3`): 23 checks
-passed, LVS, DRC, routing, gate-level simulation, equivalence, crossings,
-structure, power and levels among them; size, rtl, IR, slack, clocks and
-electrical are open, each in `signoff/pending`.
-RTL freeze was declared at `31d802b` (specification, RTL freeze). Every
-bench run passes at both levels, with coverage of 99.8% of lines and 99.2%
-of branches at the top (100% and 99.4% in the panel), and the mutant checks
-pass at both levels. Every miss stands in `signoff/pending` with its figure
-and cause. Figures below name the run that gave them (records in `runs/`).
+Figures in this section come from the commits and runs named with them
+(records in `runs/`). The newest commit that they describe is this
+README's own.
 
-- panel-route-4: the frozen RTL, the panel flow of `e2ed465`, rebuilt from
-  the placement of panel-route-3 (same LEF) to GDS and views, with the
-  whole sign-off run.
-- node-route-2: the top of the frozen RTL's first synthesis, routed with
-  the stock clock trunk; two whole sign-off runs (`016d197`, `8544043`).
-- node-route-3: the top synthesized again with the arrays mapped to flops
-  by word (`39e1a57`), placed, given the H-tree trunk of `ef2783c`, globally
-  routed, mended and repaired with the stages of `d72a061` and `b8e3344`,
-  routed in detail, repaired by the ECO on the extracted routes and
-  finished to GDS with the stages of `5e0aaa3`, on the grid of node-route-2
-  (before `daad360`); the whole `signoff` run with `--record` in a clone
-  of `5e0aaa3`; the own checks with the scripts of `5e0aaa3` (keep-out part
-  with `1410307`).
-- node-route-4: node-route-3's synthesis and flow with the grid over the
-  panels of `daad360`, in progress (placement, clock tree and global route
-  done; no sign-off).
-- bench, coverage and mutants: node-route-3's whole run.
+The panel `epd_panel` is **signed off**: the whole `signoff` run on
+panel-route-4's layout gives `SIGNOFF PASS` (28 checks) under the locked
+limits of `7573078` (clone of `0860695`), as it did under the earlier
+limits. The node `epd_node` is **not signed off**. Its best routed
+database, node-eco-2 (node-route-3's route through the ECO of `8af480c`),
+ends its whole run (clone of `7573078`) with 23 checks passed, LVS, DRC,
+routing, gate-level simulation, equivalence, crossings, structure, power,
+mutants and levels among them, and rtl, IR, slack and clocks open; its two
+failures were pending rows under which nothing failed any more (size and
+electrical), which are gone. Flat timing fails on that database. The
+closure layout node-route-5 (synthesis of `040511a`, placement of
+`81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`) was
+in its clock tree stage at this commit; nothing of it is signed off.
+
+RTL freeze was declared at `31d802b` (specification, RTL freeze), and the
+RTL is unchanged since. Every bench run passes at both levels, with
+coverage of 99.8% of lines and 99.2% of branches at the top (100% and 99.4%
+in the panel), and the mutant checks pass at both levels (node-eco-2 and
+panel-route-4's runs).
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +114.0 ps at SS (sign-off, extracted); top -8.5 ps on 3 endpoints in `func` (sign-off, extracted, TNS -20.3 ps); flat across the levels -8.5 ps, the same path | panel-route-4, node-route-3 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top met at SS, TT and FF (sign-off); flat -4.4 ps at FF in `func` and `shift` on one AXI4-Lite input | panel-route-4, node-route-3 |
+| Setup at SS with 5% OCV, every mode | panel +114.1 ps (sign-off, extracted); top -0.41 ps on one scan port path in `func` (sign-off, extracted); flat across the levels -56.9 ps on panel 3's enable input | panel-route-4, node-eco-2 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +4.3 ps (sign-off, SS, TT and FF); flat -38.7 ps at SS on panel 3's link | panel-route-4, node-eco-2 |
 | SLVT at most 35% of cells, each level | panel 0.2%; top 21.1% of 103,150 cells | panel-route-4, node-route-3 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
 | Channels between partitions at most 12 um | 9.984 to 10.032 um between panels in the routed top | node-route-3 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share is 1.0%); top 2.17% on VDD, 2.14% on VSS (its share is 1.5%), worst at the panels' supply pins | panel-route-4, node-route-3 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 2.61% on VDD, 2.93% on VSS (its share 1.5%), on node-route-2's grid | panel-route-4, node-eco-2 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4 |
 | Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-route-3 |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
 | Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
+| Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | panel-route-4, node-route-3 |
 
-The panel's sign-off passed lock, design, size, structure, LVS,
-placement, crossings, equivalence, grid, electrical, parasitics, slack
-(setup +114.0 ps at SS, hold +2.6 ps at FF), corners, routing (0
-violations), power (42.1 mW on the workload), coverage, rtl, bench, clocks
-(port skew 47.0 ps against 58.8), exceptions, constrained, sdc, IR, macros,
-DRC, gate-level simulation, mutants and record. Antenna rules are not
-judged, since the kit has none. The macros' views are typical only and have
-no layout, so timing through them, power and IR drop are estimates, and
-DRC and LVS read only their LEF pins.
+Sizes against the hand-off sheet's estimates: a panel synthesizes to
+38,714 cells (about 24,000 estimated), the top's own logic to 76,863 as
+`signoff` counts it (19,000 estimated; 83,196 cells with buffers and ties
+at the synthesis of `040511a`), and the node as placed and routed holds
+265,458 cells (4 x 40,577 + 103,150; 115,000 estimated). The specification
+(Sizes) gives the cause; both pass the locked `cells`.
 
-Open, in short:
+Open, in short (each in `signoff/pending` with its figure and cause):
 
-- size: the top's own logic synthesizes to 76,863 cells (buffers and ties
-  aside, as `signoff` counts them) against a limit of 57,000. The solve
-  vectors and Gram cache that the plan puts in flops, their read
-  multiplexers and the multipliers make up most of it.
-- slack: setup -8.5 ps at SS on 3 endpoints, from the cavity data row
-  through the Gram cache's read multiplexer into `u_update`, which the ECO
-  could not repair. Hold passes at every corner.
-- clocks: the port skew now passes; 18 register clock pins in the
-  combiner read 181.4 ps of slew at TT against 60.
-- electrical: 9 pins over the 320 ps slew limit at SS (12 at FF), the
-  panel 3 `core_clk` chain segment (338.8 ps) and clock-gate `SE` pins on
-  one scan-enable net of 53 loads, which `repair_design` could not buffer.
-  The ECO's split step of `8af480c` targets both. A trial of that ECO on
-  node-route-3's route read setup +1.8 ps, hold +6.9/+4.3 ps and no slew
-  miss in the flow's own report; it is neither finished nor signed off
-  (`runs/node-route-3.rst`).
-- IR: 2.17% on VDD against the top's 1.5%, drawn at the middle of the
-  panels' thin M5 supply pins. node-route-3 still has node-route-2's grid;
-  the grid of `daad360` (estimated 0.8% on VDD) is being built into
-  node-route-4.
-- rtl: 1,755 of 15,336 registers reported as different from the RTL in
-  node-route-3, because synthesis had merged RTL registers with equal next
-  states and the check found no partner for them. Since `040511a` the
-  top's synthesis keeps every register as its own flop, and the check
-  proves all 15,462 registers on the synthesized and scan-swapped netlist
-  (`runs/node-rtl-1.rst`). No layout has been built from that synthesis.
-- Flat timing across the levels (`make flat-timing`, node-route-3) reads
-  setup -8.5 ps at SS (the top's own path) and hold -4.4 ps at FF on the
-  AXI4-Lite input `axil_araddr[4]` into `u_cfg`; shift setup and SS hold
-  pass. The other own checks pass on node-route-3's final views: scan shift
-  through all 51 chains of the top (with the panels' netlists) and all 6
-  of the panel, the four-state run on RTL and netlists, and the targets
-  (top SLVT 21.1% of 103,150 cells, panel 0.2%, channels 10.0 um between
-  panels, keep-out clear, channel-store read in 3 cycles, no withdrawn
-  macro in any netlist or GDS). `make own-signoff` fails on flat timing.
+- slack: -0.41 ps at SS on `scan_in[45]` into panel 3 in node-eco-2.
+- clocks: 18 register clock pins of one combiner leaf read 181.25 ps at TT
+  against 60. The clock tree stage and the ECO now split such leaves
+  (`fca89fa`); 106 leaves were split in node-route-5's tree.
+- IR: fed at the chip's bumps on a 40 um pitch (`0860695`), 2.61% / 2.93%
+  on node-route-2's grid; the grid of `daad360` is in node-route-5 and
+  unmeasured.
+- rtl: node-route-3's synthesis merged RTL registers with equal next
+  states; the synthesis of `040511a` keeps them and the check proves all
+  15,462 registers on its linked and scan-swapped databases
+  (`runs/node-rtl-1.rst`), but no layout from it has reached sign-off.
+- Flat timing fails on node-eco-2 (-56.9 ps setup, -38.7 ps hold, both on
+  panel 3's boundary). The panels' timing views carry only the latest
+  clock-to-output path of each output, so the top's hold repair saw
+  boundary paths up to about 130 ps too slow at FF; `6726893` annotates the
+  earliest ones from the routed panel for the top's flow. On node-eco-2
+  scan shift passed through the panel's six chains; the top's chains,
+  four-state and targets are recorded for node-route-3 (all passed there).
 - The EP detector's cavity update is never taken at ordinary operating
-  points (Arithmetic chapter, R21), so detection is at present two
-  regularized Gauss-Seidel sweeps with a 16-QAM soft output.
+  points (Arithmetic chapter, Cavity update; R21). Two moments that take
+  it, the exact four-point posterior and a variance bounded by the linear
+  MMSE value, make more symbol errors than the sweeps (g8 channel,
+  NOISE_VAR 1,536, DAMPING 64: 99 and 88 of 1,536 against 64), because the
+  moment sees the first sweep's estimate. Detection is therefore two
+  regularized Gauss-Seidel sweeps with a 16-QAM soft output, and
+  `model/test_cavity_update.py` keeps the misses as expected failures.
 
 ## Layout of the repository
 
@@ -144,6 +127,8 @@ off.
 | `make ci` | the test command, run by CI: model tests, `signoff run --only lock,design,bench,coverage` on both levels, the panel through global placement, own checks and their planted faults, `signoff --early` on both levels, and the mutants of the node beside them |
 | `make place-panel`, `make final-panel` | the panel from synthesis to placement, and on to routing, fill, netlist, parasitics and GDS |
 | `make abstract-panel` | the panel's LEF and its SS, TT and FF timing views, one corner a session, from the routed panel |
+| `make min-arcs-panel` | the earliest clock-to-output of each panel output at SS and FF, one corner a session, which the top's stages annotate for hold |
+| `make bump-sources` | writes the bump feed points of the top's static IR into `signoff/epd_node.bumps.toml` from its grid |
 | `make synth-node`, `make place-node`, `make cts-node`, `make route-node`, `make final-node` | the top's stages |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the own checks (hours, outside CI) |
 | `make own-signoff`, `make check-own-scripts` | the own checks on the final views, and each on its bad inputs |
