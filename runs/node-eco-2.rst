@@ -73,7 +73,9 @@ Flat timing is worse than node-route-3's::
 
    func/ss setup: worst slack -56.9 ps, total negative slack -97.3 ps
    func/ss hold: worst slack -38.7 ps, total negative slack -68.1 ps
+   func/ff hold: worst slack -42.6 ps, total negative slack -307.1 ps
    shift/ss hold: worst slack -38.7 ps, total negative slack -68.1 ps
+   shift/ff hold: worst slack -42.6 ps, total negative slack -345.8 ps
 
 The setup miss runs from ``u_cfg/cfg_enable`` over one 85.5 fF net to the
 enable inputs of panels 2 and 3, whose first cell inside panel 3 takes 559
@@ -81,9 +83,12 @@ ps; its capture clock runs through the new buffer in panel 3's chain. The
 hold miss runs from panel 3's link transmitter into ``u_link_rx3``'s first
 slice. Both are boundary paths of panel 3; the top's own timing, read through the panel's timing views, does not see them
 (the views carry only the latest clock-to-output path, the cause that
-``6726893`` mends for the top's hold repair). Scan shift passed through all
-six chains of the panel; the top's chains, the four-state run and the
-targets had not ended when this record was written.
+``6726893`` mends for the top's hold repair). Shift setup passes (+1,008.1
+ps). The other own checks pass: scan shift through all 51 chains of the top
+and all 6 of the panel, the four-state run on RTL and netlists (no unknown
+control output in 164 samples each), and the targets (top SLVT 21.1% of
+103,324 cells, panel 0.2% of 40,590, channels, keep-out, read latency, no
+withdrawn macro).
 
 .. figure:: node-eco-2/epd_node_route.png
 

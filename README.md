@@ -49,8 +49,8 @@ panel-route-4's runs).
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
 | Setup at SS with 5% OCV, every mode | panel +114.1 ps (sign-off, extracted); top -0.41 ps on one scan port path in `func` (sign-off, extracted); flat across the levels -56.9 ps on panel 3's enable input | panel-route-4, node-eco-2 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +4.3 ps (sign-off, SS, TT and FF); flat -38.7 ps at SS on panel 3's link | panel-route-4, node-eco-2 |
-| SLVT at most 35% of cells, each level | panel 0.2%; top 21.1% of 103,150 cells | panel-route-4, node-route-3 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +4.3 ps (sign-off, SS, TT and FF); flat -38.7 ps at SS and -42.6 ps at FF on panel 3's boundary | panel-route-4, node-eco-2 |
+| SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 21.1% of 103,324 cells | panel-route-4, node-eco-2 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
 | Channels between partitions at most 12 um | 9.984 to 10.032 um between panels in the routed top | node-route-3 |
 | Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 2.61% on VDD, 2.93% on VSS (its share 1.5%), on node-route-2's grid | panel-route-4, node-eco-2 |
@@ -80,13 +80,14 @@ Open, in short (each in `signoff/pending` with its figure and cause):
   states; the synthesis of `040511a` keeps them and the check proves all
   15,462 registers on its linked and scan-swapped databases
   (`runs/node-rtl-1.rst`), but no layout from it has reached sign-off.
-- Flat timing fails on node-eco-2 (-56.9 ps setup, -38.7 ps hold, both on
-  panel 3's boundary). The panels' timing views carry only the latest
+- Flat timing fails on node-eco-2 (-56.9 ps setup, -38.7 / -42.6 ps hold
+  at SS / FF, on panel 3's boundary). The panels' timing views carry only the latest
   clock-to-output path of each output, so the top's hold repair saw
   boundary paths up to about 130 ps too slow at FF; `6726893` annotates the
-  earliest ones from the routed panel for the top's flow. On node-eco-2
-  scan shift passed through the panel's six chains; the top's chains,
-  four-state and targets are recorded for node-route-3 (all passed there).
+  earliest ones from the routed panel for the top's flow. The other own
+  checks pass on node-eco-2: scan shift through all 51 chains of the top
+  and 6 of the panel, four-state, and the targets (top SLVT 21.1% of
+  103,324 cells).
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, Cavity update; R21). Two moments that take
   it, the exact four-point posterior and a variance bounded by the linear
