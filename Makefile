@@ -23,14 +23,15 @@ RTL_NODE := $(sort $(wildcard rtl/node/*.sv))
 
 # A stage's inputs are hashed into a stamp that is rewritten only when the hash
 # changes, because the checkout is laid anew each session and its file dates
-# say nothing.
+# say nothing. The hash is written to a file named after the shell's process,
+# so that make runs side by side in CI can check the same stamp.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); yosys -V; openroad -version; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); yosys -V; openroad -version; } > $(1).$$$$; \
+	  if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 endef
 
-.PHONY: all macros synth-panel synth-node floorplan-panel place-panel ci-flow \
+.PHONY: all macros synth-panel synth-node netlist-node floorplan-panel place-panel ci-flow \
   check-scripts check-floorplan check-withdrawn early-panel early-node signoff-ci ci FORCE \
   cases model-test signoff-node-bench signoff-panel-bench mutants-node
 
@@ -68,6 +69,9 @@ $(NODE)/synth/counts.txt: $(NODE)/synth/1_synth.v $(BUILD)/synth_report.inputs
 	  sta -no_splash -exit flow/synth_report.tcl > $(NODE)/synth/counts.log 2>&1
 
 synth-node: $(NODE)/synth/1_synth.v $(NODE)/synth/counts.txt
+
+# the netlist alone, for the CI steps that read it
+netlist-node: $(NODE)/synth/1_synth.v
 
 $(NODE)/synth.inputs: FORCE | macros
 	$(call stamp,$@,$(RTL_COMMON) $(RTL_PANEL) $(RTL_NODE) flow/epd_node/config.mk flow/epd_node/canonicalize.tcl $(BUILD)/macros/macros.sha256)
@@ -196,9 +200,13 @@ signoff-panel-bench:
 mutants-node:
 	signoff run signoff/epd_node.toml --only mutants --out $(BUILD)/signoff/epd_node.mutants
 
+# steps start as soon as the steps they name have passed; the macro list is
+# written first, since every make below reads it
 ci:
-	scripts/ci_steps.sh mutants-node:background model-test signoff-node-bench signoff-panel-bench ci-flow \
-	  check-floorplan check-scripts check-withdrawn early-panel early-node
+	$(MAKE) --no-print-directory macros
+	scripts/ci_steps.sh mutants-node: model-test: signoff-node-bench: signoff-panel-bench: ci-flow: netlist-node: \
+	  check-floorplan:ci-flow check-scripts:ci-flow early-panel:ci-flow early-node:netlist-node \
+	  check-withdrawn:ci-flow,netlist-node
 
 # The whole sign-off: both levels to GDS with the panel's views taken from
 # its routed database, the sign-off command on each level, then the own
