@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Figures are copied from the run's own
 reports under ``build/`` and the lines quoted in each record. Timing is at
 the SS corner with 5% OCV and the clock uncertainty, before the clock tree
-(ideal clocks), unless a row says otherwise.
+(ideal clocks), unless a row says otherwise. Trials of the CI run's time
+have none of these figures and are recorded apart (:doc:`ci-time-1`).
 
 .. list-table::
    :header-rows: 1
