@@ -70,9 +70,10 @@ allows.
      - 2,563 (42 min 43 s)
      - 5,089
 
-On two cores CI is bound by CPU time (84.8 CPU minutes), so the new order
-gains only 2 minutes there. The mutants take 53% of it. Measured alone on
-the same two cores, the chains read:
+A second trial of the same schedule took 44 min 4 s and 87.2 CPU minutes. On
+two cores CI is bound by CPU time, so the new order gains nothing there
+beyond the spread between trials. The mutants take 53% of the CPU time.
+Measured alone on the same two cores, the chains read:
 
 .. code-block:: text
 
@@ -144,18 +145,18 @@ of ``signoff-node-bench``):
      - 29.25
 
 The sign-off command's figure ``rtl_simulation_s`` read 36.0 s (top) and
-37.1 s (panel) in the run before and 32.9 s and 35.1 s after, with the other
-steps beside it. Every run's length is set by the sequence of its test and by
-the slot, 672 subcarrier-symbols a group, and not by the size of the
-vectors. Each case is already the smallest that its run allows: one group a
-slot, two slots where the run changes slot, and eight groups in ``g8``.
-``full8`` takes 52% of the time, and it must run a whole slot of 8 groups to
-give the slot time (369,965 cycles against 425,000) and the interval over a
-whole slot. The other runs together take 13.9 s, so that shortening them
-would need changes to the test sequences of the testbench that both levels
-share, for at most a few seconds. The vectors and the testbench were left as
-they were, and the panel's bench with them, since it is not where the time
-goes.
+37.1 s (panel) in the run before, and 32.9 s and 35.1 s, then 29.9 s and
+33.6 s, in the two trials after, with the other steps beside it. Every run's
+length is set by the sequence of its test and by the slot, 672
+subcarrier-symbols a group, and not by the size of the vectors. Each case is
+already the smallest that its run allows: one group a slot, two slots where
+the run changes slot, and eight groups in ``g8``. ``full8`` takes 52% of the
+time, and it must run a whole slot of 8 groups to give the slot time
+(369,965 cycles against 425,000) and the interval over a whole slot. The
+other runs together take 13.9 s, so that shortening them would need changes
+to the test sequences of the testbench that both levels share, for at most a
+few seconds. The vectors and the testbench were left as they were, and the
+panel's bench with them, since it is not where the time goes.
 
 Not checked
 -----------
