@@ -310,3 +310,13 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 (router and sign-off)
      - 15,153.7 um2 of cells
      - :doc:`node-eco-2`
+   * - node-route-5
+     - ``epd_node``
+     - synthesis of ``040511a``, placement by seeds, clock tree, global route (in progress)
+     - +0.7 after the tree
+     - 0 after the tree
+     - +3.6 at SS, -30.3 at FF after the tree
+     - 0 (9 extra iterations)
+     - not routed
+     - 12,678.2 um2 of cells (82,652 cells) after placement
+     - :doc:`node-route-5`
