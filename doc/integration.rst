@@ -403,9 +403,13 @@ Power
 
 The node's supply pins are its M9 straps, 1.6 um wide, one VDD and one VSS
 strap every 10 um, 64 for each rail. The node expects the chip to feed each
-rail at M9 points on a 40 um pitch. The sign-off IR run feeds each rail over
-all 64 of its M9 straps, so the drop along M9 between the chip's feed
-points, and the drop of the chip grid, come on top of the figures below.
+rail from bumps on a 40 um pitch, the VSS array offset from the VDD array by
+20 um in both directions (80 VDD and 64 VSS bumps over the die). Since
+``0860695`` the sign-off IR run feeds the rails at those bumps, each taken as
+three points 6 um apart along the M9 strap under its pad
+(``signoff/epd_node.bumps.toml``, written by ``make bump-sources``). The drop
+of the chip grid and of the bumps themselves comes on top of the figures
+below. Figures of runs before ``0860695`` were fed over every M9 strap.
 
 The two levels' drops add, so the 2.5% limit on each rail is shared out as
 1.0% in each panel and 1.5% in the top.
@@ -423,19 +427,25 @@ The two levels' drops add, so the 2.5% limit on each rail is shared out as
      - 0.49%
      - 1.0%
      - panel-route-4
-   * - ``epd_node`` own
+   * - ``epd_node`` own, fed at the bumps
+     - 2.61% (18.3 mV)
+     - 2.93% (20.5 mV)
+     - 1.5%
+     - node-eco-2
+   * - ``epd_node`` own, fed over every M9 strap
      - 2.17% (15.2 mV)
      - 2.14% (15.0 mV)
      - 1.5%
-     - node-route-3
+     - node-eco-2
 
-The top misses its share, and the two levels together reach 2.69% on VDD.
-The worst points are the panels' supply pins, where the drop is drawn at each
-pin's middle. The grid over the panels in the flow now (an M6 pair across
-the middle of the panels' supply pins and an M7 pair over every pin column)
-is estimated by hand at 0.8% on VDD and 0.9% on VSS (``daad360``).
-node-route-4 builds it
-and has not reached sign-off, so that figure is not measured. The power of
+The top misses its share, and with the bump feed the two levels together
+reach 3.13% on VDD and 3.42% on VSS. The worst points are the panels'
+supply pins, where the drop is drawn at each pin's middle. node-eco-2 has
+node-route-2's grid. The grid over the panels in the flow now (an M6 pair
+across the middle of the panels' supply pins and an M7 pair over every pin
+column, ``daad360``) was estimated by hand at 0.8% on VDD and 0.9% on VSS
+with every strap fed; node-route-5 builds it and has not been routed, so no
+figure of it is measured. The power of
 the whole node on the workload is 227.4 mW (node-route-3), and that of one
 panel 42.1 mW (panel-route-4), both at TT.
 

@@ -612,8 +612,11 @@ M5 pins, and a mesh on M8 and M9. Over each panel an M6 pair straddles the
 middle of the panel's supply pins and an M7 pair stands over every pin
 column, because static IR analysis draws each pin's current at its middle.
 The top's supply pins are its M9 straps, a VDD and a VSS strap every 10 um.
-The chip is expected to feed each rail at M9 points on a 40 um pitch, while
-the sign-off IR run feeds each rail over all its M9 straps.
+The chip feeds each rail from bumps on a 40 um pitch, the VSS array offset
+by half a pitch in both directions, and the sign-off IR run feeds the rails
+at those bumps, three points a bump along the M9 strap under its pad,
+because M9's sheet resistance makes a single point overstate the drop at
+the pad.
 
 The two levels' drops add, so the 2.5% limit on each rail is shared out as
 1.0% in the panel and 1.5% in the top. The top takes the larger share
