@@ -210,8 +210,8 @@ ci:
 	  check-withdrawn:ci-flow,netlist-node
 
 # The whole sign-off: both levels to GDS with the panel's views taken from
-# its routed database, the sign-off command on each level, then the own
-# checks. It takes hours and runs outside CI.
+# its routed database, the sign-off command on each level, the hand-off
+# views, then the own checks. It takes hours and runs outside CI.
 .PHONY: signoff signoff-panel signoff-node views-final
 
 views-final: final-panel
@@ -221,7 +221,7 @@ signoff:
 	$(MAKE) --no-print-directory final-panel
 	$(MAKE) --no-print-directory views-final
 	$(MAKE) --no-print-directory final-node
-	scripts/ci_steps.sh signoff-panel signoff-node own-signoff check-own-scripts
+	scripts/ci_steps.sh signoff-panel signoff-node views own-signoff check-own-scripts
 
 signoff-panel:
 	signoff run signoff/epd_panel.toml --out $(BUILD)/signoff/epd_panel
@@ -234,3 +234,4 @@ FORCE:
 -include flow/node.mk
 -include flow/panel.mk
 -include flow/own_checks.mk
+-include flow/views.mk
