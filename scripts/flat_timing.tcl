@@ -343,6 +343,22 @@ foreach {from to} {fh_clk core_clk core_clk fh_clk} {
   puts "$run: [llength $ends] crossings from $from to $to, each bounded by set_max_delay"
 }
 
+# each port's worst slack, for the comparison with the top's timing model,
+# which takes only the scan ports from shift
+source scripts/port_slack.tcl
+set port_checks {min}
+if {$corner eq "ss"} {
+  set port_checks {max min}
+}
+set table_ports [concat [all_inputs -no_clocks] [all_outputs]]
+if {$mode eq "shift"} {
+  set table_ports [get_ports {scan_in* scan_out*}]
+}
+timed "port slacks" {
+  write_port_slacks $report_dir/${mode}_${corner}_ports.txt $table_ports $port_checks
+}
+puts "$run: port slacks written after [expr {[clock seconds] - $started}] s"
+
 # slack
 set report $report_dir/${mode}_$corner.rpt
 file delete $report
