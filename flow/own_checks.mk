@@ -22,7 +22,7 @@ FLAT_RUNS := $(addprefix flat-timing-,func-ss shift-ss func-ff shift-ff)
 .PHONY: own-signoff flat-timing $(FLAT_RUNS) scan-shift four-state check-targets check-own-scripts
 
 own-signoff:
-	scripts/ci_steps.sh flat-timing scan-shift four-state check-targets
+	scripts/ci_steps.sh flat-timing check-views scan-shift four-state check-targets
 
 # flat timing of the top and its four panels, one corner and mode a session,
 # each run going ahead when another fails
@@ -78,4 +78,5 @@ check-own-scripts: | macros
 	  PANEL_NETLIST=$(FINAL_PANEL_NETLIST) NODE_NETLIST=$(FINAL_NODE_NETLIST) \
 	  PANEL_SPEF=$(FINAL_PANEL_SPEF_ss) NODE_SPEF=$(FINAL_NODE_SPEF_ss) \
 	  PANEL_DB=$(FINAL_PANEL_DB) NODE_DB=$(FINAL_NODE_DB) \
+	  NODE_VIEWS=$(BUILD)/views/epd_node FLAT_TIMING=$(OWN)/flat_timing \
 	  scripts/bad_inputs.sh

@@ -96,3 +96,19 @@ $(HANDOFF)/epd_node/epd_node_%.lib $(HANDOFF)/epd_node/epd_node_%_arrival.txt: $
 	@mkdir -p $(HANDOFF)/logs
 	CORNER=$* $(VIEWS_OPENROAD) flow/views/node_timing.tcl 2>&1 | tee $(HANDOFF)/logs/epd_node_$*_lib.log
 
+# The top's timing models as an integrator links them, against the flat run
+# of the same corner and mode, whose port tables make flat-timing writes.
+VIEW_CHECKS := $(addprefix check-views-,func-ss func-ff shift-ss shift-ff)
+
+.PHONY: check-views $(VIEW_CHECKS)
+
+check-views:
+	$(MAKE) --no-print-directory -k $(VIEW_CHECKS)
+
+$(VIEW_CHECKS): check-views-%: $(foreach corner,ss ff,$(HANDOFF)/epd_node/epd_node_$(corner).lib \
+  $(HANDOFF)/epd_node/epd_node_$(corner)_arrival.txt)
+	@mkdir -p $(OWN)/views
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_PORTS=$(OWN)/flat_timing/$(subst -,_,$*)_ports.txt \
+	  REPORT_DIR=$(OWN)/views $(OWN_STA) scripts/check_views.tcl > $(OWN)/views/$*.log 2>&1 \
+	  || { grep '^FAIL' $(OWN)/views/$*.log | tail -n 20; exit 1; }
+	@grep -E '^(func|shift)/[a-z]+ [a-z]+:|^check_views' $(OWN)/views/$*.log
