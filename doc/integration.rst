@@ -605,24 +605,239 @@ on).
 Hand-off views
 --------------
 
+``make views`` writes the views that chip integration takes into
+``build/views/epd_panel`` and ``build/views/epd_node``, from the final
+database of each level. Nothing in that folder is committed. Each view is
+stamped by the content of its script and inputs, as the flow's stages are,
+so a second run rebuilds only the views whose inputs changed and never runs
+a stage of the flow again. The target ends by reading every GDS and netlist
+of the folder for ``fakeram_256x128`` and fails if one holds it.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file (``LEVEL`` is ``epd_panel`` or ``epd_node``)
      - content
-   * - GDS
-     - layout of ``epd_node`` and of ``epd_panel``
-   * - LEF
-     - abstract of each level, with pins and supply pins
-   * - Liberty
-     - timing model of each level at SS and FF
-   * - netlist
-     - Verilog of each level, with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from each routed level
-   * - SDC
-     - constraints of each level in ``func`` and ``shift``
+     - written by
+   * - ``LEVEL.gds``
+     - layout, the top with the panels' layout in it
+     - the flow (``final.gds``)
+   * - ``LEVEL.lef``
+     - abstract with signal pins, supply pins and obstructions
+     - ``make abstract-panel`` for the panel, ``flow/views/node_abstract.tcl``
+       for the top
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of each corner
+     - ``make abstract-panel`` for the panel, ``flow/views/node_timing.tcl``
+       for the top
+   * - ``epd_node_ss_arrival.txt``, ``epd_node_tt_arrival.txt``,
+       ``epd_node_ff_arrival.txt``
+     - the clock arrivals that the top's port budgets count from
+     - the session of the top's timing model
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - netlist without and with supply pins
+     - the flow (``final.v``), ``flow/views/netlist.tcl``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the routed level
+     - the flow (``final.spef``)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as signed off
+     - ``flow/views/constraints.tcl``
 
-The Makefile builds every view from the checkout and the installed tools.
-The panel's abstract and timing model are also the views that the top
-reads. No view contains ``fakeram_256x128``.
+The SRAM macros have no layout in the kit, so their cells are empty in both
+GDS files. Both netlists leave out the fillers and tap cells, and the one
+with supply pins connects ``VDD`` and ``VSS`` on every other cell, the
+panels included.
+
+Abstracts
+~~~~~~~~~
+
+The panel's abstract has its signal pins and its ``VDD`` and ``VSS`` pins
+on M5, and an obstruction over the occupied area of every layer up to M5.
+The top's abstract has its 781 signal pins on M5 and its supply pins as the
+64 ``VDD`` and 64 ``VSS`` straps on M9, with an obstruction over the core
+on every layer from M1 to M9. On M1 to M4 the obstruction leaves the
+keep-out open (x 611.088 to 641.088 um, y 0 to 30 um), whose box the script
+reads from the database's routing obstructions. The kit's technology LEF
+defines no overlap layer, so the abstract cannot free the corner for
+placement, and the chip floorplan must let the process monitor overlap the
+node's outline there.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in a
+session of its own corner, from the extracted routes with propagated
+clocks. With several corners loaded, the fast model would take the slow
+corner's clock-to-output and hide hold misses at the chip. The constraints
+are read in the flow's own mode, in which ``scan_en`` is free and
+``test_mode`` is 0, so one model holds the functional and the shift arcs.
+They are read without ``set_driving_cell``, because the writer would count
+the clock port's driver into every arc, and the chip brings its own
+drivers. The top's model times each panel by the panel's model of the same
+corner.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - arc
+     - content
+   * - setup and hold of each input
+     - against the clock of its registers, one value for a rising and one
+       for a falling input
+   * - clock to output
+     - the latest arrival at each output, as a table over the output load
+       from 1.44 to 92.16 fF
+   * - clock insertion
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
+       pin, the earliest and latest arrival at the level's sinks
+   * - resets
+     - a setup arc against their clock, in place of the ``set_max_delay``
+       bound
+   * - pins
+     - the capacitance of each port's net, and ``VDD`` and ``VSS`` as
+       input pins without timing
+
+The models carry nothing inside a level. Register-to-register paths, the
+clock gates' enable checks, the crossings between ``fh_clk`` and
+``core_clk`` with their bounds, and minimum pulse width are judged by each
+level's own sign-off. The models hold no arc of ``test_mode`` at 1, no slew
+or load limit, no power and no crosstalk, which neither the flow nor the
+sign-off computes.
+
+Two properties of the writer make the models optimistic at the ports. It
+sets the constraints' derates aside, so every arc is a nominal delay
+without the 5% on-chip variation or the 10% on the SRAMs' typical-only
+views. It also keeps one clock-to-output arc for each output, the latest,
+which serves hold as well. The panel's models are written the same way, so
+the top's own sign-off, which times the panels by them, shares the first
+gap at the panels' edges, and only flat timing covers it. Chip timing
+across the node's ports should take the node flat, from its netlists and
+SPEF, or add the optimism measured below as margin.
+
+The top's port budgets count from the clock arrival at a register near the
+mean arrival of its clock (section Port budgets). A timing model cannot
+carry that register, so the session of each model writes an arrival file
+beside it. For ``core_clk`` and ``cfg_clk`` it names the register that the
+top's constraints choose at that corner, with its early and late arrival.
+For ``fh_clk`` it gives the arrival at each panel's clock pin, from which
+the top times that panel's sample ports. Setup counts from the late
+arrival and hold from the early one, as with a ``-reference_pin``.
+
+.. list-table:: Clock arrivals of the top's budgets, early and late, in ps (node-route-3)
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``fh_clk`` at the panels' pins
+   * - SS
+     - 559.2, 637.0
+     - 596.6, 673.1
+     - 131.6 to 144.9, 147.4 to 162.7
+   * - TT
+     - 431.6, 491.4
+     - 443.1, 499.3
+     - 100.2 to 114.2, 112.3 to 128.3
+   * - FF
+     - 357.4, 408.6
+     - 352.1, 395.8
+     - 81.6 to 96.1, 91.5 to 108.0
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of each mode are OpenSTA's ``write_sdc`` of
+``constraints/LEVEL.sdc``, read after the parasitics with the three corners
+loaded, so that each budget names as its ``-reference_pin`` the register
+nearest the mean arrival at every corner. The sign-off reads the same
+constraints one corner at a time and may choose another register at a
+corner (at SS alone the top chooses a different ``core_clk`` register),
+which moves a port's slack by the difference of the two arrivals.
+
+The three SPEF files of a level are copies of one extraction. The platform
+has a single set of extraction rules (``rcx_patterns.rules``, with no
+corner in it), and the finish stage of each level extracts once, so wire
+resistance and capacitance are the same at SS, TT and FF. This holds for
+every figure of the project that rests on extracted parasitics.
+
+Integrator's check
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` links the top's SS and FF models into a wrapper with
+the node's ports, as an integrator would, and compares every port with the
+flat run of the same mode and corner. The wrapper takes the clocks, the
+on-chip variation, the drive and the load from ``constraints/epd_node.sdc``
+and counts the budgets of the section Port budgets from the arrival files.
+Its clocks are propagated, because OpenSTA takes a model's clock insertion
+off its arcs under an ideal clock. ``make flat-timing`` writes the worst
+slack of each port of the flat run, and both slacks are taken back to the
+clock edge at the node's clock port before they are compared, so that the
+runs' different reference registers drop out. The check fails where a port
+is timed in one run and not in the other, and where the model is more than
+5 ps more optimistic than the flat run. In ``func`` every port is compared
+except the resets, ``test_mode``, ``scan_en`` and ``scan_in``. In
+``shift`` the scan inputs and outputs are compared. The resets are bounded
+by ``set_max_delay``, which a model keeps only as a setup arc, and
+``scan_en`` is timed into every scan flop in the model but only into the
+clock gates in flat ``shift``. ``make own-signoff`` runs the check after
+flat timing. Its bad inputs (``tests/cases/views``) are the slow model
+relabelled as the fast one, as a session with both corners loaded would
+write it, and a model that has lost the arcs of ``chan0_tvalid``. They fail
+with 554.0 ps of optimism at FF hold and with a port that has no arc.
+
+On node-route-3's final views, with panel-route-4's panel, the check fails
+by the two properties of the writer above. Every port meets its budget in
+the wrapper, and every port that flat timing times has an arc in the model.
+Inputs are more optimistic in the model by about 5% of their path and
+clock latency, the on-chip variation that the writer set aside. At SS setup
+the model is 4.4 to 14.0 ps optimistic at the outputs whose path stays in
+the top and 23.9 to 59.2 ps at those that come from a panel. At hold an
+output is optimistic by the spread between its earliest and latest path,
+which reaches 235.3 ps where the reset gating of a ready or valid output
+starts the latest path at a synchroniser flop.
+
+.. list-table:: Optimism of the top's timing model against flat timing, in ps (node-route-3)
+   :header-rows: 1
+
+   * - mode and corner
+     - ports
+     - inputs
+     - outputs
+     - worst slack in the model, flat
+   * - ``func`` SS setup
+     - 690
+     - -4.9 to 66.1 (``axil_awvalid``)
+     - 4.4 to 59.2 (``scan_out[42]``)
+     - 0.7, 18.8 (``scan_out[4]``)
+   * - ``func`` SS hold
+     - 690
+     - 36.2 to 86.6 (``chan2_tvalid``)
+     - -32.8 to 235.3 (``axil_awready``)
+     - 56.5, 26.4 (``chan1_tuser[0]``)
+   * - ``func`` FF hold
+     - 690
+     - 15.3 to 41.9 (``chan2_tvalid``)
+     - -10.3 to 142.5 (``axil_awready``)
+     - 20.6, 7.1 (``chan0_tuser[3]``)
+   * - ``shift`` SS setup
+     - 102
+     - -4.8 to 79.6 (``scan_in[35]``)
+     - 4.4 to 59.2 (``scan_out[42]``)
+     - 4342.7, 4278.7
+   * - ``shift`` SS hold
+     - 102
+     - 12.9 to 103.0 (``scan_in[40]``)
+     - -32.8 to 20.0 (``scan_out[1]``)
+     - 64.9, 38.1 (``scan_in[23]``)
+   * - ``shift`` FF hold
+     - 102
+     - 1.6 to 55.1 (``scan_in[40]``)
+     - -10.3 to 17.6 (``scan_out[1]``)
+     - 23.6, 8.2
+
+In the flat run's tables the worst path of every port starts or ends at a
+flop, never at an SRAM, so these figures rest on the kit's cell libraries
+and not on the SRAMs' typical-only models. They rest on one extraction for all corners, as
+above. The TT models were built but are not compared, since flat timing
+runs at SS and FF only.

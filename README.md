@@ -88,6 +88,12 @@ Open, in short (each in `signoff/pending` with its figure and cause):
   checks pass on node-eco-2: scan shift through all 51 chains of the top
   and 6 of the panel, four-state, and the targets (top SLVT 21.1% of
   103,324 cells).
+- Hand-off views: `make views` builds every view from node-route-3's and
+  panel-route-4's final databases. `make check-views` fails, because
+  OpenSTA's `write_timing_model` sets the derates aside and keeps one
+  clock-to-output arc an output: against flat timing the top's models are
+  up to 86.6 ps optimistic at inputs and 235.3 ps at outputs' hold
+  (Integration notes, Hand-off views).
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic chapter, Cavity update; R21). Two moments that take
   it, the exact four-point posterior and a variance bounded by the linear
@@ -133,6 +139,7 @@ off.
 | `make synth-node`, `make place-node`, `make cts-node`, `make route-node`, `make final-node` | the top's stages |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the own checks (hours, outside CI) |
 | `make own-signoff`, `make check-own-scripts` | the own checks on the final views, and each on its bad inputs |
+| `make views`, `make check-views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty, netlists, SPEF, SDC) from the final databases, and the top's timing models in a wrapper against flat timing |
 | `make cases` | writes the test vectors again from the model |
 | `python3 -m pytest -q model` | the model's self-tests |
 
