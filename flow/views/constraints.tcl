@@ -48,5 +48,6 @@ if {[regexp -line {^\[WARNING STA-\d+\].*$} $report warning]} {
   error "constraints/$level.sdc: $warning"
 }
 
-write_sdc -no_timestamp $out_dir/${level}_$mode.sdc
+write_sdc -no_timestamp $out_dir/${level}_$mode.sdc.tmp
+file rename -force $out_dir/${level}_$mode.sdc.tmp $out_dir/${level}_$mode.sdc
 puts "wrote $out_dir/${level}_$mode.sdc"
