@@ -630,6 +630,10 @@ of the folder for ``fakeram_256x128`` and fails if one holds it.
      - timing model of each corner
      - ``make abstract-panel`` for the panel, ``flow/views/node_timing.tcl``
        for the top
+   * - ``epd_panel_ss_min_arcs.tcl``, ``epd_panel_ff_min_arcs.tcl``
+     - earliest arrival at each panel output, which the top annotates as the
+       min delay of the panel model's arcs
+     - ``make min-arcs-panel``
    * - ``epd_node_ss_arrival.txt``, ``epd_node_tt_arrival.txt``,
        ``epd_node_ff_arrival.txt``
      - the clock arrivals that the top's port budgets count from
@@ -709,11 +713,14 @@ Two properties of the writer make the models optimistic at the ports. It
 sets the constraints' derates aside, so every arc is a nominal delay
 without the 5% on-chip variation or the 10% on the SRAMs' typical-only
 views. It also keeps one clock-to-output arc for each output, the latest,
-which serves hold as well. The panel's models are written the same way, so
-the top's own sign-off, which times the panels by them, shares the first
-gap at the panels' edges, and only flat timing covers it. Chip timing
-across the node's ports should take the node flat, from its netlists and
-SPEF, or add the optimism measured below as margin.
+which serves hold as well. The panel's models are written the same way.
+For them the flow writes each output's earliest arrival beside the model,
+which the top annotates as the arc's min delay, but the missing derates
+remain, so the top's own sign-off, which times the panels by these models,
+shares that gap at the panels' edges, and only flat timing covers it. The
+top's model has no file of earliest arrivals yet. Chip timing across the
+node's ports should take the node flat, from its netlists and SPEF, or add
+the optimism measured below as margin.
 
 The top's port budgets count from the clock arrival at a register near the
 mean arrival of its clock (section Port budgets). A timing model cannot

@@ -13,6 +13,8 @@ $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDO
   $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 endef
 
+PANEL_MIN_ARCS := $(foreach corner,ss ff,$(HANDOFF)/epd_panel/epd_panel_$(corner)_min_arcs.tcl)
+
 define copy
 	@mkdir -p $(dir $@)
 	cp $< $@.tmp
@@ -21,7 +23,7 @@ endef
 
 .PHONY: views
 
-views: $(call level_views,epd_panel) $(call level_views,epd_node)
+views: $(call level_views,epd_panel) $(PANEL_MIN_ARCS) $(call level_views,epd_node)
 	python3 scripts/check_withdrawn.py $(filter %.gds %.v,$^)
 
 # layout, netlist and parasitics as the flow wrote them; ASAP7 has one set of
@@ -44,11 +46,15 @@ $(HANDOFF)/epd_panel/epd_panel_%.spef: $(PANEL)/final.spef
 $(HANDOFF)/epd_node/epd_node_%.spef: $(NODE)/final.spef
 	$(copy)
 
-# the panel's abstract and timing models, which the top reads too
+# the panel's abstract and timing models, and the earliest output arcs that
+# the top annotates on them
 $(HANDOFF)/epd_panel/epd_panel.lef: $(VIEWS)/epd_panel.lef
 	$(copy)
 
 $(HANDOFF)/epd_panel/epd_panel_%.lib: $(VIEWS)/epd_panel_%.lib
+	$(copy)
+
+$(HANDOFF)/epd_panel/epd_panel_%_min_arcs.tcl: $(VIEWS)/epd_panel_%_min_arcs.tcl
 	$(copy)
 
 # netlists with supply pins
