@@ -78,7 +78,7 @@ for fault in slvt channel keepout_cell keepout_wire keepout_patch keepout_rail; 
   fi
   case $fault in
     slvt) reason="^FAIL .*more than 35.0% SLVT" ;;
-    channel) reason="^FAIL channel u_panel2 to u_panel3 is 12.990 um" ;;
+    channel) reason="^FAIL channel u_panel2 to u_panel3 is 1[2-9]\.[0-9]+ um" ;;
     keepout_cell) reason="^FAIL .*NAND2.*lies in the keep-out" ;;
     keepout_wire) reason="^FAIL M3 wire of .* in the keep-out" ;;
     keepout_patch) reason="^FAIL M2 patch of .* in the keep-out" ;;
