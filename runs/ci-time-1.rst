@@ -158,11 +158,19 @@ to the test sequences of the testbench that both levels share, for at most a
 few seconds. The vectors and the testbench were left as they were, and the
 panel's bench with them, since it is not where the time goes.
 
+Four cores
+----------
+
+A clean-clone trial of ``ed3f29e`` with an empty HOME, pinned to four cores
+(``taskset -c 4-7``) while other runs used the rest of the machine, took 21
+min 53 s (82 CPU-min), 11 steps passed, 0 failed; the node's mutants took
+1,304 s of it and the panel's flow 1,160 s. That is near the 20-minute aim;
+the CI host's core count is not known.
+
 Not checked
 -----------
 
-The run was not timed on the CI host, and no run used more than two cores.
-``make synth-node`` stops in an empty environment, because
-``flow/synth_report.tcl`` reads ``FLOW_HOME`` from the environment and the
-Makefile does not export it. CI builds the netlist alone with
-``make netlist-node``.
+The run was not timed on the CI host. ``make synth-node`` stopped in an
+empty environment, because ``flow/synth_report.tcl`` reads ``FLOW_HOME``
+from the environment and the Makefile did not export it; it is exported
+since ``836402f``, and CI builds the netlist alone with ``make netlist-node``.
