@@ -312,10 +312,10 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`node-eco-2`
    * - node-route-5
      - ``epd_node``
-     - synthesis of ``040511a``, placement by seeds, clock tree, global route (in progress)
-     - +0.7 after the tree
-     - 0 after the tree
-     - +3.6 at SS, -30.3 at FF after the tree
+     - synthesis of ``040511a``, placement by seeds, clock tree, global route with repair (in progress)
+     - -20.8 on the flow's free ``scan_en`` only, register paths met (global routes)
+     - -20.8 (global routes)
+     - +28.4 at SS, +10.1 at FF (global routes)
      - 0 (9 extra iterations)
      - not routed
      - 12,678.2 um2 of cells (82,652 cells) after placement

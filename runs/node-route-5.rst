@@ -30,6 +30,12 @@ Stages so far
    * - global route
      - 0 overflow after 9 extra iterations in 4 min 24 s, 955,208 um, M7
        demand 1.02%
+   * - repair on the global routes
+     - before: setup -331.7 ps at ``u_panel0/scan_en`` (the flow's free
+       scan enable at the full clock rate), hold -13.3 / -41.3 ps; after
+       repair, antennas and the incremental routes: setup -20.8 ps on that
+       one endpoint and every register path met, hold +28.4 / +10.1 ps at
+       SS / FF
 
 The tree stage's own lines::
 
@@ -48,7 +54,7 @@ changes, setup after the tree rose from -16.5 to +0.7 ps.
 What is still to come
 ---------------------
 
-Repair on the global routes, mend, detailed route, the ECO on the extracted
+Mend and repair on the mended routes (running at this record), detailed route, the ECO on the extracted
 routes, finish, GDS, the whole sign-off run, flat timing and the other own
 checks. Nothing of node-route-5 is signed off, and the IR drop of the new
 grid is still unmeasured (it needs extracted detailed routes).
