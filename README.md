@@ -37,8 +37,11 @@ mutants and levels among them, and rtl, IR, slack and clocks open; its two
 failures were pending rows under which nothing failed any more (size and
 electrical), which are gone. Flat timing fails on that database. The
 closure layout node-route-5 (synthesis of `040511a`, placement of
-`81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`) was
-in its clock tree stage at this commit; nothing of it is signed off.
+`81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`) had
+passed global routing at this commit (0 overflow after 9 extra iterations
+in 4 min 24 s; every register path met on the global routes, hold +28.4 /
++10.1 ps at SS / FF) and was in its mend stage; it is not routed in detail
+and nothing of it is signed off (`runs/node-route-5.rst`).
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze), and the
 RTL is unchanged since. Every bench run passes at both levels, with
