@@ -51,10 +51,17 @@ changes, setup after the tree rose from -16.5 to +0.7 ps.
 
    node-route-5 after placement.
 
+The mend stage added 195 tie cells beside their loads and cut no hold
+chain cell. Repair on the mended routes then ended at setup -53.7 ps at SS
+(TNS -1,228.3 ps) and hold +28.4 / +9.7 ps at SS / FF; the worst path runs
+from the core reset synchroniser (``u_reset/u_core_sync/retime2_n``) to
+``u_link_rx3``'s first slice under panel 3, across the strip. Detailed
+routing had started on eight threads when this record was written.
+
 What is still to come
 ---------------------
 
-Mend and repair on the mended routes (running at this record), detailed route, the ECO on the extracted
+Detailed route (running at this record), the reset path to panel 3's link slice, the ECO on the extracted
 routes, finish, GDS, the whole sign-off run, flat timing and the other own
 checks. Nothing of node-route-5 is signed off, and the IR drop of the new
 grid is still unmeasured (it needs extracted detailed routes).
