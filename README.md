@@ -40,8 +40,9 @@ closure layout node-route-5 (synthesis of `040511a`, placement of
 `81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`) had
 passed global routing at this commit (0 overflow after 9 extra iterations
 in 4 min 24 s; every register path met on the global routes, hold +28.4 /
-+10.1 ps at SS / FF) and was in its mend stage; it is not routed in detail
-and nothing of it is signed off (`runs/node-route-5.rst`).
++10.1 ps at SS / FF); after mend and repair it read setup -53.7 ps on the
+core reset's path to panel 3's link slice and was in detailed routing. It
+is not routed yet and nothing of it is signed off (`runs/node-route-5.rst`).
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze), and the
 RTL is unchanged since. Every bench run passes at both levels, with
