@@ -93,9 +93,10 @@ The slot uses 390,400 of its 425,000 cycles at the rate of the hand-off
 sheet, a margin of 34,600 cycles (8.1%). The MF and the EP core each need
 only 64 of the 72 cycles a subcarrier-symbol. With samples always waiting,
 the testbench measures one subcarrier-symbol every 68 cycles (``workload``)
-and a full slot of 8 groups in 369,965 cycles (``full8``), in the bench
-runs of node-route-3's whole sign-off run. Samples arrive at the fronthaul
-rate, so in operation the data phase follows their arrival.
+and a full slot of 8 groups in 369,965 cycles (``full8``). These are the
+bench figures recorded by the whole sign-off runs of panel-route-4 and
+node-eco-2. Samples arrive at the fronthaul rate, so in operation the data
+phase follows their arrival.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +174,7 @@ Panel partition
      - macros
    * - ``panel_ingest``
      - sample buffer from ``fh_clk`` to ``core_clk``, Gray pointers, flush
-       on a reset of ``fh_clk``
+       on a reset of ``fh_clk``, emptied during a reset of ``core_clk``
      - 1 x ``fakeregfile_64x64``
    * - ``panel_chan_rx``
      - register stage on ``chan_*``
@@ -336,8 +337,9 @@ Clocks
      - 35 / 10
 
 ``cfg_clk`` is timed synchronously with ``core_clk``, and its tree is
-balanced to the ``core_clk`` insertion delay at the crossings. A pulse from
-``core_clk`` to ``cfg_clk`` is carried as a toggle. ``fh_clk`` meets
+balanced to the ``core_clk`` insertion delay at the crossings. Events
+counted on ``core_clk`` reach ``cfg_clk`` as running counts, and
+``node_cfg`` adds the difference at each of its edges. ``fh_clk`` meets
 ``core_clk`` only in ``panel_ingest``, through Gray pointers and the flush
 handshake in two-stage synchronisers. These crossings are bounded with
 ``set_max_delay -ignore_clock_latency`` and excluded from hold. There are no
@@ -377,22 +379,23 @@ Each level builds BUF trees (BUFx4 to BUFx12) with a BUFx12 at each clock
 pin. In the panel, the flops of a gated tree that lie across a macro from
 their leaf hang on a BUFx12 at their centroid, fed by a BUFx8 beside the
 leaf's parent buffer, so that they sit at the depth of the other leaves and
-the feed net is routed as a clock (panel-route-4). The SRAM clock pins are taken off the nets before the tree is built and
-hung on the register tree afterwards, because their timing views carry no
-insertion delay and the tree builder would otherwise clock them well ahead
-of the flops that face them.
+the feed net is routed as a clock (panel-route-4). The SRAM clock pins are
+taken off the nets before the tree is built and hung on the register tree
+afterwards, because their timing views carry no insertion delay and the
+tree builder would otherwise clock them well ahead of the flops that face
+them.
 
-At the top, ``core_clk`` reaches its registers through an H-tree of
-BUFx16f buffers across the south strip. The strip is cut into 32 columns of
-equal width (about 20 um), and every branch of one level has the same length
-and the same repeaters (one every 60 um at most), so the trunk is balanced by
+At the top, ``core_clk`` reaches its registers through an H-tree of BUFx16f
+buffers across the south strip. The strip is cut into 32 columns of equal
+width (about 20 um), and every branch of one level has the same length and
+the same repeaters (one every 60 um at most), so the trunk is balanced by
 its shape. Each column has up to two taps, one for its registers and one
-for its clock gates (55 taps in all), and the tree builder grows only the
-small trees below the taps. Delay buffers ahead of the earlier taps then aim
-to bring every tap's mean register latency within 8 ps of the latest one.
-In node-route-3 the taps' means spread over 19.8 ps at placement (540.1 to
-559.9 ps at SS) and over 25.7 ps on the global routes after repair (636.1
-to 661.8 ps).
+for its clock gates (55 taps in node-route-3), and the tree builder grows
+only the small trees below the taps. Delay buffers ahead of the earlier
+taps then aim to bring every tap's mean register latency within 8 ps of the
+latest one. In node-route-3 the taps' means spread over 19.8 ps at
+placement (540.1 to 559.9 ps at SS) and over 25.7 ps on the global routes
+after repair (636.1 to 661.8 ps).
 
 The panels' ``core_clk`` and ``fh_clk`` pins are driven by buffer chains of
 their own from the clock ports, one BUFx12 every 90 um. Delay buffers at the
@@ -411,6 +414,14 @@ its own, fed like the nearest register leaf.
 The taps, the panels and ``cfg_clk`` are levelled again at the top on the
 global routes, before repair, because the long trunk nets read later there
 than on placement parasitics.
+
+A leaf of the top's tree whose register clock pins read more than 55 ps of
+slew at SS gets a twin of its driver (a buffer or a clock gate) on the same
+input nets, placed among the farther half of its sinks, which move to the
+twin. The clock-tree stage splits such leaves on placement parasitics and
+the ECO again on the extracted routes. The threshold is taken at SS, where
+the slew is larger than at TT, at which the sign-off clocks check holds
+register clock pins to 60 ps.
 
 Resets
 ------
@@ -572,9 +583,10 @@ are those of node-route-3.
      - 71.328 um from the south edge to the panels
 
 The locked limits hold the die as a die-area goal of 117,300 to 117,420
-um2. The channels are within the 12 um limit of the hand-off sheet
-(9.984 to 10.032 um measured on the routed top by ``make check-targets``,
-node-route-3).
+um2. The channels are within the 12 um limit of the hand-off sheet.
+``make check-targets`` measured 3.984 to 10.032 um on the routed top of
+node-route-2, the gaps from the outer panels to the die edges included,
+and passes them again on node-eco-2, which keeps node-route-3's floorplan.
 
 The south strip holds one link stage under the link pins of each panel,
 the combiner and the partial-sum store at the centre between panels 1 and
@@ -586,8 +598,12 @@ panel P, in line with the panel's own pins.
 
 Each 64-bit partial-sum bus runs up to about 250 um from the link stage
 under an outer panel to the combiner. The two register slices of
-``node_link_rx`` give that wire a whole cycle. The buses run on M5 to M7 and stay north of
-the keep-out.
+``node_link_rx`` give that wire a whole cycle. The flow sets no layer for
+the buses, which the router takes on any signal layer from M2 to M7. In
+the routes of node-route-3, which node-eco-2 keeps, they run as one bundle
+on M7 over panel 2. Placement from the units' seed points (section Flow)
+keeps the EP core west of the Gram banks. In trial-5 it took the M7 demand
+of the global routes from 3.70% (node-route-3's placement) to 1.02%.
 
 The 30 x 30 um keep-out for the chip's process monitor sits at the
 south-east corner, below the east end of panel 3. It gets a placement
@@ -674,14 +690,18 @@ level was padded or cut to meet a figure.
      - 154,000
    * - whole node
      - about 115,000 as placed
-     - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,577 in the
-       panels (panel-route-4) and 103,150 in the top (node-route-3), 265,458
+     - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,590 in the
+       panels and 103,324 in the top, 265,684, as ``make check-targets``
+       counts them on node-eco-2 with panel-route-4's panel
      -
      -
 
 The locked ``cells`` of each level is twice its corrected planned size.
 After routing the counts include the clock trees and the hold buffers, and
-exclude taps, fillers and macros.
+exclude taps, fillers and macros. The top's synthesis has kept every RTL
+register as a flop of its own since ``040511a`` (section Flow), which gives
+83,196 cells, 5,915 of them buffers and ties (node-rtl-1). The layout
+built from it, node-route-5, is still in progress.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +722,8 @@ exclude taps, fillers and macros.
 
 ``LANES`` is chosen at the first synthesis to bring the panel nearest its
 estimate. The panel stayed above 24,000 cells at every setting, so
-``LANES`` stays at 4 (trial-1). The syntheses on the way to RTL freeze gave:
+``LANES`` stays at 4 (trial-1). The syntheses up to RTL freeze and since
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -739,6 +760,10 @@ estimate. The panel stayed above 24,000 cells at every setting, so
      - 82,814
      - 15,083 ``core_clk``, 200 ``cfg_clk``
      - node-route-3
+   * - ``epd_node`` own, frozen RTL with every register kept
+     - 83,196
+     - 15,230 ``core_clk``, 200 ``cfg_clk``
+     - node-rtl-1
 
 The panel's estimate assumed about 0.13 um2 a cell, 3,100 um2 in all, and
 the panel synthesized to about twice that area (trial-1). The first
@@ -749,15 +774,14 @@ samples sign-extended to 16 bits, so the four lanes hold 16 multipliers and
 their 40-bit accumulators. The run records give no breakdown of the panel
 by unit.
 
-The top's own logic is mostly the EP core, about 54,000 cells in trial-1
-and again at the synthesis of ``1acaa3b``. The EP core holds the solve
-vectors (4,096 flops) and the Gram cache for two groups (2,304 flops) in
-flops, as the plan places them, with their read multiplexers, and the
-multipliers of the row, moment and cavity-update datapaths. The plan's
-24,000 is the hand-off sheet's 19,000 with the solve-vector flops added.
-Register and multiplexer area of this kind can only be removed by moving
-the Gram cache or the solve vectors into macros, which is an architecture
-change with its own review.
+The top's own logic is mostly the EP core, about 54,000 cells flattened in
+trial-1. The EP core holds the solve vectors (4,096 flops) and the Gram
+cache for two groups (2,304 flops) in flops, as the plan places them, with
+their read multiplexers, and the multipliers of the row, moment and
+cavity-update datapaths. The plan's 24,000 is the hand-off sheet's 19,000
+with the solve-vector flops added. Register and multiplexer area of this
+kind can only be removed by moving the Gram cache or the solve vectors into
+macros, which is an architecture change with its own review.
 
 Targets
 -------
@@ -794,26 +818,53 @@ Flow
 
 OpenROAD-flow-scripts runs synthesis only, at the slow corner, keeping the
 hierarchy. At the top the RTL's arrays are mapped to flops, one register a
-word, before synthesis can widen them, and every register stays a flop of its
-own under its RTL name: synthesis merges no two registers, even where their
-next states are equal. A set-up script writes the run-time macro list
-without ``fakeram_256x128``, so that any use of the withdrawn shape fails
-at build time. The project's own Tcl stages follow: floorplan, scan swap,
-power grid, placement, scan stitch, clock tree, timing repair, global and
-detailed routing, ECO, fill, GDS, and the panel's abstract and timing
-models at SS, TT and FF. The panel is closed first, and the top reads its LEF
-and Liberty.
+word, before synthesis can widen them. Every register also carries
+``keep``, so that it stays a flop of its own under its RTL name and
+synthesis merges no two registers whose next states are equal. A set-up
+script writes the run-time macro list without ``fakeram_256x128``, so that
+any use of the withdrawn shape fails at build time. The project's own Tcl
+stages follow: floorplan, scan swap, power grid, placement, scan stitch,
+clock tree, timing repair, global and detailed routing, ECO, fill, GDS, and
+the panel's abstract and timing models at SS, TT and FF. The panel is
+closed first, and the top reads its LEF and Liberty.
 
-At the top two stages follow the global route. The first mends nets that
-the flow's repairs pass by: ``test_mode``, which the flow's own mode holds
-constant, gets a buffer at its port, and a tie net with more than four
-loads or a span over 20 um gets a tie cell beside each further load. The
-second repairs slew (with ``test_mode`` free), then setup, then hold
-without giving setup back, all on global-route parasitics. After detailed
-routing an ECO stage extracts the wires, repairs slew, setup and hold on
-the extracted parasitics, gives each load that repair leaves over the slew
-limit a buffer of its own, legalizes only new and resized cells, and routes
-again only the nets whose pins changed.
+The panels' timing models carry only the latest clock-to-output path of
+each output, so the flow also writes each panel output's earliest arrival
+from the routed panel at SS and FF, one corner a session. From its clock
+tree on, the top annotates these as the min delays of the panel model's
+arcs, so that its hold repair sees the panels' fast paths.
+
+The top's global placement starts each unit of the south strip from a seed
+point set by its data flow. The EP core's lanes sit at the west end, its
+Gram cache between them and its update unit, the update unit beside the
+cavity store, and the output stage and the AXI4-Lite slave over their
+pins. The combiner, the Gram store's control and the sequencer start over
+the banks and the partial-sum store, and each panel's first link slice is
+held under the panel's link pins. A blockage over the panel row keeps the
+core's logic in the south strip during global placement. In its
+clock-tree stage the top puts a chain of hold cells on each panel input
+with less than 20 ps of hold slack, placed just outside the panel's edge
+and sized within the setup slack of its pin.
+
+At the top two stages follow the global route. The first mends, by netlist
+edits, what the flow's repairs pass by. ``test_mode``, which the flow's own
+mode holds constant, gets a buffer at its port, a tie net with more than
+four loads or a span over 20 um gets a tie cell beside each further load,
+and each hold chain at a panel input is cut to the two cells nearest the
+pin. The second repairs slew (with ``test_mode`` free), then setup, then
+hold without giving setup back, all on global-route parasitics. Hold into
+the link slices under the panels is repaired there with 80 ps of hold
+uncertainty in place of the clock's 10 ps.
+
+After detailed routing the wires are extracted in a session of their own,
+and an ECO stage repairs on the extracted parasitics. It repairs slew,
+gives each load that repair leaves over the slew limit a buffer of its own,
+and splits the clock leaves that read over the clock slew threshold. It
+then removes every hold buffer on a path that misses setup where each hold
+path through it keeps 30 ps at SS and FF without it, repairs setup and then
+hold, legalizes only new and resized cells, and routes again only the nets
+whose pins changed. With nothing to repair the routed database passes on
+unchanged.
 
 The SRAM and register-file macros have typical views only. Their timing
 carries a 10% derate, and every figure that rests on them is an estimate.
@@ -842,17 +893,20 @@ Each level is signed off with the ``signoff`` command, configured in
 cover the rest: a scan shift simulation through every chain, a short
 four-state simulation in Icarus in which no control output is unknown
 after reset, flat timing of the top with the panels' netlists and
-parasitics, and the targets above that the command does not measure, such
-as the absence of ``fakeram_256x128`` in every netlist and GDS.
+parasitics, a port by port comparison of the top's timing models with flat
+timing, and the targets above that the command does not measure, such as
+the absence of ``fakeram_256x128`` in every netlist and GDS.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit ``31d802b``, after the fix of R23, the
 combiner's MF head register and the assertion guards, with every bench run
-passing at both levels and coverage at 99.8% of lines and 99.2% of
-branches at the top (100% and 99.4% in the panel). A later RTL change
-needs a reason from a report, a review or a failing test, and is listed
-here with it. At RTL freeze the planned sizes were corrected to the
+passing at both levels. The coverage check passes at both levels in the
+whole sign-off runs of panel-route-4 (100% of lines and 99.4% of branches
+in the panel) and node-eco-2. The top's figures (99.8% of lines and 99.2%
+of branches, read at the fix of R23) are in no run record. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed here with it. At RTL freeze the planned sizes were corrected to the
 synthesized counts and the outlines were frozen (sections Size and
 Floorplan). No RTL change has been made since.
