@@ -12,8 +12,14 @@ and valid outputs are also gated by their domain's internal reset.
 
 Beat formats, registers and the reset behaviour are given in
 :doc:`interface`. Figures below name the run that measured them (records
-in ``runs/``). The top of node-route-3 is not signed off, so its figures
-are those of its recorded sign-off run and own checks.
+in ``runs/``). The panel is signed off on panel-route-4's layout. The top
+is not signed off. Its best routed database is node-eco-2, node-route-3's
+route through the ECO of ``8af480c``, whose recorded sign-off run (clone
+of ``7573078``) and own checks give the top's figures here. A new top
+layout, node-route-5, is in progress and gives no figure yet. The SRAMs
+have typical views only, so timing through them, power and IR drop are
+estimates, and so is the top's own sign-off timing, which reads each panel
+through its abstract and timing models.
 
 Pins of the top
 ---------------
@@ -125,9 +131,9 @@ Clocks
    * - ``core_clk``
      - 1,176
      - reference
-     - top registers about 650 ps after the port: tap means 636.1 to
-       661.8 ps on the global routes (node-route-3); the extracted mean
-       was not recorded
+     - top registers about 650 ps after the port, with tap means of 636.1
+       to 661.8 ps on the global routes (node-route-3, whose tree
+       node-eco-2 keeps); the extracted mean was not recorded
    * - ``cfg_clk``
      - 2,352
      - ``core_clk`` divided by two outside the node, rising edges aligned
@@ -163,15 +169,16 @@ take back.
      - run
    * - ``core_clk``
      - mean 258.9 ps over the registers, ``max_clock_tree_path`` 317.2 ps
-       in the SS timing view
+       in the SS timing view (as node-route-3 read it)
      - panel-route-4
    * - ``fh_clk``
-     - 134 ps to the registers
-     - node-route-2, with panel-route-4's panel
+     - not given by any run record
+     -
 
 The port registers of each level must lie within 58.8 ps (5% of the
 ``core_clk`` period) of the mean clock arrival. The panel reads 47.0 ps at
-SS (panel-route-4) and the top 21.6 ps at SS (node-route-3).
+SS (panel-route-4). The top meets the limit in the sign-off runs of
+node-route-3 and node-eco-2, whose records give no figure for it.
 
 Port budgets
 ------------
@@ -223,14 +230,17 @@ from that panel's ``fh_clk`` pin, since the top has no ``fh_clk`` register.
 Flat timing counts them from the panels' registers, which sit the panel's
 own latency behind the pin.
 
-In node-route-3's recorded sign-off run every port meets its budget in
-setup at SS and in hold at SS, TT and FF. The three setup misses of that
-run (-8.5 ps) are internal paths of ``u_ep_core``. Flat timing of the top
-with its four panels (node-route-3) reads one hold miss at a port, -4.4 ps at
-FF in ``func`` and ``shift`` from ``axil_araddr[4]`` into ``u_cfg``'s read
-data register, behind the delay buffers of ``cfg_clk``. The panel meets
-every port budget of its own (half a period, 588 ps on ``core_clk`` and
-1,017 ps on ``fh_clk``) in its signed-off run (panel-route-4).
+In node-eco-2's recorded sign-off run hold is met at SS, TT and FF, at
+worst by +4.3 ps. Setup misses by 0.41 ps at SS in ``func`` on one path,
+from ``scan_in[45]`` into ``u_panel3/scan_in[0]``, against the half-period
+budget of a scan port. These figures rest on the panels' timing models and
+are estimates. Flat timing of the top with its four panels (node-eco-2)
+fails on two boundary paths of panel 3 that the top's own timing does not
+see, setup -56.9 ps at SS from ``u_cfg/cfg_enable`` into the panel's enable
+input, and hold -38.7 ps at SS from the panel's link transmitter into
+``u_link_rx3``'s first slice, with -42.6 ps at FF. The panel meets every
+port budget of its own (half a period, 588 ps on ``core_clk`` and 1,017 ps
+on ``fh_clk``) in its signed-off run (panel-route-4).
 
 Samples from the deframer
 -------------------------
@@ -389,13 +399,15 @@ Scan
      - ``fh_clk``
 
 Every chain stays within one clock domain and holds at most 600 flops. The
-chain counts follow from the flop counts at 600 a chain: 15,083 flops on
-``core_clk`` and 200 on ``cfg_clk`` at the top (node-route-3's synthesis),
-and 2,955 scan flops in each panel (node-route-2's own checks). The chains
-are built from ``SDFHx1`` cells, which have only a QN output, so the data
-inverts at every stage. Each chain's length and polarity are traced in the final
+chain counts follow from the flop counts at 600 a chain. The top has 200
+flops on ``cfg_clk``, and on ``core_clk`` 15,083 in node-route-3's
+synthesis and 15,230 (15,224 of them scan flops) in the synthesis that
+keeps every register (node-rtl-1), both within 26 chains. Each panel has
+2,955 scan flops (node-route-2's own checks). The chains are built from
+``SDFHx1`` cells, which have only a QN output, so the data inverts at
+every stage. Each chain's length and polarity are traced in the final
 netlists by ``make scan-shift``, which passed through all 51 chains of the
-top and all 6 of the panel (node-route-3); they are not listed here. SRAM
+top and all 6 of the panel (node-eco-2); they are not listed here. SRAM
 outputs are not observed in shift.
 
 Power
@@ -414,7 +426,7 @@ below. Figures of runs before ``0860695`` were fed over every M9 strap.
 The two levels' drops add, so the 2.5% limit on each rail is shared out as
 1.0% in each panel and 1.5% in the top.
 
-.. list-table:: Static IR drop at the workload's power
+.. list-table:: Static IR drop at the workload's power (estimates)
    :header-rows: 1
 
    * - level
@@ -433,21 +445,22 @@ The two levels' drops add, so the 2.5% limit on each rail is shared out as
      - 1.5%
      - node-eco-2
    * - ``epd_node`` own, fed over every M9 strap
-     - 2.17% (15.2 mV)
-     - 2.14% (15.0 mV)
+     - 2.17%
+     - 2.14%
      - 1.5%
      - node-eco-2
 
-The top misses its share, and with the bump feed the two levels together
-reach 3.13% on VDD and 3.42% on VSS. The worst points are the panels'
-supply pins, where the drop is drawn at each pin's middle. node-eco-2 has
-node-route-2's grid. The grid over the panels in the flow now (an M6 pair
-across the middle of the panels' supply pins and an M7 pair over every pin
-column, ``daad360``) was estimated by hand at 0.8% on VDD and 0.9% on VSS
-with every strap fed; node-route-5 builds it and has not been routed, so no
-figure of it is measured. The power of
-the whole node on the workload is 227.4 mW (node-route-3), and that of one
-panel 42.1 mW (panel-route-4), both at TT.
+These drops and the power figures that follow rest on the SRAMs'
+typical-only views and the macro power of the hand-off sheet, so they are
+estimates. The top misses its share, and with the bump feed the two levels
+together reach 3.13% on VDD and 3.42% on VSS. The worst points are the
+panels' supply pins, where the drop is drawn at each pin's middle.
+node-eco-2 has node-route-2's grid. The grid over the panels in the flow
+now (an M6 pair across the middle of the panels' supply pins and an M7 pair
+over every pin column, ``daad360``) has not been measured. Static IR needs
+extracted detailed routes, and node-route-5, the first layout with this
+grid, has none yet. The power of the whole node on the workload is 227.4 mW
+(node-eco-2), and that of one panel 42.1 mW (panel-route-4), both at TT.
 
 Keep-out
 --------
@@ -457,8 +470,9 @@ to 30 um) is left for the chip's process monitor. The node places no cell
 there, cuts its rows there and obstructs M1 to M4 over it, so the monitor's
 own wiring may use those layers. The node's wires on M5 and above, its power
 grid among them, may cross the area. ``make check-targets`` found no
-instance and no M1 to M4 shape there, router patches included, on
-node-route-3's final database.
+instance and no M1 to M4 shape there, router patches included, on the
+final databases of node-route-3 (with the check of ``1410307``) and
+node-eco-2.
 
 Carrier coverage
 ----------------
@@ -493,6 +507,12 @@ A missing file, an unparsed report or a tool that stops is a failure.
        with a load is annotated and the constraints give no warning. Every
        path between ``fh_clk`` and ``core_clk`` ends on a
        ``set_max_delay`` and none is timed for hold.
+   * - ``check-views``
+     - The top's SS and FF timing models in a wrapper with the node's
+       ports, against the flat run of the same mode and corner (section
+       Integrator's check).
+     - Every port timed in one run is timed in the other, and no port is
+       more than 5 ps more optimistic in the model.
    * - ``scan-shift``
      - A random pattern shifted through every chain of the panel netlist and
        of the top with the panel netlist linked in, with ``scan_en`` and
@@ -524,25 +544,30 @@ the bank captures at edge 1, and each register stage from the read data to a
 lane operand register (``operand_a``) adds a cycle, counted on the shortest
 path.
 
-.. list-table:: Own checks on node-route-3's final views, with panel-route-4's panel
+.. list-table:: Own checks on node-eco-2's final views, with panel-route-4's panel
    :header-rows: 1
 
    * - target
      - result
    * - ``flat-timing``
-     - fails: setup -8.5 ps at SS in ``func`` (the top's own path in
-       ``u_ep_core``) and hold -4.4 ps at FF in ``func`` and ``shift``
-       (``axil_araddr[4]`` into ``u_cfg``); setup in ``shift`` and hold at
-       SS pass
+     - fails: setup -56.9 ps at SS in ``func`` (``u_cfg/cfg_enable`` into
+       panel 3's enable input) and hold -38.7 ps at SS and -42.6 ps at FF
+       in ``func`` and ``shift`` (at SS from panel 3's link transmitter
+       into ``u_link_rx3``'s first slice); setup in ``shift`` passes
+       (+1,008.1 ps)
+   * - ``check-views``
+     - not in node-eco-2's record; on node-route-3's views it fails
+       (section Integrator's check)
    * - ``scan-shift``
      - passes, all 51 chains of the top and all 6 of the panel
    * - ``four-state``
-     - passes on the RTL and on the synthesized netlists
+     - passes on the RTL and on the synthesized netlists, with no unknown
+       control output in 164 samples each
    * - ``check-targets``
-     - passes: SLVT 21.1% of 103,150 cells at the top and 0.2% in the
-       panel, channels of 9.984 to 10.032 um between panels, the keep-out
-       clear (with the check of ``1410307``), the read in 3 cycles, and no
-       ``fakeram_256x128`` in any netlist or GDS
+     - passes: SLVT 21.1% of 103,324 cells at the top and 0.2% of 40,590
+       in the panel, the channels, the keep-out clear, the channel-store
+       read within 3 cycles, and no ``fakeram_256x128`` in any netlist or
+       GDS
 
 ``make check-own-scripts`` runs each check on its bad inputs and fails if a
 check passes one of them or fails it for another reason. The scan and
@@ -564,24 +589,23 @@ timing is left to the ``shift`` mode of the timing runs.
 Flat timing reads both sets of parasitics before the constraints, so that
 the port budgets take the extracted clock arrival, and again after them,
 because a load set in between is timed wrongly until then. The panels'
-crossing exceptions are the paragraph of ``constraints/epd_panel.sdc`` under
-``# sample buffer crossings``, applied to each copy. In ``shift`` the
+crossing exceptions are the paragraph of ``constraints/epd_panel.sdc``
+under ``# sample buffer crossings``, applied to each copy. In ``shift`` the
 constant on ``scan_en`` is moved onto the scan flops' SE pins and
 ``scan_en`` is timed as a ``core_clk`` input from the mean register
-arrival, as in the flow, because OpenSTA passes no
-clock through an ICG whose SE is held at 1. OpenSTA's ``check_setup`` also
-lists an endpoint that only an unclocked input reaches (in ``shift`` the
-bypassed ``fh_rst_n`` at each panel's core-side synchroniser), and such an
-endpoint passes only if its worst path is a ``set_max_delay``. The budgets
-count from the mean arrival over every register of the flat design, panels
+arrival, as in the flow, because OpenSTA passes no clock through an ICG
+whose SE is held at 1. OpenSTA's ``check_setup`` also lists an endpoint
+that only an unclocked input reaches (in ``shift`` the bypassed
+``fh_rst_n`` at each panel's core-side synchroniser), and such an endpoint
+passes only if its worst path is a ``set_max_delay``. The budgets count
+from the mean arrival over every register of the flat design, panels
 included, so port slack on ``core_clk`` and ``cfg_clk`` can differ by a few
 picoseconds from the top's own sign-off. The ``fh_clk`` ports differ more.
 The top has no ``fh_clk`` register, so with the panels as timing views each
 panel's sample and scan ports are timed from its ``fh_clk`` pin, while flat
 timing counts them from the panels' registers, which sit behind that pin by
-the panel's own latency (134 ps at SS in node-route-2). Flat timing is
-therefore the stricter reading for setup on these ports, and the views for
-hold.
+the panel's own latency. Flat timing is therefore the stricter reading for
+setup on these ports, and the views for hold.
 
 .. list-table:: Files read from the back end
    :header-rows: 1
@@ -729,7 +753,9 @@ beside it. For ``core_clk`` and ``cfg_clk`` it names the register that the
 top's constraints choose at that corner, with its early and late arrival.
 For ``fh_clk`` it gives the arrival at each panel's clock pin, from which
 the top times that panel's sample ports. Setup counts from the late
-arrival and hold from the early one, as with a ``-reference_pin``.
+arrival and hold from the early one, as with a ``-reference_pin``. The
+arrivals below were read from the views of node-route-3's final database
+and are in no run record.
 
 .. list-table:: Clock arrivals of the top's budgets, early and late, in ps (node-route-3)
    :header-rows: 1
@@ -790,19 +816,22 @@ by ``set_max_delay``, which a model keeps only as a setup arc, and
 clock gates in flat ``shift``. ``make own-signoff`` runs the check after
 flat timing. Its bad inputs (``tests/cases/views``) are the slow model
 relabelled as the fast one, as a session with both corners loaded would
-write it, and a model that has lost the arcs of ``chan0_tvalid``. They fail
-with 554.0 ps of optimism at FF hold and with a port that has no arc.
+write it, and a model that has lost the arcs of ``chan0_tvalid``. The
+first fails on its optimism at FF hold and the second on a port that has
+no arc.
 
 On node-route-3's final views, with panel-route-4's panel, the check fails
-by the two properties of the writer above. Every port meets its budget in
-the wrapper, and every port that flat timing times has an arc in the model.
-Inputs are more optimistic in the model by about 5% of their path and
-clock latency, the on-chip variation that the writer set aside. At SS setup
-the model is 4.4 to 14.0 ps optimistic at the outputs whose path stays in
-the top and 23.9 to 59.2 ps at those that come from a panel. At hold an
-output is optimistic by the spread between its earliest and latest path,
-which reaches 235.3 ps where the reset gating of a ready or valid output
-starts the latest path at a synchroniser flop.
+by the two properties of the writer above. No run record holds these
+figures either. They were read from ``make check-views`` on that database,
+and the worst of them stand with the check's miss in ``signoff/pending``.
+Every port meets its budget in the wrapper, and every port that flat timing
+times has an arc in the model. Inputs are more optimistic in the model by
+about 5% of their path and clock latency, the on-chip variation that the
+writer set aside. At SS setup the model is 4.4 to 14.0 ps optimistic at the
+outputs whose path stays in the top and 23.9 to 59.2 ps at those that come
+from a panel. At hold an output is optimistic by the spread between its
+earliest and latest path, which reaches 235.3 ps where the reset gating of
+a ready or valid output starts the latest path at a synchroniser flop.
 
 .. list-table:: Optimism of the top's timing model against flat timing, in ps (node-route-3)
    :header-rows: 1
@@ -845,6 +874,6 @@ starts the latest path at a synchroniser flop.
 
 In the flat run's tables the worst path of every port starts or ends at a
 flop, never at an SRAM, so these figures rest on the kit's cell libraries
-and not on the SRAMs' typical-only models. They rest on one extraction for all corners, as
-above. The TT models were built but are not compared, since flat timing
-runs at SS and FF only.
+and not on the SRAMs' typical-only models. They rest on one extraction for
+all corners, as above. The TT models were built but are not compared, since
+flat timing runs at SS and FF only.
