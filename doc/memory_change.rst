@@ -44,12 +44,12 @@ one long edge.
 
 The four banks have the area and the pin edge of the two old macros, 16.6%
 more perimeter and 22 more signal pins (an 8-bit address, chip enable,
-write enable and clock for each of the two extra banks). In the panel floorplan banks 0 and 1 are
-stacked on the west edge, mirrored so that their pins face east, and banks
-2 and 3 on the east edge in R0. The upper bank of each column stands
-0.288 um above the lower one, because the upper bank's lowest read pin
-would otherwise break the M4 spacing to the lower bank's edge (the two
-markers of panel-route-1, gone from panel-route-2 on).
+write enable and clock for each of the two extra banks). In the panel
+floorplan banks 0 and 1 are stacked on the west edge, mirrored so that
+their pins face east, and banks 2 and 3 on the east edge in R0. The upper
+bank of each column stands 0.288 um above the lower one, because the upper
+bank's lowest read pin would otherwise break the M4 spacing to the lower
+bank's edge (the two markers of panel-route-1, gone from panel-route-2 on).
 
 Macro area per panel
 --------------------
@@ -143,16 +143,17 @@ section Channel store.
        from the registers that drive the banks' ``addr_in`` to every lane
        operand register ``operand_a``
      - 3 cycles, limit 3
-     - panel-route-4's netlist, in the own checks of node-route-2 and
-       node-route-3
+     - panel-route-4's netlist, in the own checks of node-route-2, and
+       passing again in those of node-eco-2
    * - assertion in ``epd_panel`` that a lane operand is loaded exactly
        three cycles after the address register of its read, in the
        testbench runs on the RTL
      - no failure
-     - node-route-3's whole sign-off run (bench passes)
+     - the whole sign-off runs of panel-route-4 and node-eco-2 (bench
+       passes)
    * - setup at SS with 5% OCV and the 10% macro derate, every panel path
        including the bank select
-     - +114.0 ps
+     - +114.0 ps, an estimate
      - panel-route-4's sign-off, with 0.2% SLVT cells
 
 The slack of the read path alone was not recorded. The macros have a
@@ -174,7 +175,8 @@ module that instantiates ``fakeram_256x128`` and passes only if that
 synthesis stops.
 
 ``scripts/check_withdrawn.py`` then looks for the name in every netlist and
-GDS. It runs on each synthesized netlist before the netlist is kept, and in
-``make check-targets`` on both levels' synthesized and final netlists and
-final GDS. In node-route-3's own checks it found no instance in any of
-them.
+GDS. It runs on each synthesized netlist before the netlist is kept, on
+each level's final netlist and GDS as the finish stages write them, on the
+GDS and netlists of ``make views``, and in ``make check-targets`` on both
+levels' synthesized and final netlists and final GDS. In node-eco-2's own
+checks, with panel-route-4's panel, it found no instance in any of them.
