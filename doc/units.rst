@@ -18,7 +18,9 @@ Panel (``epd_panel``)
   ``epd_sync2``), stops reading at once, raises a flush acknowledge that
   crosses back, and the fh side clears its write pointer only when it sees
   the acknowledge; the core side then clears its read pointer and pulses
-  ``sts_abort``. Core-side output: a valid/ready stream of buffered beats.
+  ``sts_abort``. During a reset of ``core_clk`` alone the core side
+  discards the buffered beats, one a cycle, while the fh side goes on
+  writing. Core-side output: a valid/ready stream of buffered beats.
 
 ``panel_chan_rx``
   Register stage on ``chan_*`` ahead of the channel store. ``chan_tready``
@@ -94,9 +96,12 @@ Top (``epd_node``)
 ``node_cfg`` (``cfg_clk``)
   AXI4-Lite slave and the pending register copies; status and drop
   counters. ``cfg_clk`` is synchronous to ``core_clk`` at half its rate, so
-  signals between the two domains are timed as ordinary paths. A pulse from
-  ``core_clk`` to ``cfg_clk`` is carried as a toggle, so that no event is
-  lost between two ``cfg_clk`` edges.
+  signals between the two domains are timed as ordinary paths. Each event
+  on ``core_clk`` (a dropped beat, an aborted subcarrier-symbol, a finished
+  slot, an abort) is counted on that clock in an 8-bit running total, and
+  ``node_cfg`` adds the difference since its previous edge, so that no
+  event is lost between two ``cfg_clk`` edges. While the core domain is in
+  reset its totals restart and no difference is taken.
 
 ``node_seq``
   Starts a slot in all panels in one cycle when ``CTRL.enable`` is set and
