@@ -356,8 +356,10 @@ current slot node-wide:
 * ``core_rst_n``: the panels, the combiner, the EP core and the soft-symbol
   output return to idle, and every stream's ready and valid outputs on
   ``core_clk`` are low from the first edge of the internal reset. The
-  configuration registers on ``cfg_clk`` keep their values, and the drop
-  counters count no transfer during the reset.
+  sample ports on ``fh_clk`` go on taking beats, and each panel discards
+  its buffered samples during the reset. The configuration registers on
+  ``cfg_clk`` keep their values, and the drop counters count no transfer
+  during the reset.
 * ``cfg_rst_n``: the registers return to their reset values, the AXI4-Lite
   handshake outputs are low during the reset, and the slot in progress is
   aborted, because its parameters are lost.
