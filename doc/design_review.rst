@@ -61,8 +61,10 @@ covers each finding. It says what covers the case, not whether it passes.
      - serious
      - Chains per domain from the synthesized flop count, ports sized to
        match.
-     - ``scripts/check_floorplan.tcl`` in CI (chain count and length),
-       scan shift simulation
+     - the top's scan stitch stage, which stops when a domain's flops
+       need more chains of 600 than ``epd_pkg`` gives;
+       ``scripts/check_floorplan.tcl`` in CI for the panel's chains;
+       ``make scan-shift`` through every chain of both levels
    * - R6
      - An fh reset with panel 0 at subcarrier-symbol 1,000 and panel 3 at
        990 leaves entries 991 to 1,000 without their fourth add, and the
@@ -225,7 +227,7 @@ Findings from the work since
      - An fh reset just after slot 1's first sample beats were taken
        flushes the slot start from panels 0 to 2, while the first channel
        beat of slot 1 is still offered. The sources then carry on in order,
-       as the integration notes allow. Those panels keep channel slot 1 and
+       as :doc:`integration` allows. Those panels keep channel slot 1 and
        skip every sample until a slot start numbered 1, which never comes,
        so the node hangs (``sample slots 3 3 3 1`` at the watchdog).
      - serious
@@ -239,7 +241,8 @@ Findings from the work since
        slot end
    * - R24
      - ``node_cfg`` reset ``DAMPING`` to 256 and ``SCALE`` to 0, against the
-       reset values of the interface chapter (64 and 0x0B0C).
+       reset values of :doc:`interface`, section Configuration (64 and
+       0x0B0C).
      - minor
-     - The reset values now follow the interface chapter.
+     - The reset values now follow :doc:`interface`.
      - ``axil``, ``reset_cfg``
