@@ -177,9 +177,9 @@ and no more errors than the sweeps alone in the ``g1`` cases at
 Both candidates meet the first and miss the other two (the third at
 ``NOISE_VAR`` 256), and these misses stand in the test as expected
 failures. The last row of the table is the moment without its linear-stage
-term, the failing case of review finding R21. Each figure below is symbol errors
-of 1,536, and in parentheses the number of the 1,536 first-iteration layer
-updates that take the update.
+term, the failing case of finding R21 in :doc:`design_review`. Each figure
+below is symbol errors of 1,536, and in parentheses the number of the 1,536
+first-iteration layer updates that take the update.
 
 .. list-table::
    :header-rows: 1
