@@ -458,9 +458,11 @@ panels' supply pins, where the drop is drawn at each pin's middle.
 node-eco-2 has node-route-2's grid. The grid over the panels in the flow
 now (an M6 pair across the middle of the panels' supply pins and an M7 pair
 over every pin column, ``daad360``) has not been measured. Static IR needs
-extracted detailed routes, and node-route-5, the first layout with this
-grid, has none yet. The power of the whole node on the workload is 227.4 mW
-(node-eco-2), and that of one panel 42.1 mW (panel-route-4), both at TT.
+extracted detailed routes, and no layout with this grid has them yet
+(node-route-4 and trial-5 went no further than the global route, and
+node-route-5 is in progress). The power of the whole node on the workload
+is 227.4 mW (node-eco-2), and that of one panel 42.1 mW (panel-route-4),
+both at TT.
 
 Keep-out
 --------
