@@ -835,16 +835,17 @@ tree on, the top annotates these as the min delays of the panel model's
 arcs, so that its hold repair sees the panels' fast paths.
 
 The top's global placement starts each unit of the south strip from a seed
-point set by its data flow. The EP core's lanes sit at the west end, its
+point set by its data flow. The EP core's lanes start at the west end, its
 Gram cache between them and its update unit, the update unit beside the
-cavity store, and the output stage and the AXI4-Lite slave over their
-pins. The combiner, the Gram store's control and the sequencer start over
-the banks and the partial-sum store, and each panel's first link slice is
-held under the panel's link pins. A blockage over the panel row keeps the
-core's logic in the south strip during global placement. In its
-clock-tree stage the top puts a chain of hold cells on each panel input
-with less than 20 ps of hold slack, placed just outside the panel's edge
-and sized within the setup slack of its pin.
+cavity store, and the output stage and the AXI4-Lite slave over their pins.
+The combiner, the Gram store's control and the sequencer start over the
+banks and the partial-sum store. The seeds set only where a unit starts,
+and wirelength still moves whole units. Each panel's first link slice is
+held under the panel's link pins through global placement. A blockage over
+the panel row keeps the core's logic in the south strip during global
+placement. In its clock-tree stage the top puts a chain of hold cells on
+each panel input with less than 20 ps of hold slack, placed just outside
+the panel's edge and sized within the setup slack of its pin.
 
 At the top two stages follow the global route. The first mends, by netlist
 edits, what the flow's repairs pass by. ``test_mode``, which the flow's own
