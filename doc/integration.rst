@@ -635,9 +635,11 @@ Hand-off views
 ``build/views/epd_panel`` and ``build/views/epd_node``, from the final
 database of each level. Nothing in that folder is committed. Each view is
 stamped by the content of its script and inputs, as the flow's stages are,
-so a second run rebuilds only the views whose inputs changed and never runs
-a stage of the flow again. The target ends by reading every GDS and netlist
-of the folder for ``fakeram_256x128`` and fails if one holds it.
+so a second run rebuilds only the views whose inputs changed. The views
+depend on the final databases, so ``make views`` also runs again any stage
+of the flow whose own inputs have changed since it ran. The target ends by
+reading every GDS and netlist of the folder for ``fakeram_256x128`` and
+fails if one holds it.
 
 .. list-table::
    :header-rows: 1
