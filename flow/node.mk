@@ -136,6 +136,14 @@ $(NODE)/5_route.spef: $(NODE)/extract.inputs $(NODE)/5_route.odb
 $(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb $(NODE)/5_route.spef
 	$(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_3_eco.log
 
+# a whole new detailed route of the ECO's netlist, where the ECO's own route
+# ends with violations
+$(NODE)/reroute.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/reroute.tcl $(NODE_SHARED))
+
+$(NODE)/5_4_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_3_eco.odb
+	$(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 | tee $(NODE)/logs/5_4_reroute.log
+
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
 final-node: $(NODE)/final.gds $(NODE)/reports/6_final.png
 
@@ -148,7 +156,7 @@ $(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-FINISH_FROM ?= 5_3_eco
+FINISH_FROM ?= 5_4_reroute
 
 $(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/$(FINISH_FROM).odb
 	FINISH_FROM=$(FINISH_FROM) $(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log

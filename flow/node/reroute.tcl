@@ -1,0 +1,58 @@
+source flow/node/open.tcl
+
+# The ECO's router keeps every wire that it did not remove, and on
+# node-route-5 it stopped at 2,047 violations (1,033 shorts, 654 end-of-line
+# keep-outs) in the EP core lanes and over the combiner, where its 91 clock
+# leaf twins and 46 hold buffers went, for 60 iterations. When the ECO's
+# route ends with violations, every signal wire goes and the whole node is
+# routed again along the ECO's global routes, as the first detailed route
+# was.
+read_db $node_dir/5_3_eco.odb
+set report_dir $node_dir/reports
+
+# the ECO's log names its route's violations; an ECO with nothing to
+# repair routes nothing
+set eco_violations 0
+set log [open $node_dir/logs/5_3_eco.log]
+regexp -line {^router violations (\d+)} [read $log] -> eco_violations
+close $log
+puts "ECO router violations $eco_violations"
+if {$eco_violations == 0} {
+  write_stage 5_4_reroute
+  return
+}
+
+if {![grt::have_routes]} {
+  error "$node_dir/5_3_eco.odb holds no global routes"
+}
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "$destroyed signal wires removed"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/5_4_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+set violations 0
+if {[file exists $report_dir/5_4_route_drc.rpt]} {
+  set drc [open $report_dir/5_4_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "router violations $violations"
+if {$violations > 0} {
+  error "the reroute leaves $violations router violations"
+}
+check_antennas -report_file $report_dir/5_4_antennas.txt
+if {![design_is_routed]} {
+  error "the node has unrouted nets after the reroute"
+}
+write_stage 5_4_reroute
