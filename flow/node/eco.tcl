@@ -85,10 +85,16 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock leaves are split ahead of the slew repair, because each twin of a
+# clock gate adds a load to its enable and scan-enable nets. Split after it
+# in node-route-5, they left 118 clock-gate SE pins at up to 457 ps on the
+# ECO's routes.
+global_route -start_incremental
+puts "ECO: [split_clock_leaves $clock_pin_slew_limit eco_clock_leaf] clock leaves split for register clock pin slew"
+
 # The slew margin reaches load pins just over the limit at the end of long
 # wires, which repair_design passed by on node-route-2's global routes
 # (u_gram_store, 324 ps against 320).
-global_route -start_incremental
 repair_design -slew_margin 5
 
 # Loads that repair_design leaves over the slew limit (RSZ-0075 on their
@@ -169,7 +175,6 @@ proc split_slow_loads {} {
   return $added
 }
 puts "ECO: [split_slow_loads] buffers for the loads left over the slew limit"
-puts "ECO: [split_clock_leaves $clock_pin_slew_limit eco_clock_leaf] clock leaves split for register clock pin slew"
 
 # Hold buffers on paths that miss setup come out where every hold path
 # through them keeps 30 ps after their delay is gone, at SS and FF. The
