@@ -312,11 +312,11 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`node-eco-2`
    * - node-route-5
      - ``epd_node``
-     - synthesis of ``040511a``, placement by seeds, clock tree, global route with repair (in progress)
-     - -20.8 on the flow's free ``scan_en`` only, register paths met (global routes)
-     - -20.8 (global routes)
-     - +28.4 at SS, +10.1 at FF (global routes)
+     - synthesis of ``040511a``, placement by seeds, clock tree, global and detailed route, ECO, reroute, finish, GDS; static IR and rtl run alone
+     - -32.1 (extracted, after the reroute)
+     - -162.5
+     - +7.7 at SS, -1.4 at FF (extracted)
      - 0 (9 extra iterations)
-     - not routed
-     - 12,678.2 um2 of cells (82,652 cells) after placement
+     - 0 after the reroute (2,047 after the ECO's own route)
+     - design area 81,662 um2 with the panels and macros (70% of the core)
      - :doc:`node-route-5`

@@ -10,15 +10,13 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed top](runs/node-eco-2/epd_node_route.png)
+![routed top](runs/node-route-5/epd_node_route.png)
 
-The routed top (node-eco-2, node-route-3's placement and routes): four
-panels in a row under the north edge, the south strip with the Gram banks
-and the partial-sum store at the centre and the cavity store west of them.
-In this layout the panels' links still cross panel 2 on M7 (blue); the
-placement by data flow of `81133bc` removes that bundle (trial-5, M7
-demand 1.02% against 3.70%) and is in node-route-5, which is not routed
-yet.
+The routed top (node-route-5, after the ECO and the reroute): four panels
+in a row under the north edge, and the south strip with the EP core at its
+west end, the Gram banks and the partial-sum store at the centre, and the
+combiner beside them. The partial-sum links no longer run as one M7 bundle
+over panel 2. This layout is not signed off.
 
 ## Status
 
@@ -29,20 +27,24 @@ README's own.
 The panel `epd_panel` is **signed off**: the whole `signoff` run on
 panel-route-4's layout gives `SIGNOFF PASS` (28 checks) under the locked
 limits of `7573078` (clone of `0860695`), as it did under the earlier
-limits. The node `epd_node` is **not signed off**. Its best routed
-database, node-eco-2 (node-route-3's route through the ECO of `8af480c`),
-ends its whole run (clone of `7573078`) with 23 checks passed, LVS, DRC,
-routing, gate-level simulation, equivalence, crossings, structure, power,
-mutants and levels among them, and rtl, IR, slack and clocks open; its two
-failures were pending rows under which nothing failed any more (size and
-electrical), which are gone. Flat timing fails on that database. The
-closure layout node-route-5 (synthesis of `040511a`, placement of
-`81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`) had
-passed global routing at this commit (0 overflow after 9 extra iterations
-in 4 min 24 s; every register path met on the global routes, hold +28.4 /
-+10.1 ps at SS / FF); after mend and repair it read setup -53.7 ps on the
-core reset's path to panel 3's link slice and was in detailed routing. It
-is not routed yet and nothing of it is signed off (`runs/node-route-5.rst`).
+limits. The node `epd_node` is **not signed off**. Its best whole sign-off
+run is node-eco-2's (node-route-3's route through the ECO of
+`8af480c`, clone of `7573078`), which ends with 23 checks
+passed, LVS, DRC, routing, gate-level simulation, equivalence, crossings,
+structure, power, mutants and levels among them, and rtl, IR, slack and
+clocks open. Flat timing fails on that database.
+
+The closure layout node-route-5 (synthesis of `040511a`, placement of
+`81133bc`, clock leaf split of `fca89fa`, panel min arcs of `6726893`,
+ECO with the hold-buffer removal of `87d23c1`, reroute of `09dd1b2`) is
+routed to GDS with no router violation, but misses setup by 32.1 ps, hold
+by 1.4 ps at FF and the slew limit on 247 pins, so no whole sign-off run
+was made of it. Its static IR on the grid of `daad360`, fed at the bumps,
+reads 1.01% on VDD and 1.56% on VSS against 1.5%, and its rtl check fails
+on one register group, `prm_num_groups`, from placement on
+(`runs/node-route-5.rst`). `4cafac7` moves the ECO's clock leaf split
+ahead of its slew repair, which caused the slew misses; it has not been
+run yet.
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze), and the
 RTL is unchanged since. Every bench run passes at both levels, with
@@ -56,10 +58,10 @@ panel-route-4's runs).
 | Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +4.3 ps (sign-off, SS, TT and FF); flat -38.7 ps at SS and -42.6 ps at FF on panel 3's boundary | panel-route-4, node-eco-2 |
 | SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 21.1% of 103,324 cells | panel-route-4, node-eco-2 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
-| Channels between partitions at most 12 um | 9.984 to 10.032 um between panels in the routed top | node-route-3 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 2.61% on VDD, 2.93% on VSS (its share 1.5%), on node-route-2's grid | panel-route-4, node-eco-2 |
+| Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges) on node-route-2's routed top; passes again on node-eco-2, which keeps that floorplan | node-route-2, node-eco-2 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 1.01% on VDD, 1.56% on VSS (its share 1.5%) on the grid of `daad360`, routed but before the ECO; 2.61% and 2.93% on node-route-2's grid | panel-route-4, node-route-5, node-eco-2 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4 |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-route-3 |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-eco-2 |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
 | Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
 | Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | panel-route-4, node-route-3 |
@@ -68,22 +70,33 @@ Sizes against the hand-off sheet's estimates: a panel synthesizes to
 38,714 cells (about 24,000 estimated), the top's own logic to 76,863 as
 `signoff` counts it (19,000 estimated; 83,196 cells with buffers and ties
 at the synthesis of `040511a`), and the node as placed and routed holds
-265,458 cells (4 x 40,577 + 103,150; 115,000 estimated). The specification
-(Sizes) gives the cause; both pass the locked `cells`.
+265,684 cells in node-eco-2 (4 x 40,590 + 103,324; 115,000 estimated).
+The specification (Sizes) gives the cause; both pass the locked `cells`.
 
-Open, in short (each in `signoff/pending` with its figure and cause):
+Open, in short (the sign-off items stand in `signoff/pending` with their
+figures and causes):
 
-- slack: -0.41 ps at SS on `scan_in[45]` into panel 3 in node-eco-2.
+- slack: -0.41 ps at SS on `scan_in[45]` into panel 3 in node-eco-2;
+  node-route-5 reads -32.1 ps at a clock gate's enable and -1.4 ps of hold
+  at FF after its reroute.
 - clocks: 18 register clock pins of one combiner leaf read 181.25 ps at TT
-  against 60. The clock tree stage and the ECO now split such leaves
-  (`fca89fa`); 106 leaves were split in node-route-5's tree.
-- IR: fed at the chip's bumps on a 40 um pitch (`0860695`), 2.61% / 2.93%
-  on node-route-2's grid; the grid of `daad360` is in node-route-5 and
-  unmeasured.
-- rtl: node-route-3's synthesis merged RTL registers with equal next
-  states; the synthesis of `040511a` keeps them and the check proves all
-  15,462 registers on its linked and scan-swapped databases
-  (`runs/node-rtl-1.rst`), but no layout from it has reached sign-off.
+  against 60 in node-eco-2. The clock tree stage and the ECO split such
+  leaves (`fca89fa`): 106 in node-route-5's tree, 91 more in its ECO, where
+  768 pins had read over 55 ps at SS on the extracted routes. The result
+  was not measured by `signoff`.
+- IR: fed at the chip's bumps on a 40 um pitch (`0860695`). On the grid of
+  `daad360` (node-route-5, detailed routes before the ECO) 1.01% on VDD and
+  1.56% on VSS, both worst at the partial-sum store's macro; 2.61% and
+  2.93% on node-route-2's grid.
+- rtl: the synthesis of `040511a` keeps every register, and the check
+  proves all 15,462 on its scan-swapped floorplan, but from placement on
+  (node-route-5's 4_place, 4_cts, 5_2_mend and 5_route) one register
+  group, `prm_num_groups`, is reported to differ. Its flops' input cones
+  and scan-enable sources are unchanged from the floorplan; the cause is
+  not found.
+- electrical (not in `signoff/pending`, since node-eco-2's run passes it):
+  node-route-5 has 247 pins over the slew limit after its reroute, clock-gate SE pins up to 441.4 ps, because its ECO split the
+  clock leaves after the slew repair (`4cafac7` reorders it).
 - Flat timing fails on node-eco-2 (-56.9 ps setup, -38.7 / -42.6 ps hold
   at SS / FF, on panel 3's boundary). The panels' timing views carry only the latest
   clock-to-output path of each output, so the top's hold repair saw
@@ -92,8 +105,8 @@ Open, in short (each in `signoff/pending` with its figure and cause):
   checks pass on node-eco-2: scan shift through all 51 chains of the top
   and 6 of the panel, four-state, and the targets (top SLVT 21.1% of
   103,324 cells).
-- Hand-off views: `make views` builds every view from node-route-3's and
-  panel-route-4's final databases. `make check-views` fails, because
+- Hand-off views: `make views` builds every view from the final databases
+  of both levels (run on node-route-3's and panel-route-4's). `make check-views` fails, because
   OpenSTA's `write_timing_model` sets the derates aside and keeps one
   clock-to-output arc an output: against flat timing the top's models are
   up to 86.6 ps optimistic at inputs and 235.3 ps at outputs' hold
@@ -106,6 +119,10 @@ Open, in short (each in `signoff/pending` with its figure and cause):
   moment sees the first sweep's estimate. Detection is therefore two
   regularized Gauss-Seidel sweeps with a 16-QAM soft output, and
   `model/test_cavity_update.py` keeps the misses as expected failures.
+
+Release 1.0 has not been made: its run (`make signoff` from a clean
+checkout, then `signoff run --release` at both levels) waits for the top's
+closure.
 
 ## Layout of the repository
 
