@@ -204,12 +204,14 @@ The rtl check (``rtl,equiv``) on the same database::
         fail registers: 1 of 15469 registers' next states differ from the RTL: prm_num_groups
 
 The same check on the stage databases bisects it: 2_scan passes (15,462 of
-15,462 registers proved), 4_place, 4_cts and 5_2_mend fail on
-``prm_num_groups`` alone. The D-pin cones of those eight flops, followed
-through buffers to their source flops, and their scan-enable sources are
-the same on 2_scan and 4_place cell for cell, apart from drive strength and
-Vt. The cause lies in global placement, scan stitching or the placement
-repair and is not found.
+15,462 registers proved), and 4_1_global, 4_place, 4_cts and 5_2_mend fail
+on ``prm_num_groups`` alone. Between 2_scan and 4_1_global the netlist
+changes only by the scan stitch, which gives the QN net of each of these
+eight flops one scan-input load. Their D-pin cones, followed through
+buffers to their source flops, and their scan-enable sources are the same
+on 2_scan and 4_place cell for cell, apart from drive strength and Vt. The
+cause is not found, and a fault of the check is neither shown nor ruled
+out.
 
 What failed or went unchecked
 -----------------------------

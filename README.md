@@ -41,7 +41,7 @@ routed to GDS with no router violation, but misses setup by 32.1 ps, hold
 by 1.4 ps at FF and the slew limit on 247 pins, so no whole sign-off run
 was made of it. Its static IR on the grid of `daad360`, fed at the bumps,
 reads 1.01% on VDD and 1.56% on VSS against 1.5%, and its rtl check fails
-on one register group, `prm_num_groups`, from placement on
+on one register group, `prm_num_groups`, from global placement on
 (`runs/node-route-5.rst`). `4cafac7` moves the ECO's clock leaf split
 ahead of its slew repair, which caused the slew misses; it has not been
 run yet.
@@ -89,11 +89,11 @@ figures and causes):
   1.56% on VSS, both worst at the partial-sum store's macro; 2.61% and
   2.93% on node-route-2's grid.
 - rtl: the synthesis of `040511a` keeps every register, and the check
-  proves all 15,462 on its scan-swapped floorplan, but from placement on
-  (node-route-5's 4_place, 4_cts, 5_2_mend and 5_route) one register
-  group, `prm_num_groups`, is reported to differ. Its flops' input cones
-  and scan-enable sources are unchanged from the floorplan; the cause is
-  not found.
+  proves all 15,462 on its scan-swapped floorplan, but from global placement on
+  (node-route-5's 4_1_global to 5_route) one register group,
+  `prm_num_groups`, is reported to differ. The scan stitch is the only
+  netlist change in between, and the flops' input cones and scan-enable
+  sources are unchanged; the cause is not found.
 - electrical (not in `signoff/pending`, since node-eco-2's run passes it):
   node-route-5 has 247 pins over the slew limit after its reroute, clock-gate SE pins up to 441.4 ps, because its ECO split the
   clock leaves after the slew repair (`4cafac7` reorders it).
