@@ -223,7 +223,7 @@ What failed or went unchecked
   split ahead of the slew repair) has not been run.
 - IR on VSS (1.56%) misses the top's 1.5%, at the partial-sum store's
   macro.
-- rtl fails on ``prm_num_groups`` from placement on; not explained.
+- rtl fails on ``prm_num_groups`` from global placement on; not explained.
 - Flat timing, scan shift, four-state, the targets and the views were not
   run on this layout.
 - The repair on the global routes still gives the link slices 80 ps of
