@@ -203,11 +203,13 @@ The rtl check (``rtl,equiv``) on the same database::
    FAIL  rtl          5 of 6 items passed, 430 s
         fail registers: 1 of 15469 registers' next states differ from the RTL: prm_num_groups
 
-The same check on the stage databases bisects it: 2_scan passes (15,462 of
-15,462 registers proved), and 4_1_global, 4_place, 4_cts and 5_2_mend fail
-on ``prm_num_groups`` alone. Between 2_scan and 4_1_global the netlist
-changes only by the scan stitch, which gives the QN net of each of these
-eight flops one scan-input load. Their D-pin cones, followed through
+The same check on the stage databases bisects it: 2_scan and 3_pdn pass
+(15,462 of 15,462 registers proved), and 4_1_global, 4_place, 4_cts and
+5_2_mend fail on ``prm_num_groups`` alone, as does the global placement of
+the same inputs in a second clean build. Between 3_pdn and 4_1_global the
+netlist changes by the buffers that timing-driven global placement keeps
+and by the scan stitch, which gives the QN net of each of these eight
+flops one scan-input load. Their D-pin cones, followed through
 buffers to their source flops, and their scan-enable sources are the same
 on 2_scan and 4_place cell for cell, apart from drive strength and Vt. The
 cause is not found, and a fault of the check is neither shown nor ruled
@@ -226,6 +228,9 @@ What failed or went unchecked
 - rtl fails on ``prm_num_groups`` from global placement on; not explained.
 - Flat timing, scan shift, four-state, the targets and the views were not
   run on this layout.
+- Global placement does not repeat exactly: the second clean build, with
+  the same stage inputs and thread count, ended at HPWL 498,758,004 against
+  498,054,076 (database units) one iteration apart.
 - The repair on the global routes still gives the link slices 80 ps of
   extra hold uncertainty; the ECO removes the buffers that it left on
   setup misses, but the stage itself was not changed.

@@ -91,8 +91,9 @@ figures and causes):
 - rtl: the synthesis of `040511a` keeps every register, and the check
   proves all 15,462 on its scan-swapped floorplan, but from global placement on
   (node-route-5's 4_1_global to 5_route) one register group,
-  `prm_num_groups`, is reported to differ. The scan stitch is the only
-  netlist change in between, and the flops' input cones and scan-enable
+  `prm_num_groups`, is reported to differ. Between the grid (which
+  passes) and global placement the netlist gains only the placer's kept
+  buffers and the scan stitch, and the flops' input cones and scan-enable
   sources are unchanged; the cause is not found.
 - electrical (not in `signoff/pending`, since node-eco-2's run passes it):
   node-route-5 has 247 pins over the slew limit after its reroute, clock-gate SE pins up to 441.4 ps, because its ECO split the
