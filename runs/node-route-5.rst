@@ -206,7 +206,7 @@ The rtl check (``rtl,equiv``) on the same database::
 The same check on the stage databases bisects it: 2_scan and 3_pdn pass
 (15,462 of 15,462 registers proved), and 4_1_global, 4_place, 4_cts and
 5_2_mend fail on ``prm_num_groups`` alone, as does the global placement of
-the same inputs in a second clean build. Between 3_pdn and 4_1_global the
+the same inputs in a second clean build (a clone of ``730c4cf``). Between 3_pdn and 4_1_global the
 netlist changes by the buffers that timing-driven global placement keeps
 and by the scan stitch, which gives the QN net of each of these eight
 flops one scan-input load. Their D-pin cones, followed through
@@ -228,8 +228,8 @@ What failed or went unchecked
 - rtl fails on ``prm_num_groups`` from global placement on; not explained.
 - Flat timing, scan shift, four-state, the targets and the views were not
   run on this layout.
-- Global placement does not repeat exactly: the second clean build, with
-  the same stage inputs and thread count, ended at HPWL 498,758,004 against
+- Global placement does not repeat exactly: the second clean build (clone
+  of ``730c4cf``), with the same stage inputs and thread count, ended at HPWL 498,758,004 against
   498,054,076 (database units) one iteration apart.
 - The repair on the global routes still gives the link slices 80 ps of
   extra hold uncertainty; the ECO removes the buffers that it left on
