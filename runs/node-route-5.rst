@@ -8,7 +8,8 @@ panels' earliest clock-to-output annotated for hold (``6726893``) and the
 clock leaf split of ``fca89fa``, with panel-route-4's views. It runs in a
 clone of ``19ece0f`` on four threads up to global routing and on eight
 after it; the clone was brought to ``87d23c1`` for the ECO and to
-``09dd1b2`` for the reroute, commits that change nothing before the ECO. Timing is at SS with 5% OCV and the clock uncertainty.
+``09dd1b2`` for the reroute, commits that change nothing before the ECO. Timing is at SS with 5% OCV
+and the clock uncertainty.
 
 Stages so far
 -------------
@@ -96,7 +97,7 @@ On the extracted routes the ECO found setup -53.8 ps (TNS -1,905.1 ps) and
 hold +21.7 / +0.9 ps at SS / FF, 29 electrical misses (clock-gate SE pins
 in the Gram cache up to 332.5 ps against 320) and 768 register clock pins
 over the 55 ps limit at SS. It split one slow load group, split 91 clock
-leaves, removed 117 hold buffers on setup misses (every one with 37.1 ps or
+leaves, removed 117 hold buffers on setup misses (every one with 34.7 ps or
 more of hold left), resized one cell for setup (+1.4 ps) and added 46 hold
 buffers (FF hold -10.8 to +5.0 ps, on scan inputs in the EP core lanes)::
 
@@ -108,7 +109,7 @@ buffers (FF hold -10.8 to +5.0 ps, on scan inputs in the EP core lanes)::
 Its detailed route, which keeps every wire that it did not remove, stopped
 twice on a pin without an access point (DRT-1231, scan-enable pins of two
 EP core flops; the wires around each were removed and the route started
-again) and then ran 60 iterations at 2,047 violations (1,033 shorts, 654
+again) and then ran 65 iterations, the last 61 at 2,047 violations (1,033 shorts, 654
 end-of-line keep-outs, 147 spacing) in the EP core lanes and over the
 combiner, where the clock leaf twins and the hold buffers went. Its
 extraction read setup -12.3 ps, hold +8.9 / -0.7 ps and 118 electrical

@@ -3,7 +3,7 @@ source flow/node/open.tcl
 # The ECO's router keeps every wire that it did not remove, and on
 # node-route-5 it stopped at 2,047 violations (1,033 shorts, 654 end-of-line
 # keep-outs) in the EP core lanes and over the combiner, where its 91 clock
-# leaf twins and 46 hold buffers went, for 60 iterations. When the ECO's
+# leaf twins and 46 hold buffers went, for its last 61 iterations. When the ECO's
 # route ends with violations, every signal wire goes and the whole node is
 # routed again along the ECO's global routes, as the first detailed route
 # was.
