@@ -860,18 +860,22 @@ the link slices under the panels is repaired there with 80 ps of hold
 uncertainty in place of the clock's 10 ps.
 
 After detailed routing the wires are extracted in a session of their own,
-and an ECO repairs on the extracted parasitics in two passes. Each pass
+and an ECO repairs on the extracted parasitics in three passes. Each pass
 removes every hold buffer on a path that misses setup where each hold path
 through it keeps 30 ps at SS and FF without it, splits the clock leaves that
-read over the clock slew threshold, repairs slew, gives each load that
-repair leaves over the slew limit a buffer of its own, and repairs setup and
-then hold, on the extracted parasitics of every net that it keeps and with
-no wire on its new nets until they are routed. The first pass repairs with
+read over the clock slew threshold, repairs slew, and repairs setup and
+then hold, on the extracted parasitics of every net that it keeps. New nets
+have no wire until they are routed, so after the slew repair the loads of a
+new net with more than 16 of them, and the loads that the repair leaves
+over the slew limit, go behind buffers in groups of at most 16, each group
+a strip along the longer side of its box. The first pass repairs with
 15 ps of setup margin and 10 ps of hold margin, writes global routes, and
 the whole node is detail routed again along them. The wires are extracted
 again, and the second pass repairs with 5 ps of each margin, legalizes only
 new and resized cells and routes again only the nets whose pins changed.
-With nothing to repair a database passes on unchanged.
+The third pass repeats the second on the second's extracted wires, so that
+its new nets are judged with their routes. With nothing to repair a
+database passes on unchanged.
 
 The SRAM and register-file macros have typical views only. Their timing
 carries a 10% derate, and every figure that rests on them is an estimate.

@@ -3,9 +3,11 @@ source flow/node/open.tcl
 # ECO on the routed top, with parasitics extracted from its wires. Slew,
 # setup and hold misses are repaired. The first pass (5_3_eco, from the
 # first detailed route) ends at new global routes, and the reroute stage
-# routes the whole node again along them. The second pass (5_5_eco, from the
-# reroute) removes the wires of new, resized and removed cells' nets only and
-# routes them again. With nothing to repair the database passes on unchanged.
+# routes the whole node again along them. The second and third passes
+# (5_5_eco from the reroute, 5_6_eco from the second) remove the wires of
+# new, resized and removed cells' nets only and route them again. The third
+# repairs what the second's new nets show once they are extracted. With
+# nothing to repair the database passes on unchanged.
 set eco_from 5_route
 set eco_to 5_3_eco
 if {[info exists ::env(ECO_FROM)]} {
@@ -17,11 +19,8 @@ if {[info exists ::env(ECO_TO)]} {
 set ::clock_tree_built 1
 open_stage_corners $node_dir/$eco_from.odb
 
-# the second pass names its cells apart from the first's
-set name_prefix eco
-if {$eco_from ne "5_route"} {
-  set name_prefix eco2
-}
+# each pass names its cells apart from the others'
+set name_prefix [dict get {5_route eco 5_4_reroute eco2 5_5_eco eco3} $eco_from]
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -84,6 +83,9 @@ set misses [count_misses]
 puts "ECO: $misses kinds of miss and limit violations on the extracted routes"
 if {$misses == 0} {
   write_stage $eco_to
+  if {$eco_from ne "5_route"} {
+    file copy -force $node_dir/$eco_from.spef $node_dir/$eco_to.spef
+  }
   exit
 }
 
@@ -177,8 +179,7 @@ puts "ECO: [split_clock_leaves $clock_pin_slew_limit ${name_prefix}_clock_leaf] 
 repair_design -slew_margin 5
 
 # Loads that repair_design leaves over the slew limit (RSZ-0075 on their
-# drivers) get a buffer of their own, at their centre, on a net of their
-# own. In node-route-3 these were eleven clock-gate SE pins on one
+# drivers) get buffers and nets of their own. In node-route-3 these were eleven clock-gate SE pins on one
 # scan-enable net of 53 loads, and one segment of the panel 3 core_clk
 # chain with four times the wire of its neighbours.
 proc slew_violators {} {
@@ -194,8 +195,91 @@ proc slew_violators {} {
   return $pins
 }
 
-proc split_slow_loads {} {
+# Loads are buffered in groups of at most 16, in strips along the longer
+# side of their box, each group behind its own buffer at its centre.
+set group_loads 16
+proc buffer_load_groups {net loads master tag} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend points [list $x $y $load]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set count [llength $points]
+  set groups [expr {($count + $::group_loads - 1) / $::group_loads}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set added 0
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    # a single load is split at the middle of its wire
+    if {$count == 1} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
+      }
+    }
+    incr ::slew_buffers
+    incr added
+    set name ${::name_prefix}_${tag}_$::slew_buffers
+    insert_buffer -buffer_cell [$master getName] -load_pins [lmap point $group {lindex $point 2}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "ECO: %d loads of %s behind %s (%s) at %.1f, %.1f um" [llength $group] [$net getName] $name \
+      [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $added
+}
+set slew_buffers 0
+
+# Nets that repair_design created have no parasitics until they are routed,
+# so their fanout is judged without wire. In node-eco-3 one such BUFx16f
+# took 88 scan-enable loads across an EP core lane, which read 381 ps of
+# slew once routed; its loads are now grouped as above.
+proc split_wide_new_nets {} {
+  set block [ord::get_db_block]
+  set added 0
+  set new_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $::nets [$net getName]]} {
+      lappend new_nets $net
+    }
+  }
+  foreach net $new_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] > $::group_loads && ![llength [$net getBTerms]]} {
+      incr added [buffer_load_groups $net $loads [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] fanout]
+    }
+  }
+  return $added
+}
+puts "ECO: [split_wide_new_nets] buffers for new nets of more than $group_loads loads"
+
+proc split_slow_loads {} {
   set by_net [dict create]
   set net_of [dict create]
   foreach name [slew_violators] {
@@ -226,30 +310,7 @@ proc split_slow_loads {} {
     } else {
       set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
     }
-    set x 0
-    set y 0
-    foreach load $loads {
-      set iterm [sta::sta_to_db_pin $load]
-      lassign [$iterm getAvgXY] found load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set count [llength $loads]
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
-    # a single load is split at the middle of its wire
-    if {$count == 1} {
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    incr added
-    insert_buffer -buffer_cell [$master getName] -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${::name_prefix}_slew_$added -net_name ${::name_prefix}_slew_net_$added
-    puts [format "ECO: %d loads of %s behind %s_slew_%d (%s) at %.1f, %.1f um" $count $net_name $::name_prefix $added \
-      [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr added [buffer_load_groups $net $loads $master slew]
   }
   return $added
 }
