@@ -51,6 +51,13 @@ threads (CPUs 0 to 7).
        buffers, 2 cells resized for setup, 304 hold buffers (hold margin
        10 ps; 284 endpoints, mostly scan inputs, were under it), 408 cells
        more, 945 nets changed
+   * - reroute along the first pass's global routes
+     - 0 violations, 1 h 08 min
+     - 0 violations, 764,795 um, 1 h 21 min
+   * - extracted, before the second pass
+     - setup -18.2 ps, hold +6.9 / -1.7 ps (node-eco-3)
+     - setup -31.5 ps, hold +13.0 / -3.3 ps, 358 misses and limit
+       violations
 
 The repair's own lines::
 
@@ -71,6 +78,33 @@ The first ECO pass's own lines::
    ECO: 101 clock leaves split for register clock pin slew
    [INFO RSZ-0032] Inserted 304 hold buffers.
    ECO: 408 cells more, 945 nets changed, 537 wires removed
+
+Slew on the ECO's new nets
+--------------------------
+
+node-eco-3's 35 clock-gate SE pins over the slew limit all hang on one net
+that its second ECO pass made. Read on that pass's extraction, the path to
+the worst of them ends::
+
+   88   67.43   19.71   40.61 3390.30 v wire24729/Y (BUFx16f_ASAP7_75t_R)
+                361.70  120.56 3510.86 v u_ep_core/g_lane[1].u_lane/g_slot[3].g_layer[6].u_gate/u_icg_copy7/SE (ICGx4_ASAP7_75t_R)
+
+``wire24729`` is one of the three buffers that ``repair_design`` inserted
+in that pass. A new net has no wire until it is routed, so the repair
+judged the 88 loads across the lane by their pins alone. The buffers that
+the pass's own split added for loads still over the limit were fine once
+routed (33 SE pins behind a BUFx4 at 102 ps). ``d7b82f2`` puts the loads of
+every new net with more than 16 of them behind BUFx4 buffers in groups of at
+most 16 (strips along the longer side of the loads' box), does the same for
+the loads over the limit, and adds a third pass, which repairs what the
+second pass's new nets read once routed and extracted.
+
+The grouping was tried on node-eco-3's reroute (its second pass again, four
+threads on CPUs 8 to 11): it found three such new nets, of 94, 77 and 162
+loads, and gave them 21 buffers, with 6 more for loads over the limit; the
+pass's own route ended at 0 violations after 1 h 10 min. The run was then
+stopped by the kernel's out-of-memory killer during its extraction, with
+three other runs on the machine, so its slew after routing was not read.
 
 The mesh in a routed layout
 ---------------------------
