@@ -42,14 +42,16 @@ epd_node (not signed off): 24 passed; failed: slack, clocks, electrical;
 open: rtl, ir`. Its figures are in `runs/signoff.csv`: setup slack 19.8
 ps, hold slack 3.5 ps, 776,616 um of wire, 224.1 mW.
 
-Changes for the rtl and IR misses are committed but in no routed
-layout yet: `1baad56` removes the unread group-count bits that fail the rtl
-check (`runs/node-rtl-2.rst`), `2eaefb7` draws the M8 and M9 mesh at 2.0
-um on a 6 um pitch, which on a copy of node-route-5's routes takes static
-IR to 0.75% on VDD and 0.97% on VSS (`runs/node-ir-1.rst`), and drops the
-extra hold uncertainty at the link slices. node-route-6 builds the top with
-them and has reached its repaired global routes at setup +20.7 ps and hold
-+12.3 / +9.5 ps at SS / FF (`runs/node-route-6.rst`).
+node-route-6 builds the top from synthesis with the repository's RTL
+(`1baad56`, which removes the unread group-count bits that fail the rtl
+check, `runs/node-rtl-2.rst`), the 6 um M8 and M9 mesh of `2eaefb7` and the
+three-pass ECO of `d7b82f2` (`runs/node-route-6.rst`). Its first detailed
+route, taken through finish and GDS, passes the grid, LVS and static IR
+items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97% on
+VSS against the top's 1.5%, so the IR row is removed. After the reroute and
+the second ECO pass its own extraction reads setup +9.1 ps and hold +13.0
+/ +1.0 ps at SS / FF, with 15 SE pins up to 333.0 ps against 320; the
+third pass is repairing them. Its whole sign-off run has not been made.
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze). One RTL
 change has been made since, `1baad56`, with its reason in that section.
@@ -66,7 +68,7 @@ supports.
 | SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 21.2% of 100,450 cells | panel-route-4, node-eco-3 |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
 | Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges); the floorplan is unchanged since, and `make check-targets` passes on node-eco-3 | node-route-2, node-eco-3 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 1.01% on VDD, 1.56% on VSS on the grid of `daad360` (its share 1.5%); 0.75% and 0.97% on the 6 um mesh of `2eaefb7`, measured on a copy of node-route-5's routes | panel-route-4, node-eco-3, node-ir-1 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%) on the 6 um mesh of `2eaefb7`, `signoff`'s ir item on node-route-6's first detailed route; node-eco-3's grid (`daad360`) read 1.01% and 1.56% | panel-route-4, node-route-6 (`d7b82f2`), node-eco-3 |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4, node-eco-3 |
 | Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-eco-3 |
 | One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
@@ -89,12 +91,10 @@ figures and causes):
   The top bit of each group count was never read, and the scan stitch's
   loads on those two flops alone make the check fail
   (`runs/node-rtl-2.rst`). `1baad56` removes the bits from the RTL.
-- IR: 1.56% on VSS against the top's 1.5% on node-eco-3's grid (1.6 um M8
-  and M9 on a 10 um pitch), at the partial-sum store's macro. The 6 um
-  mesh of `2eaefb7` reads 0.97% on a copy of the same routes.
-- electrical: 35 clock-gate SE pins up to 381.4 ps against 320, on
-  scan-enable nets to which the ECO's second pass added clock-gate twins
-  after the extraction that its slew repair read.
+- electrical: 35 clock-gate SE pins up to 381.4 ps against 320 on
+  node-eco-3, on a net that the ECO's second pass buffered while it had
+  no wire. `d7b82f2` groups the loads of such nets and adds a third pass;
+  node-route-6 is the first layout with it.
 - Flat timing on node-eco-3: setup -0.9 ps at `scan_out[0]` in `func`
   at SS, against the half-period budget that the flat script gives the
   scan ports; hold passes at SS and FF in both modes (node-eco-2 had -56.9
@@ -119,10 +119,11 @@ figures and causes):
   product bits in the EP update and the link slices' copy of `psum_last`);
   they pass every check and are listed in `runs/node-rtl-2.rst`.
 
-Release 1.0 has not been made. Its run (`make signoff` from a clean
-checkout, then `signoff run --release` at both levels) needs a layout of
-the RTL and grid that the repository now holds; node-eco-3 carries the
-superseded RTL and grid.
+Release 1.0 has not been made. Its run, `make signoff` from a clean
+checkout of `d7b82f2` with an empty build folder, was started on four
+cores and had reached the top's global route when this was written; it
+goes on in later sessions, since the build folder is kept, and the release
+bars (`signoff run --release` at both levels) follow it.
 
 ## Layout of the repository
 
