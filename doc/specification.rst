@@ -867,8 +867,9 @@ read over the clock slew threshold, repairs slew, and repairs setup and
 then hold, on the extracted parasitics of every net that it keeps. New nets
 have no wire until they are routed, so after the slew repair the loads of a
 new net with more than 16 of them, and the loads that the repair leaves
-over the slew limit, go behind buffers in groups of at most 16, each group
-a strip along the longer side of its box. The first pass repairs with
+over the slew limit (every load of such a data net when it has more than
+16), go behind buffers in groups of at most 16, each group a strip along
+the longer side of its box. The first pass repairs with
 15 ps of setup margin and 10 ps of hold margin, writes global routes, and
 the whole node is detail routed again along them. The wires are extracted
 again, and the second pass repairs with 5 ps of each margin, legalizes only

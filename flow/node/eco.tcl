@@ -251,6 +251,20 @@ set slew_buffers 0
 # so their fanout is judged without wire. In node-eco-3 one such BUFx16f
 # took 88 scan-enable loads across an EP core lane, which read 381 ps of
 # slew once routed; its loads are now grouped as above.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
 proc split_wide_new_nets {} {
   set block [ord::get_db_block]
   set added 0
@@ -261,16 +275,7 @@ proc split_wide_new_nets {} {
     }
   }
   foreach net $new_nets {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} {
-          error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        lappend loads $pin
-      }
-    }
+    set loads [net_loads $net]
     if {[llength $loads] > $::group_loads && ![llength [$net getBTerms]]} {
       incr added [buffer_load_groups $net $loads [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] fanout]
     }
@@ -304,11 +309,18 @@ proc split_slow_loads {} {
       puts "ECO: no driver on $net_name, left as it is"
       continue
     }
-    # the clock chain keeps its own buffer type, data nets get a BUFx4
+    # The clock chain keeps its own buffer type, data nets get a BUFx4. A
+    # data net of more than 16 loads has all of them grouped: node-route-6's
+    # third pass found 15 SE pins up to 333 ps on one BUFx16f net of 96
+    # scan-enable loads within 33 x 18 um.
     if {[$net getSigType] eq "CLOCK"} {
       set master [[$driver getInst] getMaster]
     } else {
       set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      set all [net_loads $net]
+      if {[llength $all] > $::group_loads} {
+        set loads $all
+      }
     }
     incr added [buffer_load_groups $net $loads $master slew]
   }
