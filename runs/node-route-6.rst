@@ -58,6 +58,24 @@ threads (CPUs 0 to 7).
      - setup -18.2 ps, hold +6.9 / -1.7 ps (node-eco-3)
      - setup -31.5 ps, hold +13.0 / -3.3 ps, 358 misses and limit
        violations
+   * - ECO, second pass
+     - 20 clock leaves, 2 slew buffers, 19 resized, 21 hold buffers, 46
+       cells more; route 1,697 to 0 violations
+     - 18 clock leaves split, 25 buffers for four new nets of more than 16
+       loads, 9 cells resized for setup, 18 hold buffers, 69 cells more,
+       159 nets changed; route stopped once on DRT-1231 at a Gram cache
+       flop's D pin, 41 wires around it removed, then 1,773 to 0
+       violations
+   * - extracted after the second pass
+     - setup +19.8 ps, hold +17.4 / +3.5 ps, 35 SE pins up to 381.4 ps
+       (node-eco-3's finish)
+     - setup +9.1 ps, hold +13.0 / +1.0 ps, 15 SE pins up to 333.0 ps
+   * - ECO, third pass
+     - none
+     - 21 misses and limit violations; 1 clock leaf split, the 15 SE pins
+       of one net behind a buffer, 1 cell resized, 5 hold buffers, 7
+       cells more, 18 nets changed; its route had 147 violations after its
+       first iteration when this was written
 
 The repair's own lines::
 
@@ -120,10 +138,15 @@ panels are those of the final layout::
    FAIL  ir           2 of 3 items passed, 3405 s
            fail pending/*: nothing fails under the pending row epd_node:ir: remove the row
            note: static, with ideal supplies: VDD at the 240 points of power.sources; VSS at the 192 points of power.sources
+   PASS  drc          3 of 3 items passed, 12672 s
+           note: the deck ran on 247 of the die's 1235 windows; --seed draws others
+           note: 310940 markers lie in 20 rules that stock blocks break too, and are not judged
 
 The drop reads 0.75% on VDD (5.26 mV) and 0.97% on VSS (6.81 mV) against
 the top's 1.5%, the figures that node-ir-1 measured on node-route-5's
-routes with the mesh rebuilt, so the ``epd_node:ir`` row goes.
+routes with the mesh rebuilt, so the ``epd_node:ir`` row goes. The 2.0 um
+straps on M8 and M9 pass DRC in the command's draw of windows, which shared
+three cores with other runs and took 3 h 31 min.
 
-Not yet run: the reroute, the second and third ECO passes, DRC of the new
-mesh (its straps sit at the M8 and M9 maximum width), and the sign-off run.
+Not yet run: the finish of the third pass's database, the own checks, the
+views and the whole sign-off run.
