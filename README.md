@@ -46,9 +46,9 @@ node-route-6 builds the top from synthesis with the repository's RTL
 (`1baad56`, which removes the unread group-count bits that fail the rtl
 check, `runs/node-rtl-2.rst`), the 6 um M8 and M9 mesh of `2eaefb7` and the
 three-pass ECO of `d7b82f2` (`runs/node-route-6.rst`). Its first detailed
-route, taken through finish and GDS, passes the grid, LVS and static IR
-items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97% on
-VSS against the top's 1.5%, so the IR row is removed. After the reroute and
+route, taken through finish and GDS, passes the grid, LVS, DRC and static
+IR items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97%
+on VSS against the top's 1.5%, so the IR row is removed. After the reroute and
 the second ECO pass its own extraction reads setup +9.1 ps and hold +13.0
 / +1.0 ps at SS / FF, with 15 SE pins up to 333.0 ps against 320; the
 third pass is repairing them. Its whole sign-off run has not been made.
@@ -121,9 +121,12 @@ figures and causes):
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean
 checkout of `d7b82f2` with an empty build folder, was started on four
-cores and had reached the top's global route when this was written; it
-goes on in later sessions, since the build folder is kept, and the release
-bars (`signoff run --release` at both levels) follow it.
+cores and had reached the top's global route when this was written. Its
+checkout was then brought to `f4b95e2`, whose only flow change is in the
+ECO, before the run reached it; every stage already built has the same
+inputs at both commits. It goes on in later sessions from the kept build
+folder, and the release bars (`signoff run --release` at both levels)
+follow it.
 
 ## Layout of the repository
 
