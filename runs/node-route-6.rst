@@ -148,5 +148,17 @@ routes with the mesh rebuilt, so the ``epd_node:ir`` row goes. The 2.0 um
 straps on M8 and M9 pass DRC in the command's draw of windows, which shared
 three cores with other runs and took 3 h 31 min.
 
+The rtl check on the same database (``--only rtl``)::
+
+   FAIL  rtl          6 of 7 items passed, 248 s
+           fail pending/*: nothing fails under the pending row epd_node:rtl: remove the row
+           note: compared only with scan_en = 0, test_mode = 0
+
+Its items read "15474 of 15474 registers' next states proved equal to the
+RTL", with every output, clock, reset and macro input equal, so the RTL of
+``1baad56`` clears the miss of :doc:`node-rtl-2` in a routed layout and the
+``epd_node:rtl`` row goes. The ECO passes after it add buffers and resize
+cells only.
+
 Not yet run: the finish of the third pass's database, the own checks, the
 views and the whole sign-off run.

@@ -48,7 +48,9 @@ check, `runs/node-rtl-2.rst`), the 6 um M8 and M9 mesh of `2eaefb7` and the
 three-pass ECO of `d7b82f2` (`runs/node-route-6.rst`). Its first detailed
 route, taken through finish and GDS, passes the grid, LVS, DRC and static
 IR items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97%
-on VSS against the top's 1.5%, so the IR row is removed. After the reroute and
+on VSS against the top's 1.5%, so the IR row is removed. The rtl item
+proves all 15,474 registers equal on the same database, so that row goes
+too. After the reroute and
 the second ECO pass its own extraction reads setup +9.1 ps and hold +13.0
 / +1.0 ps at SS / FF, with 15 SE pins up to 333.0 ps against 320; the
 third pass is repairing them. Its whole sign-off run has not been made.
@@ -86,11 +88,10 @@ both pass the locked `cells`.
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- rtl: one register group, `prm_num_groups`, is reported to differ on
-  node-eco-3, as on every node-route-5 database from global placement on.
-  The top bit of each group count was never read, and the scan stitch's
-  loads on those two flops alone make the check fail
-  (`runs/node-rtl-2.rst`). `1baad56` removes the bits from the RTL.
+- rtl: node-eco-3 reported one register group, `prm_num_groups`, to
+  differ (`runs/node-rtl-2.rst`). On node-route-6's first detailed route,
+  with the RTL of `1baad56`, the rtl check proves all 15,474 registers
+  equal (`--only rtl`), so its row is removed.
 - electrical: 35 clock-gate SE pins up to 381.4 ps against 320 on
   node-eco-3, on a net that the ECO's second pass buffered while it had
   no wire. `d7b82f2` groups the loads of such nets and adds a third pass;
