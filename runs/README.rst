@@ -292,13 +292,13 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`node-eco-3`
    * - node-route-6
      - ``epd_node``
-     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute, second ECO pass, third pass routing (in progress); grid, LVS, IR and DRC items on the first detailed route
-     - +9.1 after the second ECO pass (extracted, ECO's own); -4.0 on the first detailed route
-     - 0 after the second ECO pass
-     - +13.0 at SS, +1.0 at FF after the second ECO pass (extracted)
+     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute, second and third ECO passes; grid, LVS, IR, DRC and rtl items on the first detailed route
+     - +9.1 after the third ECO pass (extracted, ECO's own); -4.0 on the first detailed route
+     - 0 after the third ECO pass
+     - +13.0 at SS, +5.2 at FF after the third ECO pass (extracted)
      - 0 (9 extra iterations)
      - 0 router violations; ``signoff`` drc passes on the first detailed route
-     - 81,505 um2 design area after the second ECO pass
+     - 81,506 um2 design area after the third ECO pass
      - :doc:`node-route-6`
    * - node-rtl-1
      - ``epd_node``

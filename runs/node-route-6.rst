@@ -74,8 +74,11 @@ threads (CPUs 0 to 7).
      - none
      - 21 misses and limit violations; 1 clock leaf split, the 15 SE pins
        of one net behind a buffer, 1 cell resized, 5 hold buffers, 7
-       cells more, 18 nets changed; its route had 147 violations after its
-       first iteration when this was written
+       cells more, 18 nets changed; route 147 to 0 violations
+   * - extracted after the third pass
+     - none
+     - setup +9.1 ps, hold +13.0 / +5.2 ps, no slew, load or fanout
+       limit violated
 
 The repair's own lines::
 
@@ -159,6 +162,16 @@ RTL", with every output, clock, reset and macro input equal, so the RTL of
 ``1baad56`` clears the miss of :doc:`node-rtl-2` in a routed layout and the
 ``epd_node:rtl`` row goes. The ECO passes after it add buffers and resize
 cells only.
+
+The third pass's own lines on its extraction::
+
+   ss setup WNS 9.1 ps, TNS 0.0 ps, hold WNS 13.0 ps, TNS 0.0 ps
+   ff setup WNS 180.6 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+   Design area 81506 um^2 70% utilization.
+
+and its electrical report (``report_check_types -max_slew -max_capacitance
+-max_fanout -violators``) is empty. The third pass ran with the grouping of
+``d7b82f2``; the all-load grouping of ``f4b95e2`` came after it.
 
 Not yet run: the finish of the third pass's database, the own checks, the
 views and the whole sign-off run.

@@ -51,9 +51,10 @@ IR items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97%
 on VSS against the top's 1.5%, so the IR row is removed. The rtl item
 proves all 15,474 registers equal on the same database, so that row goes
 too. After the reroute and
-the second ECO pass its own extraction reads setup +9.1 ps and hold +13.0
-/ +1.0 ps at SS / FF, with 15 SE pins up to 333.0 ps against 320; the
-third pass is repairing them. Its whole sign-off run has not been made.
+three ECO passes its own extraction reads setup +9.1 ps and hold +13.0 /
++5.2 ps at SS / FF, with no slew, load or fanout limit violated (the
+second pass had left 15 SE pins up to 333.0 ps). Its finish, own checks
+and whole sign-off run have not been made.
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze). One RTL
 change has been made since, `1baad56`, with its reason in that section.
