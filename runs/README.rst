@@ -292,7 +292,7 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`node-eco-3`
    * - node-route-6
      - ``epd_node``
-     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute, second and third ECO passes; grid, LVS, IR, DRC and rtl items on the first detailed route
+     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute, second and third ECO passes, finish and GDS; grid, LVS, IR, DRC and rtl items on the first detailed route
      - +9.1 after the third ECO pass (extracted, ECO's own); -4.0 on the first detailed route
      - 0 after the third ECO pass
      - +13.0 at SS, +5.2 at FF after the third ECO pass (extracted)

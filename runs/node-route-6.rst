@@ -173,5 +173,16 @@ and its electrical report (``report_check_types -max_slew -max_capacitance
 -max_fanout -violators``) is empty. The third pass ran with the grouping of
 ``d7b82f2``; the all-load grouping of ``f4b95e2`` came after it.
 
-Not yet run: the finish of the third pass's database, the own checks, the
-views and the whole sign-off run.
+The finish (fill, netlist, constraints, parasitics and GDS) reads the same
+on its own extraction, with an empty electrical report, and the GDS holds
+no ``fakeram_256x128``::
+
+   ss setup WNS 9.1 ps, TNS 0.0 ps, hold WNS 13.0 ps, TNS 0.0 ps
+   ff setup WNS 180.6 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+   pass build/epd_node/final.tmp.gds: no fakeram_256x128
+
+.. figure:: node-route-6/epd_node_route.png
+
+   node-route-6, the routed top.
+
+Not yet run: the own checks, the views and the whole sign-off run.

@@ -53,8 +53,8 @@ proves all 15,474 registers equal on the same database, so that row goes
 too. After the reroute and
 three ECO passes its own extraction reads setup +9.1 ps and hold +13.0 /
 +5.2 ps at SS / FF, with no slew, load or fanout limit violated (the
-second pass had left 15 SE pins up to 333.0 ps). Its finish, own checks
-and whole sign-off run have not been made.
+second pass had left 15 SE pins up to 333.0 ps), and its finish reads the
+same. Its own checks and whole sign-off run have not been made.
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze). One RTL
 change has been made since, `1baad56`, with its reason in that section.
