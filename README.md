@@ -10,9 +10,9 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed top](runs/node-eco-3/epd_node_route.png)
+![routed top](runs/node-route-6/epd_node_route.png)
 
-The routed top (node-eco-3): four panels in a row under the north edge,
+The routed top (node-route-6): four panels in a row under the north edge,
 and the south strip with the EP core at its west end, the Gram banks and
 the partial-sum store at the centre, and the combiner beside them. This
 layout is not signed off.
