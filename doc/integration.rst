@@ -705,8 +705,38 @@ are read in the flow's own mode, in which ``scan_en`` is free and
 ``test_mode`` is 0, so one model holds the functional and the shift arcs.
 They are read without ``set_driving_cell``, because the writer would count
 the clock port's driver into every arc, and the chip brings its own
-drivers. The top's model times each panel by the panel's model of the same
-corner.
+drivers.
+
+The writer sets the constraints' derates aside, so its arcs are nominal
+delays without the 5% on-chip variation or the 10% on the SRAMs'
+typical-only views, and it keeps one clock-to-output arc for each output,
+the latest, which would serve hold as well. The two levels' models deal
+with this differently.
+
+The panel's models are written from the routed panel alone
+(``flow/abstract/timing.tcl``). Beside them the flow writes each output's
+earliest arrival (``epd_panel_CORNER_min_arcs.tcl``), which the top
+annotates as the arc's min delay. Their arcs stay nominal, because the top's
+stages and its sign-off time the panels by them and the top's layout was
+built on them. The top's own sign-off therefore shares that gap at the
+panels' edges, and flat timing covers it.
+
+The top's models are written from both levels linked flat, the panels'
+netlist and SPEF included (``flow/views/node_model.tcl``), so that the arcs
+into and out of the panels are the panels' own gates and wires. In the same
+session each port's worst slack is read with the derates and without them,
+and ``flow/views/model_arcs.py`` moves each setup, hold and clock-to-output
+arc by the difference, and each clock insertion arc by the change of its
+sinks' earliest or latest arrival. The model therefore carries the node's
+derates, and the chip must link it at a derate of 1
+(``set_timing_derate -early 1.0`` and ``-late 1.0`` on its instance). Each
+input is given the slew of its driver in the top's constraints, read in the
+session that writes the arrival files, because the clock ports' slew moves
+the first stage of each tree. Beside each model the session writes the
+earliest derated arrival at each output and edge
+(``epd_node_CORNER_min_arcs.tcl``, ``lappend node_min_arcs PORT EDGE CLOCK
+DELAY``), for the chip to annotate as the arc's min delay with
+``set_assigned_delay -cell -min``.
 
 .. list-table:: Arcs of the timing models
    :header-rows: 1
@@ -718,7 +748,7 @@ corner.
        for a falling input
    * - clock to output
      - the latest arrival at each output, as a table over the output load
-       from 1.44 to 92.16 fF
+       from 1.44 to 92.16 fF, and the earliest in the min-arc file
    * - clock insertion
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
        pin, the earliest and latest arrival at the level's sinks
@@ -734,33 +764,25 @@ clock gates' enable checks, the crossings between ``fh_clk`` and
 ``core_clk`` with their bounds, and minimum pulse width are judged by each
 level's own sign-off. The models hold no arc of ``test_mode`` at 1, no slew
 or load limit, no power and no crosstalk, which neither the flow nor the
-sign-off computes.
-
-Two properties of the writer make the models optimistic at the ports. It
-sets the constraints' derates aside, so every arc is a nominal delay
-without the 5% on-chip variation or the 10% on the SRAMs' typical-only
-views. It also keeps one clock-to-output arc for each output, the latest,
-which serves hold as well. The panel's models are written the same way.
-For them the flow writes each output's earliest arrival beside the model,
-which the top annotates as the arc's min delay, but the missing derates
-remain, so the top's own sign-off, which times the panels by these models,
-shares that gap at the panels' edges, and only flat timing covers it. The
-top's model has no file of earliest arrivals yet. Chip timing across the
-node's ports should take the node flat, from its netlists and SPEF, or add
-the optimism measured below as margin.
+sign-off computes. A clock pin's capacitance is its whole net as one lumped
+load, so a chip's driver reads a longer delay into it than into the routed
+net (section Integrator's check).
 
 The top's port budgets count from the clock arrival at a register near the
 mean arrival of its clock (section Port budgets). A timing model cannot
-carry that register, so the session of each model writes an arrival file
-beside it. For ``core_clk`` and ``cfg_clk`` it names the register that the
-top's constraints choose at that corner, with its early and late arrival.
-For ``fh_clk`` it gives the arrival at each panel's clock pin, from which
-the top times that panel's sample ports. Setup counts from the late
-arrival and hold from the early one, as with a ``-reference_pin``. The
-arrivals below were read from the views of node-route-3's final database
-and are in no run record.
+carry that register, so a session beside each model, with the panels as
+their models and the ports driven as in the top's constraints
+(``flow/views/node_timing.tcl``), writes an arrival file. For ``core_clk``
+and ``cfg_clk`` it names the register that the top's constraints choose at
+that corner, with its early and late arrival. For ``fh_clk`` it gives the
+arrival at each panel's clock pin, from which the top times that panel's
+sample ports. Setup counts from the late arrival and hold from the early
+one, as with a ``-reference_pin``. The same session writes the slew of each
+input from its driver, which the model's session sets on the port. The
+arrivals below were read on node-route-6's final databases in the trial of
+runs/node-route-6.rst (Hand-off views), at SS and FF only.
 
-.. list-table:: Clock arrivals of the top's budgets, early and late, in ps (node-route-3)
+.. list-table:: Clock arrivals of the top's budgets, early and late, in ps (node-route-6)
    :header-rows: 1
 
    * - corner
@@ -768,17 +790,13 @@ and are in no run record.
      - ``cfg_clk``
      - ``fh_clk`` at the panels' pins
    * - SS
-     - 559.2, 637.0
-     - 596.6, 673.1
-     - 131.6 to 144.9, 147.4 to 162.7
-   * - TT
-     - 431.6, 491.4
-     - 443.1, 499.3
-     - 100.2 to 114.2, 112.3 to 128.3
+     - 518.8, 597.3
+     - 542.0, 612.0
+     - 125.4 to 127.7, 140.3 to 143.6
    * - FF
-     - 357.4, 408.6
-     - 352.1, 395.8
-     - 81.6 to 96.1, 91.5 to 108.0
+     - 342.3, 392.8
+     - 321.6, 362.2
+     - 96.1 to 101.8, 108.0 to 115.1
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,60 +841,70 @@ write it, and a model that has lost the arcs of ``chan0_tvalid``. The
 first fails on its optimism at FF hold and the second on a port that has
 no arc.
 
-On node-route-3's final views, with panel-route-4's panel, the check fails
-by the two properties of the writer above. No run record holds these
-figures either. They were read from ``make check-views`` on that database,
-and the worst of them stand with the check's miss in ``signoff/pending``.
-Every port meets its budget in the wrapper, and every port that flat timing
-times has an arc in the model. Inputs are more optimistic in the model by
-about 5% of their path and clock latency, the on-chip variation that the
-writer set aside. At SS setup the model is 4.4 to 14.0 ps optimistic at the
-outputs whose path stays in the top and 23.9 to 59.2 ps at those that come
-from a panel. At hold an output is optimistic by the spread between its
-earliest and latest path, which reaches 235.3 ps where the reset gating of
-a ready or valid output starts the latest path at a synchroniser flop.
+On node-route-6's final databases, with panel-route-4's panel, the SS and
+FF models of ``flow/views/node_model.tcl`` were compared with that layout's
+flat run (runs/node-route-6.rst, Hand-off views). Every port that flat
+timing times has an arc in the model, and every port meets its budget in
+the wrapper. The model is within 8.6 ps of the flat run at every port, in
+both directions, but the check fails, because 308 of the 690 ports in
+``func`` at SS setup, and ports in every other comparison, are more than
+5 ps more optimistic. The
+difference is the same on every ``core_clk`` port and has the opposite
+sign on inputs and on outputs, and the ``cfg_clk`` ports agree within
+0.6 ps, so the model's ``core_clk`` pin reads its clock about 7.5 ps later
+in the wrapper than the routed node does. The wrapper's driver (the
+constraints' ``BUFx4``) sees that pin as one lumped load of 17.6 fF, while
+in the flat run it drives the routed port net, whose resistance shields
+part of that load. The ``cfg_clk`` pin is a 0.6 fF load. The ``fh_clk``
+ports differ by up to 5.0 ps for the same reason.
 
-.. list-table:: Optimism of the top's timing model against flat timing, in ps (node-route-3)
+.. list-table:: Optimism of the top's timing model against flat timing, in ps (node-route-6)
    :header-rows: 1
 
    * - mode and corner
      - ports
      - inputs
      - outputs
-     - worst slack in the model, flat
+     - ports over 5 ps
    * - ``func`` SS setup
      - 690
-     - -4.9 to 66.1 (``axil_awvalid``)
-     - 4.4 to 59.2 (``scan_out[42]``)
-     - 0.7, 18.8 (``scan_out[4]``)
+     - 0.2 to 8.5 (``soft_tready``)
+     - -7.1 to 0.6 (``axil_arready``)
+     - 308
    * - ``func`` SS hold
      - 690
-     - 36.2 to 86.6 (``chan2_tvalid``)
-     - -32.8 to 235.3 (``axil_awready``)
-     - 56.5, 26.4 (``chan1_tuser[0]``)
+     - -7.2 to 0.3 (``axil_awvalid``)
+     - -0.4 to 8.2 (``scan_out[21]``)
+     - 108
    * - ``func`` FF hold
      - 690
-     - 15.3 to 41.9 (``chan2_tvalid``)
-     - -10.3 to 142.5 (``axil_awready``)
-     - 20.6, 7.1 (``chan0_tuser[3]``)
+     - -7.0 to 0.1 (``axil_arvalid``)
+     - -0.6 to 6.5 (``scan_out[18]``)
+     - 108
    * - ``shift`` SS setup
      - 102
-     - -4.8 to 79.6 (``scan_in[35]``)
-     - 4.4 to 59.2 (``scan_out[42]``)
-     - 4342.7, 4278.7
+     - -3.5 to 8.6 (``scan_in[21]``)
+     - -7.1 to 0.6 (``scan_out[26]``)
+     - 38
    * - ``shift`` SS hold
      - 102
-     - 12.9 to 103.0 (``scan_in[40]``)
-     - -32.8 to 20.0 (``scan_out[1]``)
-     - 64.9, 38.1 (``scan_in[23]``)
+     - -7.2 to 5.1 (``scan_in[32]``)
+     - -0.4 to 8.2 (``scan_out[21]``)
+     - 47
    * - ``shift`` FF hold
      - 102
-     - 1.6 to 55.1 (``scan_in[40]``)
-     - -10.3 to 17.6 (``scan_out[1]``)
-     - 23.6, 8.2
+     - -7.0 to 0.8 (``scan_in[32]``)
+     - -0.5 to 6.5 (``scan_out[18]``)
+     - 46
+
+The models that ``write_timing_model`` wrote with the panels as their
+models and no derates (node-route-3's views) were up to 66.1 ps optimistic
+at the inputs and up to 235.3 ps at the outputs' hold, where the reset
+gating of a ready or valid output starts the latest path at a synchroniser
+flop and the earliest at the output's own flop.
 
 In the flat run's tables the worst path of every port starts or ends at a
 flop, never at an SRAM, so these figures rest on the kit's cell libraries
 and not on the SRAMs' typical-only models. They rest on one extraction for
-all corners, as above. The TT models were built but are not compared, since
+all corners, as above. The TT models are built but not compared, since
 flat timing runs at SS and FF only.

@@ -4,6 +4,7 @@ VIEWS_CPUS ?= $(NODE_CPUS)
 VIEWS_THREADS ?= 4
 VIEWS_OPENROAD := NODE_THREADS=$(VIEWS_THREADS) taskset -c $(VIEWS_CPUS) \
   openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_STA := taskset -c $(VIEWS_CPUS) sta -no_splash -exit -threads $(VIEWS_THREADS)
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
@@ -23,7 +24,9 @@ endef
 
 .PHONY: views
 
-views: $(call level_views,epd_panel) $(PANEL_MIN_ARCS) $(call level_views,epd_node)
+views: $(call level_views,epd_panel) $(PANEL_MIN_ARCS) $(call level_views,epd_node) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/epd_node/epd_node_$(corner)_arrival.txt \
+  $(HANDOFF)/epd_node/epd_node_$(corner)_min_arcs.tcl)
 	python3 scripts/check_withdrawn.py $(filter %.gds %.v,$^)
 
 # layout, netlist and parasitics as the flow wrote them; ASAP7 has one set of
@@ -91,16 +94,27 @@ $(HANDOFF)/epd_node/epd_node.lef: $(HANDOFF)/node_abstract.inputs $(NODE)/final.
 	@mkdir -p $(HANDOFF)/logs
 	$(VIEWS_OPENROAD) flow/views/node_abstract.tcl 2>&1 | tee $(HANDOFF)/logs/epd_node_lef.log
 
-# the top's timing models, one corner a session, each with the clock
-# arrivals that its port budgets count from
+# The top's timing models, one corner a session, from both levels linked
+# flat, with the derates folded into their arcs, and the clock arrivals that
+# its port budgets count from and the ports' slews, taken with the panels as
+# their models as the top's sign-off sees them.
+$(HANDOFF)/node_model.inputs: FORCE | macros
+	$(call stamp,$@,flow/views/node_model.tcl flow/views/model_arcs.py scripts/port_slack.tcl \
+	  constraints/epd_node.sdc rtl/epd_pkg.sv $(BUILD)/macros/macros.sha256)
+
+$(HANDOFF)/epd_node/epd_node_%.lib $(HANDOFF)/epd_node/epd_node_%_min_arcs.tcl: $(HANDOFF)/node_model.inputs \
+  $(NODE)/final.v $(NODE)/final.spef $(PANEL)/final.v $(PANEL)/final.spef $(HANDOFF)/work/epd_node_%_slews.txt
+	@mkdir -p $(HANDOFF)/logs
+	CORNER=$* $(VIEWS_STA) flow/views/node_model.tcl 2>&1 | tee $(HANDOFF)/logs/epd_node_$*_lib.log
+
 $(HANDOFF)/node_timing.inputs: FORCE | macros
 	$(call stamp,$@,flow/views/node_timing.tcl flow/node/open.tcl constraints/epd_node.sdc rtl/epd_pkg.sv \
 	  $(BUILD)/macros/macros.sha256)
 
-$(HANDOFF)/epd_node/epd_node_%.lib $(HANDOFF)/epd_node/epd_node_%_arrival.txt: $(HANDOFF)/node_timing.inputs \
+$(HANDOFF)/epd_node/epd_node_%_arrival.txt $(HANDOFF)/work/epd_node_%_slews.txt: $(HANDOFF)/node_timing.inputs \
   $(NODE)/final.odb $(NODE)/final.spef $(VIEWS)/epd_panel_%.lib
 	@mkdir -p $(HANDOFF)/logs
-	CORNER=$* $(VIEWS_OPENROAD) flow/views/node_timing.tcl 2>&1 | tee $(HANDOFF)/logs/epd_node_$*_lib.log
+	CORNER=$* $(VIEWS_OPENROAD) flow/views/node_timing.tcl 2>&1 | tee $(HANDOFF)/logs/epd_node_$*_arrival.log
 
 # The top's timing models as an integrator links them, against the flat run
 # of the same corner and mode, whose port tables make flat-timing writes.
@@ -112,7 +126,7 @@ check-views:
 	$(MAKE) --no-print-directory -k $(VIEW_CHECKS)
 
 $(VIEW_CHECKS): check-views-%: $(foreach corner,ss ff,$(HANDOFF)/epd_node/epd_node_$(corner).lib \
-  $(HANDOFF)/epd_node/epd_node_$(corner)_arrival.txt)
+  $(HANDOFF)/epd_node/epd_node_$(corner)_min_arcs.tcl $(HANDOFF)/epd_node/epd_node_$(corner)_arrival.txt)
 	@mkdir -p $(OWN)/views
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_PORTS=$(OWN)/flat_timing/$(subst -,_,$*)_ports.txt \
 	  REPORT_DIR=$(OWN)/views $(OWN_STA) scripts/check_views.tcl > $(OWN)/views/$*.log 2>&1 \

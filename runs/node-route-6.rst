@@ -185,4 +185,74 @@ no ``fakeram_256x128``::
 
    node-route-6, the routed top.
 
-Not yet run: the own checks, the views and the whole sign-off run.
+Own checks
+----------
+
+The own checks ran on the final netlists, parasitics and databases with
+panel-route-4's panel (``make flat-timing scan-shift four-state
+check-targets``, two cores, clone of ``99e412d`` with the layout's stages
+held by ``-o``). Every one passes::
+
+   func/ss setup: worst slack 8.9 ps, total negative slack 0.0 ps
+   func/ss hold: worst slack 13.0 ps, total negative slack 0.0 ps
+   func/ff hold: worst slack 2.6 ps, total negative slack 0.0 ps
+   shift/ss setup: worst slack 1008.1 ps, total negative slack 0.0 ps
+   shift/ss hold: worst slack 13.0 ps, total negative slack 0.0 ps
+   shift/ff hold: worst slack 2.6 ps, total negative slack 0.0 ps
+   scan_shift: all 51 chains passed
+   netlist: four_state: no unknown control output in 164 samples
+   pass 98021 cells, LVT 25.6%, RVT 52.2%, SLVT 22.2%
+   check-targets: all passed
+
+The worst flat setup path ends at ``scan_out[1]`` (from an EP core flop),
+against the half-period output budget, and the worst flat hold is inside
+each panel (``wdata_q[62]`` into a channel bank), as in the panel's own
+sign-off. node-eco-3's -0.9 ps at ``scan_out[0]`` is gone in this layout,
+so the ``flat_timing`` row goes.
+
+
+Hand-off views
+--------------
+
+``make views`` on this layout with the scripts of ``99e412d`` wrote every
+view of both levels, with the top's models from ``write_timing_model`` as
+before. A stray ``make check-views`` in that clone then ran the panel's
+clock tree stage again (its sub-make does not take the ``-o`` of the make
+above it) and rewrote the clone's panel ``4_cts.odb`` before it was
+stopped; the panel's final files, which every check here reads, were not
+touched.
+
+The top's models were then written by the new ``flow/views/node_model.tcl``
+at SS and FF in a scratch folder over this layout's final files (two
+cores, each corner about 40 minutes beside other runs). It links both
+levels flat, folds the derates into the arcs (``flow/views/model_arcs.py``)
+and writes each output's earliest arrival beside the model::
+
+   model_arcs: 591 setup, 588 hold, 156 output and 6 clock insertion arcs derated
+
+``scripts/check_views.tcl`` compared them with this layout's flat run::
+
+   func/ss setup: 690 ports compared, 32 untimed in both, optimism -7.1 to 8.5 ps, 308 ports over 5.0 ps
+   func/ss hold: 690 ports compared, 32 untimed in both, optimism -7.2 to 8.2 ps, 108 ports over 5.0 ps
+   func/ff hold: 690 ports compared, 32 untimed in both, optimism -7.0 to 6.5 ps, 108 ports over 5.0 ps
+   shift/ss setup: 102 ports compared, 0 untimed in both, optimism -7.1 to 8.6 ps, 38 ports over 5.0 ps
+   shift/ss hold: 102 ports compared, 0 untimed in both, optimism -7.2 to 8.2 ps, 47 ports over 5.0 ps
+   shift/ff hold: 102 ports compared, 0 untimed in both, optimism -7.0 to 6.5 ps, 46 ports over 5.0 ps
+
+A first try with an earliest arc as a second timing group in the Liberty
+read 309.1 ps of hold optimism at ``soft_tlast``: OpenSTA used the first
+group alone, so the earliest arrivals went into a separate file that the
+chip annotates. A second try without the drivers' slew on the clock ports
+left up to 17.8 ps at setup. With both fixed the model agrees with the
+flat run within 8.6 ps at every port, against 235.3 ps on node-route-3's
+views. What remains is a fixed 7.5 ps at every ``core_clk`` port, later
+clock in the model, which the lumped 17.6 fF of the model's clock pin
+explains (Integration notes, Integrator's check). The check keeps its
+5 ps bar and fails, and the ``check-views`` row stands with these figures.
+The two bad inputs of the check still fail as they should::
+
+   FAIL func/ff hold: scan_out[26] is 402.2 ps more optimistic in the model (slack 644.0 ps) than flat (241.8 ps)
+   FAIL func/ss setup: chan0_tvalid is timed in the flat run (353.08 ps) but has no arc in the model
+
+The TT model, ``make views`` as a whole with the new scripts and
+``make check-own-scripts`` were not run on this layout.

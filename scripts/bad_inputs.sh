@@ -100,13 +100,17 @@ expect fail flat_unannotated "^FAIL func/ss: [0-9]+ drivers without parasitics" 
 expect fail flat_fast_clock "^FAIL func/ss setup: worst slack -" \
   $flat NODE_SDC="$out/flat_timing/fast_clock.sdc" $STA scripts/flat_timing.tcl
 
-# the top's timing model, on copies of the slow model with one fault each
+# the top's timing model, on copies of the slow model with one fault each;
+# the slow model as the fast one comes with the slow min arcs, as a session
+# with both corners loaded would write them
 python3 tests/cases/views/make_cases.py "$NODE_VIEWS/epd_node_ss.lib" "$out/views"
 views="env REPORT_DIR=$out/views"
 expect fail views_slow_as_fast "^FAIL func/ff hold: \S+ is [0-9]{3}\.[0-9] ps more optimistic in the model" \
-  $views CORNER=ff MODE=func MODEL="$out/views/slow_as_fast.lib" FLAT_PORTS="$FLAT_TIMING/func_ff_ports.txt" $STA scripts/check_views.tcl
+  $views CORNER=ff MODE=func MODEL="$out/views/slow_as_fast.lib" MIN_ARCS="$NODE_VIEWS/epd_node_ss_min_arcs.tcl" \
+  FLAT_PORTS="$FLAT_TIMING/func_ff_ports.txt" $STA scripts/check_views.tcl
 expect fail views_lost_arc "^FAIL func/ss setup: chan0_tvalid is timed in the flat run" \
-  $views CORNER=ss MODE=func MODEL="$out/views/lost_arc.lib" FLAT_PORTS="$FLAT_TIMING/func_ss_ports.txt" $STA scripts/check_views.tcl
+  $views CORNER=ss MODE=func MODEL="$out/views/lost_arc.lib" MIN_ARCS="$NODE_VIEWS/epd_node_ss_min_arcs.tcl" \
+  FLAT_PORTS="$FLAT_TIMING/func_ss_ports.txt" $STA scripts/check_views.tcl
 
 if [ $failed -gt 0 ]; then
   echo "bad inputs: $failed checks did not behave"

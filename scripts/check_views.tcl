@@ -2,8 +2,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set model build/views/epd_node/epd_node_$corner.lib
 set arrivals build/views/epd_node/epd_node_${corner}_arrival.txt
+set min_arcs build/views/epd_node/epd_node_${corner}_min_arcs.tcl
 set flat_ports build/own_checks/flat_timing/${mode}_${corner}_ports.txt
-foreach name {model arrivals flat_ports} {
+foreach name {model arrivals min_arcs flat_ports} {
   set variable [string toupper $name]
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
@@ -21,8 +22,8 @@ set run $mode/$corner
 file mkdir $report_dir
 
 # The model may be at most this much more optimistic than the flat run at
-# any port. Its arcs are taken at one input slew, and the panels inside it
-# are their own timing models, so a few picoseconds either way are expected.
+# any port. Its arcs are taken at one input slew, and its clock pins are
+# lumped loads, so a few picoseconds either way are expected.
 set tolerance 5.0
 
 proc stop {message} {
@@ -30,7 +31,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach path [list $model $arrivals $flat_ports constraints/epd_node.sdc] {
+foreach path [list $model $arrivals $min_arcs $flat_ports constraints/epd_node.sdc] {
   if {![file readable $path]} {
     stop "cannot read $path"
   }
@@ -81,11 +82,10 @@ if {![link_design epd_node_wrapper]} {
 
 # Clocks, test controls, on-chip variation, drive and load come from the
 # top's constraints, as a chip's constraints would set them. The model's arcs
-# are nominal, since write_timing_model sets the derates aside, so the global
-# derates apply to them as to any cell. The derates of the SRAMs'
-# typical-only views are left out, since the wrapper has no SRAM. The clocks
-# are propagated, because OpenSTA takes a model's clock insertion off its
-# arcs under an ideal clock.
+# carry the node's derates already, so the model itself is linked at a
+# derate of 1. The derates of the SRAMs' typical-only views are left out,
+# since the wrapper has no SRAM. The clocks are propagated, because OpenSTA
+# takes a model's clock insertion off its arcs under an ideal clock.
 set stream [open constraints/epd_node.sdc]
 set text [read $stream]
 close $stream
@@ -110,6 +110,23 @@ if {$failed} {
 }
 if {[regexp -line {^\[?(?:WARNING|Warning|ERROR|Error).*$} $output warning]} {
   stop "constraints/epd_node.sdc: $warning"
+}
+set_timing_derate -early 1.0 [get_cells u_node]
+set_timing_derate -late 1.0 [get_cells u_node]
+
+# the earliest arrival at each output, as the min delay of its arc
+set node_min_arcs {}
+source $min_arcs
+if {![llength $node_min_arcs]} {
+  stop "$min_arcs gives no arc"
+}
+foreach {name edge clock delay} $node_min_arcs {
+  set from [get_pins -quiet u_node/$clock]
+  set to [get_pins -quiet u_node/$name]
+  if {$from eq "" || $to eq ""} {
+    stop "$min_arcs names an arc from $clock to $name that the model does not have"
+  }
+  set_assigned_delay -cell -min -$edge -from $from -to $to $delay
 }
 
 # each port's clock, from the model's own arcs
