@@ -544,27 +544,26 @@ the bank captures at edge 1, and each register stage from the read data to a
 lane operand register (``operand_a``) adds a cycle, counted on the shortest
 path.
 
-.. list-table:: Own checks on node-eco-2's final views, with panel-route-4's panel
+.. list-table:: Own checks on node-route-6's final views, with panel-route-4's panel
    :header-rows: 1
 
    * - target
      - result
    * - ``flat-timing``
-     - fails: setup -56.9 ps at SS in ``func`` (``u_cfg/cfg_enable`` into
-       panel 3's enable input) and hold -38.7 ps at SS and -42.6 ps at FF
-       in ``func`` and ``shift`` (at SS from panel 3's link transmitter
-       into ``u_link_rx3``'s first slice); setup in ``shift`` passes
-       (+1,008.1 ps)
+     - passes: setup +8.9 ps at SS in ``func`` (an EP core flop to
+       ``scan_out[1]``), hold +13.0 ps at SS and +2.6 ps at FF in both
+       modes (at FF inside each panel, a channel bank's write data), setup
+       in ``shift`` +1,008.1 ps
    * - ``check-views``
-     - not in node-eco-2's record; on node-route-3's views it fails
-       (section Integrator's check)
+     - fails by up to 8.6 ps of optimism at the ``core_clk`` ports (section
+       Integrator's check)
    * - ``scan-shift``
      - passes, all 51 chains of the top and all 6 of the panel
    * - ``four-state``
      - passes on the RTL and on the synthesized netlists, with no unknown
        control output in 164 samples each
    * - ``check-targets``
-     - passes: SLVT 21.1% of 103,324 cells at the top and 0.2% of 40,590
+     - passes: SLVT 22.2% of 98,021 cells at the top and 0.2% of 40,590
        in the panel, the channels, the keep-out clear, the channel-store
        read within 3 cycles, and no ``fakeram_256x128`` in any netlist or
        GDS
