@@ -12,11 +12,10 @@ and valid outputs are also gated by their domain's internal reset.
 
 Beat formats, registers and the reset behaviour are given in
 :doc:`interface`. Figures below name the run that measured them (records
-in ``runs/``). The panel is signed off on panel-route-4's layout. The top
-is not signed off. Its best routed database is node-eco-2, node-route-3's
-route through the ECO of ``8af480c``, whose recorded sign-off run (clone
-of ``7573078``) and own checks give the top's figures here. A new top
-layout, node-route-5, is in progress and gives no figure yet. The SRAMs
+in ``runs/``). The panel is signed off on panel-route-4's layout. The
+top's newest layout is node-route-6, whose whole sign-off run passes and
+whose own checks give the top's figures here. It is not the release, which
+is built by one ``make signoff`` from a clean checkout. The SRAMs
 have typical views only, so timing through them, power and IR drop are
 estimates, and so is the top's own sign-off timing, which reads each panel
 through its abstract and timing models.
@@ -131,20 +130,20 @@ Clocks
    * - ``core_clk``
      - 1,176
      - reference
-     - top registers about 650 ps after the port, with tap means of 636.1
-       to 661.8 ps on the global routes (node-route-3, whose tree
-       node-eco-2 keeps); the extracted mean was not recorded
+     - port registers at a mean of 602.3 ps after the port, all within
+       22.9 ps of it (node-route-6's sign-off run)
    * - ``cfg_clk``
      - 2,352
      - ``core_clk`` divided by two outside the node, rising edges aligned
        at the ports
-     - brought to the ``core_clk`` mean by 21 delay buffers ahead of its
-       root (node-route-3)
+     - port registers at a mean of 581.9 ps, within 4.7 ps of it
+       (node-route-6's sign-off run), brought near the ``core_clk`` mean by
+       delay buffers ahead of its root
    * - ``fh_clk``
      - 2,034
      - asynchronous to both
-     - registers 289 ps after the port in node-route-2; not recorded for
-       node-route-3
+     - each panel's ``fh_clk`` pin 140.3 to 143.6 ps after the port at the
+       latest (node-route-6's views), then the panel's own latency
 
 The node times ``core_clk`` and ``cfg_clk`` as one synchronous system, so
 any skew between the two ports at chip level comes off the slack of the
@@ -177,8 +176,8 @@ take back.
 
 The port registers of each level must lie within 58.8 ps (5% of the
 ``core_clk`` period) of the mean clock arrival. The panel reads 47.0 ps at
-SS (panel-route-4). The top meets the limit in the sign-off runs of
-node-route-3 and node-eco-2, whose records give no figure for it.
+SS (panel-route-4). The top reads 22.9 ps on ``core_clk`` and 4.7 ps on
+``cfg_clk`` at SS (node-route-6's sign-off run).
 
 Port budgets
 ------------
@@ -230,15 +229,15 @@ from that panel's ``fh_clk`` pin, since the top has no ``fh_clk`` register.
 Flat timing counts them from the panels' registers, which sit the panel's
 own latency behind the pin.
 
-In node-eco-2's recorded sign-off run hold is met at SS, TT and FF, at
-worst by +4.3 ps. Setup misses by 0.41 ps at SS in ``func`` on one path,
-from ``scan_in[45]`` into ``u_panel3/scan_in[0]``, against the half-period
-budget of a scan port. These figures rest on the panels' timing models and
-are estimates. Flat timing of the top with its four panels (node-eco-2)
-fails on two boundary paths of panel 3 that the top's own timing does not
-see, setup -56.9 ps at SS from ``u_cfg/cfg_enable`` into the panel's enable
-input, and hold -38.7 ps at SS from the panel's link transmitter into
-``u_link_rx3``'s first slice, with -42.6 ps at FF. The panel meets every
+In node-route-6's whole sign-off run setup is met in both modes at SS, TT
+and FF, at worst by +9.1 ps at SS in ``func`` (an EP core register into a
+clock gate's enable), and hold by +5.2 ps at FF. The tightest port is
+``scan_out[1]``, with +35.0 ps of output setup. These figures rest on the
+panels' timing models and are estimates. Flat timing of the top with its
+four panels (node-route-6) passes, with setup +8.9 ps at SS at
+``scan_out[1]`` and hold +2.6 ps at FF inside each panel. The flat run of
+node-eco-2 had failed on two boundary paths of panel 3 that the top's own
+timing does not see (setup -56.9 ps and hold -42.6 ps). The panel meets every
 port budget of its own (half a period, 588 ps on ``core_clk`` and 1,017 ps
 on ``fh_clk``) in its signed-off run (panel-route-4).
 
@@ -402,13 +401,14 @@ Every chain stays within one clock domain and holds at most 600 flops. The
 chain counts follow from the flop counts at 600 a chain. The top has 200
 flops on ``cfg_clk``, and on ``core_clk`` 15,083 in node-route-3's
 synthesis and 15,230 (15,224 of them scan flops) in the synthesis that
-keeps every register (node-rtl-1), both within 26 chains. Each panel has
+keeps every register (node-rtl-1), both within 26 chains. The synthesis of
+``1baad56`` has 15,424 flops in all (node-route-6). Each panel has
 2,955 scan flops (node-route-2's own checks). The chains are built from
 ``SDFHx1`` cells, which have only a QN output, so the data inverts at
 every stage. Each chain's length and polarity are traced in the final
 netlists by ``make scan-shift``, which passed through all 51 chains of the
-top and all 6 of the panel (node-eco-2); they are not listed here. SRAM
-outputs are not observed in shift.
+top and all 6 of the panel (node-route-6). The lengths are not listed here.
+SRAM outputs are not observed in shift.
 
 Power
 -----
@@ -450,17 +450,22 @@ The two levels' drops add, so the 2.5% limit on each rail is shared out as
      - 0.97% (6.81 mV)
      - 1.5%
      - node-ir-1, on a copy of node-route-5's routes
+   * - ``epd_node`` own, M8 and M9 2.0 um on a 6 um pitch
+     - 0.75% (5.26 mV)
+     - 0.97% (6.81 mV)
+     - 1.5%
+     - node-route-6, its whole sign-off run
 
 These drops and the power figures that follow rest on the SRAMs'
 typical-only views and the macro power of the hand-off sheet, so they are
 estimates. On the 6 um mesh both levels together stay within the 2.5% on
 each rail (1.27% on VDD and 1.46% on VSS). The worst point of the top is
 the partial-sum store's macro, whose current spreads sideways to the M7
-VSS straps, 20 um from the nearest VSS bump. The 6 um mesh was measured
-on node-route-5's routed database with its M8 and M9 rebuilt, and no
-layout built with it has been routed yet. The power of the whole node on
-the workload is 223.8 mW (node-route-5), and that of one panel 42.1 mW
-(panel-route-4), both at TT.
+VSS straps, 20 um from the nearest VSS bump. The 6 um mesh was first
+measured on node-route-5's routed database with its M8 and M9 rebuilt, and
+node-route-6 is the first layout built and routed with it. The power of
+the whole node on the workload is 224.1 mW (node-eco-3), and that of one
+panel 42.1 mW (panel-route-4), both at TT.
 
 Keep-out
 --------
@@ -471,8 +476,8 @@ there, cuts its rows there and obstructs M1 to M4 over it, so the monitor's
 own wiring may use those layers. The node's wires on M5 and above, its power
 grid among them, may cross the area. ``make check-targets`` found no
 instance and no M1 to M4 shape there, router patches included, on the
-final databases of node-route-3 (with the check of ``1410307``) and
-node-eco-2.
+final databases of node-route-3 (with the check of ``1410307``),
+node-eco-2 and node-route-6.
 
 Carrier coverage
 ----------------
@@ -653,16 +658,21 @@ fails if one holds it.
        for the top
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model of each corner
-     - ``make abstract-panel`` for the panel, ``flow/views/node_timing.tcl``
+     - ``make abstract-panel`` for the panel, ``flow/views/node_model.tcl``
        for the top
    * - ``epd_panel_ss_min_arcs.tcl``, ``epd_panel_ff_min_arcs.tcl``
      - earliest arrival at each panel output, which the top annotates as the
        min delay of the panel model's arcs
      - ``make min-arcs-panel``
+   * - ``epd_node_ss_min_arcs.tcl``, ``epd_node_tt_min_arcs.tcl``,
+       ``epd_node_ff_min_arcs.tcl``
+     - earliest derated arrival at each output of the top, for the chip to
+       annotate as the min delay of the model's arcs
+     - ``flow/views/node_model.tcl``
    * - ``epd_node_ss_arrival.txt``, ``epd_node_tt_arrival.txt``,
        ``epd_node_ff_arrival.txt``
      - the clock arrivals that the top's port budgets count from
-     - the session of the top's timing model
+     - ``flow/views/node_timing.tcl``
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - netlist without and with supply pins
      - the flow (``final.v``), ``flow/views/netlist.tcl``

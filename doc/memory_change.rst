@@ -144,13 +144,13 @@ section Channel store.
        operand register ``operand_a``
      - 3 cycles, limit 3
      - panel-route-4's netlist, in the own checks of node-route-2, and
-       passing again in those of node-eco-2
+       passing again in those of node-eco-2 and node-route-6
    * - assertion in ``epd_panel`` that a lane operand is loaded exactly
        three cycles after the address register of its read, in the
        testbench runs on the RTL
      - no failure
-     - the whole sign-off runs of panel-route-4 and node-eco-2 (bench
-       passes)
+     - the whole sign-off runs of panel-route-4, node-eco-2 and
+       node-route-6 (bench passes)
    * - setup at SS with 5% OCV and the 10% macro derate, every panel path
        including the bank select
      - +114.0 ps, an estimate
@@ -178,5 +178,5 @@ synthesis stops.
 GDS. It runs on each synthesized netlist before the netlist is kept, on
 each level's final netlist and GDS as the finish stages write them, on the
 GDS and netlists of ``make views``, and in ``make check-targets`` on both
-levels' synthesized and final netlists and final GDS. In node-eco-2's own
+levels' synthesized and final netlists and final GDS. In node-route-6's own
 checks, with panel-route-4's panel, it found no instance in any of them.

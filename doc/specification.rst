@@ -95,7 +95,7 @@ only 64 of the 72 cycles a subcarrier-symbol. With samples always waiting,
 the testbench measures one subcarrier-symbol every 68 cycles (``workload``)
 and a full slot of 8 groups in 369,965 cycles (``full8``). These are the
 bench figures recorded by the whole sign-off runs of panel-route-4 and
-node-eco-2. Samples arrive at the fronthaul rate, so in operation the data
+node-route-6. Samples arrive at the fronthaul rate, so in operation the data
 phase follows their arrival.
 
 Throughput and latency
@@ -395,7 +395,8 @@ only the small trees below the taps. Delay buffers ahead of the earlier
 taps then aim to bring every tap's mean register latency within 8 ps of the
 latest one. In node-route-3 the taps' means spread over 19.8 ps at
 placement (540.1 to 559.9 ps at SS) and over 25.7 ps on the global routes
-after repair (636.1 to 661.8 ps).
+after repair (636.1 to 661.8 ps). node-route-6 has 48 taps, whose means
+spread over 26.5 ps after its tree (529.8 to 556.3 ps at SS).
 
 The panels' ``core_clk`` and ``fh_clk`` pins are driven by buffer chains of
 their own from the clock ports, one BUFx12 every 90 um. Delay buffers at the
@@ -586,7 +587,8 @@ The locked limits hold the die as a die-area goal of 117,300 to 117,420
 um2. The channels are within the 12 um limit of the hand-off sheet.
 ``make check-targets`` measured 3.984 to 10.032 um on the routed top of
 node-route-2, the gaps from the outer panels to the die edges included,
-and passes them again on node-eco-2, which keeps node-route-3's floorplan.
+and passes them again on node-eco-2 and node-route-6, which keep
+node-route-3's floorplan.
 
 The south strip holds one link stage under the link pins of each panel,
 the combiner and the partial-sum store at the centre between panels 1 and
@@ -693,8 +695,8 @@ level was padded or cut to meet a figure.
    * - whole node
      - about 115,000 as placed
      - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,590 in the
-       panels and 103,324 in the top, 265,684, as ``make check-targets``
-       counts them on node-eco-2 with panel-route-4's panel
+       panels and 98,021 in the top, 260,381, as ``make check-targets``
+       counts them on node-route-6 with panel-route-4's panel
      -
      -
 
@@ -702,8 +704,10 @@ The locked ``cells`` of each level is twice its corrected planned size.
 After routing the counts include the clock trees and the hold buffers, and
 exclude taps, fillers and macros. The top's synthesis has kept every RTL
 register as a flop of its own since ``040511a`` (section Flow), which gives
-83,196 cells, 5,915 of them buffers and ties (node-rtl-1). The layout
-built from it, node-route-5, is still in progress.
+83,196 cells, 5,915 of them buffers and ties (node-rtl-1). The RTL change
+of ``1baad56`` (section RTL freeze) gives 82,681 cells, of which 76,935 are
+neither buffers nor ties as the sign-off size check counts them
+(node-route-6).
 
 .. list-table::
    :header-rows: 1
@@ -766,6 +770,10 @@ gave:
      - 83,196
      - 15,230 ``core_clk``, 200 ``cfg_clk``
      - node-rtl-1
+   * - ``epd_node`` own, RTL of ``1baad56``
+     - 82,681
+     - 15,424
+     - node-route-6
 
 The panel's estimate assumed about 0.13 um2 a cell, 3,100 um2 in all, and
 the panel synthesized to about twice that area (trial-1). The first
@@ -855,9 +863,10 @@ mode holds constant, gets a buffer at its port, a tie net with more than
 four loads or a span over 20 um gets a tie cell beside each further load,
 and each hold chain at a panel input is cut to the two cells nearest the
 pin. The second repairs slew (with ``test_mode`` free), then setup, then
-hold without giving setup back, all on global-route parasitics. Hold into
-the link slices under the panels is repaired there with 80 ps of hold
-uncertainty in place of the clock's 10 ps.
+hold without giving setup back, all on global-route parasitics, with the
+clock's own 10 ps of hold uncertainty at the link slices under the panels
+too (``2eaefb7``), whose hold is repaired on the panels' annotated
+earliest arcs.
 
 After detailed routing the wires are extracted in a session of their own,
 and an ECO repairs on the extracted parasitics in three passes. Each pass
@@ -869,7 +878,9 @@ have no wire until they are routed, so after the slew repair the loads of a
 new net with more than 16 of them, and the loads that the repair leaves
 over the slew limit (every load of such a data net when it has more than
 16), go behind buffers in groups of at most 16, each group a strip along
-the longer side of its box. The first pass repairs with
+the longer side of its box. node-route-6 ran the grouping of ``d7b82f2``,
+which took only the loads over the limit of such a data net. Grouping all
+its loads (``f4b95e2``) is first run in the release run. The first pass repairs with
 15 ps of setup margin and 10 ps of hold margin, writes global routes, and
 the whole node is detail routed again along them. The wires are extracted
 again, and the second pass repairs with 5 ps of each margin, legalizes only
@@ -916,7 +927,7 @@ The RTL was frozen at commit ``31d802b``, after the fix of R23, the
 combiner's MF head register and the assertion guards, with every bench run
 passing at both levels. The coverage check passes at both levels in the
 whole sign-off runs of panel-route-4 (100% of lines and 99.4% of branches
-in the panel) and node-eco-2. The top's figures (99.8% of lines and 99.2%
+in the panel), node-eco-2 and node-route-6. The top's figures (99.8% of lines and 99.2%
 of branches, read at the fix of R23) are in no run record. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 listed here with it. At RTL freeze the planned sizes were corrected to the
@@ -932,4 +943,5 @@ sign-off rtl check reported the group as differing from the RTL on every
 database from global placement on (node-route-5). ``node_seq`` now holds
 the last group index in three bits (``prm_last_group``, reset 7), and the
 combiner reads it directly. The function is unchanged. The top's bench,
-coverage and mutant checks pass on it.
+coverage and mutant checks pass on it in node-route-6's whole sign-off
+run, whose rtl check proves all 15,474 registers equal.

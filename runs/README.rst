@@ -292,13 +292,13 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`node-eco-3`
    * - node-route-6
      - ``epd_node``
-     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute, second and third ECO passes, finish and GDS; grid, LVS, IR, DRC and rtl items on the first detailed route
-     - +9.1 after the third ECO pass (extracted, ECO's own); -4.0 on the first detailed route
-     - 0 after the third ECO pass
-     - +13.0 at SS, +5.2 at FF after the third ECO pass (extracted)
+     - synthesis of ``1baad56``'s RTL, grid of ``2eaefb7``, placement, clock tree, global route with repair, detailed route, three ECO passes with the reroute, finish and GDS; own checks; two whole sign-off runs (the second with the panel's own run beside it); the top's new timing models at SS and FF
+     - +9.1 at SS in ``func`` (sign-off, extracted); flat +8.9
+     - 0
+     - +13.0 at SS, +5.2 at FF (sign-off); flat +2.6 at FF
      - 0 (9 extra iterations)
-     - 0 router violations; ``signoff`` drc passes on the first detailed route
-     - 81,506 um2 design area after the third ECO pass
+     - 0 router violations; ``signoff`` drc passes (247 windows)
+     - 81,506 um2 design area, 98,021 cells, SLVT 22.2%
      - :doc:`node-route-6`
    * - node-rtl-1
      - ``epd_node``

@@ -1,5 +1,5 @@
-node-route-6: the top with the last-group RTL and the 6 um mesh, in progress
-============================================================================
+node-route-6: the top with the last-group RTL and the 6 um mesh
+===============================================================
 
 node-route-6 builds the top from synthesis with the RTL of ``1baad56`` (the
 last group index in place of the group count, :doc:`node-rtl-2`), the M8
@@ -184,6 +184,52 @@ no ``fakeram_256x128``::
 .. figure:: node-route-6/epd_node_route.png
 
    node-route-6, the routed top.
+
+Whole sign-off runs
+-------------------
+
+The first whole run (``signoff run signoff/epd_node.toml -j 5 --record``,
+clone of ``99e412d``, cores 8 to 12, 2 h 49 min) passed every check but
+one::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail epd_panel: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL epd_node (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clone's build folder held the panel's final files of panel-route-4 but
+no run of the panel. A copy of panel-route-4's own run was refused too,
+since the node's RTL (``1baad56``), which the panel's bench reads, has
+changed since that run::
+
+   fail epd_panel: .../signoff/epd_panel/report.json says PASS, but changed since: rtl/node/epd_node.sv, rtl/node/node_combiner.sv, rtl/node/node_seq.sv
+
+Without the panel's run the power item also counted the panels at nothing
+(55.8 mW for the whole node). The panel's whole run was therefore made on
+the same GDS with the current sources (``-j 3``, cores 12 to 14), beside a
+second whole run of the top (``-j 8``, cores 4 to 11)::
+
+   SIGNOFF PASS epd_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epd_node: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The second run took 2 h 12 min and the panel's 53 min. The top's power now
+counts each panel with the 42.14 mW of its own run, 224.3 mW in all.
+
+The sign-off figures of the top (``runs/signoff.csv``, the same in both
+runs but for power), from the second run's report::
+
+   setup/func/SS | 0.009111 ns (at least 0), u_ep_core/rotation[1]$_SDFF_PN0_/QN to u_ep_core/g_lane[0].u_lane/g_slot[6].g_layer[7].u_gate/u_icg_copy3/ENA
+   output_setup/func/SS | 0.034994 ns (at least 0), u_ep_core/g_lane[0].u_lane/g_slot[6].g_layer[1].value[4]$_DFF_P_/QN to scan_out[1]
+   hold/func/SS | 0.013038 ns (at least 0), u_seq/abort_symbol_total[6]$_SDFF_PN0_/QN to u_cfg/abort_symbol_prev[6]$_DFF_P_/D
+   hold/func/FF | 0.005181 ns (at least 0), u_ep_core/g_lane[0].u_lane/g_slot[4].g_layer[2].value[2]$_DFF_P_/QN to ...
+   slew/func/SS | 0 pins over; worst u_ep_core/u_gram_cache/_10028_/B2 0.3106 ns (at most 0.32)
+   port_skew/func/SS/core_clk | 0.022933 ns (at most 0.0588), ... mean 0.6023; 0 of 171 port registers over
+   drop/VDD | 0.75086 % (at most 1.5), 5.26 mV at u_combiner/u_psum_store/u_macro (331.636, 17.52)
+   drop/VSS | 0.97329 % (at most 1.5), 6.81 mV at u_combiner/u_psum_store/u_macro (331.636, 17.136)
+   cells | 76935 cells (at most 2.31e+05), buffers and ties aside; 154000 planned
+
+The electrical check passes, so the grouping of ``d7b82f2`` cured
+node-eco-3's 35 SE pins. The worst slew is now a gate input in the Gram
+cache, 9.4 ps under the limit.
 
 Own checks
 ----------

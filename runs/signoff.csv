@@ -2,20 +2,20 @@ name,figure,value
 epd_node,bench_lanes,4
 epd_node,bench_slot_cycles,369965
 epd_node,bench_symbol_cycles,68
-epd_node,cell_area_um2,14537.5
+epd_node,cell_area_um2,14363.5
 epd_node,core_area_um2,116272
 epd_node,die_area_um2,117358
-epd_node,excepted_endpoints,5120
+epd_node,excepted_endpoints,5094
 epd_node,exceptions,10
-epd_node,hold_slack_ns,0.003503
+epd_node,hold_slack_ns,0.005181
 epd_node,lane_cycles_per_symbol,272
 epd_node,max_delays_ns,15.562
 epd_node,period_ns,1.176
-epd_node,power_mw,224.077
-epd_node,setup_slack_ns,0.019782
-epd_node,synth_cells,83196
-epd_node,timed_endpoints,66758
-epd_node,wire_length_um,776616
+epd_node,power_mw,224.313
+epd_node,setup_slack_ns,0.009111
+epd_node,synth_cells,82673
+epd_node,timed_endpoints,66834
+epd_node,wire_length_um,765356
 epd_panel,bench_lanes,4
 epd_panel,bench_slot_cycles,369965
 epd_panel,bench_symbol_cycles,68

@@ -24,111 +24,109 @@ Figures in this section come from the commits and runs named with them
 README's own.
 
 The panel `epd_panel` is **signed off**: the whole `signoff` run on
-panel-route-4's layout gives `SIGNOFF PASS` (28 checks) under the locked
-limits, and its sources are unchanged since. The node `epd_node` is **not
-signed off**.
+panel-route-4's layout gives `SIGNOFF PASS` under the locked limits, and
+its sources are unchanged since. The run was made again on the same GDS
+with the current RTL, beside the top's run below, and passed 29 checks.
+The node `epd_node` passes on node-route-6's layout: its whole `signoff`
+run gives `SIGNOFF PASS epd_node: 29 passed`. This is not yet the release,
+which needs one `make signoff` from a clean checkout (below), and one own
+check, `check-views`, still fails.
 
-Its newest whole sign-off run is node-eco-3's (`runs/node-eco-3.rst`):
-node-route-5's route (synthesis of `040511a`) through the two-pass ECO of
-`ae0ef26` and `2c57542`, in a clone of `2c57542` with the RTL and grid of
-`ae0ef26` checked out, since the layout was built from those. Setup and
-hold pass in every mode and corner, and so do the clock checks (register
-clock slew and port skew), DRC, LVS, gate-level simulation, equivalence,
-crossings, mutants, power and the grid; their pending rows are removed.
-rtl and IR stay open on their pending rows, and electrical fails on 35
-clock-gate SE pins. Routing, macros, levels and goals pass too. The run's
-last line, before the slack and clocks rows were removed, is `SIGNOFF FAIL
-epd_node (not signed off): 24 passed; failed: slack, clocks, electrical;
-open: rtl, ir`. Its figures are in `runs/signoff.csv`: setup slack 19.8
-ps, hold slack 3.5 ps, 776,616 um of wire, 224.1 mW.
+node-route-6 builds the top from synthesis with the RTL of `1baad56`, the
+6 um M8 and M9 mesh of `2eaefb7` and the three-pass ECO of `d7b82f2`, with
+panel-route-4's panel. Its whole sign-off run (clone of `99e412d`, eight
+cores, 2 h 12 min) passes every check. Setup is met in both modes at SS, TT and FF, at worst +9.1 ps
+at SS in `func`, and hold at worst +5.2 ps at FF. No slew, load or fanout limit is broken (worst slew
+310.6 ps against 320), the register clock slew and port skew pass, and
+static IR reads 0.75% on VDD and 0.97% on VSS against the top's 1.5%.
+DRC (247 windows), LVS, equivalence, the rtl check (15,474 registers),
+crossings, gate-level simulation, coverage, mutants and the grid pass.
+Its figures are in `runs/signoff.csv` (765,356 um of wire, 224.3 mW at
+TT on the workload with each panel at its own run's 42.1 mW). The own checks pass on the same
+layout: flat timing (setup +8.9 ps at SS, hold +2.6 ps at FF, both
+modes), scan shift through all 51 chains of the top and 6 of the panel,
+four-state, and the targets. The first whole run on this layout had
+passed 28 checks and failed `levels` only, because no run of the panel
+stood in that build folder.
 
-node-route-6 builds the top from synthesis with the repository's RTL
-(`1baad56`, which removes the unread group-count bits that fail the rtl
-check, `runs/node-rtl-2.rst`), the 6 um M8 and M9 mesh of `2eaefb7` and the
-three-pass ECO of `d7b82f2` (`runs/node-route-6.rst`). Its first detailed
-route, taken through finish and GDS, passes the grid, LVS, DRC and static
-IR items of `signoff` (`--only`, no sign-off run): 0.75% on VDD and 0.97%
-on VSS against the top's 1.5%, so the IR row is removed. The rtl item
-proves all 15,474 registers equal on the same database, so that row goes
-too. After the reroute and
-three ECO passes its own extraction reads setup +9.1 ps and hold +13.0 /
-+5.2 ps at SS / FF, with no slew, load or fanout limit violated (the
-second pass had left 15 SE pins up to 333.0 ps), and its finish reads the
-same. Its own checks and whole sign-off run have not been made.
+node-route-6 is not the release. The release run (below) builds the same
+sources from an empty build folder, with the ECO's grouping of
+`f4b95e2`, so its layout is its own and is judged by its own run.
 
 RTL freeze was declared at `31d802b` (specification, RTL freeze). One RTL
 change has been made since, `1baad56`, with its reason in that section.
 Every bench run passes at both levels, with coverage of 99.8% of lines
-and 99.2% of branches at the top (100% and 99.4% in the panel). The mutant
-checks pass at both levels; the top's six survivors are worked through in
-`runs/node-mutants-1.rst`, and none has a test that the specification
-supports.
+(1,528 of 1,531) and 99.2% of branches (623 of 628) at the top, and 100%
+and 99.4% in the panel, in the whole runs of node-route-6 and of the
+panel beside it. The mutant checks pass at both levels in the same runs.
+The top's six survivors are worked through in node-mutants-1, and none has
+a test that the specification supports.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +114.1 ps (sign-off, extracted); top met in every mode at SS, TT and FF (sign-off, extracted; the ECO's own extraction reads +19.8 ps at SS); flat across the levels -0.9 ps at `scan_out[0]` in `func` | panel-route-4, node-eco-3 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top met at SS, TT and FF (sign-off; +17.4 ps at SS and +3.5 ps at FF on the ECO's extraction); flat +2.6 ps at FF and +15.3 ps at SS or more, both modes | panel-route-4, node-eco-3 |
-| SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 21.2% of 100,450 cells | panel-route-4, node-eco-3 |
+| Setup at SS with 5% OCV, every mode | panel +114.0 ps (sign-off, extracted); top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted); flat across the levels +8.9 ps at SS | panel-route-4, node-route-6 |
+| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +13.0 ps at SS and +5.2 ps at FF (sign-off); flat +13.0 ps at SS and +2.6 ps at FF, both modes | panel-route-4, node-route-6 |
+| SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 22.2% of 98,021 cells | `make check-targets` on node-route-6 with panel-route-4's panel |
 | Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
-| Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges); the floorplan is unchanged since, and `make check-targets` passes on node-eco-3 | node-route-2, node-eco-3 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%) on the 6 um mesh of `2eaefb7`, `signoff`'s ir item on node-route-6's first detailed route; node-eco-3's grid (`daad360`) read 1.01% and 1.56% | panel-route-4, node-route-6 (`d7b82f2`), node-eco-3 |
-| Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4, node-eco-3 |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets`, node-eco-3 |
-| One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` |
-| Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` |
-| Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | panel-route-4, node-route-3 |
+| Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges) | `make check-targets` on node-route-6 |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%), on the 6 um mesh of `2eaefb7` | panel-route-4, node-route-6 (sign-off) |
+| Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4's netlist, node-route-6's own checks |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets` on node-route-6 |
+| One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` in node-route-6's sign-off run |
+| Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` in node-route-6's sign-off run |
+| Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | panel-route-4, node-route-3 and node-route-6 |
 
-Sizes against the hand-off sheet's estimates: a panel synthesizes to
-38,714 cells (about 24,000 estimated), the top's own logic to 76,863 as
-`signoff` counts it (19,000 estimated; 83,196 cells with buffers and ties
-at the synthesis of `040511a`, 82,681 at that of `1baad56`), and the node
-as placed and routed holds 262,810 cells in node-eco-3 (4 x 40,590 +
-100,450; 115,000 estimated). The specification (Sizes) gives the cause;
-both pass the locked `cells`.
+Sizes against the hand-off sheet's estimates, as measured: a panel
+synthesizes to 38,714 cells (about 24,000 estimated, panel-route-3), the
+top's own logic to 76,935 as `signoff` counts it (19,000 estimated, 82,681
+cells with buffers and ties at the synthesis of `1baad56`, node-route-6),
+and the node as placed and routed holds 260,381 cells in node-route-6
+(4 x 40,590 + 98,021, 115,000 estimated). The specification (Size) gives
+the cause, and both levels pass the locked `cells`.
 
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- rtl: node-eco-3 reported one register group, `prm_num_groups`, to
-  differ (`runs/node-rtl-2.rst`). On node-route-6's first detailed route,
-  with the RTL of `1baad56`, the rtl check proves all 15,474 registers
-  equal (`--only rtl`), so its row is removed.
-- electrical: 35 clock-gate SE pins up to 381.4 ps against 320 on
-  node-eco-3, on a net that the ECO's second pass buffered while it had
-  no wire. `d7b82f2` groups the loads of such nets and adds a third pass;
-  node-route-6 is the first layout with it.
-- Flat timing on node-eco-3: setup -0.9 ps at `scan_out[0]` in `func`
-  at SS, against the half-period budget that the flat script gives the
-  scan ports; hold passes at SS and FF in both modes (node-eco-2 had -56.9
-  ps setup and -42.6 ps hold). The other own checks pass on node-eco-3:
-  scan shift through all 51 chains of the top, four-state, and the
-  targets, and `make check-own-scripts` sees every own check fail each of
-  its bad inputs.
-- Hand-off views: `make views` builds every view of both levels from
-  node-eco-3's and panel-route-4's final databases. `make check-views` on
-  them had not ended when this was written; node-route-3's views failed it,
-  because OpenSTA's `write_timing_model` sets the derates aside and keeps
-  one clock-to-output arc an output (Integration notes, Hand-off views).
+- Hand-off views: the top's timing models are now written from both
+  levels linked flat, with the derates folded into their arcs and each
+  output's earliest arrival in a file beside them (`03b526c`). On
+  node-route-6 they agree with flat timing within 8.6 ps at every port,
+  against 235.3 ps for node-route-3's views, but `make check-views` keeps
+  its 5 ps bar and fails, at 308 of 690 ports in `func` at SS setup. The
+  cause is the model's `core_clk` pin, a lumped 17.6 fF load that the
+  chip's driver reads about 7.5 ps slower than the routed port net
+  (Integration, Integrator's check). The TT model and `make views` as a
+  whole with these scripts have not been run on a routed layout.
 - The EP detector's cavity update is never taken at ordinary operating
-  points (Arithmetic chapter, Cavity update; R21). Two moments that take
-  it, the exact four-point posterior and a variance bounded by the linear
-  MMSE value, make more symbol errors than the sweeps (g8 channel,
-  NOISE_VAR 1,536, DAMPING 64: 99 and 88 of 1,536 against 64), because the
-  moment sees the first sweep's estimate. Detection is therefore two
-  regularized Gauss-Seidel sweeps with a 16-QAM soft output, and
-  `model/test_cavity_update.py` keeps the misses as expected failures.
+  points (Arithmetic, Cavity update (first iteration only), and R21 of the
+  design review). Two moments that take it, the exact four-point
+  posterior and a variance bounded by the linear MMSE value, make more
+  symbol errors than the sweeps (g8 channel, NOISE_VAR 1,536, DAMPING 64,
+  99 and 88 of 1,536 against 64), because the moment sees the first
+  sweep's estimate. Detection is therefore two regularized Gauss-Seidel
+  sweeps with a 16-QAM soft output, and `model/test_cavity_update.py`
+  keeps the misses as expected failures.
 - 44 flops that no functional logic reads remain in the top's netlist (low
-  product bits in the EP update and the link slices' copy of `psum_last`);
-  they pass every check and are listed in `runs/node-rtl-2.rst`.
+  product bits in the EP update and the link slices' copy of `psum_last`),
+  counted on node-route-5's database in node-rtl-2 and not counted again
+  since. They pass every check.
+- `make check-own-scripts` was last run on node-eco-3's views, and not on
+  node-route-6's.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean
-checkout of `d7b82f2` with an empty build folder, was started on four
-cores and had reached the top's global route when this was written. Its
-checkout was then brought to `f4b95e2`, whose only flow change is in the
-ECO, before the run reached it; every stage already built has the same
-inputs at both commits. It goes on in later sessions from the kept build
-folder, and the release bars (`signoff run --release` at both levels)
-follow it.
+checkout of `d7b82f2` with an empty build folder, built the panel on four
+cores and the top to its global route in the last session. In this one,
+on eight cores (four while node-route-6's sign-off runs used the rest), it
+routed the top (0 violations, 760,524 um) and made the first two ECO
+passes with their routes. After the second its own extraction reads setup
++12.3 ps and hold +17.2 / +0.8 ps at SS / FF, and the third pass was
+running when this was written. Its checkout was brought to `f4b95e2` (the
+ECO's grouping) before its ECO and to `03b526c` (the top's views) before
+its views, and every stage already built has the same inputs at those
+commits. Its panel is a new route of the same sources (its GDS differs
+from panel-route-4's) and is judged by the run's own panel sign-off. It
+goes on in later sessions from the kept build folder, and the release
+bars (`signoff run --release` at both levels) follow it.
 
 ## Layout of the repository
 
