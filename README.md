@@ -119,8 +119,9 @@ cores and the top to its global route in the last session. In this one,
 on eight cores (four while node-route-6's sign-off runs used the rest), it
 routed the top (0 violations, 760,524 um) and made the first two ECO
 passes with their routes. After the second its own extraction reads setup
-+12.3 ps and hold +17.2 / +0.8 ps at SS / FF, and the third pass was
-running when this was written. Its checkout was brought to `f4b95e2` (the
++12.3 ps and hold +17.2 / +0.8 ps at SS / FF. The third pass was
+stopped in its route at the end of the session and starts again from the
+second pass's database. Its checkout was brought to `f4b95e2` (the
 ECO's grouping) before its ECO and to `03b526c` (the top's views) before
 its views, and every stage already built has the same inputs at those
 commits. Its panel is a new route of the same sources (its GDS differs
