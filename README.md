@@ -112,6 +112,12 @@ figures and causes):
   since. They pass every check.
 - `make check-own-scripts` was last run on node-eco-3's views, and not on
   node-route-6's.
+- A read of the chapters against the run records found figures that still
+  name older layouts where node-route-6 gives none (Integration: the
+  panels' clock latency and hold cells of node-route-3, and the
+  specification's bus layers in node-route-3's routes), and sentences in
+  Interface, Units, Arithmetic, Vectors and the design review that join
+  facts with semicolons. They are not corrected yet.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean
 checkout of `d7b82f2` with an empty build folder, built the panel on four
