@@ -211,8 +211,17 @@ ci:
 
 # The whole sign-off: both levels to GDS with the panel's views taken from
 # its routed database, the sign-off command on each level, the hand-off
-# views, then the own checks. It takes hours and runs outside CI.
+# views, then the own checks. It takes hours and runs outside CI. The panel's
+# sign-off runs beside the top's layout stages, and the top's own sign-off
+# waits for it, because its levels check reads the panel's report. A release
+# passes SIGNOFF_ARGS="--release --record".
 .PHONY: signoff signoff-panel signoff-node views-final
+
+SIGNOFF_ARGS ?=
+SIGNOFF_PANEL_CPUS ?= 0-7
+SIGNOFF_PANEL_JOBS ?= 8
+SIGNOFF_NODE_CPUS ?= 0-7
+SIGNOFF_NODE_JOBS ?= 8
 
 views-final: final-panel
 	$(MAKE) --no-print-directory abstract-panel ABSTRACT_STAGE=final
@@ -220,14 +229,17 @@ views-final: final-panel
 signoff:
 	$(MAKE) --no-print-directory final-panel
 	$(MAKE) --no-print-directory views-final
-	$(MAKE) --no-print-directory final-node
-	scripts/ci_steps.sh signoff-panel signoff-node views own-signoff check-own-scripts
+	scripts/ci_steps.sh final-node: signoff-panel: signoff-node:final-node,signoff-panel? views:final-node \
+	  flat-timing:final-node scan-shift:final-node four-state:final-node check-targets:final-node \
+	  check-views:views,flat-timing check-own-scripts:views,flat-timing
 
 signoff-panel:
-	signoff run signoff/epd_panel.toml --out $(BUILD)/signoff/epd_panel
+	taskset -c $(SIGNOFF_PANEL_CPUS) signoff run signoff/epd_panel.toml -j $(SIGNOFF_PANEL_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/epd_panel
 
 signoff-node:
-	signoff run signoff/epd_node.toml --out $(BUILD)/signoff/epd_node
+	taskset -c $(SIGNOFF_NODE_CPUS) signoff run signoff/epd_node.toml -j $(SIGNOFF_NODE_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/epd_node
 
 FORCE:
 
