@@ -214,7 +214,7 @@ ci:
 # views, then the own checks. It takes hours and runs outside CI. The panel's
 # sign-off runs beside the top's layout stages, and the top's own sign-off
 # waits for it, because its levels check reads the panel's report. A release
-# passes SIGNOFF_ARGS="--release --record".
+# passes SIGNOFF_ARGS=--release, which compares its figures with the record.
 .PHONY: signoff signoff-panel signoff-node views-final
 
 SIGNOFF_ARGS ?=
