@@ -9,8 +9,8 @@ Helper functions
 ----------------
 
 ``rshift_round(v, s)``
-  ``(v + 2^(s-1)) >> s`` with an arithmetic shift, for ``s > 0``; ``v`` for
-  ``s = 0``. Ties round towards plus infinity.
+  ``(v + 2^(s-1)) >> s`` with an arithmetic shift for ``s > 0``, and ``v``
+  for ``s = 0``. Ties round towards plus infinity.
 
 ``sat(v, n)``
   ``v`` clamped to the signed ``n``-bit range ``[-2^(n-1), 2^(n-1)-1]``.
@@ -26,9 +26,9 @@ A complex operation acts on I and Q alike.
 Panel partials
 --------------
 
-Channel entries ``H[a][l]`` (antenna ``a`` of the panel, 0 to 31; layer
-``l``) and samples ``y[a]`` are complex. For each group, the panel computes
-the 36 upper-triangle Gram entries, ``i <= j``::
+Channel entries ``H[a][l]`` (antenna ``a`` of the panel from 0 to 31, and
+layer ``l``) and samples ``y[a]`` are complex. For each group, the panel
+computes the 36 upper-triangle Gram entries, ``i <= j``::
 
   Gacc[i][j] = sum over a of conj(H[a][i]) * H[a][j]
 
@@ -57,7 +57,7 @@ The combiner adds the four panels' beats of one position exactly in 32 bits
   MF value b       = sat(rshift_round(S, ms), 16)
 
 for I and Q alike. The Gram store keeps only the real part of a diagonal
-entry; its Q half is written as read but never used.
+entry. Its Q half is written as read but never used.
 
 Software chooses the shifts so that a diagonal Gram entry is about 4,096
 (1.0) and ``b`` is in the units of the solve vector (1,024 for one
@@ -86,8 +86,8 @@ Start of the first iteration::
 Row update
 ~~~~~~~~~~
 
-Rows ``i = 0`` to ``7`` in order; each uses the newest ``x_j`` of the other
-rows (Gauss-Seidel)::
+Rows ``i = 0`` to ``7`` are updated in order, and each uses the newest
+``x_j`` of the other rows (Gauss-Seidel)::
 
   A_i   = min(G_ii + d_i, 2^18 - 1)                    unsigned, G_ii is the real part
   q_i   = min(floor(2^28 / max(A_i, 1)), 2^18 - 1)     unsigned 18 bits
@@ -98,7 +98,7 @@ rows (Gauss-Seidel)::
 where ``M_ij = G_ij`` for ``j > i`` and ``conj(G_ji)`` for ``j < i``, and
 ``G_ii`` as stored (a negative real part is taken as 0). The products
 ``M_ij * x_j`` are full complex products of 16-bit values. The sum runs over
-``j`` in ascending order; since it is exact, the order does not change the
+``j`` in ascending order. Since it is exact, the order does not change the
 result.
 
 Moment of layer ``i``
@@ -140,12 +140,12 @@ With ``A_i`` of the row and the clamped variance ``ec = max(e_i, 65)``::
   r_new  = sat(b_i + ((beta * (t1 - t2)) >> 8), 16)   complex, arithmetic shift
 
 ``r_new`` and ``d_new`` replace ``r_i`` and ``d_i`` for the second
-iteration, except when ``w <= A_i``: the new cavity precision would then be
+iteration, except when ``w <= A_i``. The new cavity precision would then be
 negative, and ``r_i = b_i`` and ``d_i`` are kept.
 
 Note that the variance term makes ``e_i`` at least ``2h`` while ``h`` is
 below 16,384, so ``w`` is at most about ``A_i / 2`` and the update is kept
-out at every ordinary operating point: in the cases ``g1``, ``g8`` and
+out at every ordinary operating point. In the cases ``g1``, ``g8`` and
 ``cfg2`` it is never taken, and the second iteration then repeats the
 Gauss-Seidel sweep with the prior. Only extreme parameters (case ``edge``,
 slot 1) take it. The detector is therefore at present two regularized

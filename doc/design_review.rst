@@ -61,10 +61,10 @@ covers each finding. It says what covers the case, not whether it passes.
      - serious
      - Chains per domain from the synthesized flop count, ports sized to
        match.
-     - the top's scan stitch stage, which stops when a domain's flops
-       need more chains of 600 than ``epd_pkg`` gives;
-       ``scripts/check_floorplan.tcl`` in CI for the panel's chains;
-       ``make scan-shift`` through every chain of both levels
+     - ``scripts/check_floorplan.tcl`` in CI for the panel's chains,
+       ``make scan-shift`` through every chain of both levels, and the
+       top's scan stitch stage, which stops when a domain's flops need more
+       chains of 600 than ``epd_pkg`` gives
    * - R6
      - An fh reset with panel 0 at subcarrier-symbol 1,000 and panel 3 at
        990 leaves entries 991 to 1,000 without their fourth add, and the
@@ -212,8 +212,8 @@ Findings from the work since
        update). The present moment stays, and an update that gains is
        open.
      - ``model/test_cavity_update.py`` (the candidates' losses are
-       expected failures); ``backpressure`` (case ``edge`` takes the update
-       path)
+       expected failures) and ``backpressure`` (case ``edge`` takes the
+       update path)
    * - R22
      - After an fh reset in the Gram phase, ``node_seq`` started the next
        slot one cycle after the abort, before the EP core had drained the

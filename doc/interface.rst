@@ -68,8 +68,8 @@ AXI4-Stream on ``fh_clk``, one stream for each panel P (0 to 3).
      - last (16th) beat of a subcarrier-symbol
    * - ``tuser``
      - 4
-     - [0] slot start, on the first beat of a slot; [3:1] slot number
-       modulo 8, read only on a slot-start beat
+     - [0] slot start, set on the first beat of a slot, and [3:1] slot
+       number modulo 8, read only on a slot-start beat
 
 A subcarrier-symbol is 16 beats, antennas 0 to 31 of the panel in order.
 A slot is 14 OFDM symbols, and each OFDM symbol carries the node's
@@ -99,7 +99,8 @@ AXI4-Stream on ``core_clk``.
      - last (128th) beat of a group
    * - ``tuser``
      - 4
-     - [0] slot start, on the slot's first beat; [3:1] slot number modulo 8
+     - [0] slot start, set on the slot's first beat, and [3:1] slot number
+       modulo 8
 
 Within a group, entry ``e = antenna x 8 + layer`` (antenna 0 to 31 of the
 panel, layer 0 to 7), so beat ``k`` carries layers 2k mod 8 and 2k+1 mod 8
@@ -143,9 +144,9 @@ Configuration (``axil_*``)
 --------------------------
 
 AXI4-Lite slave on ``cfg_clk``, 32-bit data, 6-bit byte address. Only whole
-words are written: ``axil_wstrb`` must be ``4'hf``, and other values get
-SLVERR with no change. An address that is not listed reads zero and answers
-SLVERR; a write to it answers SLVERR.
+words are written. ``axil_wstrb`` must be ``4'hf``, and other values get
+SLVERR with no change. Reads and writes of an address that is not listed
+answer SLVERR, and a read of it returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +162,8 @@ SLVERR; a write to it answers SLVERR.
    * - 0x04
      - ``GROUPS``
      - read/write
-     - [3:0] group count, 1 to 8; other values answer SLVERR and are not
-       taken
+     - [3:0] group count, 1 to 8. Other values answer SLVERR and are not
+       taken.
    * - 0x08
      - ``NOISE_VAR``
      - read/write
@@ -170,7 +171,7 @@ SLVERR; a write to it answers SLVERR.
    * - 0x0C
      - ``DAMPING``
      - read/write
-     - [8:0] damping beta, 256 = 1.0; values above 256 answer SLVERR
+     - [8:0] damping beta, 256 = 1.0. Values above 256 answer SLVERR.
    * - 0x10
      - ``SCALE``
      - read/write
@@ -185,7 +186,7 @@ SLVERR; a write to it answers SLVERR.
      - read only
      - [7:0] dropped channel beats, [15:8] dropped sample beats (sum of the
        four panels), [23:16] dropped partial-sum beats, [31:24] aborted
-       subcarrier-symbols; each saturates at 255 and is cleared by a read
+       subcarrier-symbols. Each saturates at 255 and is cleared by a read.
    * - 0x1C
      - ``ID``
      - read only
@@ -194,7 +195,7 @@ SLVERR; a write to it answers SLVERR.
 Reset values: ``CTRL`` 0, ``GROUPS`` 8, ``NOISE_VAR`` 0x0100, ``DAMPING``
 64, ``SCALE`` 0x0B0C.
 
-``CTRL.enable`` acts at once: while it is set and every panel has finished
+``CTRL.enable`` acts at once. While it is set and every panel has finished
 its previous slot, ``node_seq`` starts a slot. Clearing it starts no further
 slot, and a slot already started runs to its end. ``STATUS`` bit 0 is set
 from a slot start until the EP core releases that slot's Gram buffer, so it
@@ -209,10 +210,10 @@ earlier slot that is still in flight.
 
 Meeting requests:
 
-* A read and a write of one register accepted in the same ``cfg_clk``
-  cycle: the read returns the value before the write.
+* When a read and a write of one register are accepted in the same
+  ``cfg_clk`` cycle, the read returns the value before the write.
 * A write and a read of ``STATUS`` or ``DROPS`` cannot meet, as both are
-  read only; a counter that increments in the cycle of a clearing read
+  read only. A counter that increments in the cycle of a clearing read
   keeps that one count.
 * A write that lands in the ``cfg_clk`` cycle of a slot start is taken into
   the pending copy after the copy is made, so it becomes active at the
@@ -311,7 +312,7 @@ Scan
      - function
    * - ``scan_en``
      - 1
-     - shift enable; also forces every clock gate open
+     - shift enable, which also forces every clock gate open
    * - ``test_mode``
      - 1
      - bypasses the reset synchronisers, so that the reset ports reach the

@@ -13,14 +13,14 @@ Panel (``epd_panel``)
   (entry: ``{tuser[3:0], tlast, tdata[47:0]}``, 53 of 64 bits). Gray write
   and read pointers cross through ``epd_sync2``. On the ``fh_clk`` side,
   ``smp_tready`` comes from a flop and is low when the buffer is full or the
-  fh reset is asserted. A reset of ``fh_clk`` flushes the buffer: the core
+  fh reset is asserted. A reset of ``fh_clk`` flushes the buffer. The core
   side sees its synchronised copy of ``fh_rst_n`` (a level crossing through
-  ``epd_sync2``), stops reading at once, raises a flush acknowledge that
-  crosses back, and the fh side clears its write pointer only when it sees
-  the acknowledge; the core side then clears its read pointer and pulses
+  ``epd_sync2``), stops reading at once and raises a flush acknowledge that
+  crosses back. The fh side clears its write pointer only when it sees the
+  acknowledge, and the core side then clears its read pointer and pulses
   ``sts_abort``. During a reset of ``core_clk`` alone the core side
   discards the buffered beats, one a cycle, while the fh side goes on
-  writing. Core-side output: a valid/ready stream of buffered beats.
+  writing. The core side outputs a valid/ready stream of buffered beats.
 
 ``panel_chan_rx``
   Register stage on ``chan_*`` ahead of the channel store. ``chan_tready``
@@ -31,13 +31,14 @@ Panel (``epd_panel``)
   slice.
 
 ``panel_chan_store``
-  Four ``epd_sram_256x64`` banks. Write port: one 64-bit bank word a cycle
-  (bank = channel beat index mod 4, word = group x 32 + antenna). Read
-  port: a word address and a bank mask (banks {0,1}, {2,3} or all four).
-  Read pipeline, counted from the address register (edge 0): the banks
-  capture the address at edge 1, the selected banks' outputs pass the bank
-  select into the read register at edge 2, and the lane operand registers
-  capture at edge 3. The latency is exactly three cycles.
+  Four ``epd_sram_256x64`` banks. The write port takes one 64-bit bank word
+  a cycle (bank = channel beat index mod 4, word = group x 32 + antenna).
+  The read port takes a word address and a bank mask (banks {0,1}, {2,3} or
+  all four). In the read pipeline, counted from the address register
+  (edge 0), the banks capture the address at edge 1, the selected banks'
+  outputs pass the bank select into the read register at edge 2, and the
+  lane operand registers capture at edge 3. The latency is exactly three
+  cycles.
 
 ``panel_lane`` (``LANES`` copies)
   Complex multiply of a 16-bit channel operand, conjugated, by a 16-bit
@@ -45,17 +46,18 @@ Panel (``epd_panel``)
   in the data phase), into 40-bit accumulators that close in one cycle. The
   product is formed by two ``panel_booth_dot`` units (real and imaginary
   part, each a radix-4 Booth sum of two 16 x 16 products in carry-save
-  form) registered ahead of the accumulator. Two accumulators, used
-  alternately in the data phase (layers k and k+4); one in the Gram phase.
+  form) registered ahead of the accumulator. Two accumulators are used
+  alternately in the data phase (layers k and k+4), and one in the Gram
+  phase.
 
 ``panel_gram_acc``
-  One ``epd_rf_128x64`` used as the partial-sum output queue between the
-  lanes and the link: finished partials, rounded and saturated to 32+32
+  One ``epd_rf_128x64`` serves as the partial-sum output queue between the
+  lanes and the link. Finished partials, rounded and saturated to 32+32
   bits, are written in stream order and read by ``panel_link_tx``. The
   lanes stall while the queue lacks room for the next set of results.
 
 ``panel_link_tx``
-  Full register slice (skid buffer) driving ``psum_*``; every output comes
+  Full register slice (skid buffer) driving ``psum_*``. Every output comes
   from a flop.
 
 ``panel_ctrl``
@@ -70,21 +72,21 @@ Panel (``epd_panel``)
 Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
 
 * Channel load: ``128 x G`` beats. The first accepted beat must carry slot
-  start; beats before it are dropped and counted. Its slot number ``K`` is
+  start. Beats before it are dropped and counted. Its slot number ``K`` is
   kept.
 * Gram: for each group, 9 rounds of 32 cycles. In round ``m`` lane ``k``
   computes entry ``4m + k`` of the upper-triangle order, reading all four
   banks of antenna ``a`` in cycle ``a`` of the round.
-* Data: for each subcarrier-symbol, 64 cycles: in cycle ``2a`` banks {0,1}
-  of antenna ``a`` (layers 0 to 3), in cycle ``2a+1`` banks {2,3} (layers 4
-  to 7). Lane ``k`` accumulates layer ``k`` and layer ``k+4``. One sample
-  beat (two antennas) is consumed every four cycles. The samples start at
-  the sample slot start numbered ``K``. Beats before it are dropped and
-  counted, and a newer slot start ends the slot, as given in
-  :doc:`interface`, section Resets.
+* Data: for each subcarrier-symbol, 64 cycles. Cycle ``2a`` reads banks
+  {0,1} of antenna ``a`` (layers 0 to 3), and cycle ``2a+1`` reads banks
+  {2,3} (layers 4 to 7). Lane ``k`` accumulates layer ``k`` and layer
+  ``k+4``. One sample beat (two antennas) is consumed every four cycles.
+  The samples start at the sample slot start numbered ``K``. Beats before
+  it are dropped and counted, and a newer slot start ends the slot, as
+  given in :doc:`interface`, section Resets.
 
 The Gram and data phases may overlap only in that the data phase waits for
-the queue to drain; ``sts_slot_done`` rises after the last MF read.
+the queue to drain. ``sts_slot_done`` rises after the last MF read.
 
 Top (``epd_node``)
 ------------------
@@ -94,7 +96,7 @@ Top (``epd_node``)
   panels have their own.
 
 ``node_cfg`` (``cfg_clk``)
-  AXI4-Lite slave and the pending register copies; status and drop
+  AXI4-Lite slave, the pending register copies, and the status and drop
   counters. ``cfg_clk`` is synchronous to ``core_clk`` at half its rate, so
   signals between the two domains are timed as ordinary paths. Each event
   on ``core_clk`` (a dropped beat, an aborted subcarrier-symbol, a finished
@@ -105,10 +107,10 @@ Top (``epd_node``)
 
 ``node_seq``
   Starts a slot in all panels in one cycle when ``CTRL.enable`` is set and
-  every panel shows ``sts_slot_done``; copies the pending parameters to the
-  active set of the new slot's parity; raises ``ctl_abort`` from an abort
-  (``sts_abort`` of any panel, or a reset of ``cfg_clk`` alone) until the
-  next slot start. After an abort the next start also waits until the EP
+  every panel shows ``sts_slot_done``. It copies the pending parameters to
+  the active set of the new slot's parity, and raises ``ctl_abort`` from an
+  abort (``sts_abort`` of any panel, or a reset of ``cfg_clk`` alone) until
+  the next slot start. After an abort the next start also waits until the EP
   core has nothing in flight, so that the abort lasts long enough for the
   EP core to release both Gram buffers. The slot number ``K`` is taken from
   ``chan0_tuser[3:1]`` of the first slot-start beat accepted at the top's
@@ -130,17 +132,17 @@ Top (``epd_node``)
   while it is 128 words ahead of the slowest. A complete word leaves the
   store at once through the rounding stage into an output queue (16 MF
   words, 4 Gram entries), whose space is reserved when the completing beat
-  is granted. Gram entries go to ``node_gram_store``; a subcarrier-symbol is
+  is granted. Gram entries go to ``node_gram_store``. A subcarrier-symbol is
   offered to the EP core once all eight of its MF words are queued, so that
   it goes out without a gap. The word at the head of the MF queue is held in
   a head register, which drives ``mf_data`` and its tags.
 
 ``node_gram_store``
-  Two ``epd_sram_256x64``, one for each slot parity; group ``g`` uses words
-  ``18g`` to ``18g+17``, two 16+16 entries a word in upper-triangle order
-  (entry ``2w`` in bits [31:0] of word ``w``). A buffer takes writes only
-  while it is free; it is marked busy at its first write and free again when
-  the EP core releases that parity.
+  Two ``epd_sram_256x64``, one for each slot parity. Group ``g`` uses words
+  ``18g`` to ``18g+17``, with two 16+16 entries a word in upper-triangle
+  order (entry ``2w`` in bits [31:0] of word ``w``). A buffer takes writes
+  only while it is free. It is marked busy at its first write and free again
+  when the EP core releases that parity.
 
 ``node_ep_core``
   Two solve lanes with eight subcarrier-symbols each in rotation, the solve
@@ -149,11 +151,11 @@ Top (``epd_node``)
   update unit for the row finish, the moment and the cavity update on four
   shared multipliers, and the Gram cache for two groups in flops. Rows start
   every four cycles, alternating between the lanes, and soft symbols are read
-  out in admission order. The cavity store
-  (``epd_rf_128x64``) holds, at word ``slot x 8 + layer`` (slot 0 to 15), the
-  right-hand side ``r`` in [31:0] and ``d`` in [47:32]; after the last moment
-  of a layer the word is overwritten with its soft symbol. It sees at most
-  one read and one write a cycle.
+  out in admission order. The cavity store (``epd_rf_128x64``) holds, at
+  word ``slot x 8 + layer`` (slot 0 to 15), the right-hand side ``r`` in
+  [31:0] and ``d`` in [47:32]. After the last moment of a layer the word is
+  overwritten with its soft symbol. It sees at most one read and one write
+  a cycle.
 
 ``node_soft_out``
   Full register slice driving ``soft_*``.

@@ -6,11 +6,11 @@ The reference model writes the vectors that the testbench reads with
 listed below, and the other folders there hold the inputs of the own
 checks), and every file holds one hexadecimal value a line, with no comments
 and no address marks.
-The generator is ``model/gen_cases.py``; ``make cases`` writes the folders
-again, and the written files carry no header, since ``$readmemh`` reads
+The generator is ``model/gen_cases.py``, and ``make cases`` writes the
+folders again. The written files carry no header, since ``$readmemh`` reads
 values only.
 
-Subcarrier-symbol samples repeat with a period of 96: subcarrier-symbol
+Subcarrier-symbol samples repeat with a period of 96. Subcarrier-symbol
 ``n`` of a slot uses sample pattern ``n mod 96``. The soft symbols then
 repeat with the period ``P = lcm(48 G, 96)``, so a case holds the expected
 output of ``P`` subcarrier-symbols for each slot, and the testbench checks
@@ -48,11 +48,11 @@ subcarrier-symbol, and ``full8`` checks a whole slot of 8 groups.
    * - ``psum_pP_sS.hex``
      - 36 G + 8 P
      - expected partial-sum beats of panel P, slot S (Gram beats of all
-       groups, then MF beats of the first P subcarrier-symbols); for
-       debugging, since the testbench does not see the link
+       groups, then MF beats of the first P subcarrier-symbols). They are
+       for debugging, since the testbench does not see the link.
 
 The soft-symbol flags (layer, abort, slot start, slot number) and
-``soft_tlast`` are not in the files; the testbench computes them.
+``soft_tlast`` are not in the files. The testbench computes them.
 
 Cases:
 
