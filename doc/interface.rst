@@ -146,7 +146,8 @@ Configuration (``axil_*``)
 AXI4-Lite slave on ``cfg_clk``, 32-bit data, 6-bit byte address. Only whole
 words are written. ``axil_wstrb`` must be ``4'hf``, and other values get
 SLVERR with no change. Reads and writes of an address that is not listed
-answer SLVERR, and a read of it returns zero.
+answer SLVERR, and a read of it returns zero. A write to a read-only
+register also answers SLVERR and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +213,9 @@ Meeting requests:
 
 * When a read and a write of one register are accepted in the same
   ``cfg_clk`` cycle, the read returns the value before the write.
-* A write and a read of ``STATUS`` or ``DROPS`` cannot meet, as both are
-  read only. A counter that increments in the cycle of a clearing read
-  keeps that one count.
+* A write of ``STATUS`` or ``DROPS`` clears nothing, so a read in the
+  same cycle returns and clears them as usual. A counter that increments
+  in the cycle of a clearing read keeps that one count.
 * A write that lands in the ``cfg_clk`` cycle of a slot start is taken into
   the pending copy after the copy is made, so it becomes active at the
   following slot start.

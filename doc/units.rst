@@ -85,8 +85,11 @@ Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
   it are dropped and counted, and a newer slot start ends the slot, as
   given in :doc:`interface`, section Resets.
 
-The Gram and data phases may overlap only in that the data phase waits for
-the queue to drain. ``sts_slot_done`` rises after the last MF read.
+The data phase starts issuing in the cycle after the last Gram round of
+the last group, while Gram partials may still be in the lanes and the
+queue. Each set of results reserves its queue entries when its first read
+issues (4 in the Gram phase, 8 in the data phase), so a set waits only for
+room in the queue. ``sts_slot_done`` rises after the last MF read.
 
 Top (``epd_node``)
 ------------------
