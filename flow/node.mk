@@ -31,6 +31,16 @@ $(VIEWS)/epd_panel_%_min_arcs.tcl: $(PANEL)/min_arcs.inputs $(PANEL)/$(ABSTRACT_
 	mkdir -p $(PANEL)/logs $(VIEWS)
 	CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PANEL_OPENROAD) flow/abstract/min_arcs.tcl 2>&1 | tee $(PANEL)/logs/min_arcs_$*.log
 
+# The top's stages depend on the panel views through a stamp that moves
+# only when a view changes beyond the sign-off's tolerance for rebuilt
+# Liberty views, so that a mend inside the panel which moves its arcs by
+# hundredths of a picosecond does not lay out the top again.
+TOP_VIEWS := $(VIEWS)/epd_panel.lef \
+  $(foreach corner,ss ff,$(VIEWS)/epd_panel_$(corner).lib $(VIEWS)/epd_panel_$(corner)_min_arcs.tcl)
+
+$(PANEL)/top_views.stamp: $(TOP_VIEWS)
+	python3 flow/abstract/top_views.py $(PANEL)/top_views $@ $(TOP_VIEWS)
+
 # node floorplan, scan swap and power grid
 NODE_SHARED := flow/node/open.tcl constraints/epd_node.sdc rtl/epd_pkg.sv $(BUILD)/macros/macros.sha256
 
@@ -39,7 +49,7 @@ floorplan-node: $(NODE)/3_pdn.odb
 $(NODE)/floorplan.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/floorplan.tcl $(NODE_SHARED))
 
-$(NODE)/2_floorplan.odb: $(NODE)/floorplan.inputs $(NODE)/synth/1_synth.v $(VIEWS)/epd_panel.lef $(VIEWS)/epd_panel_ss.lib
+$(NODE)/2_floorplan.odb: $(NODE)/floorplan.inputs $(NODE)/synth/1_synth.v $(PANEL)/top_views.stamp
 	mkdir -p $(NODE)/logs
 	$(NODE_OPENROAD) flow/node/floorplan.tcl 2>&1 | tee $(NODE)/logs/2_floorplan.log
 
@@ -93,8 +103,7 @@ cts-node: $(NODE)/4_cts.odb
 $(NODE)/cts.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/cts.tcl flow/node/clock_balance.tcl flow/node/clock_trunk.tcl $(NODE_SHARED))
 
-$(NODE)/4_cts.odb: $(NODE)/cts.inputs $(NODE)/4_place.odb $(VIEWS)/epd_panel_ss.lib $(VIEWS)/epd_panel_ff.lib \
-  $(VIEWS)/epd_panel_ss_min_arcs.tcl $(VIEWS)/epd_panel_ff_min_arcs.tcl
+$(NODE)/4_cts.odb: $(NODE)/cts.inputs $(NODE)/4_place.odb $(PANEL)/top_views.stamp
 	$(NODE_OPENROAD) flow/node/cts.tcl 2>&1 | tee $(NODE)/logs/4_cts.log
 
 route-node: $(NODE)/5_route.odb

@@ -14,7 +14,7 @@ $(PANEL)/4_cts.odb: $(PANEL)/cts.inputs $(PANEL)/4_place.odb
 	$(PANEL_OPENROAD) flow/panel/cts.tcl 2>&1 | tee $(PANEL)/logs/4_cts.log
 
 # global route with repair, then detailed route
-route-panel: $(PANEL)/5_route.odb
+route-panel: $(PANEL)/5_2_route.odb
 
 $(PANEL)/grt.inputs: FORCE | macros
 	$(call stamp,$@,flow/panel/global_route.tcl $(PANEL_CORNERS) $(PANEL_SHARED))
@@ -28,13 +28,20 @@ $(PANEL)/route.inputs: FORCE | macros
 $(PANEL)/5_route.odb: $(PANEL)/route.inputs $(PANEL)/5_1_grt.odb
 	$(PANEL_OPENROAD) flow/panel/route.tcl 2>&1 | tee $(PANEL)/logs/5_route.log
 
+# the nets of any violation that the router leaves are routed again
+$(PANEL)/route_mend.inputs: FORCE | macros
+	$(call stamp,$@,flow/panel/route_mend.tcl $(PANEL_SHARED))
+
+$(PANEL)/5_2_route.odb: $(PANEL)/route_mend.inputs $(PANEL)/5_route.odb
+	$(PANEL_OPENROAD) flow/panel/route_mend.tcl 2>&1 | tee $(PANEL)/logs/5_2_route.log
+
 # fill, netlist, constraints and parasitics
 final-panel: $(PANEL)/final.gds $(PANEL)/reports/6_final.png
 
 $(PANEL)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/panel/finish.tcl $(PANEL_CORNERS) $(PANEL_SHARED))
 
-$(PANEL)/final.odb $(PANEL)/final.def $(PANEL)/final.v $(PANEL)/final.sdc $(PANEL)/final.spef &: $(PANEL)/finish.inputs $(PANEL)/5_route.odb
+$(PANEL)/final.odb $(PANEL)/final.def $(PANEL)/final.v $(PANEL)/final.sdc $(PANEL)/final.spef &: $(PANEL)/finish.inputs $(PANEL)/5_2_route.odb
 	$(PANEL_OPENROAD) flow/panel/finish.tcl 2>&1 | tee $(PANEL)/logs/6_final.log
 	python3 scripts/check_withdrawn.py $(PANEL)/final.v
 

@@ -2,7 +2,7 @@ source flow/panel/open.tcl
 source flow/panel/corners.tcl
 source flow/panel/report.tcl
 set ::clock_tree_built 1
-open_corners_stage $panel_dir/5_route.odb
+open_corners_stage $panel_dir/5_2_route.odb
 
 set block [ord::get_db_block]
 
