@@ -156,9 +156,7 @@ Inside the node each panel's ``core_clk`` and ``fh_clk`` pins are driven by
 a buffer chain of their own. Delay buffers at the panel end bring each
 panel's registers to the top's mean register latency on ``core_clk``, and
 the four ``fh_clk`` pins to the latest of them. The panel's own latency, from
-its pin to its registers, is given below. On node-route-3's global routes
-panels 2 and 3 sat 56 ps after the top's mean, which delay buffers cannot
-take back.
+its pin to its registers, is given below.
 
 .. list-table:: Panel clock latency at SS
    :header-rows: 1
@@ -167,16 +165,21 @@ take back.
      - latency
      - run
    * - ``core_clk``
-     - mean 258.9 ps over the registers, ``max_clock_tree_path`` 317.2 ps
-       in the SS timing view (as node-route-3 read it)
-     - panel-route-4
+     - mean 261.5 ps over the registers at 5% OCV, the port registers
+       within 36.4 ps of it (the panel's sign-off run).
+       ``min_clock_tree_path`` 208.6 ps and ``max_clock_tree_path``
+       305.5 ps, rising, in the SS timing view
+     - release-run-1
    * - ``fh_clk``
-     - not given by any run record
-     -
+     - mean 98.4 ps over the registers at 5% OCV, the port registers
+       within 1.6 ps of it (the panel's sign-off run).
+       ``min_clock_tree_path`` 86.6 ps and ``max_clock_tree_path``
+       95.4 ps, rising, in the SS timing view
+     - release-run-1
 
 The port registers of each level must lie within 58.8 ps (5% of the
-``core_clk`` period) of the mean clock arrival. The panel reads 47.0 ps at
-SS (panel-route-4). The top reads 22.9 ps on ``core_clk`` and 4.7 ps on
+``core_clk`` period) of the mean clock arrival. The panel reads 36.4 ps at
+SS (release-run-1). The top reads 22.9 ps on ``core_clk`` and 4.7 ps on
 ``cfg_clk`` at SS (node-route-6's sign-off run).
 
 Port budgets
@@ -197,8 +200,9 @@ also meet hold with no external delay.
      - ``fh_clk``
      - 915
      - no register at the top: the pins sit straight above the panel's
-       own pins, whose port registers are in the panel; up to two HB4 hold
-       cells on each ``fh_clk`` input beside the panel edge (node-route-3)
+       own pins, whose port registers are in the panel; the port buffer and
+       two ``HB4xp67`` hold cells on each ``smpP`` input beside the panel
+       edge (release-run-1)
    * - ``chanP_*``
      - ``core_clk``
      - 470
@@ -398,16 +402,15 @@ Scan
      - ``fh_clk``
 
 Every chain stays within one clock domain and holds at most 600 flops. The
-chain counts follow from the flop counts at 600 a chain. The top has 200
-flops on ``cfg_clk``, and on ``core_clk`` 15,083 in node-route-3's
-synthesis and 15,230 (15,224 of them scan flops) in the synthesis that
-keeps every register (node-rtl-1), both within 26 chains. The synthesis of
-``1baad56`` has 15,424 flops in all (node-route-6). Each panel has
-2,955 scan flops (node-route-2's own checks). The chains are built from
+chain counts follow from the flop counts at 600 a chain. In release-run-1
+the top's 15,424 flops (the RTL of ``1baad56``) give 15,222 scan flops on
+``core_clk`` in 26 chains of 585 or 586 and 198 on ``cfg_clk`` in one
+chain. Each panel has 2,955 scan flops, 2,814 on ``core_clk`` in five
+chains of 558 to 570 and 141 on ``fh_clk``. The chains are built from
 ``SDFHx1`` cells, which have only a QN output, so the data inverts at
 every stage. Each chain's length and polarity are traced in the final
 netlists by ``make scan-shift``, which passed through all 51 chains of the
-top and all 6 of the panel (node-route-6). The lengths are not listed here.
+top and all 6 of the panel (release-run-1).
 SRAM outputs are not observed in shift.
 
 Power
@@ -477,7 +480,7 @@ own wiring may use those layers. The node's wires on M5 and above, its power
 grid among them, may cross the area. ``make check-targets`` found no
 instance and no M1 to M4 shape there, router patches included, on the
 final databases of node-route-3 (with the check of ``1410307``),
-node-eco-2 and node-route-6.
+node-eco-2, node-route-6 and release-run-1.
 
 Carrier coverage
 ----------------

@@ -143,18 +143,17 @@ section Channel store.
        from the registers that drive the banks' ``addr_in`` to every lane
        operand register ``operand_a``
      - 3 cycles, limit 3
-     - panel-route-4's netlist, in the own checks of node-route-2, and
-       passing again in those of node-eco-2 and node-route-6
+     - release-run-1's panel netlist, in its own checks (first measured on
+       panel-route-4's netlist in node-route-2's own checks)
    * - assertion in ``epd_panel`` that a lane operand is loaded exactly
        three cycles after the address register of its read, in the
        testbench runs on the RTL
      - no failure
-     - the whole sign-off runs of panel-route-4, node-eco-2 and
-       node-route-6 (bench passes)
+     - the sign-off runs of release-run-1 at both levels (bench passes)
    * - setup at SS with 5% OCV and the 10% macro derate, every panel path
        including the bank select
-     - +114.0 ps, an estimate
-     - panel-route-4's sign-off, with 0.2% SLVT cells
+     - +124.9 ps, an estimate
+     - release-run-1's panel sign-off, with 0.2% SLVT cells
 
 The slack of the read path alone was not recorded. The macros have a
 typical timing view only, so the timing through them is an estimate.
@@ -178,5 +177,5 @@ synthesis stops.
 GDS. It runs on each synthesized netlist before the netlist is kept, on
 each level's final netlist and GDS as the finish stages write them, on the
 GDS and netlists of ``make views``, and in ``make check-targets`` on both
-levels' synthesized and final netlists and final GDS. In node-route-6's own
-checks, with panel-route-4's panel, it found no instance in any of them.
+levels' synthesized and final netlists and final GDS. In release-run-1's own
+checks it found no instance in any of them.

@@ -94,8 +94,8 @@ sheet, a margin of 34,600 cycles (8.1%). The MF and the EP core each need
 only 64 of the 72 cycles a subcarrier-symbol. With samples always waiting,
 the testbench measures one subcarrier-symbol every 68 cycles (``workload``)
 and a full slot of 8 groups in 369,965 cycles (``full8``). These are the
-bench figures recorded by the whole sign-off runs of panel-route-4 and
-node-route-6. Samples arrive at the fronthaul rate, so in operation the data
+bench figures recorded by the sign-off runs of release-run-1 at both
+levels. Samples arrive at the fronthaul rate, so in operation the data
 phase follows their arrival.
 
 Throughput and latency
@@ -244,7 +244,7 @@ capture at edge 3. The SRAM cycle from edge 1 to edge 2 sets the margin.
 About 800 ps is planned for the bank select and the wire, and the rest is
 kept for clock skew between the banks and the read register. The path must
 close with at most 35% SLVT cells in the panel. The routed panel meets setup
-at SS over all its paths with +114.0 ps and 0.2% SLVT cells (panel-route-4).
+at SS over all its paths with +124.9 ps and 0.2% SLVT cells (release-run-1).
 The slack of the read path alone was not recorded, and the macro has a
 typical view only, so the margin of this path is an estimate.
 
@@ -395,8 +395,8 @@ only the small trees below the taps. Delay buffers ahead of the earlier
 taps then aim to bring every tap's mean register latency within 8 ps of the
 latest one. In node-route-3 the taps' means spread over 19.8 ps at
 placement (540.1 to 559.9 ps at SS) and over 25.7 ps on the global routes
-after repair (636.1 to 661.8 ps). node-route-6 has 48 taps, whose means
-spread over 26.5 ps after its tree (529.8 to 556.3 ps at SS).
+after repair (636.1 to 661.8 ps). release-run-1 has 48 taps, whose means
+spread over 21.2 ps after its tree (539.8 to 561.0 ps at SS).
 
 The panels' ``core_clk`` and ``fh_clk`` pins are driven by buffer chains of
 their own from the clock ports, one BUFx12 every 90 um. Delay buffers at the
@@ -518,7 +518,7 @@ height is rounded to whole rows (0.27 um) and the core width to whole sites
 The frozen outline is that of panel-route-3's floorplan, which
 panel-route-4 kept (die and core area from its sign-off figures). The locked
 limits hold it as a die-area goal of 16,234 to 16,251 um2. At the end of
-routing the cells fill 55.8% of the core (panel-route-4).
+routing the cells fill 55.8% of the core (panel-route-4 and release-run-1).
 
 Channel banks 0 and 1 are stacked on the west edge, mirrored so that their
 M4 pins face east, and banks 2 and 3 on the east edge in R0 with pins
@@ -587,7 +587,7 @@ The locked limits hold the die as a die-area goal of 117,300 to 117,420
 um2. The channels are within the 12 um limit of the hand-off sheet.
 ``make check-targets`` measured 3.984 to 10.032 um on the routed top of
 node-route-2, the gaps from the outer panels to the die edges included,
-and passes them again on node-eco-2 and node-route-6, which keep
+and passes them again on node-eco-2, node-route-6 and release-run-1, which keep
 node-route-3's floorplan.
 
 The south strip holds one link stage under the link pins of each panel,
@@ -602,10 +602,13 @@ Each 64-bit partial-sum bus runs up to about 250 um from the link stage
 under an outer panel to the combiner. The two register slices of
 ``node_link_rx`` give that wire a whole cycle. The flow sets no layer for
 the buses, which the router takes on any signal layer from M2 to M7. In
-the routes of node-route-3, which node-eco-2 keeps, they run as one bundle
-on M7 over panel 2. Placement from the units' seed points (section Flow)
-keeps the EP core west of the Gram banks. In trial-5 it took the M7 demand
-of the global routes from 3.70% (node-route-3's placement) to 1.02%.
+node-route-3's routes they ran as one bundle on M7 over panel 2. Placement
+from the units' seed points (section Flow) keeps the EP core west of the
+Gram banks, and in trial-5 it took the M7 demand of the global routes from
+3.70% (node-route-3's placement) to 1.02%. In release-run-1's routes no
+link wire is on M7. Of the 28,632 um in link nets longer than 40 um, 43.1%
+run on M4, 30.4% on M6 and 17.5% on M2 (``flow/node/link_layers.py`` on the
+final DEF).
 
 The 30 x 30 um keep-out for the chip's process monitor sits at the
 south-east corner, below the east end of panel 3. It gets a placement
@@ -694,9 +697,9 @@ level was padded or cut to meet a figure.
      - 154,000
    * - whole node
      - about 115,000 as placed
-     - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,590 in the
-       panels and 98,021 in the top, 260,381, as ``make check-targets``
-       counts them on node-route-6 with panel-route-4's panel
+     - 4 x 38,714 + 82,814 = 237,670; after routing 4 x 40,539 in the
+       panels and 98,072 in the top, 260,228, as ``make check-targets``
+       counts them on release-run-1
      -
      -
 
@@ -707,7 +710,7 @@ register as a flop of its own since ``040511a`` (section Flow), which gives
 83,196 cells, 5,915 of them buffers and ties (node-rtl-1). The RTL change
 of ``1baad56`` (section RTL freeze) gives 82,681 cells, of which 76,935 are
 neither buffers nor ties as the sign-off size check counts them
-(node-route-6).
+(node-route-6 and release-run-1, which share the synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +776,7 @@ gave:
    * - ``epd_node`` own, RTL of ``1baad56``
      - 82,681
      - 15,424
-     - node-route-6
+     - node-route-6, release-run-1
 
 The panel's estimate assumed about 0.13 um2 a cell, 3,100 um2 in all, and
 the panel synthesized to about twice that area (trial-1). The first
@@ -838,6 +841,17 @@ clock tree, timing repair, global and detailed routing, ECO, fill, GDS, and
 the panel's abstract and timing models at SS, TT and FF. The panel is
 closed first, and the top reads its LEF and Liberty.
 
+The panel's detailed route can end with a few violations that its last
+iterations no longer move (one M4 spacing marker beside the Gram queue's
+register file in release-run-1). A mend stage then removes the wires of
+the nets that each marker names, and of the macro pins beside it, and
+routes them again along their stored guides. It stops the build if any
+violation is left. The top's stages are rebuilt when the panel's views
+change beyond the sign-off command's tolerance for rebuilt Liberty views,
+taken at its stricter end (0.5 ps and 1% for every number), so a mend that
+moves the panel's arcs by hundredths of a picosecond leaves the top's
+layout as it is. The top is then judged with the new views.
+
 The panels' timing models carry only the latest clock-to-output path of
 each output, so the flow also writes each panel output's earliest arrival
 from the routed panel at SS and FF, one corner a session. From its clock
@@ -880,7 +894,7 @@ over the slew limit (every load of such a data net when it has more than
 16), go behind buffers in groups of at most 16, each group a strip along
 the longer side of its box. node-route-6 ran the grouping of ``d7b82f2``,
 which took only the loads over the limit of such a data net. Grouping all
-its loads (``f4b95e2``) is first run in the release run. The first pass repairs with
+its loads (``f4b95e2``) is first run in release-run-1. The first pass repairs with
 15 ps of setup margin and 10 ps of hold margin, writes global routes, and
 the whole node is detail routed again along them. The wires are extracted
 again, and the second pass repairs with 5 ps of each margin, legalizes only

@@ -370,3 +370,23 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 after the reroute (2,047 after the ECO's own route)
      - design area 81,662 um2 with the panels and macros (70% of the core)
      - :doc:`node-route-5`
+   * - release-run-1
+     - ``epd_panel``
+     - ``make signoff`` from an empty build folder: synthesis to GDS on four threads, route mend of ``f74a162``, views, ``signoff run --release``
+     - +124.9 at SS (sign-off)
+     - 0
+     - +3.6 at FF, +29.3 at SS (sign-off)
+     - 0
+     - 1 router violation, 0 after the mend; sign-off routing and drc pass
+     - 40,539 cells, SLVT 0.2%
+     - :doc:`release-run-1`
+   * - release-run-1
+     - ``epd_node``
+     - the same run: synthesis to GDS with three ECO passes, own checks; its sign-off, views and check-views cut by a machine change, build folder lost
+     - +15.9 at SS (the finish's own extraction); flat +6.8 in ``func``
+     - 0
+     - +18.3 at SS, +6.5 at FF (the finish's own extraction)
+     - 0 (9 extra iterations)
+     - 0 router violations; no sign-off verdict
+     - 98,072 cells, SLVT 22.2%
+     - :doc:`release-run-1`
