@@ -296,7 +296,7 @@ foreach entry $sram_clocks {
 
 # Panel chains: a BUFx12 every 90 um along an L from the clock port to the
 # panel's pin, two rows outside the panel's edge.
-proc panel_chain {iterm clock} {
+proc panel_chain {iterm clock root_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $clock]
@@ -317,7 +317,7 @@ proc panel_chain {iterm clock} {
   set run_y [expr {abs($pin_y - $root_y)}]
   set length [expr {abs($pin_x - $root_x) + $run_y}]
   set count [expr {max(2, int(ceil(double($length) / (90 * $dbu))))}]
-  set net [$bterm getNet]
+  set net $root_net
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {double($index) / ($count + 1) * $length}]
     if {$along <= $run_y} {
@@ -340,10 +340,46 @@ proc panel_chain {iterm clock} {
   puts [format "%s/%s: %d buffers over %.0f um" $panel $clock $count [expr {double($length) / $dbu}]]
 }
 
+# The core_clk chains start from a buffer of their own beside the port, so
+# that the port drives two buffer inputs at its pin. Fed from the port
+# itself, the four chains' first buffers, 42 to 67 um away, hung 17.6 fF of
+# wire on the port net in node-route-6; the node's timing model lumps that
+# into its core_clk pin, and a chip driver read about 7.5 ps more delay into
+# the model than into the routed net (make check-views). fh_clk has no
+# register at the top, and its panel inputs are timed from the panels' own
+# fh_clk pins.
+proc panel_root {clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $clock]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master clkbuf_panels_$clock]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$bterm getNet]
+  set net [odb::dbNet_create $block clknet_panels_$clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 dict for {clock iterms} $panel_clocks {
-  foreach iterm $iterms {
-    panel_chain $iterm $clock
+  if {$clock eq "core_clk"} {
+    set root_net [panel_root $clock]
+  } else {
+    set root_net [[$block findBTerm $clock] getNet]
   }
+  foreach iterm $iterms {
+    panel_chain $iterm $clock $root_net
+  }
+}
+set port_loads [llength [[[$block findBTerm core_clk] getNet] getITerms]]
+puts "core_clk port net: $port_loads loads"
+if {$port_loads != 2} {
+  error "the core_clk port drives $port_loads pins, not its register tree's and its panel chains' root buffers"
 }
 global_connect
 detailed_placement
