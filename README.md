@@ -49,7 +49,7 @@ four-state, and the targets. The first whole run on this layout had
 passed 28 checks and failed `levels` only, because no run of the panel
 stood in that build folder.
 
-node-route-6 is not the release. The release run (below) builds the same
+node-route-6 is not the release. A release run (below) builds the same
 sources from an empty build folder, with the ECO's grouping of
 `f4b95e2`, so its layout is its own and is judged by its own run.
 
@@ -112,28 +112,31 @@ figures and causes):
   since. They pass every check.
 - `make check-own-scripts` was last run on node-eco-3's views, and not on
   node-route-6's.
-- A read of the chapters against the run records found figures that still
-  name older layouts where node-route-6 gives none (Integration: the
-  panels' clock latency and hold cells of node-route-3, and the
-  specification's bus layers in node-route-3's routes), and sentences in
-  Interface, Units, Arithmetic, Vectors and the design review that join
-  facts with semicolons. They are not corrected yet.
+- `runs/signoff.csv` holds node-route-6's and panel-route-4's figures. A
+  release run cannot rewrite it (`signoff` refuses `--record` with
+  `--release`), and no recording run has been made on a release layout.
+- `make signoff` from an empty build folder takes about nine hours on
+  this machine's cores (release-run-1: the panel about 2 h on four
+  threads, the top's detailed route and reroute about 1 h 10 min each on
+  eight, the top's sign-off about 2 h), longer than one working session,
+  so a release run lives on only if its build folder is kept.
 
-Release 1.0 has not been made. Its run, `make signoff` from a clean
-checkout of `d7b82f2` with an empty build folder, built the panel on four
-cores and the top to its global route in the last session. In this one,
-on eight cores (four while node-route-6's sign-off runs used the rest), it
-routed the top (0 violations, 760,524 um) and made the first two ECO
-passes with their routes. After the second its own extraction reads setup
-+12.3 ps and hold +17.2 / +0.8 ps at SS / FF. The third pass was
-stopped in its route at the end of the session and starts again from the
-second pass's database. Its checkout was brought to `f4b95e2` (the
-ECO's grouping) before its ECO and to `03b526c` (the top's views) before
-its views, and every stage already built has the same inputs at those
-commits. Its panel is a new route of the same sources (its GDS differs
-from panel-route-4's) and is judged by the run's own panel sign-off. It
-goes on in later sessions from the kept build folder, and the release
-bars (`signoff run --release` at both levels) follow it.
+Release 1.0 has not been made. Its first run, release-run-1 (`make
+signoff` from an empty build folder, begun at `d7b82f2`, last invoked at
+`f74a162`), signed off its panel under `--release` (`SIGNOFF PASS
+epd_panel: 29 passed`, setup +124.9 ps, hold +3.6 ps at FF) after a route
+mend stage cleared the one M4 spacing marker that its detailed route left,
+and built the top through three ECO passes to GDS (0 router violations,
+setup +15.9 ps and hold +18.3 / +6.5 ps at SS / FF on the finish's own
+extraction). Its targets, four-state and scan-shift checks passed, and
+flat timing read setup +6.8 ps in `func` at SS. The machine was replaced
+while the top's sign-off (seven checks passed by then), the views and
+the FF flat timing were running, and the build folder was lost with it
+(record release-run-1). release-run-2 starts again from an empty build
+folder at `2b857ad`, whose top clock tree drives the panels' `core_clk`
+chains from a buffer of their own at the port (the cause of the
+check-views miss above); the top's stages have not reached the tree at
+this README's commit.
 
 ## Layout of the repository
 
@@ -169,7 +172,7 @@ off.
 | `make min-arcs-panel` | the earliest clock-to-output of each panel output at SS and FF, one corner a session, which the top's stages annotate for hold |
 | `make bump-sources` | writes the bump feed points of the top's static IR into `signoff/epd_node.bumps.toml` from its grid |
 | `make synth-node`, `make place-node`, `make cts-node`, `make route-node`, `make final-node` | the top's stages |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the own checks (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each (`SIGNOFF_ARGS=--release` for a release), the views and the own checks (about nine hours, outside CI) |
 | `make own-signoff`, `make check-own-scripts` | the own checks on the final views, and each on its bad inputs |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty, netlists, SPEF, SDC) from the final databases, and the top's timing models in a wrapper against flat timing |
 | `make cases` | writes the test vectors again from the model |
