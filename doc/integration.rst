@@ -153,7 +153,11 @@ arrival at the registers, so the chip must time the ports with the
 latencies above.
 
 Inside the node each panel's ``core_clk`` and ``fh_clk`` pins are driven by
-a buffer chain of their own. Delay buffers at the panel end bring each
+a buffer chain of their own. From ``2b857ad`` on, the four ``core_clk``
+chains start from a BUFx12 beside the port, next to the register tree's
+root buffer, so the ``core_clk`` pin drives two buffer inputs. Layouts
+before release-run-2 hang the chains' first buffers, 42 to 67 um away, on
+the port net itself (17.6 fF with its wire in node-route-6). Delay buffers at the panel end bring each
 panel's registers to the top's mean register latency on ``core_clk``, and
 the four ``fh_clk`` pins to the latest of them. The panel's own latency, from
 its pin to its registers, is given below.
