@@ -399,7 +399,10 @@ after repair (636.1 to 661.8 ps). release-run-1 has 48 taps, whose means
 spread over 21.2 ps after its tree (539.8 to 561.0 ps at SS).
 
 The panels' ``core_clk`` and ``fh_clk`` pins are driven by buffer chains of
-their own from the clock ports, one BUFx12 every 90 um. Delay buffers at the
+their own from the clock ports, one BUFx12 every 90 um. The ``core_clk``
+chains start from a BUFx12 of their own beside the port, so that the port
+drives only that buffer and the register tree's root (from ``2b857ad``;
+earlier layouts hang the chains on the port net). Delay buffers at the
 panel end bring each panel's registers (its pin latency plus the
 ``max_clock_tree_path`` of its timing view) to the top's mean register
 latency on ``core_clk``, and the four ``fh_clk`` pins to the latest of them.
