@@ -1,0 +1,87 @@
+release-run-2: make signoff from an empty build folder
+======================================================
+
+release-run-2 is the second try at release 1.0, after release-run-1 was
+lost with its build folder. It is ``make signoff`` in a clone of the
+repository with an empty build folder and an empty ``HOME``, begun at
+``f74a162`` on 2026-12-27 at 22:16 and brought to ``2b857ad`` (the top
+clock tree's root buffer for the panels' ``core_clk`` chains, below)
+before the top's stages began; no stage had read the changed script
+before that. Both levels' sign-off is given ``--release``::
+
+   make signoff THREADS=4 PANEL_CPUS=0-3 NODE_CPUS=4-7 NODE_ROUTE_CPUS=0-13 \
+     NODE_ROUTE_OPENROAD="NODE_THREADS=14 taskset -c 0-13 openroad -no_init -no_splash -exit -threads 14" \
+     SIGNOFF_ARGS=--release SIGNOFF_PANEL_CPUS=0-3,14 SIGNOFF_PANEL_JOBS=5 \
+     SIGNOFF_NODE_CPUS=0-14 SIGNOFF_NODE_JOBS=12 VIEWS_CPUS=8-10 VIEWS_THREADS=3 OWN_CPUS=11-14 OWN_THREADS=2
+
+The top's synthesis was made first, beside the panel, by ``make synth-node
+THREADS=4`` in the same build folder (4 min 51 s), which the recipe then
+found built. The panel is built on four threads as in release-run-1, the
+top's place, clock tree and global route stages on four, and its detailed
+routes and ECO passes on fourteen (release-run-1: eight).
+
+The panel
+---------
+
+The panel's stages gave release-run-1's results line for line: the
+detailed route's violation counts (13,655, 2,302, 1,888, 87, 16, 3, 1),
+the one M4 spacing marker at the Gram queue's register file, the mend's
+stop on ``lanes[2].u_lane/lower_real[32]``'s SE pin and its retry to 0
+violations, and a layout picture equal byte for byte. The panel took 1 h
+41 min from the start of its synthesis (22:19) to its last view (00:00).
+
+Its ``signoff run --release`` in the recipe passed every check it ran but
+read no lock, since the clone stands where the locked limits are not
+found::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF PASS epd_panel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+With the locked limits made reachable from the clone, ``make
+signoff-panel SIGNOFF_ARGS=--release`` was run again in the same build
+folder (six jobs, 25 min 32 s)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS epd_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal release-run-1's: setup +124.9 ps (func, SS), hold +3.6
+ps at FF and +29.3 ps at SS, 42.16 mW, IR 0.516%, 227,777 um of wire,
+40,539 placed cells, 35,703 logic cells, 56.2% utilization.
+
+The top
+-------
+
+The clock tree of ``2b857ad`` drives the panels' ``core_clk`` chains from a
+BUFx12 beside the port::
+
+   u_panel0/core_clk: 4 buffers over 335 um
+   u_panel1/core_clk: 2 buffers over 174 um
+   u_panel2/core_clk: 2 buffers over 128 um
+   u_panel3/core_clk: 4 buffers over 289 um
+   core_clk port net: 2 loads
+
+With the port's net light, the register tree comes out earlier than in
+release-run-1 (taps' means 491.4 to 516.7 ps at SS, against 539.8 to
+561.0 ps), while the panels' pins hardly move (panel 0 at 270.7 ps,
+node-cts-4's 263.7 ps). The outer panels' registers, at their pin latency
+plus the view's latest internal path (305.5 ps), now stand 40 to 63 ps
+after the top's mean register latency (512.9 ps), which delay buffers
+cannot take back; their boundary paths are left to the repairs::
+
+   u_panel0: pin 270.7 ps plus 305.5 ps inside, top registers 512.9 ps, 0 delay buffers
+   u_panel1: pin 188.5 ps plus 305.5 ps inside, top registers 512.9 ps, 1 delay buffers
+   u_panel2: pin 189.8 ps plus 305.5 ps inside, top registers 512.9 ps, 2 delay buffers
+   u_panel3: pin 246.9 ps plus 305.5 ps inside, top registers 512.9 ps, 0 delay buffers
+
+The clock tree stage ends at::
+
+   ss setup WNS 1.7 ps, TNS 0.0 ps, hold WNS 6.6 ps, TNS 0.0 ps
+   ff setup WNS 226.5 ps, TNS 0.0 ps, hold WNS -27.8 ps, TNS -424.2 ps
+
+against setup -21.4 ps and hold +10.3 / -29.2 ps in release-run-1.
+
+State of the run
+----------------
+
+At this record's commit the top is in its global route; its detailed
+routes, ECO passes, finish, sign-off, views and own checks have not run.
