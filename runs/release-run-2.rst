@@ -80,8 +80,49 @@ The clock tree stage ends at::
 
 against setup -21.4 ps and hold +10.3 / -29.2 ps in release-run-1.
 
+The ``core_clk`` port net at the clock tree stage, estimated from the
+placement, is two BUFx12 inputs at the pin::
+
+   Net core_clk
+    Pin capacitance: 1.72-2.32
+    Load pins
+     clkbuf_panels_core_clk/A input (BUFx12_ASAP7_75t_L) 0.86-1.16 (321, 1)
+     clkbuf_port_core_clk9756/A input (BUFx12_ASAP7_75t_L) 0.86-1.16 (321, 1)
+
+The global route reached 0 overflow after 9 extra iterations (950,695 um),
+as in release-run-1, and its stage ended at setup +1.1 ps, hold +22.7 /
++9.0 ps. The repair on the global routes then read, before and after::
+
+   ss setup WNS -12.7 ps, TNS -18.2 ps, hold WNS 4.9 ps, TNS 0.0 ps
+       final |       0 |      53 |        6 |      0 |     0 |    +0.0% |   21.395 | ...
+   ss setup WNS -53.6 ps, TNS -1189.5 ps, hold WNS 26.4 ps, TNS 0.0 ps
+   ff setup WNS 195.1 ps, TNS 0.0 ps, hold WNS 7.8 ps, TNS 0.0 ps
+
+Its setup repair ended at +21.4 ps on the routes that it estimated, and the
+incremental global route of the nets that it changed gave -53.6 ps
+(release-run-1: +5.3 ps). The worst path runs inside the combiner, from
+``u_combiner/s2_first`` to ``u_combiner/seq_symbol[2]``, out and back over
+254 um, with 96.8, 159.8 and 124.2 ps on its three long wires. Cell
+positions in ``5_2_grt.odb`` (um)::
+
+   u_combiner/s2_first$_DFFE_PP_    441.1  27.3
+   u_combiner/place6318             417.2  25.6
+   u_combiner/place6317             293.9  25.4
+   u_combiner/wire21559             270.1  52.1  (13 loads)
+   u_combiner/_09800_               186.8  23.8
+   u_combiner/_09801_               187.1  24.0
+   u_combiner/place6067             254.6  24.8
+   u_combiner/place6066             398.5  25.4
+   u_combiner/_09802_               445.6  25.4
+
+Two gates of the combiner's cone stand 254 um west of the rest of it, where
+other loads of the same net lie, so the path goes there and back. The flow
+went on to the detailed route, whose ECO passes repair setup on the
+extracted routes.
+
 State of the run
 ----------------
 
-At this record's commit the top is in its global route; its detailed
-routes, ECO passes, finish, sign-off, views and own checks have not run.
+At this record's commit the top is in its detailed route (fourteen
+threads, begun at 01:50); its ECO passes, finish, sign-off, views and own
+checks have not run.
