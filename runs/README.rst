@@ -390,3 +390,23 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations; no sign-off verdict
      - 98,072 cells, SLVT 22.2%
      - :doc:`release-run-1`
+   * - release-run-2
+     - ``epd_panel``
+     - ``make signoff`` from an empty build folder at ``f74a162`` (panel stages), ``signoff run --release`` with the lock read
+     - +124.9 at SS (sign-off)
+     - 0
+     - +3.6 at FF, +29.3 at SS (sign-off)
+     - 0
+     - 1 router violation, 0 after the mend; sign-off routing and drc pass
+     - 40,539 cells, SLVT 0.2% (the same layout as release-run-1)
+     - :doc:`release-run-2`
+   * - release-run-2
+     - ``epd_node``
+     - the same run, top stages at ``2b857ad`` (panel chains' root buffer): synthesis, placement, clock tree, global route with repair, detailed route; not finished
+     - +1.7 after the clock tree; -53.6 after repair on the global routes
+     - -1,189.5 (global routes)
+     - +26.4 at SS, +7.8 at FF (global routes)
+     - 0 (9 extra iterations)
+     - not yet routed in detail at this row's commit
+     - 97,495 cells after repair on the global routes
+     - :doc:`release-run-2`
