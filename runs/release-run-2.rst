@@ -120,9 +120,37 @@ other loads of the same net lie, so the path goes there and back. The flow
 went on to the detailed route, whose ECO passes repair setup on the
 extracted routes.
 
+The detailed route on fourteen threads (39 min 43 s of routing, 47 min
+with pin access) ended clean, at 759,748 um (release-run-1: 760,524 um in
+1 h 11 min on eight)::
+
+   [INFO DRT-0199]   Number of violations = 32466.
+   [INFO DRT-0199]   Number of violations = 6026.
+   [INFO DRT-0199]   Number of violations = 4278.
+   [INFO DRT-0199]   Number of violations = 140.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations 0
+
+The first ECO pass read the extracted routes and repaired them::
+
+   ss setup WNS -47.8 ps, TNS -227.8 ps, hold WNS 19.1 ps, TNS 0.0 ps
+   ff setup WNS 207.4 ps, TNS 0.0 ps, hold WNS -6.2 ps, TNS -31.8 ps
+   ECO: 755 kinds of miss and limit violations on the extracted routes
+   ECO: 83 clock leaves split for register clock pin slew
+   ECO: 13 buffers for new nets of more than 16 loads
+       final |       0 |      30 |        0 |      0 |     1 |    +0.0% |   17.625 | ...
+   [INFO RSZ-0032] Inserted 260 hold buffers.
+   ECO: 360 cells more, 878 nets changed, 518 wires removed
+   ECO: global routes written for the reroute
+
+Setup came to +17.6 ps (15 ps margin) with 30 cells resized, 26 of them by
+threshold voltage; the reroute of the whole node along the ECO's global
+routes began at 02:54 (98,103 signal wires removed).
+
 State of the run
 ----------------
 
-At this record's commit the top is in its detailed route (fourteen
-threads, begun at 01:50); its ECO passes, finish, sign-off, views and own
-checks have not run.
+At this record's commit the top is in the reroute after its first ECO
+pass; the second and third passes, the finish, the top's sign-off, the
+views and the own checks have not run.
