@@ -144,6 +144,15 @@ The first ECO pass read the extracted routes and repaired them::
    ECO: 360 cells more, 878 nets changed, 518 wires removed
    ECO: global routes written for the reroute
 
+The worst paths on the extraction before the pass are the combiner's
+path of the global-route repair above and its neighbours, from the same
+register (``5_3_eco_setup_before.rpt``)::
+
+   u_combiner/s2_first$_DFFE_PP_ -> u_combiner/seq_symbol[2]$_SDFFE_PN0P_          -47.8
+   u_combiner/s2_first$_DFFE_PP_ -> u_combiner/seq_symbol[3]$_SDFFE_PN0P_          -42.6
+   u_combiner/s2_first$_DFFE_PP_ -> u_combiner/u_scale/rounded_q[30]$_DFFE_PP_     -19.0
+   u_combiner/s2_first$_DFFE_PP_ -> u_combiner/u_scale/rounded_q[32]$_DFFE_PP_     -16.9
+
 Setup came to +17.6 ps (15 ps margin) with 30 cells resized, 26 of them by
 threshold voltage; the reroute of the whole node along the ECO's global
 routes began at 02:54 (98,103 signal wires removed).

@@ -95,8 +95,16 @@ figures and causes):
   its 5 ps bar and fails, at 308 of 690 ports in `func` at SS setup. The
   cause is the model's `core_clk` pin, a lumped 17.6 fF load that the
   chip's driver reads about 7.5 ps slower than the routed port net
-  (Integration, Integrator's check). The TT model and `make views` as a
-  whole with these scripts have not been run on a routed layout.
+  (Integration, Integrator's check). From `2b857ad` the port drives only
+  two buffers at its pin (release-run-2); check-views has not been run on
+  such a layout. The TT model and `make views` as a whole with these
+  scripts have not been run on a routed layout.
+- The repair on the global routes of release-run-2 ended at setup -53.6
+  ps on a combiner path whose 13 AND gates sit beside `u_seq`, 254 um
+  west of the rest of the combiner, next to their other input
+  (`prm_last_group`). On the detailed route's extraction it read -47.8
+  ps, and the first ECO pass repaired it to +17.6 ps by resizing. The placement that splits the cone is not
+  changed yet.
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic, Cavity update (first iteration only), and R21 of the
   design review). Two moments that take it, the exact four-point
@@ -132,11 +140,26 @@ extraction). Its targets, four-state and scan-shift checks passed, and
 flat timing read setup +6.8 ps in `func` at SS. The machine was replaced
 while the top's sign-off (seven checks passed by then), the views and
 the FF flat timing were running, and the build folder was lost with it
-(record release-run-1). release-run-2 starts again from an empty build
-folder at `2b857ad`, whose top clock tree drives the panels' `core_clk`
-chains from a buffer of their own at the port (the cause of the
-check-views miss above); the top's stages have not reached the tree at
-this README's commit.
+(record release-run-1).
+
+release-run-2 (record release-run-2) starts again from an empty build
+folder, begun at `f74a162` and brought to `2b857ad` before the top's
+stages, whose clock tree drives the panels' `core_clk` chains from a
+buffer of their own at the port (the cause of the check-views miss
+above): the port net now carries two BUFx12 inputs, 1.7 to 2.3 fF. Its
+panel is release-run-1's layout bit for bit and passes `signoff run
+--release` with the locked limits read (`SIGNOFF PASS epd_panel: 29
+passed`, the same figures). Its top went through placement, the clock
+tree (setup +1.7 ps at SS), the global route (0 overflow after 9 extra
+iterations) and the repair on it, which ended at setup -53.6 ps on a
+combiner path that runs 254 um west and back. The detailed route (0
+violations, 759,748 um) read setup -47.8 ps and hold -6.2 ps at FF once
+extracted; the first ECO pass repaired setup to +17.6 ps with 30 resized
+cells and hold with 260 buffers. STATE_OF_RUN The second and third ECO
+passes, the finish, the top's sign-off, the views and the own checks
+have not run, so release 1.0 is not made and the top's layout at this
+commit is not signed off. The run goes on in a later session from its
+build folder if that is kept, and from an empty one otherwise.
 
 ## Layout of the repository
 
