@@ -155,7 +155,8 @@ iterations) and the repair on it, which ended at setup -53.6 ps on a
 combiner path that runs 254 um west and back. The detailed route (0
 violations, 759,748 um) read setup -47.8 ps and hold -6.2 ps at FF once
 extracted; the first ECO pass repaired setup to +17.6 ps with 30 resized
-cells and hold with 260 buffers. STATE_OF_RUN The second and third ECO
+cells and hold with 260 buffers, and the reroute along its global routes
+began at 02:54 on 2026-12-28. The second and third ECO
 passes, the finish, the top's sign-off, the views and the own checks
 have not run, so release 1.0 is not made and the top's layout at this
 commit is not signed off. The run goes on in a later session from its
