@@ -402,11 +402,11 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`release-run-2`
    * - release-run-2
      - ``epd_node``
-     - the same run, top stages at ``2b857ad`` (panel chains' root buffer): synthesis, placement, clock tree, global route with repair, detailed route; not finished
-     - +1.7 after the clock tree; -53.6 after repair on the global routes
-     - -1,189.5 (global routes)
-     - +26.4 at SS, +7.8 at FF (global routes)
+     - the same run, top stages at ``2b857ad`` (panel chains' root buffer): synthesis, placement, clock tree, global route with repair, detailed route, first ECO pass, reroute; stopped in the second ECO pass
+     - +1.7 after the clock tree; -53.6 after repair on the global routes; -47.8 extracted before the ECO; -14.1 extracted after the reroute
+     - -47.0 (extracted after the reroute)
+     - +19.3 at SS, +2.1 at FF (extracted after the reroute)
      - 0 (9 extra iterations)
-     - not yet routed in detail at this row's commit
+     - 0 router violations (detailed route and reroute)
      - 97,495 cells after repair on the global routes
      - :doc:`release-run-2`

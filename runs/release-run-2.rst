@@ -157,9 +157,40 @@ Setup came to +17.6 ps (15 ps margin) with 30 cells resized, 26 of them by
 threshold voltage; the reroute of the whole node along the ECO's global
 routes began at 02:54 (98,103 signal wires removed).
 
+The reroute along the first pass's global routes ended clean in 40 min
+19 s of routing (46 min in all, release-run-1: 1 h 14 min on eight
+threads), at 762,063 um::
+
+   [INFO DRT-0199]   Number of violations = 32539.
+   [INFO DRT-0199]   Number of violations = 5997.
+   [INFO DRT-0199]   Number of violations = 4348.
+   [INFO DRT-0199]   Number of violations = 114.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations 0
+
+Its extraction, as the second ECO pass read it::
+
+   ss setup WNS -14.1 ps, TNS -47.0 ps, hold WNS 19.3 ps, TNS 0.0 ps
+   ff setup WNS 215.5 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+   ECO: 234 kinds of miss and limit violations on the extracted routes
+
+(release-run-1 at the same point: setup -24.8 ps, hold +12.3 / +0.9 ps,
+172 misses and limit violations). The combiner's path is no longer among
+the misses; the worst now run from ``u_ep_core/rotation[1]`` to clock-gate
+enables of the EP core::
+
+   u_ep_core/rotation[1]$_SDFF_PN0_ -> u_ep_core/g_lane[0].u_lane/g_slot[0].g_layer[3].u_gate/u_icg_copy3   -14.1
+   u_ep_core/rotation[1]$_SDFF_PN0_ -> u_ep_core/g_lane[0].u_lane/g_slot[0].g_layer[3].u_gate/u_icg_copy1   -12.1
+   u_ep_core/rotation[1]$_SDFF_PN0_ -> cts_clock_leaf_8                                                      -11.7
+
 State of the run
 ----------------
 
-At this record's commit the top is in the reroute after its first ECO
-pass; the second and third passes, the finish, the top's sign-off, the
-views and the own checks have not run.
+The second ECO pass began at 03:35 on 2026-12-28 (16 clock leaves split,
+7 buffers for a new net of 107 loads, slew buffers for one net, at the
+time of this record) and was stopped at the session's end with the run.
+The third pass, the finish, the top's sign-off, the views, check-views and
+the own checks have not run. The build folder holds every stage to the
+reroute and its extraction, from which the run goes on if the folder is
+kept.

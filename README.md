@@ -155,10 +155,12 @@ iterations) and the repair on it, which ended at setup -53.6 ps on a
 combiner path that runs 254 um west and back. The detailed route (0
 violations, 759,748 um) read setup -47.8 ps and hold -6.2 ps at FF once
 extracted; the first ECO pass repaired setup to +17.6 ps with 30 resized
-cells and hold with 260 buffers, and the reroute along its global routes
-began at 02:54 on 2026-12-28. The second and third ECO
-passes, the finish, the top's sign-off, the views and the own checks
-have not run, so release 1.0 is not made and the top's layout at this
+cells and hold with 260 buffers. The reroute along its global routes
+ended clean (762,063 um) and reads setup -14.1 ps and hold +19.3 / +2.1
+ps at SS / FF on its extraction, the combiner path no longer among the
+misses (release-run-1 at the same point: -24.8 ps). The second ECO pass
+was stopped with the run at the session's end; the third, the finish,
+the top's sign-off, the views and the own checks have not run, so release 1.0 is not made and the top's layout at this
 commit is not signed off. The run goes on in a later session from its
 build folder if that is kept, and from an empty one otherwise.
 
