@@ -194,3 +194,16 @@ The third pass, the finish, the top's sign-off, the views, check-views and
 the own checks have not run. The build folder holds every stage to the
 reroute and its extraction, from which the run goes on if the folder is
 kept.
+
+.. figure:: release-run-2/epd_node_reroute.png
+
+   release-run-2, the top's cells and macros after the reroute
+   (``5_4_reroute.odb``, drawn by ``flow/node/image.tcl`` and
+   ``flow/panel/layout_image.py``): the four panels under the north edge,
+   the EP core at the west end of the south strip, the Gram banks and the
+   partial-sum store at its centre.
+
+.. figure:: release-run-1/epd_panel_route.png
+
+   The routed panel, whose picture in release-run-2 equals release-run-1's
+   byte for byte.
