@@ -31,10 +31,10 @@ violations, and a layout picture equal byte for byte. The panel took 1 h
 41 min from the start of its synthesis (22:19) to its last view (00:00).
 
 Its ``signoff run --release`` in the recipe passed every check it ran but
-read no lock, since the clone stands where the locked limits are not
-found::
+read no lock, since the clone stands where the command does not find the
+locked limits (the lock item reported not applicable, with nothing
+compared)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS epd_panel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 With the locked limits made reachable from the clone, ``make
