@@ -187,9 +187,17 @@ enables of the EP core::
 State of the run
 ----------------
 
-The second ECO pass began at 03:35 on 2026-12-28 (16 clock leaves split,
-7 buffers for a new net of 107 loads, slew buffers for one net, at the
-time of this record) and was stopped at the session's end with the run.
+The second ECO pass began at 03:35 on 2026-12-28. Its repair split 16
+clock leaves, put 7 buffers on a new net of 107 loads and 5 on the loads
+of a net left over the slew limit, resized one cell, and added 17 hold
+buffers::
+
+       final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   13.809 | ...
+       final |       0 |      17 |            0 |    +0.0% |   5.116 |   0.000 | ...
+   ECO: 47 cells more, 103 nets changed, 56 wires removed
+
+Its route of those nets was running when the run was stopped at the
+session's end, so its database was not written.
 The third pass, the finish, the top's sign-off, the views, check-views and
 the own checks have not run. The build folder holds every stage to the
 reroute and its extraction, from which the run goes on if the folder is
