@@ -144,7 +144,8 @@ Configuration (``axil_*``)
 --------------------------
 
 AXI4-Lite slave on ``cfg_clk``, 32-bit data, 6-bit byte address. Only whole
-words are written. ``axil_wstrb`` must be ``4'hf``, and other values get
+words are written. Bits outside the listed fields are ignored on a write and
+read as zero. ``axil_wstrb`` must be ``4'hf``, and other values get
 SLVERR with no change. Reads and writes of an address that is not listed
 answer SLVERR, and a read of it returns zero. A write to a read-only
 register also answers SLVERR and changes nothing.
@@ -180,14 +181,23 @@ register also answers SLVERR and changes nothing.
    * - 0x14
      - ``STATUS``
      - read only
-     - [0] slot running, [1] abort seen since the last read of
-       ``STATUS`` (cleared by that read), [15:8] slots completed modulo 256
+     - [0] slot running. [1] abort seen: set by the first abort after
+       each slot start that a reset of ``fh_clk`` or a newer sample slot
+       start causes, and cleared by a read of ``STATUS``. Resets of
+       ``core_clk`` and ``cfg_clk`` leave it clear. Whether a further abort
+       before the next slot start, an fh reset with no slot running, or an
+       fh reset that overlaps a reset of ``core_clk`` sets it is free.
+       [15:8] slots completed modulo 256, counting only slots that end
+       without an abort.
    * - 0x18
      - ``DROPS``
      - read only
-     - [7:0] dropped channel beats, [15:8] dropped sample beats (sum of the
-       four panels), [23:16] dropped partial-sum beats, [31:24] aborted
-       subcarrier-symbols. Each saturates at 255 and is cleared by a read.
+     - [7:0] dropped channel beats, [15:8] dropped sample beats, each the
+       sum of the four panels, [23:16] dropped partial-sum beats, [31:24]
+       aborted subcarrier-symbols. Each saturates at 255 and is cleared by
+       a read. A channel beat written to the channel store is never
+       counted, even when an abort ends its load. Every other channel beat
+       taken at the port outside a reset of ``core_clk`` is.
    * - 0x1C
      - ``ID``
      - read only
@@ -202,7 +212,7 @@ slot, and a slot already started runs to its end. ``STATUS`` bit 0 is set
 from a slot start until the EP core releases that slot's Gram buffer, so it
 stays set while a started slot waits for its channel estimates.
 
-Written values go to a pending copy. The pending copy becomes the active
+Written values go to a pending copy, which reads return. The pending copy becomes the active
 copy at the next slot start, in the ``core_clk`` cycle of ``ctl_slot_start``,
 so that every panel and the top see one parameter set for the whole slot.
 The EP core keeps the active sets of two slots, selected by each
@@ -373,8 +383,9 @@ EP core finishes the subcarrier-symbols it has admitted, and
 ``node_soft_out`` sends them with the abort flag set.
 
 At every slot start each panel discards channel beats up to the next
-``chanP_tuser`` slot start and keeps its slot number ``K``. It then reads
-sample beats only from a sample slot start that carries ``K``. Every other
+``chanP_tuser`` slot start and keeps its slot number ``K``. From the cycle it
+takes ``K``, during the channel load, it reads sample beats only from a
+sample slot start that carries ``K``. Every other
 sample slot start, numbered ``S``, is judged by ``(S - K) mod 8``:
 
 .. list-table::

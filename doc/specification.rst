@@ -33,7 +33,8 @@ and their internal signals in :doc:`units`, the bit-exact arithmetic in
    * - modes
      - ``func``, ``shift``
    * - sizing parameter
-     - ``LANES`` in ``epd_pkg``, 4 to 6, set to 4
+     - ``LANES`` in ``epd_pkg``, 4. The RTL is built for 4 only; 5 and 6
+       are not built.
    * - withdrawn macro
      - ``fakeram_256x128``
 
@@ -116,17 +117,19 @@ cycles or faster. The testbench measures it as the mean interval between
      - 72
      - 64
      - 64
-   * - 5
+   * - 5 (plan, not built)
      - 57.6
      - 52
      - 40
-   * - 6
+   * - 6 (plan, not built)
      - 48
      - 43
      - 40
 
 At ``LANES`` = 4 an MF read reaches two banks (128 bits, four layers of one
-antenna). At 5 or 6 it reaches all four banks (256 bits, one antenna), a
+antenna). The rows for 5 and 6 lanes and the rest of this paragraph are the
+plan's figures for lane counts that are not built. At 5 or 6 it reaches all
+four banks (256 bits, one antenna), a
 rotator replaces the bank select, and the MF takes ``ceil(256 / LANES)``
 cycles with per-layer accumulators that are summed across lanes at the end
 of a subcarrier-symbol. Each solve lane then gets a second complex
