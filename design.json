@@ -92,14 +92,14 @@
       "+test=full8",
       "+test=cfg_change",
       "+test=backpressure",
-      "+test=soft_stall",
-      "+test=reset_fh",
-      "+test=reset_slot_end",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=axil"
+      "+test=axil+soft_stall",
+      "+test=reset_fh+reset_slot_end",
+      "+test=reset_core+reset_min +seed=1",
+      "+test=reset_cfg+reset_min +seed=2",
+      "+test=abort_keep",
+      "+test=sample_lag",
+      "+test=slot_agree",
+      "+test=drop_count"
     ]
   },
   "spec": "doc/specification.rst",

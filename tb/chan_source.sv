@@ -14,6 +14,11 @@ module chan_source #(
   input  logic        hold,
   input  int          jump_count,
   input  int          jump_slot,
+  input  logic        jump_keep,
+  input  int          tail_beats,
+  input  int          skip_slot,
+  input  int          skip_count,
+  input  logic        restart,
   input  int          slot_limit,
   output int          slot,
   output int          beat,
@@ -32,6 +37,8 @@ module chan_source #(
   int unsigned random_state;
   int seen_jump;
   bit offering;
+  bit whole_slot;
+  logic hold_last;
   longint cycle;
 
   function automatic int unsigned random_next();
@@ -40,11 +47,16 @@ module chan_source #(
   endfunction
 
   function automatic int case_slot(int index);
-    return index % case_slots;
+    return ((index % case_slots) + case_slots) % case_slots;
   endfunction
 
   function automatic int beats_in_slot(int index);
     return CHAN_BEATS_PER_GROUP * groups[case_slot(index)];
+  endfunction
+
+  // a jump never goes back, nor restarts a slot that has begun
+  function automatic bit may_jump(int target);
+    return target > slot || (target == slot && beat == 0);
   endfunction
 
   function automatic bit may_offer();
@@ -85,6 +97,8 @@ module chan_source #(
     started = 1'b0;
     seen_jump = 0;
     offering = 0;
+    whole_slot = 0;
+    hold_last = 1'b0;
     cycle = 0;
     first_beat_cycle = -1;
   end
@@ -92,7 +106,16 @@ module chan_source #(
   always @(posedge clk) begin
     cycle++;
 
-    if (tvalid && tready) begin
+    if (restart) begin
+      slot = 0;
+      beat = 0;
+      seen_jump = jump_count;
+      offering = 0;
+      whole_slot = 0;
+      first_beat_cycle = -1;
+    end
+
+    if (tvalid && tready && !restart) begin
       if (beat == 0)
         first_beat_cycle = cycle;
       offering = 0;
@@ -100,18 +123,40 @@ module chan_source #(
       if (beat == beats_in_slot(slot)) begin
         beat = 0;
         slot++;
+        whole_slot = 0;
       end
     end
 
+    // A slot whose first beat is on offer when the hold begins is sent whole before a jump, because the
+    // node may take that beat as the start of its next slot, and a slot start inside a load has no outcome
+    // in the interface.
+    if (hold && !hold_last && offering && beat == 0)
+      whole_slot = 1;
+    hold_last = hold;
+
     // a beat on offer is never withdrawn, so a jump waits until it is taken
-    if (jump_count != seen_jump && !offering) begin
+    if (jump_count != seen_jump && jump_keep) begin
       seen_jump = jump_count;
-      slot = jump_slot;
-      beat = 0;
-      offering = 0;
+    end else if (jump_count != seen_jump && !offering && !(whole_slot && beat != 0)) begin
+      seen_jump = jump_count;
+      whole_slot = 0;
+      if (may_jump(jump_slot)) begin
+        slot = jump_slot;
+        beat = 0;
+
+        // the end of an older slot ahead of the new one
+        if (tail_beats > 0) begin
+          slot--;
+          beat = beats_in_slot(slot) - tail_beats;
+        end
+      end
     end
 
-    if (!offering && may_offer()) begin
+    // slots that the source skips
+    if (slot == skip_slot && beat == 0 && !offering)
+      slot += skip_count;
+
+    if (!offering && !restart && may_offer()) begin
       tdata <= beats[offset[case_slot(slot)] + beat];
       tlast <= (beat % CHAN_BEATS_PER_GROUP) == CHAN_BEATS_PER_GROUP - 1;
       tuser <= {first_number + 3'(slot), beat == 0};

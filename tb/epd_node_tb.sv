@@ -186,6 +186,13 @@ module epd_node_tb;
   int jump_slot;
   int smp_lead [PANELS];
   logic [PANELS-1:0] smp_keep;
+  logic [PANELS-1:0] chan_keep;
+  int chan_tail [PANELS];
+  int smp_tail [PANELS];
+  int smp_skip [PANELS];
+  int chan_skip [PANELS];
+  int chan_skip_count;
+  logic restart_sources;
   int slot_limit;
   int symbol_limit;
   logic check_enable;
@@ -213,6 +220,11 @@ module epd_node_tb;
       .hold             (chan_hold[p]),
       .jump_count       (jump_count),
       .jump_slot        (jump_slot),
+      .jump_keep        (chan_keep[p]),
+      .tail_beats       (chan_tail[p]),
+      .skip_slot        (chan_skip[p]),
+      .skip_count       (chan_skip_count),
+      .restart          (restart_sources),
       .slot_limit       (slot_limit),
       .slot             (chan_slot[p]),
       .beat             (chan_beat[p]),
@@ -236,6 +248,9 @@ module epd_node_tb;
       .jump_slot   (jump_slot),
       .jump_lead   (smp_lead[p]),
       .jump_keep   (smp_keep[p]),
+      .tail_beats  (smp_tail[p]),
+      .skip_slot   (smp_skip[p]),
+      .restart     (restart_sources),
       .slot_limit  (slot_limit),
       .slot        (smp_slot[p]),
       .symbol      (smp_symbol[p]),
@@ -260,6 +275,7 @@ module epd_node_tb;
     .stall         (soft_stall),
     .slot_limit    (slot_limit),
     .symbol_limit  (symbol_limit),
+    .restart       (restart_sources),
     .slot          (out_slot),
     .symbol        (out_symbol),
     .done          (out_done),
@@ -352,6 +368,8 @@ module epd_node_tb;
   int lanes;
   int abort_bound;
   longint cycle_limit;
+  longint test_start_cycle;
+  int open_resets;
   longint idle_limit;
   longint idle_cycles;
   int flagged_before;
@@ -425,7 +443,7 @@ module epd_node_tb;
       idle_cycles <= 0;
     else
       idle_cycles <= idle_cycles + 1;
-    if (cycle_limit > 0 && core_cycle > cycle_limit) begin
+    if (cycle_limit > 0 && core_cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: run exceeds %0d core cycles (soft slot %0d symbol %0d)",
                      cycle_limit, out_slot, out_symbol));
       finish();
@@ -470,7 +488,8 @@ module epd_node_tb;
 
   always @(posedge fh_clk) begin
     for (int p = 0; p < PANELS; p++) begin
-      if (check_enable && fh_resets == 1 && fh_rst_n && smp_tvalid[p] && smp_open_beats[p] < OPEN_BEATS) begin
+      if (check_enable && fh_resets == open_resets && fh_rst_n && smp_tvalid[p] &&
+          smp_open_beats[p] < OPEN_BEATS) begin
         if (!smp_tready[p])
           fail($sformatf("panel %0d holds smp_tready low on offer %0d into an empty buffer", p,
                          smp_open_beats[p]));
@@ -531,39 +550,43 @@ module epd_node_tb;
       fail($sformatf("DROPS reads %08h", drops));
   endtask
 
-  // resets, asserted and released between edges of their own clock
-  task automatic pulse_core_reset(int cycles, real phase);
+  // resets, asserted and released between edges of their own clock. With hold_sources clear, the sources go
+  // on in order and the test marks the slots that may be lost itself.
+  task automatic pulse_core_reset(int cycles, real phase, bit hold_sources = 1);
     @(posedge core_clk);
     #(phase * core_period_ns);
     core_rst_n = 1'b0;
-    begin_abort();
+    if (hold_sources)
+      begin_abort();
     repeat (cycles) @(posedge core_clk);
     #(0.5 * core_period_ns);
     core_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_cfg_reset(int cycles, real phase);
+  task automatic pulse_cfg_reset(int cycles, real phase, bit hold_sources = 1);
     @(posedge cfg_clk);
     #(phase * 2.0 * core_period_ns);
     cfg_rst_n = 1'b0;
-    begin_abort();
+    if (hold_sources)
+      begin_abort();
     repeat (cycles) @(posedge cfg_clk);
     #(core_period_ns);
     cfg_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_fh_reset(int cycles, real phase);
+  task automatic pulse_fh_reset(int cycles, real phase, bit hold_sources = 1);
     @(posedge fh_clk);
     #(phase * FH_PERIOD_NS);
     fh_rst_n = 1'b0;
-    begin_abort();
+    if (hold_sources)
+      begin_abort();
     repeat (cycles) @(posedge fh_clk);
     #(0.5 * FH_PERIOD_NS);
     fh_rst_n = 1'b1;
   endtask
 
   // all three fall at one instant that is clear of every edge, each held for its own minimum
-  task automatic pulse_all_resets();
+  task automatic pulse_all_resets(bit hold_sources = 1);
     realtime next_fh;
     @(posedge core_clk);
     #(0.3 * core_period_ns);
@@ -573,7 +596,8 @@ module epd_node_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     fh_rst_n = 1'b0;
-    begin_abort();
+    if (hold_sources)
+      begin_abort();
     fork
       begin
         repeat (8) @(posedge core_clk);
@@ -1018,7 +1042,9 @@ module epd_node_tb;
 
   task automatic run_reset_core();
     int paused_slot;
-    longint taken_before [PANELS];
+    longint taken_read [PANELS];
+    int load_beats;
+    int loaded [PANELS];
     int dropped;
     logic [31:0] drops;
     slot_limit = 1;
@@ -1033,28 +1059,39 @@ module epd_node_tb;
     wait_chan_beats(abort_bound, 60);
     pulse_core_reset(10, 0.63);
     check_abort_count();
+    taken_read = chan_taken;
     finish_abort(1);
 
     // at the end of the next channel load, with the last beats held back until the reset is over,
     // so that every one of them is dropped and counted
-    wait_chan_beats(abort_bound, CHAN_BEATS_PER_GROUP * groups_of(abort_bound % int'(params[5])) - 10);
+    paused_slot = abort_bound;
+    load_beats = CHAN_BEATS_PER_GROUP * groups_of(paused_slot % int'(params[5]));
+    wait_chan_beats(paused_slot, load_beats - 10);
     chan_pause = '1;
     while (chan_tvalid != '0)
       @(posedge core_clk);
-    paused_slot = abort_bound;
+    for (int p = 0; p < PANELS; p++)
+      loaded[p] = (chan_slot[p] == paused_slot) ? chan_beat[p] : load_beats;
     pulse_core_reset(8, 0.3);
     core_cycles(8);
-    taken_before = chan_taken;
     chan_pause = '0;
+
+    // a panel takes no channel beat before it has a sample slot start
+    slot_limit = abort_bound + 1;
+    smp_hold = '0;
     wait_chan_beats(paused_slot + 1, 0);
     core_cycles(2);
+
+    // Every beat taken since the last read of DROPS is dropped, except the paused slot's beats loaded
+    // before the reset. That includes the beat on offer at the earlier reset, which waits for the next
+    // sample slot start and is taken only after that read.
     dropped = 0;
     for (int p = 0; p < PANELS; p++)
-      dropped += int'(chan_taken[p] - taken_before[p]);
+      dropped += int'(chan_taken[p] - taken_read[p]) - loaded[p];
     read_abort_count(drops);
     if (int'(drops[7:0]) != dropped)
-      fail($sformatf("DROPS %08h counts %0d dropped channel beats, %0d were sent after the reset", drops,
-                     drops[7:0], dropped));
+      fail($sformatf("DROPS %08h counts %0d dropped channel beats, %0d were taken since the last read and not loaded",
+                     drops, drops[7:0], dropped));
     finish_abort(1);
 
     // samples slower than the MF reads them, so that the buffer runs empty between beats
@@ -1115,20 +1152,72 @@ module epd_node_tb;
     return 0;
   endfunction
 
-  // the outcome of a reset is not specified while the first channel beat of a slot is
-  // on offer and not taken, because the slot's samples may already be queued ahead of it
-  task automatic wait_slot_start_taken();
-    if (slot_start_waiting()) begin
-      while (slot_start_waiting())
-        @(posedge core_clk);
-      core_cycles(random_range(0, 200));
+  function automatic bit resets_core(string kind);
+    return kind == "core" || kind == "all";
+  endfunction
+
+  // Two resets at their minimum lengths while the first channel beat of a slot waits. The first lands in
+  // the data phase of a slot, with the next slot's first beat waiting on three panels and held back on the
+  // fourth. The second lands once the three have loaded some or all of that slot, which the fourth has not
+  // started. The samples skip ahead after each reset, and the channels go on in order.
+  task automatic reset_waiting_pair(int slot, string first, string second, output int next);
+    int held;
+    logic [PANELS-1:0] others;
+    bit waiting;
+    held = random_range(0, PANELS - 1);
+    others = ~(PANELS'(1) << held);
+
+    wait_chan_beats(slot, 1);
+    chan_hold[held] = 1'b1;
+    wait_detected(slot, 48);
+    waiting = 0;
+    while (!waiting) begin
+      @(posedge core_clk);
+      waiting = 1;
+      for (int p = 0; p < PANELS; p++)
+        if (others[p] && !(chan_slot[p] == slot + 1 && chan_beat[p] == 0 && chan_tvalid[p]))
+          waiting = 0;
+      if (out_slot != slot) begin
+        fail($sformatf("slot %0d ended before the first beats of slot %0d were on offer", slot, slot + 1));
+        finish();
+      end
     end
+    core_cycles(random_range(0, 300));
+    u_check.mark_abort_slot(slot);
+    reset_at_minimum(first, 1);
+    chan_keep = '1;
+    jump_after_guard(slot + 1);
+
+    wait_panel_beats(slot + 1, random_range(1, CHAN_BEATS_PER_GROUP), others);
+    core_cycles(random_range(0, 200));
+    u_check.mark_abort_slot(slot + 1);
+    reset_at_minimum(second, 1);
+    jump_after_guard(slot + 2);
+    if (random_range(0, 1) == 1)
+      wait_panel_beats(slot + 2, 1, others);
+    chan_hold[held] = 1'b0;
+    next = slot + 2;
+
+    // after a core reset the held panel may take its late slot against the next one on the others
+    if (resets_core(first) || resets_core(second)) begin
+      u_check.mark_abort_slot(slot + 2);
+      slot_after_late(held, slot + 1, next);
+    end
+    chan_keep = '0;
+    $display("%0t panel %0d held back slot %0d through %s and %s resets; slot %0d is next", $realtime, held,
+             slot + 1, first, second, next);
   endtask
 
   task automatic run_reset_min();
     int order [8];
     int swap;
     int pick;
+    string kinds [4];
+    string first [4];
+    string second [4];
+    string name;
+    int slot;
+    kinds = '{"core", "cfg", "fh", "all"};
     slot_limit = 1;
     chan_gap_percent = 20;
     smp_gap_percent = 20;
@@ -1148,7 +1237,6 @@ module epd_node_tb;
     for (int i = 0; i < 8; i++) begin
       if (order[i] < 4) begin
         core_cycles(random_range(0, 4000));
-        wait_slot_start_taken();
       end else begin
         wait_sample_symbol(0, abort_bound, 10);
         wait_sample_handshake(0);
@@ -1170,7 +1258,387 @@ module epd_node_tb;
         finish_abort(1);
       end
     end
+
+    // each kind of reset once in each place of a waiting first channel beat
+    first = kinds;
+    second = kinds;
+    for (int i = 0; i < 3; i++) begin
+      pick = random_range(i, 3);
+      name = first[i];
+      first[i] = first[pick];
+      first[pick] = name;
+      pick = random_range(i, 3);
+      name = second[i];
+      second[i] = second[pick];
+      second[pick] = name;
+    end
+    slot = abort_bound;
+    slot_limit = slot + 13;
+    for (int i = 0; i < 4; i++)
+      reset_waiting_pair(slot, first[i], second[i], slot);
+    slot_limit = slot + 1;
     symbol_limit = RECOVERY_SYMBOLS;
+    wait_done();
+  endtask
+
+  // the caller holds back a source until this slot runs, so the run ends here if it never does
+  task automatic wait_detected(int slot, int symbols);
+    longint start;
+    start = core_cycle;
+    while ((out_slot < slot || (out_slot == slot && out_symbol < symbols)) && core_cycle - start < 30000)
+      @(posedge core_clk);
+    if (out_slot != slot || out_symbol < symbols) begin
+      fail($sformatf("slot %0d has not sent %0d subcarrier-symbols in 30000 core cycles (soft slot %0d symbol %0d)",
+                     slot, symbols, out_slot, out_symbol));
+      finish();
+    end
+  endtask
+
+  // each panel has taken at least this many beats of the slot's channel load, or has gone past it
+  task automatic wait_panel_beats(int slot, int beats, logic [PANELS-1:0] panels);
+    bit reached;
+    reached = 0;
+    while (!reached) begin
+      @(posedge core_clk);
+      reached = 1;
+      for (int p = 0; p < PANELS; p++)
+        if (panels[p] && (chan_slot[p] < slot || (chan_slot[p] == slot && chan_beat[p] < beats)))
+          reached = 0;
+    end
+  endtask
+
+  // the sources move on to the slot after the guard time, channels and samples as chan_keep and smp_keep say
+  task automatic jump_after_guard(int slot);
+    core_cycles(GUARD_CYCLES);
+    jump_slot = slot;
+    jump_count++;
+  endtask
+
+  task automatic reset_at_minimum(string kind, bit reprogram);
+    real phase;
+    phase = 0.1 * real'(random_range(1, 9));
+    $display("%0t %s reset at its minimum length, channel slots %0d %0d %0d %0d beats %0d %0d %0d %0d", $realtime,
+             kind, chan_slot[0], chan_slot[1], chan_slot[2], chan_slot[3], chan_beat[0], chan_beat[1], chan_beat[2],
+             chan_beat[3]);
+    case (kind)
+      "core": pulse_core_reset(8, phase, 0);
+      "cfg": pulse_cfg_reset(8, phase, 0);
+      "fh": pulse_fh_reset(16, phase, 0);
+      default: pulse_all_resets(0);
+    endcase
+    if (reprogram && (kind == "cfg" || kind == "all")) begin
+      program_slot(0);
+      enable_detection();
+    end
+  endtask
+
+  task automatic check_slot_complete(int slot);
+    if (u_check.slot_symbols[slot] != symbols_of(slot % int'(params[5])) || u_check.slot_flagged[slot] != 0)
+      fail($sformatf("slot %0d sent %0d of %0d subcarrier-symbols, %0d with the abort flag", slot,
+                     u_check.slot_symbols[slot], symbols_of(slot % int'(params[5])), u_check.slot_flagged[slot]));
+  endtask
+
+  task automatic check_status(int completed, bit abort);
+    logic [31:0] status;
+    core_cycles(200);
+    u_axil.read_value(ADDR_STATUS, status);
+    if (status[15:8] != 8'(completed) || status[1] != abort || !status[0])
+      fail($sformatf("STATUS %08h, expected %0d completed slots, abort seen %0d and a slot running", status,
+                     completed, abort));
+  endtask
+
+  task automatic show_in_flight(int slot);
+    $display("%0t slot %0d has sent %0d of %0d subcarrier-symbols", $realtime, slot, u_check.slot_symbols[slot],
+             symbols_of(slot % int'(params[5])));
+  endtask
+
+  // An abort ends the slot of the latest slot start and nothing older. Each abort lands as soon as every
+  // panel has taken the first channel beat of a slot, while the last subcarrier-symbols of the slot
+  // before it may still be in the combiner and the EP core, and that slot must leave whole.
+  task automatic run_abort_keep();
+    slot_limit = 7;
+    symbol_limit = RECOVERY_SYMBOLS;
+
+    // panel 1 lost its samples of slot 1 upstream, so it finds a newer sample slot start
+    smp_skip[1] = 1;
+    u_check.mark_abort_slot(1);
+    start_detection();
+    wait_chan_beats(1, 1);
+    show_in_flight(0);
+    wait_output_symbol(2, 1);
+    check_slot_complete(0);
+    check_status(1, 1);
+
+    // fh reset
+    wait_chan_beats(3, 1);
+    show_in_flight(2);
+    u_check.mark_abort_slot(3);
+    reset_at_minimum("fh", 0);
+    jump_after_guard(4);
+    wait_output_symbol(4, 1);
+    check_slot_complete(2);
+    check_status(2, 1);
+    check_abort_count();
+
+    // cfg reset
+    wait_chan_beats(5, 1);
+    show_in_flight(4);
+    u_check.mark_abort_slot(5);
+    reset_at_minimum("cfg", 0);
+    program_slot(0);
+    jump_after_guard(6);
+    enable_detection();
+    wait_done();
+    check_slot_complete(4);
+  endtask
+
+  // Both streams in order on every panel, with the samples at the fronthaul rate. Six aborts in the
+  // channel loads of slots 0 to 5 come faster than the samples of a slot, so that by a modulo 8
+  // judgement alone the sample stream would end five slots behind and be taken as newer. Then, after
+  // an fh reset, the channel goes on with slot 12 while the samples go on with slot 7.
+  task automatic run_sample_lag();
+    string kinds [6];
+    int lengths [6];
+    real phase;
+    kinds = '{"fh", "core", "cfg", "cfg", "core", "cfg"};
+    lengths = '{18, 8, 10, 8, 11, 11};
+    slot_limit = 13;
+    symbol_limit = RECOVERY_SYMBOLS;
+    chan_skip_count = 5;
+    for (int p = 0; p < PANELS; p++)
+      chan_skip[p] = 7;
+    for (int slot = 7; slot < 12; slot++)
+      u_check.mark_absent(slot);
+    start_detection();
+
+    // a slot aborted in its channel load has no subcarrier-symbol, and since every slot carries the
+    // same channel, a later slot detected with its samples would look like it
+    for (int slot = 0; slot < 6; slot++) begin
+      wait_chan_beats(slot, random_range(1, 100));
+      u_check.mark_absent(slot);
+      phase = 0.1 * real'(random_range(1, 9));
+      $display("%0t %s reset of %0d cycles in the channel load of slot %0d, sample slots %0d %0d %0d %0d",
+               $realtime, kinds[slot], lengths[slot], slot, smp_slot[0], smp_slot[1], smp_slot[2], smp_slot[3]);
+      case (kinds[slot])
+        "fh": pulse_fh_reset(lengths[slot], phase, 0);
+        "core": pulse_core_reset(lengths[slot], phase, 0);
+        default: begin
+          pulse_cfg_reset(lengths[slot], phase, 0);
+          program_slot(0);
+          enable_detection();
+        end
+      endcase
+    end
+
+    // slot 6 must be detected with its own samples
+    wait_output_symbol(6, 48);
+
+    u_check.mark_abort_slot(6);
+    reset_at_minimum("fh", 0);
+    chan_keep = '1;
+    jump_after_guard(7);
+    wait_done();
+  endtask
+
+  // One panel's channel source holds back the first beat of a slot that the other panels load, the slot is
+  // aborted, and the source then sends it late. The panel must skip it and take the next slot with the
+  // others. Each case is closed by an fh reset once the slot after it has shown enough subcarrier-symbols.
+  task automatic release_held(int held, int slot);
+    logic [PANELS-1:0] others;
+    others = ~(PANELS'(1) << held);
+    wait_panel_beats(slot, 1, others);
+    $display("%0t the other panels have taken slot %0d, panel %0d sends its held slot", $realtime, slot, held);
+    chan_hold[held] = 1'b0;
+  endtask
+
+  task automatic show_case(int slot);
+    wait_chan_beats(slot, 1);
+    chan_hold = '1;
+    wait_detected(slot, 48);
+  endtask
+
+  task automatic close_case(int slot, int next_held);
+    u_check.mark_abort_slot(slot);
+    reset_at_minimum("fh", 0);
+    core_cycles(300);
+    clear_counters();
+    jump_after_guard(slot + 1);
+    chan_hold = PANELS'(1) << next_held;
+  endtask
+
+  task automatic wait_abort_seen(int limit);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    status = '0;
+    while (!status[1] && core_cycle - start < limit)
+      u_axil.read_value(ADDR_STATUS, status);
+    if (!status[1])
+      fail($sformatf("no abort within %0d core cycles", limit));
+  endtask
+
+  // After a core reset the node may abort the slot in which the late panel takes its held one, as soon as
+  // that panel takes the held slot's first beat and before any subcarrier-symbol of it. If none comes out,
+  // the samples move on. STATUS does not tell, since an fh reset that overlaps a core reset may set bit 1.
+  task automatic slot_after_late(int held, int slot, output int next);
+    longint start;
+    wait_panel_beats(slot, 1, PANELS'(1) << held);
+    start = core_cycle;
+    while (out_slot <= slot && core_cycle - start < 10000)
+      @(posedge core_clk);
+    next = slot + 1;
+    if (out_slot <= slot) begin
+      jump_after_guard(slot + 2);
+      next = slot + 2;
+    end
+    $display("%0t panel %0d took its held slot %0d; slot %0d is next", $realtime, held, slot, next);
+  endtask
+
+  task automatic run_slot_agree();
+    logic [31:0] drops;
+    int last;
+    slot_limit = 10;
+    symbol_limit = RECOVERY_SYMBOLS;
+
+    // an fh reset in the channel load of slot 0, so that every panel has taken a slot before
+    start_detection();
+    wait_chan_beats(0, random_range(1, 100));
+    chan_hold[1] = 1'b1;
+    u_check.mark_abort_slot(0);
+    reset_at_minimum("fh", 0);
+    chan_keep = '1;
+    jump_after_guard(1);
+    chan_keep = '0;
+
+    // A cfg reset of 14 cycles once panels 0, 2 and 3 have loaded slot 1, with every stream in order.
+    // Panel 1 discards the whole of slot 1, which counts as 128 dropped channel beats.
+    wait_panel_beats(1, CHAN_BEATS_PER_GROUP, 4'b1101);
+    core_cycles(random_range(0, 200));
+    u_check.mark_abort_slot(1);
+    pulse_cfg_reset(14, 0.1 * real'(random_range(1, 9)), 0);
+    program_slot(0);
+    enable_detection();
+    release_held(1, 2);
+    show_case(2);
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (drops[7:0] != 8'd128)
+      fail($sformatf("DROPS %08h counts %0d dropped channel beats, panel 1 dropped its slot 1 of 128", drops,
+                     drops[7:0]));
+    close_case(2, 3);
+
+    // an fh reset while panel 3 has not started slot 3
+    wait_panel_beats(3, random_range(1, CHAN_BEATS_PER_GROUP), 4'b0111);
+    u_check.mark_abort_slot(3);
+    reset_at_minimum("fh", 0);
+    chan_keep = '1;
+    jump_after_guard(4);
+    release_held(3, 4);
+    chan_keep = '0;
+    show_case(4);
+
+    // panel 2 lost its samples of slot 5 upstream, and its newer sample slot start aborts slot 5
+    // while panel 0 has not started it
+    smp_skip[2] = 5;
+    u_check.mark_abort_slot(5);
+    close_case(4, 0);
+    wait_abort_seen(20000);
+    chan_keep = '1;
+    jump_after_guard(6);
+    release_held(0, 6);
+    chan_keep = '0;
+    smp_skip[2] = -1;
+    show_case(6);
+    close_case(6, 2);
+
+    // A core reset while panel 2 has not started slot 7. The reset clears what the panels took before,
+    // so panel 2 may take the held slot 7 against slot 8 on the others, and slot 8 may be aborted too.
+    wait_panel_beats(7, random_range(1, CHAN_BEATS_PER_GROUP), 4'b1011);
+    u_check.mark_abort_slot(7);
+    u_check.mark_abort_slot(8);
+    reset_at_minimum("core", 0);
+    chan_keep = '1;
+    jump_after_guard(8);
+    wait_panel_beats(8, 1, 4'b1011);
+    chan_hold[2] = 1'b0;
+    slot_after_late(2, 7, last);
+    slot_limit = last + 1;
+    chan_keep = '0;
+    wait_done();
+  endtask
+
+  // DROPS holds the exact sum of the beats that the four panels drop, up to 255
+  task automatic run_drop_count();
+    int chan_ahead [PANELS];
+    int smp_ahead [PANELS];
+    int loaded [PANELS];
+    int dropped;
+    logic [31:0] drops;
+    chan_ahead = '{49, 27, 19, 17};
+    smp_ahead = '{23, 18, 11, 6};
+    slot_limit = 3;
+    symbol_limit = RECOVERY_SYMBOLS;
+
+    // the end of an earlier slot ahead of slot 0 on every stream
+    for (int p = 0; p < PANELS; p++) begin
+      chan_tail[p] = chan_ahead[p];
+      smp_tail[p] = smp_ahead[p];
+    end
+    jump_slot = 0;
+    jump_count++;
+    core_cycles(8);
+    start_detection();
+    wait_chan_beats(0, 1);
+    chan_hold = '1;
+    wait_output_symbol(0, 1);
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (drops != {8'd0, 8'd0, 8'd58, 8'd112})
+      fail($sformatf("DROPS %08h after 112 channel and 58 sample beats ahead of slot 0", drops));
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (drops != 32'h0)
+      fail($sformatf("DROPS %08h on the read after a read", drops));
+
+    // an fh reset in slot 0, then 400 channel and 400 sample beats of an earlier slot ahead of slot 1
+    u_check.mark_abort_slot(0);
+    reset_at_minimum("fh", 0);
+    for (int p = 0; p < PANELS; p++) begin
+      chan_tail[p] = 100;
+      smp_tail[p] = 100;
+    end
+    jump_after_guard(1);
+    chan_hold = '0;
+    wait_chan_beats(1, 70);
+    chan_pause = '1;
+    while (chan_tvalid != '0)
+      @(posedge core_clk);
+    for (int p = 0; p < PANELS; p++) begin
+      chan_tail[p] = 0;
+      smp_tail[p] = 0;
+      loaded[p] = chan_beat[p];
+    end
+    read_abort_count(drops);
+    if (drops[15:0] != 16'hffff)
+      fail($sformatf("DROPS %08h after 400 channel and 400 sample beats ahead of slot 1", drops));
+    read_abort_count(drops);
+    if (drops[15:0] != 16'h0)
+      fail($sformatf("DROPS %08h on the read after a read", drops));
+
+    // An fh reset in the channel load of slot 1, with the channel paused. The beats that the panels
+    // took are in the channel store and not dropped, and the rest of the slot is dropped at the next
+    // slot start.
+    u_check.mark_abort_slot(1);
+    reset_at_minimum("fh", 0);
+    chan_keep = '1;
+    jump_after_guard(2);
+    chan_pause = '0;
+    wait_output_symbol(2, 1);
+    chan_keep = '0;
+    dropped = 0;
+    for (int p = 0; p < PANELS; p++)
+      dropped += CHAN_BEATS_PER_GROUP - loaded[p];
+    read_abort_count(drops);
+    if (int'(drops[7:0]) != dropped)
+      fail($sformatf("DROPS %08h counts %0d dropped channel beats, %0d of slot 1 were not loaded", drops,
+                     drops[7:0], dropped));
     wait_done();
   endtask
 
@@ -1321,22 +1789,8 @@ module epd_node_tb;
     u_axil.write_check(ADDR_CTRL, 32'h0, RESP_OKAY);
   endtask
 
-  // main sequence
-  initial begin
-    $timeformat(-9, 3, " ns", 0);
-    test = test_name();
-    random_state = mix_seed(test_seed(), 32'h400);
-    errors = 0;
-    lanes = 0;
-    abort_bound = 0;
-    idle_cycles = 0;
-    flagged_before = 0;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    fh_rst_n = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+  // stimulus and bench state at the start of each test
+  task automatic clear_controls();
     chan_gap_percent = 0;
     smp_gap_percent = 0;
     soft_ready_percent = 100;
@@ -1345,35 +1799,27 @@ module epd_node_tb;
     smp_pause = '0;
     chan_hold = '0;
     smp_hold = '0;
-    jump_count = 0;
     jump_slot = 0;
-    for (int p = 0; p < PANELS; p++)
-      smp_lead[p] = 0;
     smp_keep = '0;
+    chan_keep = '0;
+    for (int p = 0; p < PANELS; p++) begin
+      smp_lead[p] = 0;
+      chan_tail[p] = 0;
+      smp_tail[p] = 0;
+      smp_skip[p] = -1;
+      chan_skip[p] = -1;
+    end
+    chan_skip_count = 0;
     slot_limit = 0;
     symbol_limit = 0;
-    check_enable = 1'b0;
-    for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
-      params[i] = '0;
-    $readmemh(case_file("params.hex"), params);
+    abort_bound = 0;
+    idle_cycles = 0;
+    flagged_before = u_check.flagged_total;
+  endtask
 
-    // about half as much again as a passing run takes, so that a hang ends soon
-    case (test)
-      "full8": cycle_limit = 450000;
-      "backpressure": cycle_limit = 160000;
-      "cfg_change": cycle_limit = 100000;
-      "reset_fh": cycle_limit = 60000;
-      "reset_min": cycle_limit = 60000;
-      "reset_slot_end": cycle_limit = 150000;
-      "axil": cycle_limit = 3000;
-      default: cycle_limit = 40000;
-    endcase
-    idle_limit = (test == "axil") ? 0 : 12000;
-    $display("test %s, case %s, seed %0d, core period %.3f ns", test, case_of_test(test), test_seed(),
-             core_period_ns);
-
-    // power-on reset
+  task automatic release_resets();
     repeat (40) @(posedge core_clk);
+    restart_sources = 1'b0;
     #(0.3 * core_period_ns);
     fh_rst_n = 1'b1;
     @(posedge core_clk);
@@ -1385,8 +1831,32 @@ module epd_node_tb;
     repeat (12) @(posedge core_clk);
     check_enable = 1'b1;
     read_id();
+  endtask
 
-    case (test)
+  // the next test of a chain starts from the state after power-on: the node in reset on all three
+  // clocks, and the sources and the checker at slot 0
+  task automatic restart();
+    realtime next_fh;
+    check_enable = 1'b0;
+    clear_controls();
+    @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    next_fh = fh_last_edge + FH_PERIOD_NS;
+    if (next_fh - $realtime < 0.1 && next_fh - $realtime > -0.1)
+      #0.25;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fh_rst_n = 1'b0;
+    restart_sources = 1'b1;
+    repeat (2) @(posedge fh_clk);
+    open_resets = fh_resets;
+    for (int p = 0; p < PANELS; p++)
+      smp_open_beats[p] = 0;
+    release_resets();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "full8": run_full8();
       "cfg_change": run_cfg_change();
@@ -1398,12 +1868,84 @@ module epd_node_tb;
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
       "axil": run_axil();
+      "abort_keep": run_abort_keep();
+      "sample_lag": run_sample_lag();
+      "slot_agree": run_slot_agree();
+      "drop_count": run_drop_count();
       default: fail("unknown test");
     endcase
-    if (test != "axil") begin
-      core_cycles(2000);
-      if (u_check.slot_symbols[slot_limit - 1] != symbols_checked(slot_limit - 1))
-        fail("last slot incomplete");
+  endtask
+
+  // about half as much again as a passing run takes, so that a hang ends soon
+  function automatic longint cycles_allowed(string name);
+    case (name)
+      "full8": return 450000;
+      "backpressure": return 160000;
+      "cfg_change": return 100000;
+      "reset_fh": return 60000;
+      "reset_min": return 150000;
+      "reset_slot_end": return 150000;
+      "axil": return 3000;
+      "abort_keep": return 300000;
+      "sample_lag": return 300000;
+      "slot_agree": return 150000;
+      "drop_count": return 60000;
+      default: return 40000;
+    endcase
+  endfunction
+
+  // main sequence
+  initial begin
+    string names [$];
+    int from;
+    string chain;
+    $timeformat(-9, 3, " ns", 0);
+    random_state = mix_seed(test_seed(), 32'h400);
+    errors = 0;
+    lanes = 0;
+    jump_count = 0;
+    restart_sources = 1'b0;
+    open_resets = 1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fh_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    check_enable = 1'b0;
+    clear_controls();
+    for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
+      params[i] = '0;
+    $readmemh(case_file("params.hex"), params);
+
+    chain = test_name();
+    from = 0;
+    for (int i = 0; i <= chain.len(); i++) begin
+      if (i == chain.len() || chain[i] == "+") begin
+        names.push_back(chain.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (names[n]) begin
+      test = names[n];
+      test_start_cycle = core_cycle;
+      cycle_limit = cycles_allowed(test);
+      idle_limit = (test == "axil") ? 0 : 12000;
+      if (n == 0)
+        release_resets();
+      else
+        restart();
+      $display("test %s, case %s, seed %0d, core period %.3f ns", test, case_of_test(names[0]), test_seed(),
+               core_period_ns);
+      if (case_of_test(test) != case_of_test(names[0]))
+        fail($sformatf("a chain holds tests of the cases %s and %s", case_of_test(names[0]), case_of_test(test)));
+      run_test(test);
+      if (test != "axil") begin
+        core_cycles(2000);
+        if (u_check.slot_symbols[slot_limit - 1] != symbols_checked(slot_limit - 1))
+          fail("last slot incomplete");
+      end
     end
     finish();
   end

@@ -38,8 +38,16 @@ package epd_tb_pkg;
     return seed;
   endfunction
 
+  // a run may chain several tests of one case, as in +test=reset_core+reset_min
+  function automatic string first_test(string name);
+    for (int i = 0; i < name.len(); i++)
+      if (name[i] == "+")
+        return name.substr(0, i - 1);
+    return name;
+  endfunction
+
   function automatic string case_of_test(string name);
-    case (name)
+    case (first_test(name))
       "full8": return "g8";
       "cfg_change": return "cfg2";
       "backpressure": return "edge";
@@ -49,6 +57,17 @@ package epd_tb_pkg;
 
   function automatic string case_file(string file_name);
     return {"tests/cases/", case_of_test(test_name()), "/", file_name};
+  endfunction
+
+  // With one slot of one group in the case, every subcarrier-symbol sees the same channel, so its soft
+  // symbol depends on its sample pattern alone. Each slot then starts at its own pattern, which makes a
+  // slot detected with the samples of another slot differ from the reference.
+  function automatic int pattern_shift(int slot, int case_slots, int first_groups);
+    int shift;
+    if (case_slots != 1 || first_groups != 1)
+      return 0;
+    shift = (slot * 37) % SAMPLE_PATTERNS;
+    return (shift < 0) ? shift + SAMPLE_PATTERNS : shift;
   endfunction
 
   function automatic int lcm(int a, int b);

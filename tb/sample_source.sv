@@ -16,6 +16,9 @@ module sample_source #(
   input  int          jump_slot,
   input  int          jump_lead,
   input  logic        jump_keep,
+  input  int          tail_beats,
+  input  int          skip_slot,
+  input  logic        restart,
   input  int          slot_limit,
   output int          slot,
   output int          symbol,
@@ -33,14 +36,24 @@ module sample_source #(
   int beat;
   int seen_jump;
   bit offering;
+  int shift;
 
   function automatic int unsigned random_next();
     random_state = xorshift(random_state);
     return random_state;
   endfunction
 
+  function automatic int case_slot(int index);
+    return ((index % case_slots) + case_slots) % case_slots;
+  endfunction
+
   function automatic int symbols_in_slot(int index);
-    return SLOT_SYMBOLS_PER_GROUP * groups[index % case_slots];
+    return SLOT_SYMBOLS_PER_GROUP * groups[case_slot(index)];
+  endfunction
+
+  // a jump never goes back, nor restarts a slot that has begun
+  function automatic bit may_jump(int target);
+    return target > slot || (target == slot && symbol == 0 && beat == 0);
   endfunction
 
   function automatic bit may_offer();
@@ -79,7 +92,15 @@ module sample_source #(
   end
 
   always @(posedge clk) begin
-    if (tvalid && tready) begin
+    if (restart) begin
+      slot = 0;
+      symbol = 0;
+      beat = 0;
+      seen_jump = jump_count;
+      offering = 0;
+    end
+
+    if (tvalid && tready && !restart) begin
       offering = 0;
       beat++;
       if (beat == SAMPLE_BEATS_PER_SYMBOL) begin
@@ -98,15 +119,28 @@ module sample_source #(
       seen_jump = jump_count;
     end else if (jump_count != seen_jump && !offering) begin
       seen_jump = jump_count;
-      slot = jump_slot + jump_lead;
-      symbol = 0;
-      beat = 0;
-      offering = 0;
+      if (may_jump(jump_slot + jump_lead)) begin
+        slot = jump_slot + jump_lead;
+        symbol = 0;
+        beat = 0;
+
+        // the end of an older slot ahead of the new one
+        if (tail_beats > 0) begin
+          slot--;
+          symbol = symbols_in_slot(slot) - (tail_beats + SAMPLE_BEATS_PER_SYMBOL - 1) / SAMPLE_BEATS_PER_SYMBOL;
+          beat = (SAMPLE_BEATS_PER_SYMBOL - tail_beats % SAMPLE_BEATS_PER_SYMBOL) % SAMPLE_BEATS_PER_SYMBOL;
+        end
+      end
     end
 
+    // a slot lost upstream
+    if (slot == skip_slot && symbol == 0 && beat == 0 && !offering)
+      slot++;
+
     // the slot number field is only read on a slot-start beat, so other beats carry noise there
-    if (!offering && may_offer()) begin
-      tdata <= patterns[(symbol % SAMPLE_PATTERNS) * SAMPLE_BEATS_PER_SYMBOL + beat];
+    shift = pattern_shift(slot, case_slots, groups[0]);
+    if (!offering && !restart && may_offer()) begin
+      tdata <= patterns[((symbol + shift) % SAMPLE_PATTERNS) * SAMPLE_BEATS_PER_SYMBOL + beat];
       tlast <= beat == SAMPLE_BEATS_PER_SYMBOL - 1;
       if (symbol == 0 && beat == 0)
         tuser <= {first_number + 3'(slot), 1'b1};

@@ -12,6 +12,7 @@ module soft_checker (
   input  logic        stall,
   input  int          slot_limit,
   input  int          symbol_limit,
+  input  logic        restart,
   output int          slot,
   output int          symbol,
   output logic        done,
@@ -32,6 +33,8 @@ module soft_checker (
   logic [2:0] first_number;
 
   int eligible_below;
+  bit may_abort [MAX_SLOTS];
+  bit absent [MAX_SLOTS];
   int layer_position;
   bit symbol_abort;
   bit slot_aborted;
@@ -83,13 +86,47 @@ module soft_checker (
       eligible_below = bound;
   endtask
 
+  // this slot alone may end early or carry the abort flag
+  task automatic mark_abort_slot(int index);
+    may_abort[index] = 1;
+  endtask
+
+  // no subcarrier-symbol of this slot can come out, so a slot number that matches it belongs to a later slot
+  task automatic mark_absent(int index);
+    absent[index] = 1;
+  endtask
+
+  function automatic bit abort_allowed(int index);
+    return index < eligible_below || may_abort[index];
+  endfunction
+
+  task automatic clear_slots();
+    slot = 0;
+    symbol = 0;
+    done = 1'b0;
+    eligible_below = 0;
+    layer_position = 0;
+    symbol_abort = 0;
+    slot_aborted = 0;
+    pending = 0;
+    for (int j = 0; j < MAX_SLOTS; j++) begin
+      may_abort[j] = 0;
+      absent[j] = 0;
+      slot_last_cycle[j] = -1;
+      measure_start_cycle[j] = -1;
+      measure_end_cycle[j] = -1;
+      slot_symbols[j] = 0;
+      slot_flagged[j] = 0;
+    end
+  endtask
+
   task automatic start_symbol(logic [2:0] number, bit flag_abort);
     int original;
     int skipped;
     original = slot;
     skipped = 0;
-    while (number != slot_number(slot) || symbol >= symbols_in_slot(slot)) begin
-      if (symbol < symbols_in_slot(slot) && slot >= eligible_below)
+    while (number != slot_number(slot) || absent[slot] || symbol >= symbols_in_slot(slot)) begin
+      if (symbol < symbols_in_slot(slot) && !absent[slot] && !abort_allowed(slot))
         report($sformatf("slot %0d ended after %0d of %0d subcarrier-symbols with no abort",
                          slot, symbol, symbols_in_slot(slot)));
       slot++;
@@ -104,7 +141,7 @@ module soft_checker (
     end
     symbol_abort = flag_abort;
     if (flag_abort) begin
-      if (slot >= eligible_below)
+      if (!abort_allowed(slot))
         report("abort flag set in a slot that was not aborted");
       slot_aborted = 1;
       slot_flagged[slot]++;
@@ -120,6 +157,7 @@ module soft_checker (
     bit flag_abort;
     bit flag_start;
     int entry;
+    int shift;
     logic [47:0] want;
     layer = tdata[50:48];
     flag_abort = tdata[51];
@@ -147,7 +185,8 @@ module soft_checker (
     if (tlast != (layer_position == 7))
       report($sformatf("soft_tlast %0d", tlast));
     if (!symbol_abort) begin
-      entry = (symbol % period[slot % case_slots]) * 8 + layer_position;
+      shift = pattern_shift(slot, case_slots, groups[0]);
+      entry = ((symbol + shift) % period[slot % case_slots]) * 8 + layer_position;
       want = (slot % case_slots == 0) ? expected_first[entry] : expected_second[entry];
       if (tdata[47:0] != want)
         report($sformatf("soft_tdata[47:0] %012h, expected %012h (mean %04h %04h, variance %04h)",
@@ -193,36 +232,25 @@ module soft_checker (
   initial begin
     random_state = mix_seed(test_seed(), 32'h300);
     tready = 1'b0;
-    slot = 0;
-    symbol = 0;
-    done = 1'b0;
     errors = 0;
-    eligible_below = 0;
-    layer_position = 0;
-    symbol_abort = 0;
-    slot_aborted = 0;
-    pending = 0;
+    clear_slots();
     pending_data = '0;
     pending_last = 1'b0;
     rst_n_last = 1'b0;
     cycle = 0;
     flagged_total = 0;
     beats_total = 0;
-    for (int j = 0; j < MAX_SLOTS; j++) begin
-      slot_last_cycle[j] = -1;
-      measure_start_cycle[j] = -1;
-      measure_end_cycle[j] = -1;
-      slot_symbols[j] = 0;
-      slot_flagged[j] = 0;
-    end
   end
 
   always @(posedge clk) begin
     cycle++;
 
+    if (restart)
+      clear_slots();
+
     // a core reset may cut a subcarrier-symbol short
     if (rst_n && !rst_n_last && layer_position != 0) begin
-      if (slot >= eligible_below)
+      if (!abort_allowed(slot))
         report("subcarrier-symbol cut short by a core reset in a slot that was not aborted");
       layer_position = 0;
       symbol++;
