@@ -71,8 +71,9 @@ covers each finding. It says what covers the case, not whether it passes.
        combiner hangs or mixes Gram into MF sums.
      - serious
      - Node-wide slot abort through ``sts_abort``, ``ctl_abort`` and
-       ``psum_first``, with the abort flag on soft symbols.
-     - ``reset_fh``
+       ``psum_first``, with the abort flag on soft symbols. The abort ends
+       only the slot of the latest start (R25).
+     - ``reset_fh``, ``abort_keep``
    * - R7
      - A core reset at channel beat 300 of 1,024 makes the panel write the
        rest as group 0, and it stays two groups off.
@@ -168,10 +169,10 @@ covers each finding. It says what covers the case, not whether it passes.
        the link slices as the new slot's, and admits finished sums of the
        aborted slot.
      - serious
-     - The ``psum_slot`` parity bit on the link, beats dropped up to a
-       ``psum_first`` of the new parity, and every word not admitted
-       cleared.
-     - ``reset_fh`` (panels out of step), ``reset_core``
+     - The ``psum_slot`` parity bit on the link, the aborted parity's beats
+       dropped, and, once no word of the previous slot is open, every word
+       cleared and beats dropped up to a ``psum_first`` of the new parity.
+     - ``reset_fh`` (panels out of step), ``reset_core``, ``abort_keep``
    * - R20
      - The soft-symbol stream carries no slot mark, so after a run of
        aborted subcarrier-symbols the demapper cannot find the next slot's
@@ -221,8 +222,9 @@ Findings from the work since
        hung in the following slot.
      - serious
      - The next start waits while the abort is raised and the EP core has
-       anything in flight.
-     - ``reset_fh``
+       anything in flight or the combiner has a word of the previous slot
+       open.
+     - ``reset_fh``, ``abort_keep``
    * - R23
      - An fh reset just after slot 1's first sample beats were taken
        flushes the slot start from panels 0 to 2, while the first channel
@@ -231,11 +233,12 @@ Findings from the work since
        skip every sample until a slot start numbered 1, which never comes,
        so the node hangs (``sample slots 3 3 3 1`` at the watchdog).
      - serious
-     - A sample slot start 1 to 3 numbers ahead of the channel's is newer
-       and 1 to 4 behind is older. An older one is discarded as before. A
-       newer one stays in the sample buffer, and the panel ends its slot
-       and pulses ``sts_abort``, so the node aborts the slot that cannot be
-       detected and pairs the next channel slot with the kept slot start.
+     - A sample slot start ahead of the channel's is newer and one behind
+       is older, by the distance that R26 defines. An older one is
+       discarded as before. A newer one stays in the sample buffer, and the
+       panel ends its slot and pulses ``sts_abort``, so the node aborts the
+       slot that cannot be detected and pairs the next channel slot with
+       the kept slot start.
      - ``reset_slot_end``, which first makes each panel realign alone, in
        an order drawn from the seed, and then repeats the fh reset at the
        slot end
@@ -246,3 +249,78 @@ Findings from the work since
      - minor
      - The reset values now follow :doc:`interface`.
      - ``axil``, ``reset_cfg``
+   * - R25
+     - An abort of slot 1, from panel 1's newer sample slot start 4 cycles
+       after slot 1's start, clears the combiner's open words and MF queue
+       and flags every admitted subcarrier-symbol, so slot 0 delivers 639
+       valid and 16 flagged of its 672 and is not counted as completed.
+     - serious
+     - The abort ends only the slot of the latest start. The combiner drops
+       the aborted parity's beats and completes the previous slot before it
+       clears its words, the EP core flags only the aborted parity, and a
+       panel cuts its lanes only once the aborted slot has issued reads and
+       drops only that slot's queued words, at the queue's output. The next
+       start waits for the previous slot to leave. No abort is raised once
+       every panel has finished the slot's reads (R30).
+     - ``abort_keep``
+   * - R26
+     - Six resets, each during a channel load, leave the sample stream six
+       slots behind. ``(S - K) mod 8`` reads it as newer, three more slots
+       are aborted, and channel slot 10 is detected with sample slot 2, for
+       good and flagged valid. A channel stream that skips from 0 to 6 does
+       the same.
+     - serious
+     - Each panel waits for a sample slot start before it takes a channel
+       slot, so an abort leaves the samples at most one slot behind, and
+       follows the distance between the streams from slot start to slot
+       start, counting each step as 1 to 8 slots. Only the first judgement
+       after a reset of ``core_clk`` uses the window.
+     - ``sample_lag``
+   * - R27
+     - Panel 1's channel source holds back slot 2 while the others load it,
+       and a reset aborts slot 2. At the next start panel 1 takes slot 2
+       and the others slot 3, and every later soft symbol sums partials of
+       two slots, flagged valid.
+     - serious
+     - The panels report the slot numbers they took, ``node_seq`` aborts a
+       slot on which they differ, and at the next start the panels drop
+       channel slots up to the newest number taken in the previous slot.
+     - ``slot_agree``, ``reset_min``
+   * - R28
+     - Tails of 49, 27, 19 and 17 channel beats ahead of slot 0 read as 60
+       in ``DROPS[7:0]``, because each panel counted at most 15 drops a
+       slot.
+     - minor
+     - The panels' drop counters run modulo 16 and ``node_seq`` adds
+       their steps, so ``DROPS`` saturates only at 255.
+     - ``drop_count``
+   * - R29
+     - The estimator holds its stream through a reset of ``core_clk`` of 4
+       to 7 slots, while the panels discard samples. The first judgement
+       after the reset reads a sample stream 5 ahead as 3 behind, and
+       channel slot 0 is detected with the samples of slot 8.
+     - serious if the estimator holds
+     - None in the RTL: with 3-bit slot numbers the panels keep no history
+       through a reset of ``core_clk``. :doc:`interface` and
+       :doc:`integration` state the limit (1.5 ms) and ask the estimator to
+       skip slots through a longer reset.
+     - none (outside the stated inputs)
+   * - R30
+     - Every panel has finished slot N's reads and the next start is a
+       cycle away when an fh reset or a cfg reset raises an abort. Slot N's
+       last subcarrier-symbols, still in the links and the EP core, are
+       flagged and the slot is not counted, although its samples were all
+       read.
+     - minor
+     - ``node_seq`` raises no abort once every panel has finished the
+       slot's reads, until the next start.
+     - none yet
+   * - R31
+     - A write that clears ``CTRL.enable`` lands on the ``cfg_clk`` edge
+       between ``node_seq``'s start decision and the panels' capture of
+       ``ctl_enable``. ``node_seq`` starts the slot and no panel begins it,
+       so ``STATUS[0]`` stays set while the node is disabled.
+     - minor
+     - Not changed with the abort and pairing mends, which were to add no
+       other work. Open.
+     - none

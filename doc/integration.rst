@@ -257,8 +257,8 @@ and the node's subcarriers in ascending order, group by group, for each of
 the slot's 14 OFDM symbols. The first beat of a slot carries the slot start
 in ``smpP_tuser[0]`` and the slot number modulo 8 in ``smpP_tuser[3:1]``.
 The number must equal the one on the channel stream of the same panel and
-slot, because after an abort a panel discards samples up to the slot start
-whose number matches its channel. Both streams carry their slots in
+slot, because each panel pairs the two streams by their numbers
+(:doc:`interface`, section Resets). Both streams carry their slots in
 ascending order, and a number may skip forward after an abort but never
 goes back.
 
@@ -278,11 +278,12 @@ Channel estimates
 Each group is 128 beats of two entries, with ``chanP_tlast`` on the last
 beat. The slot's first beat carries the slot start in ``chanP_tuser[0]``
 and the slot number modulo 8 in ``chanP_tuser[3:1]``. ``chanP_tready``
-rises at the slot start and falls after the slot's last group, because the
-channel store holds one slot. The slot schedule assumes one beat a cycle
-during the load. The four channel streams may start at different times.
-They should carry the same number for a slot, since the number on the soft
-symbols is taken from ``chan0_tuser``.
+rises at the slot start, once the panel has the slot's first sample beat,
+and falls after the slot's last group, because the channel store holds one
+slot. The slot schedule assumes one beat a cycle during the load. The four
+channel streams may start at different times. They must carry the same
+number for a slot, because the node aborts a slot on which the four panels
+took different numbers.
 
 Soft symbols to the demapper
 ----------------------------
@@ -301,13 +302,14 @@ Each subcarrier-symbol leaves as eight beats, layer 0 first, with
    * - [52]
      - slot start, on all eight beats of a slot's first subcarrier-symbol
    * - [55:53]
-     - slot number modulo 8, from ``chan0_tuser[3:1]`` of the slot
+     - slot number modulo 8, from ``chanP_tuser[3:1]`` of the slot
 
 The demapper numbers the subcarrier-symbols of a slot from the one that
 carries the slot-start bit. Subcarrier-symbol ``n`` of a slot of ``G``
 groups belongs to OFDM symbol ``n / (48 G)`` and to the node's subcarrier
-``n mod (48 G)``. After an abort the next valid subcarrier-symbol is the
-first of a new slot, and a slot number that skips shows the demapper which
+``n mod (48 G)``. An abort flags only the aborted slot's subcarrier-symbols.
+After them the next valid subcarrier-symbol is the first of a new slot, and
+a slot number that skips shows the demapper which
 slot was lost. A reset of the ``core_clk`` domain returns the soft-symbol
 output to idle at once, so a subcarrier-symbol can be cut short without
 ``soft_tlast``. The demapper should share ``core_rst_n`` or wait for the
@@ -359,7 +361,12 @@ on the fourth or fifth edge after the port rises.
      - the deframer and the estimator carry on
 
 After any of them the node drops sample and channel beats up to the next
-matching slot start, so the sources need no special action. A stream beat
+matching slot start, so the sources need no special action. After a reset
+of ``fh_clk`` or ``cfg_clk`` a previous slot still in flight is completed.
+The estimator should skip slots rather than hold its stream through a
+reset of ``core_clk`` longer than 1.5 ms, because the panels can then no
+longer tell how far apart the two streams are (:doc:`interface`, section
+Resets). A stream beat
 taken in the first two edges of a reset is lost with the aborted slot. The
 testbench runs each reset alone in mid-traffic and all three at their
 minimum lengths, alone and together (``reset_core``, ``reset_cfg``,

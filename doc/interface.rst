@@ -106,7 +106,8 @@ Within a group, entry ``e = antenna x 8 + layer`` (antenna 0 to 31 of the
 panel, layer 0 to 7), so beat ``k`` carries layers 2k mod 8 and 2k+1 mod 8
 of antenna ``k / 4``. Groups follow in order. ``tready`` is low from the end
 of a slot's channel load until the next slot start, because the channel
-store holds one slot.
+store holds one slot, and after a slot start until the panel has a sample
+slot start (see `Resets`_).
 
 Soft symbols (``soft_*``)
 -------------------------
@@ -182,13 +183,13 @@ register also answers SLVERR and changes nothing.
      - ``STATUS``
      - read only
      - [0] slot running. [1] abort seen: set by the first abort after
-       each slot start that a reset of ``fh_clk`` or a newer sample slot
-       start causes, and cleared by a read of ``STATUS``. Resets of
-       ``core_clk`` and ``cfg_clk`` leave it clear. Whether a further abort
-       before the next slot start, an fh reset with no slot running, or an
-       fh reset that overlaps a reset of ``core_clk`` sets it is free.
-       [15:8] slots completed modulo 256, counting only slots that end
-       without an abort.
+       each slot start that a reset of ``fh_clk``, a newer sample slot
+       start or a disagreement of the panels' slot numbers causes, and
+       cleared by a read of ``STATUS``. Resets of ``core_clk`` and
+       ``cfg_clk`` leave it clear. Whether a further abort before the next
+       slot start, an fh reset with no slot running, or an fh reset that
+       overlaps a reset of ``core_clk`` sets it is free. [15:8] slots
+       completed modulo 256, counting only slots that end without an abort.
    * - 0x18
      - ``DROPS``
      - read only
@@ -197,7 +198,9 @@ register also answers SLVERR and changes nothing.
        aborted subcarrier-symbols. Each saturates at 255 and is cleared by
        a read. A channel beat written to the channel store is never
        counted, even when an abort ends its load. Every other channel beat
-       taken at the port outside a reset of ``core_clk`` is.
+       taken at the port outside a reset of ``core_clk`` is, except that
+       counts of the last few ``core_clk`` cycles before such a reset may
+       be lost.
    * - 0x1C
      - ``ID``
      - read only
@@ -290,6 +293,11 @@ panel, so they are given here.
      - in
      - 1
      - node-wide abort of the current slot, held until the next start
+   * - ``ctl_slot_floor``
+     - in
+     - 3
+     - newest channel slot number taken by a panel in the latest slot in
+       which any panel took one, valid with ``ctl_slot_start``
    * - ``sts_slot_done``
      - out
      - 1
@@ -304,8 +312,17 @@ panel, so they are given here.
    * - ``sts_drop_count``
      - out
      - 8
-     - dropped channel beats [3:0] and sample beats [7:4] since the last
-       slot start, each saturating
+     - dropped channel beats [3:0] and sample beats [7:4], each a count
+       modulo 16 that wraps and is cleared only by a reset of ``core_clk``
+   * - ``sts_slot_taken``
+     - out
+     - 1
+     - level: the panel has taken a channel slot start since the last
+       slot start
+   * - ``sts_slot_number``
+     - out
+     - 3
+     - number ``K`` of the last channel slot that the panel took
 
 The partial-sum stream of a slot is, for each group in order, 36 Gram beats
 in upper-triangle row order ((0,0), (0,1) ... (0,7), (1,1) ... (7,7)), and
@@ -369,55 +386,90 @@ current slot node-wide:
   output return to idle, and every stream's ready and valid outputs on
   ``core_clk`` are low from the first edge of the internal reset. The
   sample ports on ``fh_clk`` go on taking beats, and each panel discards
-  its buffered samples during the reset. The configuration registers on
-  ``cfg_clk`` keep their values, and the drop counters count no transfer
-  during the reset.
+  its buffered samples during the reset, which are not counted as
+  dropped. The configuration registers on ``cfg_clk`` keep their values,
+  and the drop counters count no transfer during the reset.
 * ``cfg_rst_n``: the registers return to their reset values, the AXI4-Lite
   handshake outputs are low during the reset, and the slot in progress is
   aborted, because its parameters are lost.
 
-After an abort ``node_seq`` raises ``ctl_abort`` until the next slot start.
-The combiner clears every word that the EP core has not yet admitted and
-drops each link's beats until a ``psum_first`` of the new slot parity. The
-EP core finishes the subcarrier-symbols it has admitted, and
-``node_soft_out`` sends them with the abort flag set.
+An abort ends the current slot, the one of the latest slot start, and
+nothing older. ``node_seq`` raises ``ctl_abort`` until the next slot start.
+Once every panel has finished the current slot's reads, no abort is raised
+until the next slot start, since the slot's samples are all read.
+Partial sums, words and subcarrier-symbols of the previous slot that are
+still in the panels, the links, the combiner or the EP core are finished
+and sent as usual, without the abort flag, and that slot counts as
+completed. The combiner drops the links' beats of the aborted slot's
+parity. Once the previous slot's last word has left it for the EP core, it
+clears every word and drops each link's beats up to a ``psum_first`` of the
+new slot's parity. The EP core admits no further subcarrier-symbol of the
+aborted slot and finishes those it has admitted, and ``node_soft_out``
+sends them with the abort flag set. The next slot start waits until the
+previous slot has left the combiner and the EP core has nothing in flight.
+A reset of ``core_clk`` clears every slot.
 
-At every slot start each panel discards channel beats up to the next
-``chanP_tuser`` slot start and keeps its slot number ``K``. From the cycle it
-takes ``K``, during the channel load, it reads sample beats only from a
-sample slot start that carries ``K``. Every other
-sample slot start, numbered ``S``, is judged by ``(S - K) mod 8``:
+At every slot start each panel first waits for a sample slot start at the
+head of its sample buffer. Sample beats ahead of it are discarded and
+counted, and the panel takes no channel beat until it has one, so
+``chanP_tready`` stays low. It then discards channel beats up to the next
+``chanP_tuser`` slot start and keeps its slot number ``K``. The sample slot
+start is judged by the distance, the number of slots by which the sample
+stream is behind the channel stream:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``(S - K) mod 8``
+   * - distance
      - sample slot start
      - panel
    * - 0
      - of the channel's slot
      - reads the slot's samples from this beat
-   * - 1 to 3
+   * - below 0
      - newer
      - leaves the beat in its buffer, ends the slot and pulses
        ``sts_abort``, so the slot is aborted node-wide
-   * - 4 to 7
-     - older, 1 to 4 slots behind
-     - discards the beat and counts it as dropped
+   * - above 0
+     - older
+     - discards the beat and the rest of its slot, counts them as dropped,
+       and judges the next sample slot start
 
-Sample beats that are not a slot start are discarded and counted until the
-matching slot start is found. The window follows from the order of the
-streams. Both carry their slots in ascending order, and a number may skip
+Each panel follows both streams' numbers from one slot start to the next,
+every channel slot start that it takes and every sample slot start that it
+judges, and counts each step as 1 to 8 slots, a step to the same number
+modulo 8 as 8. The distance is therefore exact while neither stream moves
+on by more than 8 slots between two slot starts that the panel sees. It is
+held within -32 to +31. A reset of ``core_clk`` clears it, and the first
+judgement after that reset takes the distance from ``(S - K) mod 8``, where
+``S`` is the sample slot start's number: 0 is the channel's slot, 1 to 3
+are newer and 4 to 7 are older (1 to 4 slots behind).
+
+Both streams carry their slots in ascending order, and a number may skip
 forward after an abort but never goes back. A newer sample slot start
-therefore means that the one numbered ``K`` was lost, for example when a
-reset of ``fh_clk`` flushed it while the first channel beat of its slot was
-still waiting, and that slot cannot be detected. Its samples may still reach
-the other panels, so the whole node must drop it to keep the four partial
-sums of a word from one slot. At the next slot start every panel takes the
-next channel slot, and the kept slot start is matched or found older. The
-sample stream falls one slot behind the channel for each abort that lands
-before the samples of a slot are read, and the window allows four such
-aborts in a row. Numbers are kept modulo 8, so a sample stream five or more
-slots behind is taken as newer. Its slots are then aborted one by one until
-``K`` comes round to its number, and it is paired with a channel eight slots
-newer than its own.
+therefore means that the slot numbered ``K`` was lost, for example when a
+reset of ``fh_clk`` flushed it, and that slot cannot be detected. Its
+samples may still reach the other panels, so the whole node must drop it
+to keep the four partial sums of a word from one slot. At the next slot
+start every panel takes the next channel slot, and the kept slot start is
+matched, found older, or found newer again, once for each further slot
+that was lost. Because a panel takes no channel slot before it has a
+sample slot start, an abort leaves its sample stream at most one slot
+behind. During a reset of ``core_clk`` the channel stream is held and the
+panels discard samples, so the window after that reset holds only while
+the sample stream has moved at most 3 slots ahead of the channel stream
+(a reset of 1.5 ms while the estimator holds its stream) and neither
+source has skipped slots. Outside the window a slot is paired with
+samples 8 slots away.
+
+The four panels must detect the same slot. Each reports the number ``K``
+that it took on ``sts_slot_taken`` and ``sts_slot_number``. Once all four
+have taken a channel slot start in a slot, ``node_seq`` compares their
+numbers and aborts the slot if they differ, which sets ``STATUS`` bit 1
+like a newer sample slot start. At each slot start it gives the panels, on
+``ctl_slot_floor``, the newest number that any panel took in the latest
+slot in which one did, judging numbers up to 3 apart. A panel whose own last ``K`` is 1 to 3
+behind that number discards channel slots up to it, counted as dropped
+channel beats. A panel whose channel source held back a slot that the
+others loaded before an abort therefore skips that slot and takes the next
+one with the others.

@@ -54,9 +54,10 @@ Each panel then runs three phases:
 
 1. Channel load. Each group arrives as 128 beats of two entries on
    ``chanP`` and is written into the channel store. The first beat carries
-   the slot start and the slot number ``K`` in ``chanP_tuser``. The store
-   holds one slot, so ``chanP_tready`` stays low from the end of the load
-   until the next slot start.
+   the slot start and the slot number ``K`` in ``chanP_tuser``. A panel
+   takes it once a sample slot start is at the head of its sample buffer.
+   The store holds one slot, so ``chanP_tready`` stays low from the end of
+   the load until the next slot start.
 2. Gram. For each group the four lanes compute the 36 upper-triangle
    entries over 32 antennas (1,152 complex MACs) in 9 rounds of 32 cycles.
    The partials go over the link, and the combiner sums and scales them into
@@ -64,7 +65,8 @@ Each panel then runs three phases:
 3. Data. For each subcarrier-symbol the panel takes 16 sample beats of two
    antennas and makes 256 complex MACs in 64 cycles. Lane ``k`` accumulates
    layers ``k`` and ``k+4`` alternately. Eight MF partials go over the link.
-   Sample beats ahead of the slot start that carries ``K`` are discarded.
+   Sample beats of older slots are discarded (:doc:`interface`, section
+   Resets).
 
 .. list-table:: Slot at ``G`` = 8 and ``LANES`` = 4
    :header-rows: 1
@@ -294,7 +296,8 @@ and Gram), and with all 128 in use a link is held whose next beat would
 open a new word. The EP core copies a subcarrier-symbol's eight MF sums
 into the cavity store when it admits it, so the word is free from then on.
 Each link beat carries the slot parity (``psum_slot``), so that after an
-abort the combiner can drop the aborted slot's beats.
+abort the combiner can drop the aborted slot's beats and still complete
+the previous slot's.
 
 Each soft-symbol beat carries the abort flag, a slot-start bit on the
 slot's first subcarrier-symbol and the slot number ``K`` of the channel
@@ -446,13 +449,19 @@ while it is low. ``test_mode`` bypasses the synchronisers, which stay out
 of the scan chains.
 
 A reset of one domain alone leaves the other domains running and aborts
-the current slot node-wide. After an abort, each panel discards channel
-beats up to the next slot start and sample beats up to the slot start that
-carries the channel's slot number. The combiner clears every word that the
-EP core has not admitted and drops each link's beats up to a
-``psum_first`` of the new parity. The EP core finishes what it has admitted,
-and those subcarrier-symbols leave with the abort flag set. The detailed
-behaviour is given in :doc:`interface`, section Resets.
+the current slot node-wide, and only that slot. After a reset of
+``fh_clk`` or ``cfg_clk`` a previous slot still in flight is completed,
+and the next slot start waits until it has left the combiner and the EP
+core. A reset of ``core_clk`` clears every slot. After an abort, each panel waits for a sample
+slot start, takes the next channel slot start, and pairs the two streams
+by the distance between their slot numbers, which it follows from slot to
+slot. The four panels' channel slot numbers are compared, and a panel that
+missed a slot skips it at the next start. The combiner drops the aborted
+slot's beats, clears its words once the previous slot has left, and then
+drops each link's beats up to a ``psum_first`` of the new parity. The EP
+core finishes what it has admitted of the aborted slot, and those
+subcarrier-symbols leave with the abort flag set. The detailed behaviour is
+given in :doc:`interface`, section Resets.
 
 The minimum lengths follow from the synchroniser depth and the fh flush
 handshake. A port held low for ``L`` cycles gives at least ``L + 2``
@@ -495,12 +504,15 @@ Panel outline
 
 The panel is a 1.4:1 rectangle with the long side east-west, at 53%
 starting utilization (synthesized cell area plus macro area, over the core
-area). The floorplan stage derives the outline from the synthesized
-netlist. It first moves every SLVT cell to its LVT twin, then takes the core
-area as the cell and macro area over 0.53, and finds the 1.4:1 die whose
-core, inside a margin of 2.16 um (eight rows), has that area. The core
-height is rounded to whole rows (0.27 um) and the core width to whole sites
-(0.054 um).
+area). The outline was derived from the frozen RTL's synthesized netlist:
+every SLVT cell moved to its LVT twin, the core area taken as the cell and
+macro area over 0.53, and the 1.4:1 die found whose core, inside a margin
+of 2.16 um (eight rows), has that area, with the core height rounded to
+whole rows (0.27 um) and the core width to whole sites (0.054 um). The
+floorplan stage now sets that frozen outline, so an RTL change after the
+freeze moves the starting utilization instead. The abort and slot-pairing
+change (section RTL freeze) raised the panel's cell area to 4,832.8 um2
+and the starting utilization to 53.9% (release-run-3).
 
 .. list-table:: Panel outline
    :header-rows: 1
@@ -548,7 +560,7 @@ Gram accumulator is flush with the south edge near the link pins.
    * - south
      - ``psum_*``, ``ctl_*``, ``sts_*``, ``core_clk``, ``core_rst_n``,
        ``scan_en``, ``test_mode``
-     - 92
+     - 99
    * - south
      - ``scan_in``, ``scan_out``
      - 2 per chain
@@ -965,3 +977,18 @@ the last group index in three bits (``prm_last_group``, reset 7), and the
 combiner reads it directly. The function is unchanged. The top's bench,
 coverage and mutant checks pass on it in node-route-6's whole sign-off
 run, whose rtl check proves all 15,474 registers equal.
+
+A second change, to both levels, mends four faults that a bench run
+driving ``epd_node`` at its ports with legal input showed against
+:doc:`interface`: an abort of one slot destroyed the previous slot still
+in flight (R25), a sample stream five or more slots behind was paired with
+a channel eight slots newer (R26), an abort while one panel had not yet
+taken a slot's first channel beat left the panels one slot apart for good
+(R27), and the panels' drop counts stopped at 15 a slot (R28). The change
+is in ``panel_ctrl`` and ``panel_gram_acc`` and the panel's ports
+(``ctl_slot_floor``, ``sts_slot_taken``, ``sts_slot_number``), and in
+``node_seq``, ``node_combiner`` and ``node_ep_core``. The review of the
+mended rules added R29 to R31. Each fault has a bench run of its own
+(``abort_keep``, ``sample_lag``, ``slot_agree``, ``drop_count``) that fails
+on the RTL before the change, and ``reset_min`` now resets every domain
+while a slot's first channel beat waits.

@@ -54,7 +54,10 @@ Panel (``epd_panel``)
   One ``epd_rf_128x64`` serves as the partial-sum output queue between the
   lanes and the link. Finished partials, rounded and saturated to 32+32
   bits, are written in stream order and read by ``panel_link_tx``. The
-  lanes stall while the queue lacks room for the next set of results.
+  lanes stall while the queue lacks room for the next set of results. A
+  flush returns the room of the sets cut in the lanes and keeps the words
+  already queued or draining, which the combiner drops if they belong to
+  the aborted slot.
 
 ``panel_link_tx``
   Full register slice (skid buffer) driving ``psum_*``. Every output comes
@@ -63,17 +66,25 @@ Panel (``epd_panel``)
 ``panel_ctrl``
   Slot phases (idle, channel load, Gram, data), group and subcarrier-symbol
   counters, the search for the slot starts of both streams, and status. The
-  set of sample slot numbers that count as older is registered together
-  with ``K``, so that the skip decision is one lookup. A newer sample slot
-  start is not popped. It sets ``realign`` for one cycle, which ends the
-  slot like a flush and is ORed with the flush pulse of ``panel_ingest``
-  into ``sts_abort``.
+  stream history (the last channel and sample slot numbers and the signed
+  distance between the streams) survives aborts and is cleared only by a
+  reset of ``core_clk``. The channel slot start is taken with its step added
+  to the distance, and the sample slot start at the head of the buffer is
+  judged a cycle or more later, with its own step subtracted once. A newer
+  sample slot start is not popped. It sets ``realign`` for one cycle, which
+  ends the slot like a flush and is ORed with the flush pulse of
+  ``panel_ingest`` into ``sts_abort``. An abort flushes the lanes only once
+  the slot has issued reads, because during its channel load they may still
+  finish the previous slot's last set. The drop counters run modulo 16 and
+  ``node_seq`` adds their steps.
 
 Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
 
-* Channel load: ``128 x G`` beats. The first accepted beat must carry slot
-  start. Beats before it are dropped and counted. Its slot number ``K`` is
-  kept.
+* Channel load: ``128 x G`` beats, taken once a sample slot start is at
+  the head of the sample buffer (non-start sample beats ahead of it are
+  dropped and counted). The first channel beat kept must carry slot start.
+  Beats before it, and channel slots up to ``ctl_slot_floor``, are dropped
+  and counted. Its slot number ``K`` is kept.
 * Gram: for each group, 9 rounds of 32 cycles. In round ``m`` lane ``k``
   computes entry ``4m + k`` of the upper-triangle order, reading all four
   banks of antenna ``a`` in cycle ``a`` of the round.
@@ -81,9 +92,9 @@ Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
   {0,1} of antenna ``a`` (layers 0 to 3), and cycle ``2a+1`` reads banks
   {2,3} (layers 4 to 7). Lane ``k`` accumulates layer ``k`` and layer
   ``k+4``. One sample beat (two antennas) is consumed every four cycles.
-  The samples start at the sample slot start numbered ``K``. Beats before
-  it are dropped and counted, and a newer slot start ends the slot, as
-  given in :doc:`interface`, section Resets.
+  The samples start at the sample slot start judged to be the channel's
+  slot. Older slots are dropped and counted, and a newer slot start ends
+  the slot, as given in :doc:`interface`, section Resets.
 
 The data phase starts issuing in the cycle after the last Gram round of
 the last group, while Gram partials may still be in the lanes and the
@@ -112,12 +123,14 @@ Top (``epd_node``)
   Starts a slot in all panels in one cycle when ``CTRL.enable`` is set and
   every panel shows ``sts_slot_done``. It copies the pending parameters to
   the active set of the new slot's parity, and raises ``ctl_abort`` from an
-  abort (``sts_abort`` of any panel, or a reset of ``cfg_clk`` alone) until
-  the next slot start. After an abort the next start also waits until the EP
-  core has nothing in flight, so that the abort lasts long enough for the
-  EP core to release both Gram buffers. The slot number ``K`` is taken from
-  ``chan0_tuser[3:1]`` of the first slot-start beat accepted at the top's
-  ports after the start.
+  abort (``sts_abort`` of any panel, a reset of ``cfg_clk`` alone, or panels
+  that took different channel slots) until the next slot start. After an
+  abort the next start also waits until the combiner has passed on the
+  previous slot's last word and the EP core has nothing in flight, so that
+  the previous slot keeps its parameters and the EP core releases the
+  aborted slot's Gram buffer. The slot number ``K`` is panel 0's
+  ``sts_slot_number`` when its ``sts_slot_taken`` rises, and the newest
+  number taken by any panel goes to ``ctl_slot_floor`` at the next start.
 
 ``node_link_rx`` (4 copies)
   Two full register slices a link: one placed under the panel's link pins
@@ -129,7 +142,10 @@ Top (``epd_node``)
   forwarding for an update of the same word within two cycles). The word of
   a beat is its link's position counter modulo 128. The counters run on
   across slots, because a slot's length is not a multiple of 128, and
-  restart only after an abort or a reset. A registered distance between each
+  restart only after an abort or a reset. An abort drops the aborted
+  parity's beats at once, but the counters restart only when no word of the
+  previous slot is open (``slot_open``, from its first word until its last
+  MF word leaves for the EP core), so that slot completes as usual. A registered distance between each
   pair of links tells whether a beat opens its word (no other link is ahead)
   or completes it (all three others are ahead), and the leading link is held
   while it is 128 words ahead of the slowest. A complete word leaves the
@@ -221,11 +237,13 @@ written), a read port ``gram_rd_en``, ``gram_rd_parity``,
 ``gram_rd_addr[7:0]`` with ``gram_rd_data[63:0]`` two cycles after
 ``gram_rd_en``, and ``gram_release[1:0]`` from the EP core, a pulse when it
 has retired the last subcarrier-symbol of a slot of that parity, or, during
-an abort, when none of that parity is left in flight.
+an abort of that parity, when none of it is left in flight.
 
 Sequencer to combiner and EP core: ``prm_gram_shift[2]``,
 ``prm_mf_shift[2]``, ``prm_noise_var[2]``, ``prm_damping[2]`` indexed by
-slot parity, ``cur_parity``, ``abort``.
+slot parity, ``cur_parity``, ``abort`` (the aborted slot is the one of
+``cur_parity``), and ``psum_tail_open`` back from the combiner, set while
+an abort waits for the previous slot's last word.
 
 EP core to soft output (valid/ready): ``so_mean[31:0]``, ``so_var[15:0]``,
 ``so_layer[2:0]``, ``so_last``, ``so_abort``, ``so_slot_start``,

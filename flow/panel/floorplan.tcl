@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 }
 puts "moved $relaxed SLVT cells to LVT"
 
-# outline from the synthesized area
+# The outline was frozen at RTL freeze from the frozen RTL's synthesized
+# area at 53%. Later RTL changes keep it, so the starting utilization moves.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,23 +34,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set aspect 1.4
 set margin 2.16
-set row_height 0.270
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# die of aspect 1.4 whose core, inside the margin, has the target area
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set core_width 146.448
+set core_height 103.410
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "panel cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "panel cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -93,6 +93,7 @@ module epd_node
   logic       ctl_slot_start;
   logic       ctl_slot_parity;
   logic       ctl_abort;
+  logic [2:0] ctl_slot_floor;
   logic       cfg_enable;
   logic [3:0] cfg_groups;
   logic [15:0] cfg_noise_var;
@@ -104,6 +105,8 @@ module epd_node
   logic [PANELS-1:0]      sts_slot_done;
   logic [PANELS-1:0]      sts_abort;
   logic [PANELS-1:0][7:0] sts_drop_count;
+  logic [PANELS-1:0]      sts_slot_taken;
+  logic [PANELS-1:0][2:0] sts_slot_number;
 
   // panel links, panel side
   logic [PANELS-1:0]                tx_valid;
@@ -150,6 +153,7 @@ module epd_node
   logic [2:0]  mf_slot_num;
   logic        mf_slot_first;
   logic        mf_slot_last;
+  logic        psum_tail_open;
 
   // gram store to ep core
   logic [1:0][7:0] gram_ready;
@@ -223,9 +227,12 @@ module epd_node
     .ctl_num_groups  (cfg_groups),
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
+    .ctl_slot_floor  (ctl_slot_floor),
     .sts_slot_done   (sts_slot_done[0]),
     .sts_abort       (sts_abort[0]),
     .sts_drop_count  (sts_drop_count[0]),
+    .sts_slot_taken  (sts_slot_taken[0]),
+    .sts_slot_number (sts_slot_number[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[NODE_OWN_CHAINS+0*PANEL_CHAINS +: PANEL_CHAINS]),
@@ -259,9 +266,12 @@ module epd_node
     .ctl_num_groups  (cfg_groups),
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
+    .ctl_slot_floor  (ctl_slot_floor),
     .sts_slot_done   (sts_slot_done[1]),
     .sts_abort       (sts_abort[1]),
     .sts_drop_count  (sts_drop_count[1]),
+    .sts_slot_taken  (sts_slot_taken[1]),
+    .sts_slot_number (sts_slot_number[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[NODE_OWN_CHAINS+1*PANEL_CHAINS +: PANEL_CHAINS]),
@@ -295,9 +305,12 @@ module epd_node
     .ctl_num_groups  (cfg_groups),
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
+    .ctl_slot_floor  (ctl_slot_floor),
     .sts_slot_done   (sts_slot_done[2]),
     .sts_abort       (sts_abort[2]),
     .sts_drop_count  (sts_drop_count[2]),
+    .sts_slot_taken  (sts_slot_taken[2]),
+    .sts_slot_number (sts_slot_number[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[NODE_OWN_CHAINS+2*PANEL_CHAINS +: PANEL_CHAINS]),
@@ -331,9 +344,12 @@ module epd_node
     .ctl_num_groups  (cfg_groups),
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
+    .ctl_slot_floor  (ctl_slot_floor),
     .sts_slot_done   (sts_slot_done[3]),
     .sts_abort       (sts_abort[3]),
     .sts_drop_count  (sts_drop_count[3]),
+    .sts_slot_taken  (sts_slot_taken[3]),
+    .sts_slot_number (sts_slot_number[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[NODE_OWN_CHAINS+3*PANEL_CHAINS +: PANEL_CHAINS]),
@@ -435,16 +451,17 @@ module epd_node
     .sts_slot_done      (sts_slot_done),
     .sts_abort          (sts_abort),
     .sts_drop_count     (sts_drop_count),
-    .chan0_tvalid       (chan0_tvalid),
-    .chan0_tready       (chan0_tready),
-    .chan0_tuser        (chan0_tuser),
+    .sts_slot_taken     (sts_slot_taken),
+    .sts_slot_number    (sts_slot_number),
     .psum_drop          (psum_drop),
+    .psum_tail_open     (psum_tail_open),
     .abort_symbol       (abort_symbol),
     .gram_release       (gram_release),
     .ep_busy            (ep_busy),
     .ctl_slot_start     (ctl_slot_start),
     .ctl_slot_parity    (ctl_slot_parity),
     .ctl_abort          (ctl_abort),
+    .ctl_slot_floor     (ctl_slot_floor),
     .prm_gram_shift     (prm_gram_shift),
     .prm_mf_shift       (prm_mf_shift),
     .prm_noise_var      (prm_noise_var),
@@ -493,7 +510,8 @@ module epd_node
     .mf_slot_num    (mf_slot_num),
     .mf_slot_first  (mf_slot_first),
     .mf_slot_last   (mf_slot_last),
-    .psum_drop      (psum_drop)
+    .psum_drop      (psum_drop),
+    .psum_tail_open (psum_tail_open)
   );
 
   node_gram_store u_gram_store (
@@ -538,6 +556,7 @@ module epd_node
     .prm_noise_var  (prm_noise_var),
     .prm_damping    (prm_damping),
     .abort          (ctl_abort),
+    .abort_parity   (ctl_slot_parity),
     .so_valid       (so_valid),
     .so_ready       (so_ready),
     .so_mean        (so_mean),

@@ -38,7 +38,8 @@ module node_combiner
   output logic                   mf_slot_first,
   output logic                   mf_slot_last,
 
-  output logic                   psum_drop
+  output logic                   psum_drop,
+  output logic                   psum_tail_open
 );
 
   localparam int PAIRS      = 6;
@@ -112,6 +113,18 @@ module node_combiner
   assign mf_credit   = (mf_used < 5'(MF_DEPTH));
   assign gram_credit = (gram_used < 3'(GRAM_DEPTH));
 
+  // An abort ends the slot of cur_parity only. While words of the previous
+  // slot are still open, the links' beats of that slot are combined as
+  // usual and only the aborted slot's beats are dropped. Once it has left,
+  // every word is cleared and the links resynchronise on the next slot.
+  logic [1:0] slot_open;
+  logic       tail;
+  logic       clear_all;
+
+  assign tail           = slot_open[!cur_parity];
+  assign clear_all      = abort && !tail;
+  assign psum_tail_open = abort && tail;
+
   // requests
   logic [PANELS-1:0] drop;
   logic [PANELS-1:0] request;
@@ -121,7 +134,7 @@ module node_combiner
       logic resync;
       logic blocked;
       resync     = link_first[l] && (link_slot[l] == cur_parity);
-      drop[l]    = abort || (discard[l] && !resync);
+      drop[l]    = clear_all || (abort && link_slot[l] == cur_parity) || (discard[l] && !resync);
       blocked    = (fresh[l] && full[l]) || (complete[l] && !(link_gram[l] ? gram_credit : mf_credit));
       request[l] = link_valid[l] && (drop[l] || !blocked);
     end
@@ -171,9 +184,9 @@ module node_combiner
       if (any_grant) begin
         rr_next <= granted + 2'd1;
       end
-      if (abort) begin
+      if (clear_all) begin
         position <= '0;
-        distance     <= '0;
+        distance <= '0;
         discard  <= '1;
       end else if (accept) begin
         position[granted] <= position[granted] + 7'd1;
@@ -233,7 +246,7 @@ module node_combiner
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= accept && !abort;
+      s1_valid <= accept && !clear_all;
     end
   end
 
@@ -281,7 +294,7 @@ module node_combiner
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid && !abort;
+      s2_valid <= s1_valid && !clear_all;
     end
   end
 
@@ -327,7 +340,7 @@ module node_combiner
   logic       word_slot_last;
   logic [4:0] word_shift;
 
-  assign done_valid = s2_valid && s2_complete && !abort;
+  assign done_valid = s2_valid && s2_complete && !clear_all;
 
   always_comb begin
     word_parity     = s2_first ? s2_slot : seq_parity;
@@ -453,7 +466,7 @@ module node_combiner
   logic [4:0]                mf_keep;
   logic [4:0]                mf_count_next;
 
-  assign mf_push = d1_valid && !d1_gram && !abort;
+  assign mf_push = d1_valid && !d1_gram && !clear_all;
   assign mf_pop  = mf_valid && mf_ready;
 
   assign mf_out_layer_next = mf_out_layer + 3'(mf_pop);
@@ -461,7 +474,7 @@ module node_combiner
 
   // an abort keeps only the rest of a subcarrier-symbol already admitted
   assign mf_keep       = (mf_out_layer_next == 3'd0) ? 5'd0 : 5'(LAYERS) - 5'(mf_out_layer_next);
-  assign mf_count_next = abort ? mf_keep : mf_count + 5'(mf_push) - 5'(mf_pop);
+  assign mf_count_next = clear_all ? mf_keep : mf_count + 5'(mf_push) - 5'(mf_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,7 +489,7 @@ module node_combiner
       mf_out_layer <= mf_out_layer_next;
       mf_count     <= mf_count_next;
       mf_valid     <= (mf_out_layer_next != 3'd0) ? (mf_count_next != 5'd0) : (mf_count_next >= 5'(LAYERS));
-      if (abort) begin
+      if (clear_all) begin
         mf_wp   <= mf_rp_next + 4'(mf_keep);
         mf_used <= mf_keep;
       end else begin
@@ -554,8 +567,8 @@ module node_combiner
   logic [5:0]                  gram_head_entry;
   logic                        gram_pop;
 
-  assign gram_push       = d1_valid && d1_gram && !abort;
-  assign gram_head_valid = (gram_count != 3'd0) && !abort;
+  assign gram_push       = d1_valid && d1_gram && !clear_all;
+  assign gram_head_valid = (gram_count != 3'd0) && !clear_all && !(abort && gram_q_parity[gram_rp] == cur_parity);
   assign gram_head_entry = gram_q_entry[gram_rp];
 
   assign gs_wr_valid  = gram_head_valid && gram_head_entry[0];
@@ -573,7 +586,7 @@ module node_combiner
       gram_rp    <= '0;
       gram_count <= '0;
       gram_used  <= '0;
-    end else if (abort) begin
+    end else if (clear_all) begin
       gram_wp    <= gram_rp;
       gram_count <= '0;
       gram_used  <= '0;
@@ -594,6 +607,24 @@ module node_combiner
     end
     if (gram_pop && !gram_head_entry[0]) begin
       pair_low <= gram_q_data[gram_rp];
+    end
+  end
+
+  // a slot is open from its first word until its last word leaves for the
+  // ep core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (abort && cur_parity == p[0]) begin
+          slot_open[p] <= 1'b0;
+        end else if (done_valid && s2_first && s2_slot == p[0]) begin
+          slot_open[p] <= 1'b1;
+        end else if (mf_pop && mf_slot_last && mf_layer == 3'(LAYERS - 1) && mf_parity == p[0]) begin
+          slot_open[p] <= 1'b0;
+        end
+      end
     end
   end
 

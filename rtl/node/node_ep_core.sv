@@ -21,6 +21,7 @@ module node_ep_core (
   input  logic [1:0][15:0] prm_noise_var,
   input  logic [1:0][8:0] prm_damping,
   input  logic            abort,
+  input  logic            abort_parity,
   output logic            so_valid,
   input  logic            so_ready,
   output logic [31:0]     so_mean,
@@ -465,7 +466,7 @@ module node_ep_core (
   // two-dimensional packed port
   assign ready_flat = gram_ready;
   assign group_ready = ready_flat[{mf_parity, mf_group}];
-  assign head_waiting = admit_state == ADMIT_IDLE && !admit_ready && mf_valid && mf_layer == 3'd0 && !abort && group_ready;
+  assign head_waiting = admit_state == ADMIT_IDLE && !admit_ready && mf_valid && mf_layer == 3'd0 && !(abort && mf_parity == abort_parity) && group_ready;
   assign admit_start = head_waiting && hit && free_found && !admit_draining && !admit_pending;
   assign admit_beat = mf_valid && mf_ready;
 
@@ -662,7 +663,7 @@ module node_ep_core (
 
   for (genvar p = 0; p < 2; p++) begin : g_release
     assign release_now[p] = (retire && slot_last[retire_slot] && slot_parity[retire_slot] == 1'(p))
-                          || (abort && !busy[p] && !abort_released[p]);
+                          || (abort && abort_parity == 1'(p) && !busy[p] && !abort_released[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -744,7 +745,7 @@ module node_ep_core (
         if (retire && retire_slot == 4'(g)) begin
           slot_occupied[g] <= 1'b0;
         end
-        if (abort && slot_occupied[g]) begin
+        if (abort && slot_occupied[g] && slot_parity[g] == abort_parity) begin
           slot_abort[g] <= 1'b1;
         end
       end
@@ -781,7 +782,7 @@ module node_ep_core (
     .head_valid    (head_valid),
     .head_slot     (head_slot),
     .head_complete (head_complete),
-    .head_abort    (slot_abort[head_slot] || (abort && slot_occupied[head_slot])),
+    .head_abort    (slot_abort[head_slot] || (abort && slot_occupied[head_slot] && slot_parity[head_slot] == abort_parity)),
     .head_first    (slot_first[head_slot]),
     .head_number   (slot_number[head_slot]),
     .port_free     (!fixed_read),

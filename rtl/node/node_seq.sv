@@ -15,12 +15,11 @@ module node_seq
   input  logic [PANELS-1:0]      sts_slot_done,
   input  logic [PANELS-1:0]      sts_abort,
   input  logic [PANELS-1:0][7:0] sts_drop_count,
-
-  input  logic                   chan0_tvalid,
-  input  logic                   chan0_tready,
-  input  logic [3:0]             chan0_tuser,
+  input  logic [PANELS-1:0]      sts_slot_taken,
+  input  logic [PANELS-1:0][2:0] sts_slot_number,
 
   input  logic                   psum_drop,
+  input  logic                   psum_tail_open,
   input  logic                   abort_symbol,
   input  logic [1:0]             gram_release,
   input  logic [1:0]             ep_busy,
@@ -28,6 +27,7 @@ module node_seq
   output logic                   ctl_slot_start,
   output logic                   ctl_slot_parity,
   output logic                   ctl_abort,
+  output logic [2:0]             ctl_slot_floor,
 
   output logic [1:0][4:0]        prm_gram_shift,
   output logic [1:0][4:0]        prm_mf_shift,
@@ -49,18 +49,32 @@ module node_seq
 
   // panel status, registered at the top side of the boundary
   logic [PANELS-1:0]      done_q;
+  logic [PANELS-1:0]      done_before;
   logic [PANELS-1:0]      panel_abort_q;
   logic [PANELS-1:0][7:0] drop_q;
   logic [PANELS-1:0][7:0] drop_prev;
+  logic [PANELS-1:0]      taken_q;
+  logic [PANELS-1:0]      taken_prev;
+  logic [PANELS-1:0][2:0] number_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q        <= '0;
+      done_before   <= '0;
       panel_abort_q <= '0;
+      taken_q       <= '0;
+      taken_prev    <= '0;
     end else begin
       done_q        <= sts_slot_done;
+      done_before   <= done_q;
       panel_abort_q <= sts_abort;
+      taken_q       <= sts_slot_taken;
+      taken_prev    <= taken_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    number_q <= sts_slot_number;
   end
 
   // the drop counts are followed through a reset too, so that a panel that
@@ -78,11 +92,20 @@ module node_seq
   logic       abort_event;
   logic       abort_drain;
   logic       start_next;
+  logic       disagree;
+  logic       slot_live;
 
-  // an abort is held until the ep core has nothing left in flight, because
-  // it frees the gram buffer of an aborted slot only while the abort is raised
-  assign abort_event = (|panel_abort_q) || !cfg_rst_n;
-  assign abort_drain = abort_q && (|ep_busy);
+  // Once every panel has finished the slot's reads, nothing is left to
+  // abort, so an abort then would only flag a finished slot. A panel that
+  // ends the slot itself shows done with its sts_abort or a cycle later, so
+  // done is taken from the cycle before.
+  assign slot_live = (holdoff != 4'd0) || !(&done_before);
+
+  // an abort is held until the previous slot has left the combiner and the
+  // ep core has nothing left in flight, because the ep core frees the gram
+  // buffer of an aborted slot only while the abort is raised
+  assign abort_event = slot_live && ((|panel_abort_q) || !cfg_rst_n || (disagree && !abort_q));
+  assign abort_drain = abort_q && ((|ep_busy) || psum_tail_open);
   assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event && !abort_drain;
 
   always_ff @(posedge clk) begin
@@ -124,26 +147,73 @@ module node_seq
     end
   end
 
-  // slot number from the first slot-start beat accepted on chan0
-  logic       chan0_start_q;
-  logic [2:0] chan0_num_q;
-  logic       num_armed;
+  // channel slot numbers that the panels took in this slot. A panel's flag
+  // falls a few cycles after the start and rises when it takes the slot.
+  logic [PANELS-1:0]      took;
+  logic [PANELS-1:0][2:0] took_number;
+  logic [PANELS-1:0]      took_newest;
+  logic                   any_took;
+  logic [2:0]             newest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chan0_start_q <= 1'b0;
-      chan0_num_q   <= '0;
-      num_armed     <= 1'b0;
-      prm_slot_num  <= '0;
+      took         <= '0;
+      prm_slot_num <= '0;
     end else begin
-      chan0_start_q <= chan0_tvalid && chan0_tready && chan0_tuser[0];
-      chan0_num_q   <= chan0_tuser[3:1];
-      if (start_q) begin
-        num_armed <= 1'b1;
-      end else if (num_armed && chan0_start_q) begin
-        num_armed              <= 1'b0;
-        prm_slot_num[parity_q] <= chan0_num_q;
+      for (int panel = 0; panel < PANELS; panel++) begin
+        if (start_next) begin
+          took[panel] <= 1'b0;
+        end else if (taken_q[panel] && !taken_prev[panel] && !took[panel]) begin
+          took[panel]        <= 1'b1;
+          took_number[panel] <= number_q[panel];
+        end
       end
+      if (taken_q[0] && !taken_prev[0] && !took[0] && !start_next) begin
+        prm_slot_num[parity_q] <= number_q[0];
+      end
+    end
+  end
+
+  // the four must agree on the slot
+  always_comb begin
+    disagree = &took;
+    if (disagree) begin
+      disagree = 1'b0;
+      for (int panel = 1; panel < PANELS; panel++) begin
+        if (took_number[panel] != took_number[0]) begin
+          disagree = 1'b1;
+        end
+      end
+    end
+  end
+
+  // newest number taken, judged within 3 slots; the panels drop channel
+  // slots up to it at the next start
+  always_comb begin
+    for (int panel = 0; panel < PANELS; panel++) begin
+      took_newest[panel] = took[panel];
+      for (int other = 0; other < PANELS; other++) begin
+        logic [2:0] lead;
+        lead = took_number[panel] - took_number[other];
+        if (took[other] && lead > 3'd3) begin
+          took_newest[panel] = 1'b0;
+        end
+      end
+    end
+    any_took = |took;
+    newest = took_number[0];
+    for (int panel = PANELS - 1; panel >= 0; panel--) begin
+      if (took_newest[panel]) begin
+        newest = took_number[panel];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_slot_floor <= '0;
+    end else if (start_next && any_took) begin
+      ctl_slot_floor <= newest;
     end
   end
 
@@ -171,7 +241,7 @@ module node_seq
           if (gram_release[p]) begin
             started[p] <= 1'b0;
           end
-          if (abort_q && started[p]) begin
+          if (abort_q && started[p] && parity_q == p[0]) begin
             aborted[p] <= 1'b1;
           end
         end
@@ -181,26 +251,15 @@ module node_seq
 
   assign slot_running = (|started) || (|ep_busy);
 
-  // panel drop counts restart at every slot start, so a count below the
-  // previous one is taken as the new slot's total
+  // panel drop counts wrap modulo 16 and step by at most one a cycle
   logic [PANELS-1:0][3:0] chan_drop_new;
   logic [PANELS-1:0][3:0] smp_drop_new;
   logic [5:0]             chan_drop_sum;
   logic [5:0]             smp_drop_sum;
 
   for (genvar panel = 0; panel < PANELS; panel++) begin : g_drop
-    logic [3:0] chan_now;
-    logic [3:0] chan_before;
-    logic [3:0] smp_now;
-    logic [3:0] smp_before;
-
-    assign chan_now    = drop_q[panel][3:0];
-    assign chan_before = drop_prev[panel][3:0];
-    assign smp_now     = drop_q[panel][7:4];
-    assign smp_before  = drop_prev[panel][7:4];
-
-    assign chan_drop_new[panel] = (chan_now >= chan_before) ? chan_now - chan_before : chan_now;
-    assign smp_drop_new[panel]  = (smp_now >= smp_before) ? smp_now - smp_before : smp_now;
+    assign chan_drop_new[panel] = drop_q[panel][3:0] - drop_prev[panel][3:0];
+    assign smp_drop_new[panel]  = drop_q[panel][7:4] - drop_prev[panel][7:4];
   end
 
   always_comb begin

@@ -31,9 +31,12 @@ module epd_panel
   input  logic [3:0]              ctl_num_groups,
   input  logic                    ctl_enable,
   input  logic                    ctl_abort,
+  input  logic [2:0]              ctl_slot_floor,
   output logic                    sts_slot_done,
   output logic                    sts_abort,
   output logic [7:0]              sts_drop_count,
+  output logic                    sts_slot_taken,
+  output logic [2:0]              sts_slot_number,
 
   input  logic                    scan_en,
   input  logic                    test_mode,
@@ -140,6 +143,7 @@ module epd_panel
   logic        reserve;
   logic        reserve_data;
   logic        flush;
+  logic        flush_parity;
   logic        set_gram;
   logic        set_first;
   logic        set_last;
@@ -154,9 +158,12 @@ module epd_panel
     .ctl_num_groups  (ctl_num_groups[2:0]),
     .ctl_enable      (ctl_enable),
     .ctl_abort       (ctl_abort),
+    .ctl_slot_floor  (ctl_slot_floor),
     .sts_slot_done   (sts_slot_done),
     .realign         (realign),
     .sts_drop_count  (sts_drop_count),
+    .sts_slot_taken  (sts_slot_taken),
+    .sts_slot_number (sts_slot_number),
     .chan_valid      (chan_valid),
     .chan_data       (chan_data),
     .chan_last       (chan_last),
@@ -186,6 +193,7 @@ module epd_panel
     .reserve         (reserve),
     .reserve_data    (reserve_data),
     .flush           (flush),
+    .flush_parity    (flush_parity),
     .set_gram        (set_gram),
     .set_first       (set_first),
     .set_last        (set_last),
@@ -251,6 +259,7 @@ module epd_panel
     .rst_n        (core_rst_n_sync),
     .released     (core_released),
     .flush        (flush),
+    .flush_parity (flush_parity),
     .reserve      (reserve),
     .reserve_data (reserve_data),
     .room_gram    (room_gram),

@@ -10,9 +10,12 @@ module panel_ctrl
   input  logic [2:0]  ctl_num_groups,
   input  logic        ctl_enable,
   input  logic        ctl_abort,
+  input  logic [2:0]  ctl_slot_floor,
   output logic        sts_slot_done,
   output logic        realign,
   output logic [7:0]  sts_drop_count,
+  output logic        sts_slot_taken,
+  output logic [2:0]  sts_slot_number,
 
   input  logic        chan_valid,
   input  logic [63:0] chan_data,
@@ -47,6 +50,7 @@ module panel_ctrl
   output logic        reserve,
   output logic        reserve_data,
   output logic        flush,
+  output logic        flush_parity,
   output logic        set_gram,
   output logic        set_first,
   output logic        set_last,
@@ -82,6 +86,7 @@ module panel_ctrl
   logic [2:0] groups_q;
   logic       enable_q;
   logic       abort_q;
+  logic [2:0] floor_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,12 +95,14 @@ module panel_ctrl
       groups_q <= '0;
       enable_q <= 1'b0;
       abort_q <= 1'b0;
+      floor_q <= '0;
     end else begin
       start_q <= ctl_slot_start;
       parity_q <= ctl_slot_parity;
       groups_q <= ctl_num_groups;
       enable_q <= ctl_enable;
       abort_q <= ctl_abort;
+      floor_q <= ctl_slot_floor;
     end
   end
 
@@ -103,8 +110,6 @@ module panel_ctrl
   phase_t     phase;
   logic [2:0] last_group;
   logic       slot_parity;
-  logic [2:0] slot_number;
-  logic [7:0] older_numbers;
   logic       chan_synced;
   logic       sample_synced;
   logic [3:0] chan_drops;
@@ -126,10 +131,7 @@ module panel_ctrl
   logic [10:0] begin_load_left;
   logic       chan_keep;
   logic       chan_drop;
-  logic [7:0] begin_older;
-  logic       sample_start;
-  logic       sample_match;
-  logic       sample_older;
+  logic       chan_open;
   logic       sample_search;
   logic       sample_skip;
   logic       realign_found;
@@ -154,39 +156,124 @@ module panel_ctrl
   // slot ahead of the abort that the top will send.
   assign slot_begin = start_q && enable_q && phase == IDLE;
   assign stop = (abort_q || sample_flush || realign) && !slot_begin;
-  assign flush = stop;
+
+  // lanes and queue are cut only once the slot has issued reads, because
+  // during the load they may still hold the previous slot's last results
+  assign flush = stop && (phase == GRAM || phase == DATA);
+  assign flush_parity = slot_parity;
 
   assign begin_last_group = groups_q - 3'd1;
   assign begin_load_left = 11'({1'b0, begin_last_group} + 4'd1) << 7;
 
+  // stream history, kept from slot to slot until a reset of the core domain.
+  // distance is the channel slot's number minus the sample slot start's, each
+  // stream counted forward from one slot start to the next by 1 to 8 slots.
+  logic              chan_known;
+  logic [2:0]        chan_number;
+  logic              distance_known;
+  logic signed [5:0] distance;
+  logic [2:0]        sample_number;
+  logic              head_counted;
+
+  logic              head_start;
+  logic [3:0]        chan_step;
+  logic [3:0]        sample_step;
+  logic [2:0]        floor_ahead;
+  logic              floor_skip;
+  logic [2:0]        window;
+  logic signed [5:0] window_distance;
+  logic signed [5:0] head_distance;
+  logic              sample_prefind;
+  logic              judge;
+  logic              judge_match;
+  logic              judge_older;
+
+  function automatic logic signed [5:0] add_steps(input logic signed [5:0] value, input logic signed [5:0] step);
+    logic signed [6:0] sum;
+    sum = 7'(value) + 7'(step);
+    if (sum > 7'sd31) begin
+      return 6'sd31;
+    end
+    if (sum < -7'sd32) begin
+      return -6'sd32;
+    end
+    return sum[5:0];
+  endfunction
+
+  // a step of 0 modulo 8 is a step of 8
+  assign chan_step = {chan_user[3:1] == chan_number, chan_user[3:1] - chan_number};
+  assign sample_step = {sample_user[3:1] == sample_number, sample_user[3:1] - sample_number};
+
+  // channel slots up to the newest that any panel took in the previous slot
+  // are dropped, so that the four panels take the same slot again
+  assign floor_ahead = floor_q - chan_number;
+  assign floor_skip = chan_known && floor_ahead >= 3'd1 && floor_ahead <= 3'd3
+                   && !chan_step[3] && chan_step[2:0] <= floor_ahead;
+
+  // the channel waits until a sample slot start is at the head of the buffer
+  assign head_start = sample_valid && sample_user[0];
+  assign chan_open = (chan_synced && !slot_begin) || head_start;
+
   // channel load
-  assign chan_keep = chan_valid && phase == LOAD && !stop && (chan_synced || chan_user[0]);
+  assign chan_keep = chan_valid && phase == LOAD && !stop && (chan_synced || (chan_user[0] && !floor_skip));
   assign chan_drop = chan_valid && !chan_keep;
 
   assign load_next = slot_begin || (phase == LOAD && !stop && !(chan_keep && load_left == 11'd1));
   assign left_next = slot_begin ? begin_load_left : load_left - 11'(chan_keep);
-  assign chan_room_many = load_next && left_next >= 11'd2;
-  assign chan_room_one = load_next && left_next == 11'd1;
+  assign chan_room_many = load_next && chan_open && left_next >= 11'd2;
+  assign chan_room_one = load_next && chan_open && left_next == 11'd1;
 
-  // sample slot numbers 1 to 4 behind the channel's
-  always_comb begin
-    for (int number = 0; number < 8; number++) begin
-      logic [2:0] behind;
-      behind = chan_user[3:1] - 3'(number);
-      begin_older[number] = behind >= 3'd1 && behind <= 3'd4;
-    end
-  end
+  // first judgement after a reset: 1 to 3 ahead is newer, 1 to 4 behind older
+  assign window = sample_user[3:1] - chan_number;
+  assign window_distance = window == 3'd0 ? 6'sd0 : (window <= 3'd3 ? -6'(window) : 6'(4'd8 - 4'(window)));
 
-  // sample search
-  assign sample_start = sample_valid && sample_user[0];
-  assign sample_match = sample_start && sample_user[3:1] == slot_number;
-  assign sample_older = older_numbers[sample_user[3:1]];
+  assign head_distance = !distance_known ? window_distance
+                       : head_counted ? distance
+                       : add_steps(distance, -6'(sample_step));
+
+  // sample search, before the channel slot start and then against it
+  assign sample_prefind = phase == LOAD && !chan_synced && !stop;
   assign sample_search = chan_synced && !sample_synced && phase != IDLE && !stop;
-  assign sample_skip = sample_valid && (!sample_user[0] || sample_older) && sample_search;
+  assign judge = sample_search && head_start;
+  assign judge_match = judge && head_distance == 6'sd0;
+  assign judge_older = judge && head_distance > 6'sd0;
+  assign sample_skip = sample_valid && (sample_prefind || sample_search) && (!sample_user[0] || judge_older);
   assign sample_pop = sample_skip || (tag1.valid && tag1.fetch);
 
   // a newer slot start stays in the buffer for the next slot
-  assign realign_found = sample_start && !sample_match && !sample_older && sample_search;
+  assign realign_found = judge && head_distance < 6'sd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chan_known <= 1'b0;
+      chan_number <= '0;
+      distance_known <= 1'b0;
+      distance <= '0;
+      sample_number <= '0;
+      head_counted <= 1'b0;
+    end else begin
+      if (chan_keep && !chan_synced) begin
+        chan_known <= 1'b1;
+        chan_number <= chan_user[3:1];
+        if (distance_known) begin
+          distance <= add_steps(distance, 6'(chan_step));
+        end
+      end
+      if (judge) begin
+        distance_known <= 1'b1;
+        distance <= head_distance;
+        sample_number <= sample_user[3:1];
+      end
+      if (sample_pop || sample_flush) begin
+        head_counted <= 1'b0;
+      end else if (judge) begin
+        head_counted <= 1'b1;
+      end
+    end
+  end
+
+  assign sts_slot_taken = chan_synced;
+  assign sts_slot_number = chan_number;
 
   // read issue
   assign fetch_needed = !antenna[0] && !half;
@@ -234,8 +321,6 @@ module panel_ctrl
       done_q <= 1'b1;
       last_group <= '0;
       slot_parity <= 1'b0;
-      slot_number <= '0;
-      older_numbers <= '0;
       chan_synced <= 1'b0;
       sample_synced <= 1'b0;
       load_index <= '0;
@@ -265,18 +350,14 @@ module panel_ctrl
       phase <= IDLE;
       done_q <= 1'b1;
     end else begin
-      if (sample_match && chan_synced && phase != IDLE) begin
+      if (judge_match) begin
         sample_synced <= 1'b1;
       end
 
       if (chan_keep) begin
         load_index <= load_index + 10'd1;
         load_left <= load_left - 11'd1;
-        if (!chan_synced) begin
-          chan_synced <= 1'b1;
-          slot_number <= chan_user[3:1];
-          older_numbers <= begin_older;
-        end
+        chan_synced <= 1'b1;
         if (load_left == 11'd1) begin
           phase <= GRAM;
         end
@@ -327,18 +408,14 @@ module panel_ctrl
     end
   end
 
-  // drop counts since the slot start, saturating
+  // drop counts modulo 16; the top adds their steps
   always_ff @(posedge clk) begin
-    if (!rst_n || slot_begin) begin
+    if (!rst_n) begin
       chan_drops <= '0;
       sample_drops <= '0;
     end else begin
-      if (chan_drop && chan_drops != 4'hf) begin
-        chan_drops <= chan_drops + 4'd1;
-      end
-      if (sample_skip && sample_drops != 4'hf) begin
-        sample_drops <= sample_drops + 4'd1;
-      end
+      chan_drops <= chan_drops + 4'(chan_drop);
+      sample_drops <= sample_drops + 4'(sample_skip);
     end
   end
 
@@ -373,7 +450,7 @@ module panel_ctrl
     tag0 <= issue_tag;
     tag1 <= tag0;
     tag2 <= tag1;
-    if (!rst_n || stop) begin
+    if (!rst_n || flush) begin
       tag0.valid <= 1'b0;
       tag1.valid <= 1'b0;
       tag2.valid <= 1'b0;
@@ -406,7 +483,7 @@ module panel_ctrl
       if (start_q && enable_q) begin
         assert (phase == IDLE);
       end
-      if (tag1.valid && tag1.fetch && !stop) begin
+      if (tag1.valid && tag1.fetch && !flush) begin
         assert (sample_valid);
       end
       if (chan_keep) begin

@@ -5,6 +5,7 @@ module panel_gram_acc
   input  logic                  rst_n,
   input  logic                  released,
   input  logic                  flush,
+  input  logic                  flush_parity,
 
   // room for the next set of results
   input  logic                  reserve,
@@ -30,18 +31,23 @@ module panel_gram_acc
 
   localparam int DEPTH = 128;
 
-  // words reserved for results, so that a set starts only when it fits
+  // words reserved for results, so that a set starts only when it fits.
+  // A flush cuts the sets still in the lanes, so it returns their words and
+  // keeps those queued or draining, which may belong to the previous slot.
   logic [7:0] level;
   logic [3:0] reserve_size;
   logic       read_issue;
+  logic [7:0] level_kept;
 
   assign reserve_size = reserve_data ? 4'(2 * LANES) : 4'(LANES);
   assign room_gram = level <= 8'(DEPTH - LANES);
   assign room_data = level <= 8'(DEPTH - 2 * LANES);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       level <= '0;
+    end else if (flush) begin
+      level <= level_kept;
     end else begin
       level <= level + (reserve ? 8'(reserve_size) : 8'd0) - 8'(read_issue);
     end
@@ -60,7 +66,7 @@ module panel_gram_acc
   assign drain_size = set_gram ? 4'(LANES) : 4'(2 * LANES);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       drain_busy <= 1'b0;
       drain_index <= '0;
     end else if (lane_done) begin
@@ -90,10 +96,10 @@ module panel_gram_acc
   assign empty = write_pointer == read_pointer;
 
   // issue a read only when the slice can take its word a cycle later
-  assign read_issue = !empty && link_ready && !(link_valid && read_pending) && rst_n && !flush;
+  assign read_issue = !empty && link_ready && !(link_valid && read_pending) && rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       read_pending <= 1'b0;
@@ -118,7 +124,30 @@ module panel_gram_acc
     .wr_data ({set_parity, entry_last, entry_first, set_gram, drain_value})
   );
 
-  assign out_valid = read_pending;
+  // the flushed slot's words still queued are dropped at the output, so
+  // that none reaches the top after its abort has ended
+  logic drop_active;
+  logic drop_parity;
+  logic drop_word;
+
+  assign drop_word = drop_active && out_data[63] == drop_parity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_active <= 1'b0;
+      drop_parity <= 1'b0;
+    end else if (flush) begin
+      drop_active <= 1'b1;
+      drop_parity <= flush_parity;
+    end else if ((empty && !drain_busy && !read_pending) || (read_pending && !drop_word)) begin
+      drop_active <= 1'b0;
+    end
+  end
+
+  assign out_valid = read_pending && !drop_word;
+
+  assign level_kept = 8'(write_pointer - read_pointer) - 8'(read_issue)
+                    + (lane_done ? 8'(drain_size) + 8'(drain_busy) : (drain_busy ? 8'(drain_size - drain_index) : 8'd0));
 
   always_ff @(posedge clk) begin
     if (rst_n && released && !flush) begin
