@@ -91,10 +91,10 @@
       "+test=full8",
       "+test=cfg_change",
       "+test=backpressure",
-      "+test=axil+soft_stall",
+      "+test=axil+soft_stall+reset_core+reset_cfg",
       "+test=reset_fh+reset_slot_end",
-      "+test=reset_core+reset_min +seed=1",
-      "+test=reset_cfg+reset_min +seed=2",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=abort_keep",
       "+test=sample_lag",
       "+test=slot_agree",

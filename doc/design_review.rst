@@ -284,7 +284,8 @@ Findings from the work since
      - serious
      - The panels report the slot numbers they took, ``node_seq`` aborts a
        slot on which they differ, and at the next start the panels drop
-       channel slots up to the newest number taken in the previous slot.
+       channel slots up to the newest number taken in the previous slot,
+       also a panel whose history a core reset cleared.
      - ``slot_agree``, ``reset_min``
    * - R28
      - Tails of 49, 27, 19 and 17 channel beats ahead of slot 0 read as 60

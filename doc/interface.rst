@@ -298,6 +298,11 @@ panel, so they are given here.
      - 3
      - newest channel slot number taken by a panel in the latest slot in
        which any panel took one, valid with ``ctl_slot_start``
+   * - ``ctl_floor_valid``
+     - in
+     - 1
+     - ``ctl_slot_floor`` holds a number, which it does once a panel has
+       taken a channel slot since the last reset of ``core_clk``
    * - ``sts_slot_done``
      - out
      - 1
@@ -470,6 +475,7 @@ like a newer sample slot start. At each slot start it gives the panels, on
 ``ctl_slot_floor``, the newest number that any panel took in the latest
 slot in which one did, judging numbers up to 3 apart. A panel whose own last ``K`` is 1 to 3
 behind that number discards channel slots up to it, counted as dropped
-channel beats. A panel whose channel source held back a slot that the
+channel beats. A panel that has taken no channel slot since a reset of
+``core_clk`` discards every channel slot numbered 0 to 3 behind it. A panel whose channel source held back a slot that the
 others loaded before an abort therefore skips that slot and takes the next
 one with the others.

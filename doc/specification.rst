@@ -560,7 +560,7 @@ Gram accumulator is flush with the south edge near the link pins.
    * - south
      - ``psum_*``, ``ctl_*``, ``sts_*``, ``core_clk``, ``core_rst_n``,
        ``scan_en``, ``test_mode``
-     - 99
+     - 100
    * - south
      - ``scan_in``, ``scan_out``
      - 2 per chain
@@ -986,7 +986,8 @@ a channel eight slots newer (R26), an abort while one panel had not yet
 taken a slot's first channel beat left the panels one slot apart for good
 (R27), and the panels' drop counts stopped at 15 a slot (R28). The change
 is in ``panel_ctrl`` and ``panel_gram_acc`` and the panel's ports
-(``ctl_slot_floor``, ``sts_slot_taken``, ``sts_slot_number``), and in
+(``ctl_slot_floor``, ``ctl_floor_valid``, ``sts_slot_taken``,
+``sts_slot_number``), and in
 ``node_seq``, ``node_combiner`` and ``node_ep_core``. The review of the
 mended rules added R29 to R31. Each fault has a bench run of its own
 (``abort_keep``, ``sample_lag``, ``slot_agree``, ``drop_count``) that fails

@@ -107,6 +107,7 @@ module chan_source #(
     cycle++;
 
     if (restart) begin
+      random_state = mix_seed(test_seed(), 32'h100 + PANEL);
       slot = 0;
       beat = 0;
       seen_jump = jump_count;

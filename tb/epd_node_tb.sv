@@ -1281,14 +1281,16 @@ module epd_node_tb;
     wait_done();
   endtask
 
-  // the caller holds back a source until this slot runs, so the run ends here if it never does
+  // The caller holds back a source until this slot runs, so the run ends here if it never does. The
+  // limit leaves room for one older slot of samples, left unread by an aborted slot, to be discarded at
+  // the fronthaul rate first.
   task automatic wait_detected(int slot, int symbols);
     longint start;
     start = core_cycle;
-    while ((out_slot < slot || (out_slot == slot && out_symbol < symbols)) && core_cycle - start < 30000)
+    while ((out_slot < slot || (out_slot == slot && out_symbol < symbols)) && core_cycle - start < 80000)
       @(posedge core_clk);
     if (out_slot != slot || out_symbol < symbols) begin
-      fail($sformatf("slot %0d has not sent %0d subcarrier-symbols in 30000 core cycles (soft slot %0d symbol %0d)",
+      fail($sformatf("slot %0d has not sent %0d subcarrier-symbols in 80000 core cycles (soft slot %0d symbol %0d)",
                      slot, symbols, out_slot, out_symbol));
       finish();
     end
@@ -1352,11 +1354,12 @@ module epd_node_tb;
              symbols_of(slot % int'(params[5])));
   endtask
 
-  // An abort ends the slot of the latest slot start and nothing older. Each abort lands as soon as every
-  // panel has taken the first channel beat of a slot, while the last subcarrier-symbols of the slot
-  // before it may still be in the combiner and the EP core, and that slot must leave whole.
+  // An abort ends the slot of the latest slot start and nothing older. The first three aborts land as soon
+  // as every panel has taken the first channel beat of a slot, and the last in the Gram phase of a slot,
+  // while the last subcarrier-symbols of the slot before it may still be in the panels, the combiner and
+  // the EP core, and that slot must leave whole.
   task automatic run_abort_keep();
-    slot_limit = 7;
+    slot_limit = 9;
     symbol_limit = RECOVERY_SYMBOLS;
 
     // panel 1 lost its samples of slot 1 upstream, so it finds a newer sample slot start
@@ -1388,8 +1391,28 @@ module epd_node_tb;
     program_slot(0);
     jump_after_guard(6);
     enable_detection();
-    wait_done();
+    wait_output_symbol(6, 1);
     check_slot_complete(4);
+
+    // fh reset in the Gram phase of slot 7, with the soft port stalled through the channel load so that
+    // the last partial sums of slot 6 still wait in the panel queues. The stall ends a little before the
+    // reset, so that Gram reads are issuing again when it lands.
+    wait_chan_beats(7, 1);
+    show_in_flight(6);
+    soft_stall = 1'b1;
+    wait_chan_beats(8, 0);
+    core_cycles(random_range(100, 400));
+    soft_stall = 1'b0;
+    core_cycles(random_range(100, 250));
+    show_in_flight(6);
+    u_check.mark_abort_slot(7);
+    reset_at_minimum("fh", 0);
+    jump_after_guard(8);
+    wait_output_symbol(8, 1);
+    check_slot_complete(6);
+    check_abort_seen();
+    check_abort_count();
+    wait_done();
   endtask
 
   // Both streams in order on every panel, with the samples at the fronthaul rate. Six aborts in the
@@ -1900,7 +1923,6 @@ module epd_node_tb;
     int from;
     string chain;
     $timeformat(-9, 3, " ns", 0);
-    random_state = mix_seed(test_seed(), 32'h400);
     errors = 0;
     lanes = 0;
     jump_count = 0;
@@ -1929,6 +1951,7 @@ module epd_node_tb;
 
     foreach (names[n]) begin
       test = names[n];
+      random_state = mix_seed(test_seed(), 32'h400);
       test_start_cycle = core_cycle;
       cycle_limit = cycles_allowed(test);
       idle_limit = (test == "axil") ? 0 : 12000;

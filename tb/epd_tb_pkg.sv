@@ -38,7 +38,7 @@ package epd_tb_pkg;
     return seed;
   endfunction
 
-  // a run may chain several tests of one case, as in +test=reset_core+reset_min
+  // a run may chain several tests of one case, as in +test=reset_fh+reset_slot_end
   function automatic string first_test(string name);
     for (int i = 0; i < name.len(); i++)
       if (name[i] == "+")

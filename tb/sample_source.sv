@@ -93,6 +93,7 @@ module sample_source #(
 
   always @(posedge clk) begin
     if (restart) begin
+      random_state = mix_seed(test_seed(), 32'h200 + PANEL);
       slot = 0;
       symbol = 0;
       beat = 0;

@@ -245,8 +245,10 @@ module soft_checker (
   always @(posedge clk) begin
     cycle++;
 
-    if (restart)
+    if (restart) begin
+      random_state = mix_seed(test_seed(), 32'h300);
       clear_slots();
+    end
 
     // a core reset may cut a subcarrier-symbol short
     if (rst_n && !rst_n_last && layer_position != 0) begin

@@ -94,6 +94,7 @@ module epd_node
   logic       ctl_slot_parity;
   logic       ctl_abort;
   logic [2:0] ctl_slot_floor;
+  logic       ctl_floor_valid;
   logic       cfg_enable;
   logic [3:0] cfg_groups;
   logic [15:0] cfg_noise_var;
@@ -228,6 +229,7 @@ module epd_node
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
     .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[0]),
     .sts_abort       (sts_abort[0]),
     .sts_drop_count  (sts_drop_count[0]),
@@ -267,6 +269,7 @@ module epd_node
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
     .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[1]),
     .sts_abort       (sts_abort[1]),
     .sts_drop_count  (sts_drop_count[1]),
@@ -306,6 +309,7 @@ module epd_node
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
     .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[2]),
     .sts_abort       (sts_abort[2]),
     .sts_drop_count  (sts_drop_count[2]),
@@ -345,6 +349,7 @@ module epd_node
     .ctl_enable      (cfg_enable),
     .ctl_abort       (ctl_abort),
     .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[3]),
     .sts_abort       (sts_abort[3]),
     .sts_drop_count  (sts_drop_count[3]),
@@ -462,6 +467,7 @@ module epd_node
     .ctl_slot_parity    (ctl_slot_parity),
     .ctl_abort          (ctl_abort),
     .ctl_slot_floor     (ctl_slot_floor),
+    .ctl_floor_valid    (ctl_floor_valid),
     .prm_gram_shift     (prm_gram_shift),
     .prm_mf_shift       (prm_mf_shift),
     .prm_noise_var      (prm_noise_var),

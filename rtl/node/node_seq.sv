@@ -28,6 +28,7 @@ module node_seq
   output logic                   ctl_slot_parity,
   output logic                   ctl_abort,
   output logic [2:0]             ctl_slot_floor,
+  output logic                   ctl_floor_valid,
 
   output logic [1:0][4:0]        prm_gram_shift,
   output logic [1:0][4:0]        prm_mf_shift,
@@ -211,9 +212,11 @@ module node_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctl_slot_floor <= '0;
+      ctl_slot_floor  <= '0;
+      ctl_floor_valid <= 1'b0;
     end else if (start_next && any_took) begin
-      ctl_slot_floor <= newest;
+      ctl_slot_floor  <= newest;
+      ctl_floor_valid <= 1'b1;
     end
   end
 

@@ -11,6 +11,7 @@ module panel_ctrl
   input  logic        ctl_enable,
   input  logic        ctl_abort,
   input  logic [2:0]  ctl_slot_floor,
+  input  logic        ctl_floor_valid,
   output logic        sts_slot_done,
   output logic        realign,
   output logic [7:0]  sts_drop_count,
@@ -87,6 +88,7 @@ module panel_ctrl
   logic       enable_q;
   logic       abort_q;
   logic [2:0] floor_q;
+  logic       floor_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,6 +98,7 @@ module panel_ctrl
       enable_q <= 1'b0;
       abort_q <= 1'b0;
       floor_q <= '0;
+      floor_valid_q <= 1'b0;
     end else begin
       start_q <= ctl_slot_start;
       parity_q <= ctl_slot_parity;
@@ -103,6 +106,7 @@ module panel_ctrl
       enable_q <= ctl_enable;
       abort_q <= ctl_abort;
       floor_q <= ctl_slot_floor;
+      floor_valid_q <= ctl_floor_valid;
     end
   end
 
@@ -205,10 +209,15 @@ module panel_ctrl
   assign sample_step = {sample_user[3:1] == sample_number, sample_user[3:1] - sample_number};
 
   // channel slots up to the newest that any panel took in the previous slot
-  // are dropped, so that the four panels take the same slot again
+  // are dropped, so that the four panels take the same slot again. A panel
+  // with no slot of its own since a core reset judges against the floor
+  // alone, up to 3 behind it.
+  logic [2:0] floor_lead;
+
   assign floor_ahead = floor_q - chan_number;
-  assign floor_skip = chan_known && floor_ahead >= 3'd1 && floor_ahead <= 3'd3
-                   && !chan_step[3] && chan_step[2:0] <= floor_ahead;
+  assign floor_lead = floor_q - chan_user[3:1];
+  assign floor_skip = chan_known ? (floor_ahead >= 3'd1 && floor_ahead <= 3'd3 && !chan_step[3] && chan_step[2:0] <= floor_ahead)
+                                 : (floor_valid_q && floor_lead <= 3'd3);
 
   // the channel waits until a sample slot start is at the head of the buffer
   assign head_start = sample_valid && sample_user[0];
