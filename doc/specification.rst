@@ -511,8 +511,8 @@ of 2.16 um (eight rows), has that area, with the core height rounded to
 whole rows (0.27 um) and the core width to whole sites (0.054 um). The
 floorplan stage now sets that frozen outline, so an RTL change after the
 freeze moves the starting utilization instead. The abort and slot-pairing
-change (section RTL freeze) raised the panel's cell area to 4,832.8 um2
-and the starting utilization to 53.9% (release-run-3).
+change (section RTL freeze) raised the panel's cell area to 4,827.3 um2
+and the starting utilization to 53.8% at ``67d78ad`` (release-run-3).
 
 .. list-table:: Panel outline
    :header-rows: 1

@@ -410,3 +410,23 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations (detailed route and reroute)
      - 97,495 cells after repair on the global routes
      - :doc:`release-run-2`
+   * - release-run-3
+     - ``epd_panel``
+     - ``make signoff`` from an empty build folder at ``67d78ad`` (abort and slot-pairing RTL): synthesis to GDS, then ``signoff run --release`` (28 passed, record failed against panel-route-4's figures)
+     - +127.1 (sign-off, extracted)
+     - 0
+     - +0.9 at FF (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC passed
+     - 5,236.1 um2 of cells in the frozen outline, 53.8% at the floorplan
+     - :doc:`release-run-3`
+   * - release-run-3
+     - ``epd_node``
+     - the same run: synthesis, floorplan, grid, placement, clock tree; stopped at the start of the global route
+     - +43.3 at placement (ideal clocks)
+     - 0
+     - +18.5 at placement (ideal clocks)
+     - not routed
+     - not routed
+     - 83,709 cells at synthesis
+     - :doc:`release-run-3`

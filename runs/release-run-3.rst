@@ -1,0 +1,101 @@
+release-run-3: the abort and slot-pairing RTL from an empty build folder
+=========================================================================
+
+release-run-3 lays out the RTL of the abort and slot-pairing change
+(specification, RTL freeze) with ``make signoff`` in a clone of the
+repository, an empty build folder and an empty ``HOME``. The machine had
+been replaced again, so release-run-2's build folder was lost before its
+second ECO pass could finish, and its layout holds the RTL before the
+change in any case. Both levels' sign-off is given ``--release``::
+
+   make signoff THREADS=8 PANEL_CPUS=0-7 NODE_CPUS=0-7 NODE_ROUTE_CPUS=0-13 \
+     NODE_ROUTE_OPENROAD="NODE_THREADS=14 taskset -c 0-13 openroad -no_init -no_splash -exit -threads 14" \
+     SIGNOFF_ARGS=--release SIGNOFF_PANEL_CPUS=8-13 SIGNOFF_PANEL_JOBS=6 \
+     SIGNOFF_NODE_CPUS=0-14 SIGNOFF_NODE_JOBS=12 VIEWS_CPUS=8-10 VIEWS_THREADS=3 OWN_CPUS=11-14 OWN_THREADS=2
+
+The panel now runs on eight threads (release-run-2: four), and the top's
+synthesis is made beside it by ``make synth-node THREADS=3``.
+
+First start: the panel outline moved
+------------------------------------
+
+The first start carried the change's first RTL. The panel synthesized to
+4,832.8 um2 of cells, about 130 um2 more than the frozen RTL, and the
+floorplan stage, which then derived the outline from the cell area at
+53%, drew a larger panel::
+
+   panel cells 4832.8 um2, macros 3323.9 um2, die 152.010 x 108.540 um, core 147.690 x 104.220 um
+
+The panel routed with 0 violations, but its sign-off failed the locked
+outline goal (16,499 um2 against 16,234 to 16,251), and the top's grid
+stage stopped, because the taller panels left too little room for the M7
+straps above them at the north edge::
+
+   [WARNING PDN-0178] Remaining channel (1.0800, 181.8360) - (645.1920, 184.1490) on M7 for nets: VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The outline is frozen at RTL freeze, so the floorplan stage now sets it
+(150.768 x 107.730 um) and the starting utilization moves instead::
+
+   panel cells 4832.8 um2, macros 3323.9 um2, die 150.768 x 107.730 um, core 146.448 x 103.410 um, utilization 53.9%
+
+Second start: stopped for the floor fix
+---------------------------------------
+
+With the frozen outline the panel closed its global route at setup -7.6
+ps after repair and routed with 0 violations; the finish read setup +53.4
+ps at SS and hold +1.3 ps at FF on its own extraction. The top reached its
+clock tree. The run was then stopped, because ``reset_min`` run alone
+showed that a panel cleared by a core reset did not take the floor and
+lost one slot more than needed (``67d78ad``). That change touches the
+panel, so every stage from synthesis was made again.
+
+Third start, at ``67d78ad``
+---------------------------
+
+The run was started again at ``67d78ad`` at 19:31 on 2026-12-28, in the
+same build folder; every stage from the panel's synthesis was made again,
+since its inputs' content had changed.
+
+The panel took 47 min from synthesis to GDS on eight threads::
+
+   panel cells 4827.3 um2, macros 3323.9 um2, die 150.768 x 107.730 um, core 146.448 x 103.410 um, utilization 53.8%
+   router violations 0
+   router violations before the mend 0
+   ss setup WNS 29.1 ps, TNS 0.0 ps, hold WNS 28.8 ps, TNS 0.0 ps
+   ff setup WNS 289.3 ps, TNS 0.0 ps, hold WNS 0.9 ps, TNS 0.0 ps
+
+The global route's repair ended at setup +9.6 ps, and the detailed route
+left no violation (234,425 um), so the mend stage had nothing to do. Its
+``signoff run --release`` (six jobs, 24 min 56 s) passed every check but
+the comparison with the record::
+
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 5236.1, recorded as 5122.4 (within 102)
+           fail excepted_endpoints: 916, recorded as 896 (within 0.02)
+           fail wire_length_um: 2.3443e+05, recorded as 2.2573e+05 (within 4.51e+03)
+   SIGNOFF FAIL epd_panel (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record holds panel-route-4's figures, from the RTL before the change,
+so the larger cell area (+2.2%), the 20 more excepted endpoints of the
+new registers and the longer wire follow from the change itself. Its
+figures: setup +127.1 ps (func, SS), hold +0.9 ps at FF, 42.33 mW, 12,900
+timed endpoints; bench, coverage, mutants (control survivor 106 among
+three), gatesim, equivalence, DRC, LVS, the grid and IR all passed. A run with ``--record`` on the same layout, which would
+write the new figures into ``runs/signoff.csv``, was started beside the
+top's stages and did not finish in the session.
+
+The top was synthesized beside the panel (83,709 cells with buffers and
+ties, SLVT 30.5% before placement) and reached its placement at setup
++43.3 ps and hold +18.5 ps (ideal clocks). Its clock tree ended at::
+
+   ss setup WNS 1.3 ps, TNS 0.0 ps, hold WNS 8.3 ps, TNS 0.0 ps
+   ff setup WNS 230.0 ps, TNS 0.0 ps, hold WNS -23.8 ps, TNS -542.9 ps
+
+close to release-run-2's +1.7 ps and +6.6 / -27.8 ps. The run was stopped
+at 21:06 as the global route began, at the end of the session.
+
+
+Not run in this session: the top's global and detailed routes, ECO passes,
+finish and sign-off, the views and the own checks, so neither level is
+signed off at ``67d78ad``.

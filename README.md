@@ -14,8 +14,8 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 
 The routed top (node-route-6): four panels in a row under the north edge,
 and the south strip with the EP core at its west end, the Gram banks and
-the partial-sum store at the centre, and the combiner beside them. This
-layout is not signed off.
+the partial-sum store at the centre, and the combiner beside them. It
+holds the RTL before `968efb8`.
 
 ## Status
 
@@ -23,51 +23,51 @@ Figures in this section come from the commits and runs named with them
 (records in `runs/`). The newest commit that they describe is this
 README's own.
 
-The panel `epd_panel` is **signed off**: the whole `signoff` run on
-panel-route-4's layout gives `SIGNOFF PASS` under the locked limits, and
-its sources are unchanged since. The run was made again on the same GDS
-with the current RTL, beside the top's run below, and passed 29 checks.
-The node `epd_node` passes on node-route-6's layout: its whole `signoff`
-run gives `SIGNOFF PASS epd_node: 29 passed`. This is not yet the release,
-which needs one `make signoff` from a clean checkout (below), and one own
-check, `check-views`, still fails.
+**The RTL at this commit is not laid out to GDS and not signed off at
+either level.** `968efb8` and `67d78ad` change the RTL of both levels to
+mend four faults of aborts and slot pairing (specification, RTL freeze;
+design review R25 to R31): an abort of one slot destroyed the previous
+slot still in flight, a sample stream five or more slots behind was
+paired with a channel eight slots newer, an abort while one panel had not
+taken a slot's first channel beat left the panels one slot apart, and the
+drop counts stopped at 15 a panel and slot. The panel gains four ports
+(`ctl_slot_floor`, `ctl_floor_valid`, `sts_slot_taken`,
+`sts_slot_number`) and about 125 um2 of cells, and its floorplan now sets the
+outline frozen at RTL freeze, so the starting utilization is 53.8%.
 
-node-route-6 builds the top from synthesis with the RTL of `1baad56`, the
-6 um M8 and M9 mesh of `2eaefb7` and the three-pass ECO of `d7b82f2`, with
-panel-route-4's panel. Its whole sign-off run (clone of `99e412d`, eight
-cores, 2 h 12 min) passes every check. Setup is met in both modes at SS, TT and FF, at worst +9.1 ps
-at SS in `func`, and hold at worst +5.2 ps at FF. No slew, load or fanout limit is broken (worst slew
-310.6 ps against 320), the register clock slew and port skew pass, and
-static IR reads 0.75% on VDD and 0.97% on VSS against the top's 1.5%.
-DRC (247 windows), LVS, equivalence, the rtl check (15,474 registers),
-crossings, gate-level simulation, coverage, mutants and the grid pass.
-Its figures are in `runs/signoff.csv` (765,356 um of wire, 224.3 mW at
-TT on the workload with each panel at its own run's 42.1 mW). The own checks pass on the same
-layout: flat timing (setup +8.9 ps at SS, hold +2.6 ps at FF, both
-modes), scan shift through all 51 chains of the top and 6 of the panel,
-four-state, and the targets. The first whole run on this layout had
-passed 28 checks and failed `levels` only, because no run of the panel
-stood in that build folder.
+Verification of this RTL, all in `signoff run --only` on this machine:
+every bench run passes at both levels (12 runs each, among them
+`abort_keep`, `sample_lag`, `slot_agree`, `drop_count` and the new
+`reset_min` windows, which fail on the RTL before `968efb8`), and the
+coverage check passes at both levels. The mutant check passes at the panel and catches 25 of 30 at the top, under its bar of 85% (below), in the draws of `67d78ad`. The CI trial of `6ce3cee` (clean clone, empty `HOME`, three cores) passed 11 steps and failed none in 26 min 27 s.
 
-node-route-6 is not the release. A release run (below) builds the same
-sources from an empty build folder, with the ECO's grouping of
-`f4b95e2`, so its layout is its own and is judged by its own run.
+release-run-3 (record release-run-3) lays this RTL out from an empty
+build folder with `make signoff`. Its panel took 47 min from synthesis to
+GDS on eight threads, routed with 0 violations (234,425 um), and its
+`signoff run --release` passed 28 checks and failed only `record`, whose
+figures are still panel-route-4's from the RTL before the change (cell
+area 5,236.1 against 5,122.4 um2, 916 against 896 excepted endpoints, wire
+234,430 against 225,730 um); setup +127.1 ps at SS, hold +0.9 ps at FF,
+42.33 mW. A recording run on the same layout, which would rewrite the
+panel's row of `runs/signoff.csv`, did not finish in the session. Its top was synthesized (83,709 cells) and placed
+(setup +43.3 ps, hold +18.5 ps with ideal clocks), and its clock tree
+ended at setup +1.3 ps and hold +8.3 / -23.8 ps at SS / FF (release-run-2:
++1.7, +6.6 / -27.8), when the run was stopped at the session's end, as
+its global route began. The top's routing, ECO passes,
+sign-off, views and own checks have not run on this RTL.
 
-RTL freeze was declared at `31d802b` (specification, RTL freeze). One RTL
-change has been made since, `1baad56`, with its reason in that section.
-Every bench run passes at both levels, with coverage of 99.8% of lines
-(1,528 of 1,531) and 99.2% of branches (623 of 628) at the top, and 100%
-and 99.4% in the panel, in the whole runs of node-route-6 and of the
-panel beside it. The mutant checks pass at both levels in the same runs.
-The top's six survivors are worked through in node-mutants-1, and none has
-a test that the specification supports.
+The layouts that were signed off before, panel-route-4 (`SIGNOFF PASS
+epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), and
+release-run-1 and release-run-2, hold the RTL before `968efb8`. The table
+below keeps their figures, which describe that RTL and not this one,
+except where a row names release-run-3.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
 | Setup at SS with 5% OCV, every mode | panel +114.0 ps (sign-off, extracted); top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted); flat across the levels +8.9 ps at SS | panel-route-4, node-route-6 |
 | Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +13.0 ps at SS and +5.2 ps at FF (sign-off); flat +13.0 ps at SS and +2.6 ps at FF, both modes | panel-route-4, node-route-6 |
 | SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 22.2% of 98,021 cells | `make check-targets` on node-route-6 with panel-route-4's panel |
-| Starting utilization, panel 53% | 53.0% at the floorplan | panel-route-1 |
+| Starting utilization, panel 53% | 53.0% at the floorplan for the frozen RTL; 53.8% with the RTL of `67d78ad` in the same frozen outline | panel-route-1; release-run-3 |
 | Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges) | `make check-targets` on node-route-6 |
 | Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%), on the 6 um mesh of `2eaefb7` | panel-route-4, node-route-6 (sign-off) |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4's netlist, node-route-6's own checks |
@@ -87,82 +87,41 @@ the cause, and both levels pass the locked `cells`.
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- Hand-off views: the top's timing models are now written from both
-  levels linked flat, with the derates folded into their arcs and each
-  output's earliest arrival in a file beside them (`03b526c`). On
-  node-route-6 they agree with flat timing within 8.6 ps at every port,
-  against 235.3 ps for node-route-3's views, but `make check-views` keeps
-  its 5 ps bar and fails, at 308 of 690 ports in `func` at SS setup. The
-  cause is the model's `core_clk` pin, a lumped 17.6 fF load that the
-  chip's driver reads about 7.5 ps slower than the routed port net
-  (Integration, Integrator's check). From `2b857ad` the port drives only
-  two buffers at its pin (release-run-2); check-views has not been run on
-  such a layout. The TT model and `make views` as a whole with these
-  scripts have not been run on a routed layout.
-- The repair on the global routes of release-run-2 ended at setup -53.6
-  ps on a combiner path whose 13 AND gates sit beside `u_seq`, 254 um
-  west of the rest of the combiner, next to their other input
-  (`prm_last_group`). On the detailed route's extraction it read -47.8
-  ps, and the first ECO pass repaired it to +17.6 ps by resizing. The placement that splits the cone is not
-  changed yet.
+- The RTL of this commit has no signed-off layout at either level, and
+  release 1.0 has not been made (release-run-3 above).
+- The top's mutant draw catches 25 of 30 (bar 85%). Four survivors are
+  node-mutants-1's, which no port shows; the fifth leaves a running total
+  without its reset, which the register's differences hide. The row
+  stands in `signoff/pending`.
+- In the panel's mutant draw (which passes its bars), the control
+  survivor that leaves lane 0 unflushed by an abort in the Gram phase is
+  caught by `abort_keep` only when its random wait lets the abort land
+  while Gram reads are issuing (two of three seeds tried); the run needs a
+  wait that always does.
+- After a reset of `core_clk` longer than about 1.5 ms, while the
+  estimator holds its stream, the panels can pair a slot with samples 8
+  slots away (design review R29). The documents state the limit; no RTL
+  change can remove it with 3-bit slot numbers.
+- A write that clears `CTRL.enable` in the cycle between `node_seq`'s
+  start and the panels' capture of `ctl_enable` starts a slot that no
+  panel runs (R31). It predates the abort change and is not mended.
+- Hand-off views: `make check-views` failed on node-route-6 (5 ps bar,
+  308 of 690 ports in `func` at SS setup, worst 8.6 ps), caused by the
+  model's lumped 17.6 fF `core_clk` pin. From `2b857ad` the port drives two
+  buffers; check-views has not run on such a layout.
+- The combiner cone split by placement (release-run-2: 13 AND gates 254 um
+  west of the combiner) is not changed.
 - The EP detector's cavity update is never taken at ordinary operating
-  points (Arithmetic, Cavity update (first iteration only), and R21 of the
-  design review). Two moments that take it, the exact four-point
-  posterior and a variance bounded by the linear MMSE value, make more
-  symbol errors than the sweeps (g8 channel, NOISE_VAR 1,536, DAMPING 64,
-  99 and 88 of 1,536 against 64), because the moment sees the first
-  sweep's estimate. Detection is therefore two regularized Gauss-Seidel
-  sweeps with a 16-QAM soft output, and `model/test_cavity_update.py`
-  keeps the misses as expected failures.
-- 44 flops that no functional logic reads remain in the top's netlist (low
-  product bits in the EP update and the link slices' copy of `psum_last`),
-  counted on node-route-5's database in node-rtl-2 and not counted again
-  since. They pass every check.
-- `make check-own-scripts` was last run on node-eco-3's views, and not on
-  node-route-6's.
-- `runs/signoff.csv` holds node-route-6's and panel-route-4's figures. A
-  release run cannot rewrite it (`signoff` refuses `--record` with
-  `--release`), and no recording run has been made on a release layout.
-- `make signoff` from an empty build folder takes about nine hours on
-  this machine's cores (release-run-1: the panel about 2 h on four
-  threads, the top's detailed route and reroute about 1 h 10 min each on
-  eight, the top's sign-off about 2 h), longer than one working session,
-  so a release run lives on only if its build folder is kept.
-
-Release 1.0 has not been made. Its first run, release-run-1 (`make
-signoff` from an empty build folder, begun at `d7b82f2`, last invoked at
-`f74a162`), signed off its panel under `--release` (`SIGNOFF PASS
-epd_panel: 29 passed`, setup +124.9 ps, hold +3.6 ps at FF) after a route
-mend stage cleared the one M4 spacing marker that its detailed route left,
-and built the top through three ECO passes to GDS (0 router violations,
-setup +15.9 ps and hold +18.3 / +6.5 ps at SS / FF on the finish's own
-extraction). Its targets, four-state and scan-shift checks passed, and
-flat timing read setup +6.8 ps in `func` at SS. The machine was replaced
-while the top's sign-off (seven checks passed by then), the views and
-the FF flat timing were running, and the build folder was lost with it
-(record release-run-1).
-
-release-run-2 (record release-run-2) starts again from an empty build
-folder, begun at `f74a162` and brought to `2b857ad` before the top's
-stages, whose clock tree drives the panels' `core_clk` chains from a
-buffer of their own at the port (the cause of the check-views miss
-above): the port net now carries two BUFx12 inputs, 1.7 to 2.3 fF. Its
-panel is release-run-1's layout bit for bit and passes `signoff run
---release` with the locked limits read (`SIGNOFF PASS epd_panel: 29
-passed`, the same figures). Its top went through placement, the clock
-tree (setup +1.7 ps at SS), the global route (0 overflow after 9 extra
-iterations) and the repair on it, which ended at setup -53.6 ps on a
-combiner path that runs 254 um west and back. The detailed route (0
-violations, 759,748 um) read setup -47.8 ps and hold -6.2 ps at FF once
-extracted; the first ECO pass repaired setup to +17.6 ps with 30 resized
-cells and hold with 260 buffers. The reroute along its global routes
-ended clean (762,063 um) and reads setup -14.1 ps and hold +19.3 / +2.1
-ps at SS / FF on its extraction, the combiner path no longer among the
-misses (release-run-1 at the same point: -24.8 ps). The second ECO pass
-was stopped with the run at the session's end; the third, the finish,
-the top's sign-off, the views and the own checks have not run, so release 1.0 is not made and the top's layout at this
-commit is not signed off. The run goes on in a later session from its
-build folder if that is kept, and from an empty one otherwise.
+  points (Arithmetic, Cavity update; R21); two moments that take it make
+  more symbol errors, kept as expected failures in
+  `model/test_cavity_update.py`.
+- 44 unread flops counted in node-rtl-2 have not been counted again.
+- `runs/signoff.csv` holds node-route-6's and panel-route-4's figures; a
+  release run cannot rewrite it.
+- `make signoff` from an empty build folder takes longer than one working
+  session (about nine hours in release-run-1 on four panel threads; the
+  panel takes under an hour on eight), so a release run lives on only if
+  its build folder is kept.
 
 ## Layout of the repository
 
