@@ -99,3 +99,7 @@ at 21:06 as the global route began, at the end of the session.
 Not run in this session: the top's global and detailed routes, ECO passes,
 finish and sign-off, the views and the own checks, so neither level is
 signed off at ``67d78ad``.
+
+The panel's final layout, written by its finish stage:
+
+.. image:: release-run-3/epd_panel_final.png
