@@ -81,9 +81,13 @@ so the larger cell area (+2.2%), the 20 more excepted endpoints of the
 new registers and the longer wire follow from the change itself. Its
 figures: setup +127.1 ps (func, SS), hold +0.9 ps at FF, 42.33 mW, 12,900
 timed endpoints; bench, coverage, mutants (control survivor 106 among
-three), gatesim, equivalence, DRC, LVS, the grid and IR all passed. A run with ``--record`` on the same layout, which would
-write the new figures into ``runs/signoff.csv``, was started beside the
-top's stages and did not finish in the session.
+three), gatesim, equivalence, DRC, LVS, the grid and IR all passed. A whole run with ``--record`` on the same layout (seven
+jobs, beside the top's stages) then passed and wrote the new figures into
+``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS epd_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The top was synthesized beside the panel (83,709 cells with buffers and
 ties, SLVT 30.5% before placement) and reached its placement at setup

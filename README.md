@@ -23,8 +23,9 @@ Figures in this section come from the commits and runs named with them
 (records in `runs/`). The newest commit that they describe is this
 README's own.
 
-**The RTL at this commit is not laid out to GDS and not signed off at
-either level.** `968efb8` and `67d78ad` change the RTL of both levels to
+**The panel at this commit's RTL gives `SIGNOFF PASS epd_panel: 28
+passed` on release-run-3's layout; the top at this RTL is not laid out to
+GDS and not signed off, so the node is not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
 mend four faults of aborts and slot pairing (specification, RTL freeze;
 design review R25 to R31): an abort of one slot destroyed the previous
 slot still in flight, a sample stream five or more slots behind was
@@ -48,8 +49,9 @@ GDS on eight threads, routed with 0 violations (234,425 um), and its
 figures are still panel-route-4's from the RTL before the change (cell
 area 5,236.1 against 5,122.4 um2, 916 against 896 excepted endpoints, wire
 234,430 against 225,730 um); setup +127.1 ps at SS, hold +0.9 ps at FF,
-42.33 mW. A recording run on the same layout, which would rewrite the
-panel's row of `runs/signoff.csv`, did not finish in the session. Its top was synthesized (83,709 cells) and placed
+42.33 mW. A whole `signoff run --record` on the same layout (seven jobs)
+then gave `SIGNOFF PASS epd_panel: 28 passed` with the lock read, and
+wrote these figures into the panel's rows of `runs/signoff.csv`. Its top was synthesized (83,709 cells) and placed
 (setup +43.3 ps, hold +18.5 ps with ideal clocks), and its clock tree
 ended at setup +1.3 ps and hold +8.3 / -23.8 ps at SS / FF (release-run-2:
 +1.7, +6.6 / -27.8), when the run was stopped at the session's end, as
@@ -87,7 +89,7 @@ the cause, and both levels pass the locked `cells`.
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- The RTL of this commit has no signed-off layout at either level, and
+- The top at this commit's RTL has no layout past its clock tree, and
   release 1.0 has not been made (release-run-3 above).
 - The top's mutant draw catches 25 of 30 (bar 85%). Four survivors are
   node-mutants-1's, which no port shows; the fifth leaves a running total
@@ -116,8 +118,8 @@ figures and causes):
   more symbol errors, kept as expected failures in
   `model/test_cavity_update.py`.
 - 44 unread flops counted in node-rtl-2 have not been counted again.
-- `runs/signoff.csv` holds node-route-6's and panel-route-4's figures; a
-  release run cannot rewrite it.
+- `runs/signoff.csv` holds release-run-3's panel figures and node-route-6's
+  top figures (the old RTL); a release run cannot rewrite it.
 - `make signoff` from an empty build folder takes longer than one working
   session (about nine hours in release-run-1 on four panel threads; the
   panel takes under an hour on eight), so a release run lives on only if
