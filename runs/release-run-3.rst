@@ -100,9 +100,35 @@ close to release-run-2's +1.7 ps and +6.6 / -27.8 ps. The run was stopped
 at 21:06 as the global route began, at the end of the session.
 
 
-Not run in this session: the top's global and detailed routes, ECO passes,
-finish and sign-off, the views and the own checks, so neither level is
-signed off at ``67d78ad``.
+Fourth start: the release sign-off of the panel
+-----------------------------------------------
+
+The clone was moved to ``e399d09`` (records and documents only; the RTL,
+constraints and flow of ``67d78ad``) and ``make signoff`` started again at
+21:24 on 2026-12-28 with the same arguments, in the same build folder. Every
+panel stage and the top's stages to the clock tree were kept, since their
+inputs' content had not changed. The panel's ``signoff run --release``
+(six jobs, 25 min 28 s) now passed, with the record holding its own
+figures::
+
+   PASS  mutants      2 of 2 items passed, 1521 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=39171 die_area_um2=16242 core_area_um2=15144 cell_area_um2=5236.1 wire_length_um=2.3443e+05 power_mw=42.327 period_ns=1.176 setup_slack_ns=0.12705 hold_slack_ns=0.000941 ...
+   SIGNOFF PASS epd_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the panel is signed off at the release bars at ``67d78ad``.
+
+The top's global route on fourteen threads ran its extra iterations to
+remove overflow and repaired timing on the global routes, from and to::
+
+   ss setup WNS -133.2 ps, TNS -43360.7 ps, hold WNS -23.0 ps, TNS -569.1 ps
+   ff setup WNS 204.4 ps, TNS 0.0 ps, hold WNS -29.1 ps, TNS -1824.0 ps
+
+   ss setup WNS -11.7 ps, TNS -59.4 ps, hold WNS 10.7 ps, TNS 0.0 ps
+   ff setup WNS 204.4 ps, TNS 0.0 ps, hold WNS 8.7 ps, TNS 0.0 ps
+
+(release-run-2 after the same repair: -53.6 ps).
 
 The panel's final layout, written by its finish stage:
 
