@@ -445,9 +445,53 @@ proc destroy_wires_around {inst_name} {
   }
   puts "ECO: $destroyed wires removed around $inst_name"
 }
+# The router can also stop at violations that its repair never clears:
+# release-run-3's second ECO stayed at 96 from its seventh iteration to its
+# sixtieth, mostly shorts and spacing between kept wires and the new cells'
+# pins and nets. The wires of every net that the report names go then, with
+# those around each cell that it names, and the route starts again, three
+# times at most.
+proc destroy_violation_wires {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  set insts [dict create]
+  foreach {-> kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+    if {$kind eq "net"} {
+      dict set names $name 1
+    } else {
+      dict set insts $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $names] {
+    # the router prints the database's name, brackets escaped
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the router's report names net $name, which the database does not hold"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: $destroyed wires of the nets in router violations removed"
+  foreach name [dict keys $insts] {
+    destroy_wires_around $name
+  }
+}
+
+set access_retries 0
+set violation_retries 0
 for {set attempt 1} {1} {incr attempt} {
   # the router's messages go to a file of their own, read back for the pin
   set route_log $report_dir/${eco_to}_route_$attempt.log
+  file delete $report_dir/${eco_to}_route_drc.rpt
   utl::redirectFileBegin $route_log
   set failed [catch {detailed_route -output_drc $report_dir/${eco_to}_route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
   utl::redirectFileEnd
@@ -455,19 +499,26 @@ for {set attempt 1} {1} {incr attempt} {
   set log [read $file]
   close $file
   puts -nonewline $log
-  if {!$failed} {
+  if {$failed} {
+    if {$access_retries >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "detailed route of the ECO: $message"
+    }
+    incr access_retries
+    destroy_wires_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    continue
+  }
+  set violations 0
+  if {[file exists $report_dir/${eco_to}_route_drc.rpt]} {
+    set drc [open $report_dir/${eco_to}_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  if {$violations == 0 || $violation_retries >= 3} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-    error "detailed route of the ECO: $message"
-  }
-  destroy_wires_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
-}
-set violations 0
-if {[file exists $report_dir/${eco_to}_route_drc.rpt]} {
-  set drc [open $report_dir/${eco_to}_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+  incr violation_retries
+  puts "router violations $violations, attempt $attempt"
+  destroy_violation_wires $report_dir/${eco_to}_route_drc.rpt
 }
 puts "router violations $violations"
 if {$violations > 0} {
