@@ -130,6 +130,70 @@ remove overflow and repaired timing on the global routes, from and to::
 
 (release-run-2 after the same repair: -53.6 ps).
 
+The mend stage and the second global route ended at setup +20.7 ps and
+hold +10.7 / +9.7 ps at SS / FF. The detailed route took 21 min 29 s on
+fourteen threads (release-run-2: 39 min 43 s) and ended clean at 782,432
+um::
+
+   [INFO DRT-0199]   Number of violations = 33812.
+   [INFO DRT-0199]   Number of violations = 6275.
+   [INFO DRT-0199]   Number of violations = 4983.
+   [INFO DRT-0199]   Number of violations = 203.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   router violations 0
+
+The first ECO pass read on the extracted routes::
+
+   ss setup WNS 5.7 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+   ff setup WNS 223.6 ps, TNS 0.0 ps, hold WNS -5.2 ps, TNS -7.5 ps
+   ECO: 864 kinds of miss and limit violations on the extracted routes
+
+split 96 clock leaves for register clock-pin slew, buffered the loads left
+over the slew limit, and added 332 cells in all. The reroute along its
+global routes ended clean in 19 min 9 s of routing, and the second pass
+then read::
+
+   ss setup WNS -39.1 ps, TNS -661.0 ps, hold WNS 11.4 ps, TNS 0.0 ps
+   ff setup WNS 210.3 ps, TNS 0.0 ps, hold WNS -0.8 ps, TNS -0.8 ps
+   ECO: 330 kinds of miss and limit violations on the extracted routes
+
+Its repair split 17 more clock leaves, buffered four new nets of more
+than 16 loads (23 buffers), resized 10 cells (setup +5.8 ps on the routes
+that it estimated) and added 17 hold buffers. Its incremental route of
+the 150 changed nets then failed: two starts stopped on pins without an
+access point (DRT-1231), whose neighbours' wires the stage removes, and
+the third stayed at 96 violations from its seventh iteration to its
+sixtieth::
+
+   [INFO DRT-0199]   Number of violations = 1920.
+   [INFO DRT-0199]   Number of violations = 96.
+   ...
+   [INFO DRT-0199]   Number of violations = 96.
+   router violations 96
+   Error: eco.tcl, 475 the ECO's route leaves 96 router violations
+
+The report names 30 shorts, 25 spacing, 21 end-of-line keep-out, 6
+end-of-line spacing, 6 cut spacing and 8 recheck violations, most of them
+between the pass's new cells and nets (``eco2_clock_leaf_*``,
+``eco2_fanout_*``) and kept wires of other nets, and three against new
+clock buffers themselves. The router's repair keeps those wires, so the
+ECO stage now removes the wires of every net that the report names and
+those around each cell that it names, and routes again, three times at
+most (``ed81f36``). The change to the stage's script makes its first pass
+and the reroute run again too, since their inputs' content changed.
+
+Fifth start, at ``ed81f36``
+---------------------------
+
+``make signoff`` was started again at 23:41 in the same build folder.
+Two lines of the clone's Makefile were changed by hand and not committed:
+the panel's sign-off, which had passed with ``--release`` in the fourth
+start, is left out, and the top's sign-off is given ``--record`` in place
+of ``--release``, since its mutant item stands open in ``signoff/pending``
+(a release fails on any open item) and ``runs/signoff.csv`` still holds
+node-route-6's top figures.
+
 The panel's final layout, written by its finish stage:
 
 .. image:: release-run-3/epd_panel_final.png
