@@ -186,7 +186,7 @@ and the reroute run again too, since their inputs' content changed.
 Fifth start, at ``ed81f36``
 ---------------------------
 
-``make signoff`` was started again at 23:41 in the same build folder.
+``make signoff`` was started again at 23:33 in the same build folder.
 Two lines of the clone's Makefile were changed by hand and not committed:
 the panel's sign-off, which had passed with ``--release`` in the fourth
 start, is left out, and the top's sign-off is given ``--record`` in place
