@@ -7,6 +7,7 @@ module epd_node_tb;
 
   localparam int GUARD_CYCLES = 300;
   localparam int RECOVERY_SYMBOLS = 96;
+  localparam int GRAM_CYCLES_PER_GROUP = 288;
   localparam real FH_PERIOD_NS = 2.034;
 
   // clocks
@@ -465,17 +466,23 @@ module epd_node_tb;
     end
   end
 
-  // channel beats taken
+  // channel beats taken, and when each panel last took the end of a group
   longint chan_taken [PANELS];
+  longint chan_group_end [PANELS];
 
   initial
-    for (int p = 0; p < PANELS; p++)
+    for (int p = 0; p < PANELS; p++) begin
       chan_taken[p] = 0;
+      chan_group_end[p] = 0;
+    end
 
   always @(posedge core_clk)
     for (int p = 0; p < PANELS; p++)
-      if (chan_tvalid[p] && chan_tready[p])
+      if (chan_tvalid[p] && chan_tready[p]) begin
         chan_taken[p]++;
+        if (chan_tlast[p])
+          chan_group_end[p] = core_cycle;
+      end
 
   // the sample buffer is empty after power-on and smp_tready falls only when it is full,
   // so each panel must take its first beats in the cycle they are offered
@@ -1354,11 +1361,42 @@ module epd_node_tb;
              symbols_of(slot % int'(params[5])));
   endtask
 
+  // A panel's Gram phase follows its channel load and takes at least 288 core cycles a group, more while its
+  // queue is short of room. The wait ends at a random cycle from 8 cycles after the last panel's load ends to
+  // 40 cycles before the first panel's Gram phase can end, which leaves time for a reset to act.
+  task automatic wait_gram_phase(int slot);
+    longint first;
+    longint last;
+    longint latest;
+    longint target;
+    wait_chan_beats(slot + 1, 0);
+    first = chan_group_end[0];
+    last = chan_group_end[0];
+    for (int p = 1; p < PANELS; p++) begin
+      if (chan_group_end[p] < first)
+        first = chan_group_end[p];
+      if (chan_group_end[p] > last)
+        last = chan_group_end[p];
+    end
+
+    latest = first + GRAM_CYCLES_PER_GROUP * groups_of(slot % int'(params[5])) - 40;
+    if (latest < last + 8) begin
+      fail($sformatf("the channel loads of slot %0d ended %0d core cycles apart, with no common Gram phase", slot,
+                     last - first));
+      return;
+    end
+    target = last + longint'(random_range(8, int'(latest - last)));
+    while (core_cycle < target)
+      @(posedge core_clk);
+  endtask
+
   // An abort ends the slot of the latest slot start and nothing older. The first three aborts land as soon
-  // as every panel has taken the first channel beat of a slot, and the last in the Gram phase of a slot,
+  // as every panel has taken the first channel beat of a slot, and the fourth in the Gram phase of a slot,
   // while the last subcarrier-symbols of the slot before it may still be in the panels, the combiner and
-  // the EP core, and that slot must leave whole.
+  // the EP core, and that slot must leave whole. Before the fourth, an fh reset follows the reads of a slot
+  // and aborts nothing.
   task automatic run_abort_keep();
+    logic [31:0] status;
     slot_limit = 9;
     symbol_limit = RECOVERY_SYMBOLS;
 
@@ -1394,16 +1432,29 @@ module epd_node_tb;
     wait_output_symbol(6, 1);
     check_slot_complete(4);
 
-    // fh reset in the Gram phase of slot 7, with the soft port stalled through the channel load so that
-    // the last partial sums of slot 6 still wait in the panel queues. The stall ends a little before the
-    // reset, so that Gram reads are issuing again when it lands.
-    wait_chan_beats(7, 1);
-    show_in_flight(6);
+    // An fh reset after every panel has read the whole of slot 6, with detection disabled so that no slot
+    // follows. It aborts nothing, so slot 6 must still leave whole. Once the samples of slot 6 are sent,
+    // a full sample buffer of four subcarrier-symbols is read well within 500 core cycles, and the soft
+    // port is stalled over the reset so that the last partial sums of the slot are still in the panels.
+    smp_hold = '1;
+    u_axil.write_check(ADDR_CTRL, 32'h0, RESP_OKAY);
+    for (int p = 0; p < PANELS; p++)
+      wait_sample_symbol(p, 7, 0);
+    core_cycles(500);
     soft_stall = 1'b1;
-    wait_chan_beats(8, 0);
-    core_cycles(random_range(100, 400));
+    show_in_flight(6);
+    reset_at_minimum("fh", 0);
+    core_cycles(100);
+    u_axil.read_value(ADDR_STATUS, status);
+    if (status[1] || !status[0])
+      fail($sformatf("STATUS %08h after an fh reset past the reads of slot 6, expected a slot running and no abort",
+                     status));
     soft_stall = 1'b0;
-    core_cycles(random_range(100, 250));
+
+    // fh reset in the Gram phase of slot 7, with slot 6 still in flight
+    enable_detection();
+    smp_hold = '0;
+    wait_gram_phase(7);
     show_in_flight(6);
     u_check.mark_abort_slot(7);
     reset_at_minimum("fh", 0);
