@@ -23,9 +23,11 @@ Figures in this section come from the commits and runs named with them
 (records in `runs/`). The newest commit that they describe is this
 README's own.
 
-**The panel at this commit's RTL gives `SIGNOFF PASS epd_panel: 28
-passed` on release-run-3's layout; the top at this RTL is not laid out to
-GDS and not signed off, so the node is not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
+**The panel at this commit's RTL is signed off at the release bars:
+`signoff run --release` gave `SIGNOFF PASS epd_panel: 29 passed` on
+release-run-3's layout, with the bench of `e399d09`. The top at this RTL
+is being laid out in release-run-3 and is not signed off, so the node is
+not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
 mend four faults of aborts and slot pairing (specification, RTL freeze;
 design review R25 to R31): an abort of one slot destroyed the previous
 slot still in flight, a sample stream five or more slots behind was
@@ -40,7 +42,7 @@ Verification of this RTL, all in `signoff run --only` on this machine:
 every bench run passes at both levels (12 runs each, among them
 `abort_keep`, `sample_lag`, `slot_agree`, `drop_count` and the new
 `reset_min` windows, which fail on the RTL before `968efb8`), and the
-coverage check passes at both levels. The mutant check passes at the panel and catches 25 of 30 at the top, under its bar of 85% (below), in the draws of `67d78ad`. The CI trial of `6ce3cee` (clean clone, empty `HOME`, three cores) passed 11 steps and failed none in 26 min 27 s.
+coverage check passes at both levels. The mutant check passes at the panel and catches 25 of 30 at the top, under its bar of 85% (below), in the draws of `67d78ad`. With the bench of `df343e7`, whose `abort_keep` adds an fh reset after every panel has read a slot and lands its Gram-phase abort by the ends of the panels' channel loads, the panel's draw catches 29 of 30 and 19 of 20 in control logic (`signoff run --only mutants` in a clone of that commit's bench); both levels' bench runs pass there (17 and 16 items). The CI trial of `6ce3cee` (clean clone, empty `HOME`, three cores) passed 11 steps and failed none in 26 min 27 s.
 
 release-run-3 (record release-run-3) lays this RTL out from an empty
 build folder with `make signoff`. Its panel took 47 min from synthesis to
@@ -95,11 +97,15 @@ figures and causes):
   node-mutants-1's, which no port shows; the fifth leaves a running total
   without its reset, which the register's differences hide. The row
   stands in `signoff/pending`.
-- In the panel's mutant draw (which passes its bars), the control
-  survivor that leaves lane 0 unflushed by an abort in the Gram phase is
-  caught by `abort_keep` only when its random wait lets the abort land
-  while Gram reads are issuing (two of three seeds tried); the run needs a
-  wait that always does.
+- In the panel's mutant draw (which passes its bars), survivors 17 (a
+  Booth digit decode constant in lane 3) and 109 (the sample slice's
+  accept stuck at 1) have not been worked through. Survivor 106 (the
+  flush's phase condition) is caught since `df343e7`, by the fh reset
+  after a slot's reads, not by the Gram-phase abort: no landing of that
+  abort over about 90 consecutive cycles caught it. A flush fault of lane 0
+  alone (not a drawn mutant, tried by hand on a scratch copy) is still not
+  caught. The reset after the reads rests on a 500-cycle wait for the
+  panels' last sample reads, a timing argument that no port shows.
 - After a reset of `core_clk` longer than about 1.5 ms, while the
   estimator holds its stream, the panels can pair a slot with samples 8
   slots away (design review R29). The documents state the limit; no RTL
