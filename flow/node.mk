@@ -132,7 +132,7 @@ $(NODE)/route.inputs: FORCE | macros
 $(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_2_grt.odb
 	$(NODE_ROUTE_OPENROAD) flow/node/route.tcl 2>&1 | tee $(NODE)/logs/5_route.log
 
-# ECO on the extracted routes in three passes, the first ending at global
+# ECO on the extracted routes in three passes, the first two ending at global
 # routes for a whole new detailed route; a database passes on if nothing misses
 $(NODE)/eco.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/eco.tcl $(NODE_SHARED))
@@ -140,7 +140,7 @@ $(NODE)/eco.inputs: FORCE | macros
 $(NODE)/extract.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/extract.tcl $(NODE_SHARED))
 
-$(NODE)/5_route.spef $(NODE)/5_4_reroute.spef: $(NODE)/%.spef: $(NODE)/extract.inputs $(NODE)/%.odb
+$(NODE)/5_route.spef $(NODE)/5_4_reroute.spef $(NODE)/5_5_reroute.spef: $(NODE)/%.spef: $(NODE)/extract.inputs $(NODE)/%.odb
 	EXTRACT_STAGE=$* $(NODE_ROUTE_OPENROAD) flow/node/extract.tcl 2>&1 | tee $(NODE)/logs/$*_extract.log
 
 $(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb $(NODE)/5_route.spef
@@ -152,11 +152,15 @@ $(NODE)/reroute.inputs: FORCE | macros
 $(NODE)/5_4_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_3_eco.odb
 	$(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 | tee $(NODE)/logs/5_4_reroute.log
 
-$(NODE)/5_5_eco.odb $(NODE)/5_5_eco.spef &: $(NODE)/eco.inputs $(NODE)/5_4_reroute.odb $(NODE)/5_4_reroute.spef
+$(NODE)/5_5_eco.odb: $(NODE)/eco.inputs $(NODE)/5_4_reroute.odb $(NODE)/5_4_reroute.spef
 	ECO_FROM=5_4_reroute ECO_TO=5_5_eco $(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_5_eco.log
 
-$(NODE)/5_6_eco.odb $(NODE)/5_6_eco.spef &: $(NODE)/eco.inputs $(NODE)/5_5_eco.odb $(NODE)/5_5_eco.spef
-	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_6_eco.log
+$(NODE)/5_5_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_5_eco.odb
+	REROUTE_FROM=5_5_eco REROUTE_TO=5_5_reroute $(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 \
+	  | tee $(NODE)/logs/5_5_reroute.log
+
+$(NODE)/5_6_eco.odb $(NODE)/5_6_eco.spef &: $(NODE)/eco.inputs $(NODE)/5_5_reroute.odb $(NODE)/5_5_reroute.spef
+	ECO_FROM=5_5_reroute ECO_TO=5_6_eco $(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_6_eco.log
 
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
 final-node: $(NODE)/final.gds $(NODE)/reports/6_final.png

@@ -1,13 +1,12 @@
 source flow/node/open.tcl
 
 # ECO on the routed top, with parasitics extracted from its wires. Slew,
-# setup and hold misses are repaired. The first pass (5_3_eco, from the
-# first detailed route) ends at new global routes, and the reroute stage
-# routes the whole node again along them. The second and third passes
-# (5_5_eco from the reroute, 5_6_eco from the second) remove the wires of
-# new, resized and removed cells' nets only and route them again. The third
-# repairs what the second's new nets show once they are extracted. With
-# nothing to repair the database passes on unchanged.
+# setup and hold misses are repaired. The first two passes (5_3_eco from the
+# first detailed route, 5_5_eco from the first reroute) end at new global
+# routes, and a reroute stage routes the whole node again along them. The
+# third pass (5_6_eco, from the second reroute) removes the wires of new,
+# resized and removed cells' nets only and routes them again. With nothing
+# to repair the database passes on unchanged.
 set eco_from 5_route
 set eco_to 5_3_eco
 if {[info exists ::env(ECO_FROM)]} {
@@ -20,7 +19,7 @@ set ::clock_tree_built 1
 open_stage_corners $node_dir/$eco_from.odb
 
 # each pass names its cells apart from the others'
-set name_prefix [dict get {5_route eco 5_4_reroute eco2 5_5_eco eco3} $eco_from]
+set name_prefix [dict get {5_route eco 5_4_reroute eco2 5_5_reroute eco3} $eco_from]
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -397,8 +396,12 @@ foreach name [dict keys $dirty] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells more, [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 
-# the first pass hands its global routes to the reroute
-if {$eco_from eq "5_route"} {
+# The first two passes hand their global routes to a reroute. In
+# release-run-3 the second pass's own route of its 150 changed nets stayed
+# at the same 96 violations beside its new clock leaves and fanout buffers
+# for 60 iterations, and again after the wires of every net in them were
+# removed.
+if {$eco_from in {5_route 5_4_reroute}} {
   check_placement -verbose
   global_connect
   check_supplies
