@@ -194,6 +194,33 @@ of ``--release``, since its mutant item stands open in ``signoff/pending``
 (a release fails on any open item) and ``runs/signoff.csv`` still holds
 node-route-6's top figures.
 
+While the second pass ran, the clone was moved on to ``df343e7``, whose
+change is to the bench alone, so that the top's sign-off runs its bench.
+The first pass and the reroute were made again from the changed script
+and gave the same figures (332 cells more, 810 nets changed; setup -39.1
+ps at SS after the reroute). The second pass again stopped twice on pins
+without an access point and then stayed at 96 violations for 60
+iterations; it removed the wires of the 68 signal nets that the report
+named and those around the three clock buffers that it named, and the next
+start, with every wire of those nets routed anew, gave the same 96
+violations at the same places (its report after ten iterations equals the
+first one line for line). The run was stopped at 00:57 on 2026-12-29.
+node-route-5 had met the same stop in its first ECO pass, which is why
+that pass ends at global routes for a whole reroute; the second pass now
+does the same (``4ee1e60``): it ends at global routes, a second reroute
+(``5_5_reroute``) routes the whole node along them, and the third pass
+routes only its own changed nets.
+
+Sixth start, at ``4ee1e60``
+---------------------------
+
+The script change leaves the first pass's branch and the first reroute's
+defaults as they were, so the two stages' stamps were renewed by hand in
+the build folder and their databases kept (a build from an empty folder
+makes them again with the same result). ``make signoff`` was started
+again at 00:59 on 2026-12-29, from the second ECO pass, with the same
+Makefile lines changed as in the fifth start.
+
 The panel's final layout, written by its finish stage:
 
 .. image:: release-run-3/epd_panel_final.png
