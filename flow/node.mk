@@ -132,8 +132,8 @@ $(NODE)/route.inputs: FORCE | macros
 $(NODE)/5_route.odb: $(NODE)/route.inputs $(NODE)/5_2_grt.odb
 	$(NODE_ROUTE_OPENROAD) flow/node/route.tcl 2>&1 | tee $(NODE)/logs/5_route.log
 
-# ECO on the extracted routes in three passes, the first two ending at global
-# routes for a whole new detailed route; a database passes on if nothing misses
+# ECO on the extracted routes in three passes, each ending at global routes
+# for a whole new detailed route; a database passes on if nothing misses
 $(NODE)/eco.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/eco.tcl $(NODE_SHARED))
 
@@ -159,8 +159,12 @@ $(NODE)/5_5_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_5_eco.odb
 	REROUTE_FROM=5_5_eco REROUTE_TO=5_5_reroute $(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 \
 	  | tee $(NODE)/logs/5_5_reroute.log
 
-$(NODE)/5_6_eco.odb $(NODE)/5_6_eco.spef &: $(NODE)/eco.inputs $(NODE)/5_5_reroute.odb $(NODE)/5_5_reroute.spef
+$(NODE)/5_6_eco.odb: $(NODE)/eco.inputs $(NODE)/5_5_reroute.odb $(NODE)/5_5_reroute.spef
 	ECO_FROM=5_5_reroute ECO_TO=5_6_eco $(NODE_ROUTE_OPENROAD) flow/node/eco.tcl 2>&1 | tee $(NODE)/logs/5_6_eco.log
+
+$(NODE)/5_6_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_6_eco.odb
+	REROUTE_FROM=5_6_eco REROUTE_TO=5_6_reroute $(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 \
+	  | tee $(NODE)/logs/5_6_reroute.log
 
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
 final-node: $(NODE)/final.gds $(NODE)/reports/6_final.png
@@ -174,7 +178,7 @@ $(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-FINISH_FROM ?= 5_6_eco
+FINISH_FROM ?= 5_6_reroute
 
 $(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/$(FINISH_FROM).odb
 	FINISH_FROM=$(FINISH_FROM) $(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log

@@ -1,12 +1,11 @@
 source flow/node/open.tcl
 
 # ECO on the routed top, with parasitics extracted from its wires. Slew,
-# setup and hold misses are repaired. The first two passes (5_3_eco from the
-# first detailed route, 5_5_eco from the first reroute) end at new global
-# routes, and a reroute stage routes the whole node again along them. The
-# third pass (5_6_eco, from the second reroute) removes the wires of new,
-# resized and removed cells' nets only and routes them again. With nothing
-# to repair the database passes on unchanged.
+# setup and hold misses are repaired. Each of the three passes (5_3_eco from
+# the first detailed route, 5_5_eco and 5_6_eco from the first and second
+# reroutes) ends at new global routes, and a reroute stage routes the whole
+# node again along them. With nothing to repair the database passes on
+# unchanged.
 set eco_from 5_route
 set eco_to 5_3_eco
 if {[info exists ::env(ECO_FROM)]} {
@@ -82,9 +81,6 @@ set misses [count_misses]
 puts "ECO: $misses kinds of miss and limit violations on the extracted routes"
 if {$misses == 0} {
   write_stage $eco_to
-  if {$eco_from ne "5_route"} {
-    file copy -force $node_dir/$eco_from.spef $node_dir/$eco_to.spef
-  }
   exit
 }
 
@@ -396,150 +392,15 @@ foreach name [dict keys $dirty] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells more, [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 
-# The first two passes hand their global routes to a reroute. In
-# release-run-3 the second pass's own route of its 150 changed nets stayed
-# at the same 96 violations beside its new clock leaves and fanout buffers
-# for 60 iterations, and again after the wires of every net in them were
-# removed.
-if {$eco_from in {5_route 5_4_reroute}} {
-  check_placement -verbose
-  global_connect
-  check_supplies
-  write_stage $eco_to
-  puts "ECO: global routes written for the reroute"
-  exit
-}
-
-# A pin can be left without an access point (DRT-1231) by the kept wires
-# around it; node-route-2's second ECO stopped so on a flop's SE pin five
-# minutes into the first pass. The wires of that cell's nets and of its
-# neighbours' nets then go too, and the route starts again, four times at
-# most.
-proc destroy_wires_around {inst_name} {
-  set block [ord::get_db_block]
-  # the router prints the database's name, brackets escaped
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {"\\" ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no cell $inst_name"
-  }
-  set box [$inst getBBox]
-  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set destroyed 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1
-        || [[$other getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-  }
-  puts "ECO: $destroyed wires removed around $inst_name"
-}
-# The router can also stop at violations that its repair never clears:
-# release-run-3's second ECO stayed at 96 from its seventh iteration to its
-# sixtieth, mostly shorts and spacing between kept wires and the new cells'
-# pins and nets. The wires of every net that the report names go then, with
-# those around each cell that it names, and the route starts again, three
-# times at most.
-proc destroy_violation_wires {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set names [dict create]
-  set insts [dict create]
-  foreach {-> kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
-    if {$kind eq "net"} {
-      dict set names $name 1
-    } else {
-      dict set insts $name 1
-    }
-  }
-  set destroyed 0
-  foreach name [dict keys $names] {
-    # the router prints the database's name, brackets escaped
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {"\\" ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "the router's report names net $name, which the database does not hold"
-    }
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO: $destroyed wires of the nets in router violations removed"
-  foreach name [dict keys $insts] {
-    destroy_wires_around $name
-  }
-}
-
-set access_retries 0
-set violation_retries 0
-for {set attempt 1} {1} {incr attempt} {
-  # the router's messages go to a file of their own, read back for the pin
-  set route_log $report_dir/${eco_to}_route_$attempt.log
-  file delete $report_dir/${eco_to}_route_drc.rpt
-  utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $report_dir/${eco_to}_route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
-  utl::redirectFileEnd
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  puts -nonewline $log
-  if {$failed} {
-    if {$access_retries >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error "detailed route of the ECO: $message"
-    }
-    incr access_retries
-    destroy_wires_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    continue
-  }
-  set violations 0
-  if {[file exists $report_dir/${eco_to}_route_drc.rpt]} {
-    set drc [open $report_dir/${eco_to}_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-  }
-  if {$violations == 0 || $violation_retries >= 3} {
-    break
-  }
-  incr violation_retries
-  puts "router violations $violations, attempt $attempt"
-  destroy_violation_wires $report_dir/${eco_to}_route_drc.rpt
-}
-puts "router violations $violations"
-if {$violations > 0} {
-  error "the ECO's route leaves $violations router violations"
-}
-check_antennas -report_file $report_dir/${eco_to}_antennas.txt
-if {![design_is_routed]} {
-  error "the node has unrouted nets after the ECO"
-}
+# Every pass hands its global routes to a reroute of the whole node. The
+# router's own route of the changed nets alone, with every other wire kept,
+# has not ended clean on this design: node-route-5's first pass stopped at
+# 2,047 violations, and in release-run-3 the second pass stayed at 96 beside
+# its new clock leaves and fanout buffers for 60 iterations, also after the
+# wires of every net in them were removed, and the third at 1,392 after
+# three starts that stopped on pins without an access point.
 check_placement -verbose
 global_connect
 check_supplies
-
 write_stage $eco_to
-
-# the repaired wires, extracted after the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $node_dir/$eco_to.spef
-read_spef_corners $node_dir/$eco_to.spef
-write_reports after
-report_design_area
+puts "ECO: global routes written for the reroute"

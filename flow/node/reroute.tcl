@@ -6,8 +6,9 @@ source flow/node/open.tcl
 # leaf twins and 46 hold buffers went, for its last 61 iterations, after
 # 1 h 40 min. The first ECO pass therefore ends at global routes, and every
 # signal wire goes here: the whole node is routed again along the ECO's
-# global routes, as the first detailed route was. The second pass's global
-# routes go the same way (5_5_eco to 5_5_reroute).
+# global routes, as the first detailed route was. The second and third
+# passes' global routes go the same way (5_5_eco to 5_5_reroute, 5_6_eco to
+# 5_6_reroute).
 set reroute_from 5_3_eco
 set reroute_to 5_4_reroute
 if {[info exists ::env(REROUTE_FROM)]} {
