@@ -221,6 +221,30 @@ makes them again with the same result). ``make signoff`` was started
 again at 00:59 on 2026-12-29, from the second ECO pass, with the same
 Makefile lines changed as in the fifth start.
 
+The second ECO pass handed its global routes on (65 cells more, 150 nets
+changed), and the second reroute ended clean in about 18 min. The third
+pass then read::
+
+   ss setup WNS -3.4 ps, TNS -5.0 ps, hold WNS 10.3 ps, TNS 0.0 ps
+   ff setup WNS 195.0 ps, TNS 0.0 ps, hold WNS 2.5 ps, TNS 0.0 ps
+   ECO: 104 kinds of miss and limit violations on the extracted routes
+
+and added 42 cells, changing 83 nets. Its own route of those nets stopped
+twice more on pins without an access point (flops of the EP core's lane
+registers, the first the same flop as in the second pass), and its last
+start stayed at 1,392 violations. The run was stopped at 01:56.
+
+Seventh start, at ``7b3ee74``
+-----------------------------
+
+Every ECO pass now ends at global routes, and a third reroute
+(``5_6_reroute``) makes the database that the finish takes; the ECO
+stage's own route is removed (``7b3ee74``). The change leaves the first
+two passes' results as they were (their branch, the hand-off, is the same)
+and the reroute's defaults unchanged, so the stamps were again renewed by
+hand and every database to the second reroute kept. ``make signoff`` was
+started again at 01:57 from the third pass.
+
 The panel's final layout, written by its finish stage:
 
 .. image:: release-run-3/epd_panel_final.png
