@@ -245,6 +245,43 @@ and the reroute's defaults unchanged, so the stamps were again renewed by
 hand and every database to the second reroute kept. ``make signoff`` was
 started again at 01:57 from the third pass.
 
+The third pass handed on its global routes (42 cells more, 83 nets
+changed), and the third reroute ended clean in 19 min 0 s of routing. The
+finish then read, on its own extraction::
+
+   ss setup WNS -32.0 ps, TNS -332.4 ps, hold WNS 10.9 ps, TNS 0.0 ps
+   ff setup WNS 195.1 ps, TNS 0.0 ps, hold WNS 2.0 ps, TNS 0.0 ps
+   Design area 81620 um^2 70% utilization.
+
+The top is laid out to GDS at ``67d78ad``'s RTL, but misses setup by
+32.0 ps at SS. Each whole reroute moves the worst slack by tens of
+picoseconds against the ECO's estimate (+5.7 to -39.1, +5.8 to -3.4, +5.0
+to -32.0 ps), so a reroute after the last repair does not close. The
+worst path is the one that the third pass had repaired, from
+``u_combiner/s2_first`` to ``u_combiner/u_scale/rounded_q[26]``, through
+the combiner's cone split by placement (release-run-2): four stages at
+the ends of long wires take 126.2, 110.0, 97.0 and 103.0 ps of its
+1,095.3 ps through 24 cells. The cure belongs in placement (the combiner and its scale unit kept
+together), or in an ECO whose own route ends clean; neither is made yet.
+
+Of the own checks, ``make check-targets`` passed on the final databases
+(top 99,254 cells, SLVT 21.3%; panel 41,035 cells, SLVT 0.1%; channels
+3.984 to 10.032 um; no ``fakeram_256x128`` in either level's netlist or
+GDS), and the four-state simulation passed on the RTL and the final
+netlist (no unknown control output in 164 samples). The top's sign-off
+(``signoff run --record``) started at 02:27; the checks that it had ended
+when the run was stopped at the session's end passed (lock, size, design,
+bench 17 of 17, equivalence, structure, placement, crossings, coverage);
+it could not pass as a whole, since its slack check would fail on the
+setup miss and its mutant item is open, and ``runs/signoff.csv`` was not
+rewritten. The views, flat timing, scan shift, check-views and
+check-own-scripts had not ended.
+
+The top's final layout, written by its finish stage (``final.gds``, drawn
+by ``flow/node/route_image.py``):
+
+.. image:: release-run-3/epd_node_final.png
+
 The panel's final layout, written by its finish stage:
 
 .. image:: release-run-3/epd_panel_final.png

@@ -26,8 +26,8 @@ README's own.
 **The panel at this commit's RTL is signed off at the release bars:
 `signoff run --release` gave `SIGNOFF PASS epd_panel: 29 passed` on
 release-run-3's layout, with the bench of `e399d09`. The top at this RTL
-is being laid out in release-run-3 and is not signed off, so the node is
-not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
+is laid out to GDS (release-run-3) but misses setup by 32.0 ps at SS and
+is not signed off, so the node is not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
 mend four faults of aborts and slot pairing (specification, RTL freeze;
 design review R25 to R31): an abort of one slot destroyed the previous
 slot still in flight, a sample stream five or more slots behind was
@@ -46,19 +46,28 @@ coverage check passes at both levels. The mutant check passes at the panel and c
 
 release-run-3 (record release-run-3) lays this RTL out from an empty
 build folder with `make signoff`. Its panel took 47 min from synthesis to
-GDS on eight threads, routed with 0 violations (234,425 um), and its
-`signoff run --release` passed 28 checks and failed only `record`, whose
-figures are still panel-route-4's from the RTL before the change (cell
-area 5,236.1 against 5,122.4 um2, 916 against 896 excepted endpoints, wire
-234,430 against 225,730 um); setup +127.1 ps at SS, hold +0.9 ps at FF,
-42.33 mW. A whole `signoff run --record` on the same layout (seven jobs)
-then gave `SIGNOFF PASS epd_panel: 28 passed` with the lock read, and
-wrote these figures into the panel's rows of `runs/signoff.csv`. Its top was synthesized (83,709 cells) and placed
-(setup +43.3 ps, hold +18.5 ps with ideal clocks), and its clock tree
-ended at setup +1.3 ps and hold +8.3 / -23.8 ps at SS / FF (release-run-2:
-+1.7, +6.6 / -27.8), when the run was stopped at the session's end, as
-its global route began. The top's routing, ECO passes,
-sign-off, views and own checks have not run on this RTL.
+GDS on eight threads and routed with 0 violations (234,425 um); setup
++127.1 ps at SS, hold +0.9 ps at FF, 42.33 mW. A whole `signoff run
+--record` on it wrote the panel's rows of `runs/signoff.csv`, and a whole
+`signoff run --release` then gave `SIGNOFF PASS epd_panel: 29 passed`.
+
+The top was synthesized (83,709 cells), placed, clock-tree built, routed
+(0 violations, 782,432 um) and taken through three ECO passes, each now
+ending at global routes for a whole reroute (`7b3ee74`): the ECO's own
+route of its changed nets stopped at 96 and then 1,392 violations that
+removing the nets' wires did not clear. Its finish (`final.gds`, 99,254
+cells, 782,465 um of wire after the last reroute) reads
+setup -32.0 ps (TNS -332.4 ps) at SS, +195.1 ps at FF, and hold +10.9 /
++2.0 ps at SS / FF. Each whole reroute moved the worst slack by up to 45
+ps against the ECO's estimate, and the worst path runs through the
+combiner's cone split by placement, with four long-wire stages of 97 to
+126 ps. `make check-targets` and the four-state simulation passed on the
+final databases. The top's `signoff run --record` was stopped at the
+session's end; the checks that it had ended passed (lock, size, design,
+bench 17 of 17, equivalence, structure, placement, crossings, coverage),
+and it could not have passed as a whole (setup miss, open mutant item).
+The views, flat timing, scan shift and check-views have not run on this
+layout.
 
 The layouts that were signed off before, panel-route-4 (`SIGNOFF PASS
 epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), and
@@ -91,8 +100,11 @@ the cause, and both levels pass the locked `cells`.
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- The top at this commit's RTL has no layout past its clock tree, and
-  release 1.0 has not been made (release-run-3 above).
+- The top at this commit's RTL misses setup by 32.0 ps at SS after its
+  last reroute (release-run-3), on the combiner's cone that placement
+  splits; the fix is in placement or in an ECO whose own route ends clean.
+  The top is not signed off at this RTL, its views and own timing checks
+  have not run, and release 1.0 has not been made.
 - The top's mutant draw catches 25 of 30 (bar 85%). Four survivors are
   node-mutants-1's, which no port shows; the fifth leaves a running total
   without its reset, which the register's differences hide. The row
