@@ -412,7 +412,7 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`release-run-2`
    * - release-run-3
      - ``epd_panel``
-     - ``make signoff`` from an empty build folder at ``67d78ad`` (abort and slot-pairing RTL): synthesis to GDS, then ``signoff run --release`` (28 passed, record failed against panel-route-4's figures)
+     - ``make signoff`` from an empty build folder at ``67d78ad`` (abort and slot-pairing RTL): synthesis to GDS, then ``signoff run --release`` (28 passed, record failed against panel-route-4's figures), ``signoff run --record``, and ``signoff run --release`` again at ``e399d09`` (SIGNOFF PASS, 29 passed)
      - +127.1 (sign-off, extracted)
      - 0
      - +0.9 at FF (sign-off)
@@ -422,11 +422,12 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`release-run-3`
    * - release-run-3
      - ``epd_node``
-     - the same run: synthesis, floorplan, grid, placement, clock tree; stopped at the start of the global route
-     - +43.3 at placement (ideal clocks)
-     - 0
-     - +18.5 at placement (ideal clocks)
-     - not routed
-     - not routed
-     - 83,709 cells at synthesis
+     - the same run, top stages to GDS at ``7b3ee74`` (three ECO passes, each followed by a whole reroute); ``check-targets`` and four-state passed; sign-off stopped unfinished
+     - +43.3 at placement (ideal clocks); +1.3 after the clock tree; -11.7 after repair on the global routes; +5.7 extracted after the route; -39.1, -3.4 after the first and second reroutes; -32.0 at the finish (SS, extracted)
+     - -332.4 (finish)
+     - +10.9 at SS, +2.0 at FF (finish)
+     - 0 after the extra iterations
+     - 0 router violations (route and three reroutes); the ECO's own route of changed nets stopped at 96 and 1,392
+     - 83,709 cells at synthesis, 99,254 at the finish
+     - :doc:`release-run-3`
      - :doc:`release-run-3`
