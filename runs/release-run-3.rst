@@ -269,13 +269,18 @@ Of the own checks, ``make check-targets`` passed on the final databases
 3.984 to 10.032 um; no ``fakeram_256x128`` in either level's netlist or
 GDS), and the four-state simulation passed on the RTL and the final
 netlist (no unknown control output in 164 samples). The top's sign-off
-(``signoff run --record``) started at 02:27; the checks that it had ended
-when the run was stopped at the session's end passed (lock, size, design,
-bench 17 of 17, equivalence, structure, placement, crossings, coverage);
-it could not pass as a whole, since its slack check would fail on the
+(``signoff run --record``) started at 02:27 and was stopped at 03:03, at
+the session's end. The checks that it had ended::
+
+   PASS  lock, size, design, bench (17 of 17), equiv, structure, placement,
+         crossings, coverage, rtl, lvs (7 of 7), gatesim (24 of 24), grid (7 of 7)
+   OPEN  mutants      1 of 2 items passed, 1665 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+
+It could not pass as a whole, since its slack check would fail on the
 setup miss and its mutant item is open, and ``runs/signoff.csv`` was not
-rewritten. The views, flat timing, scan shift, check-views and
-check-own-scripts had not ended.
+rewritten. The scan-shift check passed (51 chains); the views, flat
+timing, check-views and check-own-scripts had not ended.
 
 The top's final layout, written by its finish stage (``final.gds``, drawn
 by ``flow/node/route_image.py``):

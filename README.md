@@ -64,10 +64,11 @@ combiner's cone split by placement, with four long-wire stages of 97 to
 126 ps. `make check-targets` and the four-state simulation passed on the
 final databases. The top's `signoff run --record` was stopped at the
 session's end; the checks that it had ended passed (lock, size, design,
-bench 17 of 17, equivalence, structure, placement, crossings, coverage),
+bench 17 of 17, equivalence, structure, placement, crossings, coverage,
+rtl, LVS, gatesim 24 of 24, grid) but for the open mutant item (25 of 30),
 and it could not have passed as a whole (setup miss, open mutant item).
-The views, flat timing, scan shift and check-views have not run on this
-layout.
+The scan-shift check passed (51 chains); the views, flat timing and
+check-views have not run to their end on this layout.
 
 The layouts that were signed off before, panel-route-4 (`SIGNOFF PASS
 epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), and
