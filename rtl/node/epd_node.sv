@@ -88,12 +88,14 @@ module epd_node
   logic core_rst_sync_n;
   logic core_released;
   logic cfg_rst_sync_n;
+  logic fh_reset_core;
 
   // panel control
   logic       ctl_slot_start;
   logic       ctl_slot_parity;
+  logic       ctl_enable;
   logic       ctl_abort;
-  logic [2:0] ctl_slot_floor;
+  logic [PANELS-1:0][2:0] ctl_slot_floor;
   logic       ctl_floor_valid;
   logic       cfg_enable;
   logic [3:0] cfg_groups;
@@ -195,10 +197,12 @@ module epd_node
     .cfg_clk         (cfg_clk),
     .core_rst_n      (core_rst_n),
     .cfg_rst_n       (cfg_rst_n),
+    .fh_rst_n        (fh_rst_n),
     .test_mode       (test_mode),
     .core_rst_sync_n (core_rst_sync_n),
     .cfg_rst_sync_n  (cfg_rst_sync_n),
-    .core_released   (core_released)
+    .core_released   (core_released),
+    .fh_reset_core   (fh_reset_core)
   );
 
   epd_panel u_panel0 (
@@ -226,9 +230,9 @@ module epd_node
     .ctl_slot_start  (ctl_slot_start),
     .ctl_slot_parity (ctl_slot_parity),
     .ctl_num_groups  (cfg_groups),
-    .ctl_enable      (cfg_enable),
+    .ctl_enable      (ctl_enable),
     .ctl_abort       (ctl_abort),
-    .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_slot_floor  (ctl_slot_floor[0]),
     .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[0]),
     .sts_abort       (sts_abort[0]),
@@ -266,9 +270,9 @@ module epd_node
     .ctl_slot_start  (ctl_slot_start),
     .ctl_slot_parity (ctl_slot_parity),
     .ctl_num_groups  (cfg_groups),
-    .ctl_enable      (cfg_enable),
+    .ctl_enable      (ctl_enable),
     .ctl_abort       (ctl_abort),
-    .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_slot_floor  (ctl_slot_floor[1]),
     .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[1]),
     .sts_abort       (sts_abort[1]),
@@ -306,9 +310,9 @@ module epd_node
     .ctl_slot_start  (ctl_slot_start),
     .ctl_slot_parity (ctl_slot_parity),
     .ctl_num_groups  (cfg_groups),
-    .ctl_enable      (cfg_enable),
+    .ctl_enable      (ctl_enable),
     .ctl_abort       (ctl_abort),
-    .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_slot_floor  (ctl_slot_floor[2]),
     .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[2]),
     .sts_abort       (sts_abort[2]),
@@ -346,9 +350,9 @@ module epd_node
     .ctl_slot_start  (ctl_slot_start),
     .ctl_slot_parity (ctl_slot_parity),
     .ctl_num_groups  (cfg_groups),
-    .ctl_enable      (cfg_enable),
+    .ctl_enable      (ctl_enable),
     .ctl_abort       (ctl_abort),
-    .ctl_slot_floor  (ctl_slot_floor),
+    .ctl_slot_floor  (ctl_slot_floor[3]),
     .ctl_floor_valid (ctl_floor_valid),
     .sts_slot_done   (sts_slot_done[3]),
     .sts_abort       (sts_abort[3]),
@@ -447,6 +451,7 @@ module epd_node
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .cfg_rst_n          (cfg_rst_sync_n),
+    .fh_reset           (fh_reset_core),
     .cfg_enable         (cfg_enable),
     .cfg_groups         (cfg_groups),
     .cfg_noise_var      (cfg_noise_var),
@@ -465,6 +470,7 @@ module epd_node
     .ep_busy            (ep_busy),
     .ctl_slot_start     (ctl_slot_start),
     .ctl_slot_parity    (ctl_slot_parity),
+    .ctl_enable         (ctl_enable),
     .ctl_abort          (ctl_abort),
     .ctl_slot_floor     (ctl_slot_floor),
     .ctl_floor_valid    (ctl_floor_valid),

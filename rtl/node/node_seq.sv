@@ -4,6 +4,7 @@ module node_seq
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   cfg_rst_n,
+  input  logic                   fh_reset,
 
   input  logic                   cfg_enable,
   input  logic [3:0]             cfg_groups,
@@ -26,8 +27,9 @@ module node_seq
 
   output logic                   ctl_slot_start,
   output logic                   ctl_slot_parity,
+  output logic                   ctl_enable,
   output logic                   ctl_abort,
-  output logic [2:0]             ctl_slot_floor,
+  output logic [PANELS-1:0][2:0] ctl_slot_floor,
   output logic                   ctl_floor_valid,
 
   output logic [1:0][4:0]        prm_gram_shift,
@@ -63,14 +65,28 @@ module node_seq
       done_q        <= '0;
       done_before   <= '0;
       panel_abort_q <= '0;
-      taken_q       <= '0;
-      taken_prev    <= '0;
     end else begin
       done_q        <= sts_slot_done;
       done_before   <= done_q;
       panel_abort_q <= sts_abort;
-      taken_q       <= sts_slot_taken;
-      taken_prev    <= taken_q;
+    end
+  end
+
+  // Stream history, kept through a reset of core_clk alone and cleared only
+  // while core_clk and fh_clk are in reset together, like the panels' own.
+  // The panels' taken flags are followed through a core reset too, so that a
+  // slot taken in the cycles before it is not missed.
+  logic history_clear;
+
+  assign history_clear = !rst_n && fh_reset;
+
+  always_ff @(posedge clk) begin
+    if (history_clear) begin
+      taken_q    <= '0;
+      taken_prev <= '0;
+    end else begin
+      taken_q    <= sts_slot_taken;
+      taken_prev <= taken_q;
     end
   end
 
@@ -109,14 +125,20 @@ module node_seq
   assign abort_drain = abort_q && ((|ep_busy) || psum_tail_open);
   assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event && !abort_drain;
 
+  // ctl_enable is registered beside the start, so that every start reaches
+  // the panels with enable set even if CTRL.enable is cleared in the next cycle
+  logic enable_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q  <= 1'b0;
       parity_q <= 1'b1;
+      enable_q <= 1'b0;
       abort_q  <= 1'b0;
       holdoff  <= 4'd0;
     end else begin
       start_q <= start_next;
+      enable_q <= cfg_enable;
       abort_q <= abort_event || (abort_q && !start_next);
       if (start_next) begin
         parity_q <= !parity_q;
@@ -129,6 +151,7 @@ module node_seq
 
   assign ctl_slot_start  = start_q;
   assign ctl_slot_parity = parity_q;
+  assign ctl_enable      = enable_q;
   assign ctl_abort       = abort_q;
 
   // active parameter sets, copied in the cycle of ctl_slot_start
@@ -148,13 +171,12 @@ module node_seq
     end
   end
 
-  // channel slot numbers that the panels took in this slot. A panel's flag
-  // falls a few cycles after the start and rises when it takes the slot.
-  logic [PANELS-1:0]      took;
-  logic [PANELS-1:0][2:0] took_number;
-  logic [PANELS-1:0]      took_newest;
-  logic                   any_took;
-  logic [2:0]             newest;
+  // panels that took a channel slot in this slot. A panel's flag falls a few
+  // cycles after the start and rises when it takes the slot.
+  logic [PANELS-1:0] took;
+  logic [PANELS-1:0] rise;
+
+  assign rise = taken_q & ~taken_prev;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,59 +186,137 @@ module node_seq
       for (int panel = 0; panel < PANELS; panel++) begin
         if (start_next) begin
           took[panel] <= 1'b0;
-        end else if (taken_q[panel] && !taken_prev[panel] && !took[panel]) begin
-          took[panel]        <= 1'b1;
-          took_number[panel] <= number_q[panel];
+        end else if (rise[panel]) begin
+          took[panel] <= 1'b1;
         end
       end
-      if (taken_q[0] && !taken_prev[0] && !took[0] && !start_next) begin
+      if (rise[0] && !took[0] && !start_next) begin
         prm_slot_num[parity_q] <= number_q[0];
+      end
+    end
+  end
+
+  // Every panel's channel slot is followed as its lag behind the floor, the
+  // newest slot that any panel took. A panel takes a slot 1 to 8 after the
+  // floor that it was given at the start, so its lag is exact however far
+  // behind it falls, up to the limit of 255. A panel more than 7 behind is
+  // given a floor 7 ahead of its own slot, so that it catches up by 7 slots a
+  // start. Without a floor at the start, as after the history is cleared,
+  // numbers up to 3 apart are judged against the first one taken.
+  logic                         floor_valid;
+  logic [2:0]                   floor_number;
+  logic [PANELS-1:0]            known;
+  logic [PANELS-1:0][7:0]       lag;
+  logic                         start_valid;
+  logic [2:0]                   start_floor;
+  logic [PANELS-1:0][7:0]       start_offset;
+  logic [3:0]                   advance;
+
+  logic                         any_rise;
+  logic [2:0]                   first_number;
+  logic [2:0]                   base;
+  logic signed [9:0]            position [PANELS];
+  logic signed [9:0]            advance_next;
+  logic [3:0]                   advance_step;
+  logic                         floor_valid_next;
+  logic [2:0]                   floor_number_next;
+  logic [2:0]                   start_floor_next;
+  logic [PANELS-1:0]            known_next;
+  logic [PANELS-1:0][7:0]       lag_next;
+  logic [PANELS-1:0][7:0]       offset_next;
+
+  function automatic logic [7:0] saturate(input logic signed [9:0] value);
+    if (value > 10'sd255) begin
+      return 8'd255;
+    end
+    return value[7:0];
+  endfunction
+
+  always_comb begin
+    any_rise = |rise;
+    first_number = number_q[0];
+    for (int panel = PANELS - 1; panel >= 0; panel--) begin
+      if (rise[panel]) begin
+        first_number = number_q[panel];
+      end
+    end
+    start_floor_next = (!start_valid && !floor_valid && any_rise) ? first_number : start_floor;
+    base = start_floor_next;
+
+    // position of each new slot against the floor at the start
+    advance_next = 10'(advance);
+    for (int panel = 0; panel < PANELS; panel++) begin
+      logic [2:0] sent;
+      logic [2:0] beyond;
+      logic [2:0] apart;
+      sent = start_floor - start_offset[panel][2:0];
+      beyond = number_q[panel] - sent - 3'd1;
+      apart = number_q[panel] - base;
+      if (start_valid) begin
+        position[panel] = 10'sd1 + 10'(beyond) - 10'(start_offset[panel]);
+      end else begin
+        position[panel] = apart <= 3'd3 ? 10'(apart) : 10'(apart) - 10'sd8;
+      end
+      if (rise[panel] && position[panel] > advance_next) begin
+        advance_next = position[panel];
+      end
+    end
+    advance_step = advance_next[3:0] - advance;
+
+    floor_valid_next = floor_valid || any_rise;
+    floor_number_next = start_floor_next + advance_next[2:0];
+    for (int panel = 0; panel < PANELS; panel++) begin
+      known_next[panel] = known[panel] || rise[panel];
+      if (rise[panel]) begin
+        lag_next[panel] = saturate(advance_next - position[panel]);
+      end else begin
+        lag_next[panel] = saturate(10'(lag[panel]) + 10'(advance_step));
+      end
+      offset_next[panel] = (known_next[panel] && lag_next[panel] > 8'd7) ? lag_next[panel] - 8'd7 : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (history_clear) begin
+      floor_valid     <= 1'b0;
+      floor_number    <= '0;
+      known           <= '0;
+      lag             <= '0;
+      start_valid     <= 1'b0;
+      start_floor     <= '0;
+      start_offset    <= '0;
+      advance         <= '0;
+      ctl_slot_floor  <= '0;
+      ctl_floor_valid <= 1'b0;
+    end else begin
+      floor_valid  <= floor_valid_next;
+      floor_number <= floor_number_next;
+      known        <= known_next;
+      lag          <= lag_next;
+      start_floor  <= start_floor_next;
+      advance      <= advance_next[3:0];
+      if (start_next) begin
+        start_valid     <= floor_valid_next;
+        start_floor     <= floor_number_next;
+        start_offset    <= offset_next;
+        advance         <= '0;
+        ctl_floor_valid <= floor_valid_next;
+        for (int panel = 0; panel < PANELS; panel++) begin
+          ctl_slot_floor[panel] <= floor_number_next - offset_next[panel][2:0];
+        end
       end
     end
   end
 
   // the four must agree on the slot
   always_comb begin
-    disagree = &took;
-    if (disagree) begin
-      disagree = 1'b0;
-      for (int panel = 1; panel < PANELS; panel++) begin
-        if (took_number[panel] != took_number[0]) begin
+    disagree = 1'b0;
+    if (&took) begin
+      for (int panel = 0; panel < PANELS; panel++) begin
+        if (lag[panel] != 8'd0) begin
           disagree = 1'b1;
         end
       end
-    end
-  end
-
-  // newest number taken, judged within 3 slots; the panels drop channel
-  // slots up to it at the next start
-  always_comb begin
-    for (int panel = 0; panel < PANELS; panel++) begin
-      took_newest[panel] = took[panel];
-      for (int other = 0; other < PANELS; other++) begin
-        logic [2:0] lead;
-        lead = took_number[panel] - took_number[other];
-        if (took[other] && lead > 3'd3) begin
-          took_newest[panel] = 1'b0;
-        end
-      end
-    end
-    any_took = |took;
-    newest = took_number[0];
-    for (int panel = PANELS - 1; panel >= 0; panel--) begin
-      if (took_newest[panel]) begin
-        newest = took_number[panel];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctl_slot_floor  <= '0;
-      ctl_floor_valid <= 1'b0;
-    end else if (start_next && any_took) begin
-      ctl_slot_floor  <= newest;
-      ctl_floor_valid <= 1'b1;
     end
   end
 

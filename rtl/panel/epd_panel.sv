@@ -79,6 +79,7 @@ module epd_panel
   logic [3:0]  sample_user;
   logic        sample_pop;
   logic        sample_flush;
+  logic        fh_reset;
   logic        flush_abort;
   logic        realign;
 
@@ -98,6 +99,7 @@ module epd_panel
     .sample_user  (sample_user),
     .sample_pop   (sample_pop),
     .flush_start  (sample_flush),
+    .fh_reset     (fh_reset),
     .sts_abort    (flush_abort)
   );
 
@@ -173,6 +175,7 @@ module epd_panel
     .chan_room_many  (chan_room_many),
     .chan_room_one   (chan_room_one),
     .sample_flush    (sample_flush),
+    .fh_reset        (fh_reset),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
     .sample_user     (sample_user),

@@ -26,6 +26,7 @@ module panel_ctrl
   output logic        chan_room_one,
 
   input  logic        sample_flush,
+  input  logic        fh_reset,
   input  logic        sample_valid,
   input  logic [47:0] sample_data,
   input  logic [3:0]  sample_user,
@@ -169,7 +170,8 @@ module panel_ctrl
   assign begin_last_group = groups_q - 3'd1;
   assign begin_load_left = 11'({1'b0, begin_last_group} + 4'd1) << 7;
 
-  // stream history, kept from slot to slot until a reset of the core domain.
+  // Stream history, kept from slot to slot and through a reset of core_clk
+  // alone, and cleared only while core_clk and fh_clk are in reset together.
   // distance is the channel slot's number minus the sample slot start's, each
   // stream counted forward from one slot start to the next by 1 to 8 slots.
   logic              chan_known;
@@ -208,16 +210,16 @@ module panel_ctrl
   assign chan_step = {chan_user[3:1] == chan_number, chan_user[3:1] - chan_number};
   assign sample_step = {sample_user[3:1] == sample_number, sample_user[3:1] - sample_number};
 
-  // channel slots up to the newest that any panel took in the previous slot
-  // are dropped, so that the four panels take the same slot again. A panel
-  // with no slot of its own since a core reset judges against the floor
-  // alone, up to 3 behind it.
+  // Channel slots up to the floor are dropped, so that the four panels take
+  // the same slot again. The top never sets a panel's floor behind its last
+  // slot or more than 7 ahead of it. A panel with no slot of its own since
+  // the history was cleared judges against the floor alone, up to 3 behind it.
   logic [2:0] floor_lead;
 
   assign floor_ahead = floor_q - chan_number;
   assign floor_lead = floor_q - chan_user[3:1];
-  assign floor_skip = chan_known ? (floor_ahead >= 3'd1 && floor_ahead <= 3'd3 && !chan_step[3] && chan_step[2:0] <= floor_ahead)
-                                 : (floor_valid_q && floor_lead <= 3'd3);
+  assign floor_skip = floor_valid_q && (chan_known ? (floor_ahead != 3'd0 && !chan_step[3] && chan_step[2:0] <= floor_ahead)
+                                                   : floor_lead <= 3'd3);
 
   // the channel waits until a sample slot start is at the head of the buffer
   assign head_start = sample_valid && sample_user[0];
@@ -247,19 +249,36 @@ module panel_ctrl
   assign judge_match = judge && head_distance == 6'sd0;
   assign judge_older = judge && head_distance > 6'sd0;
   assign sample_skip = sample_valid && (sample_prefind || sample_search) && (!sample_user[0] || judge_older);
-  assign sample_pop = sample_skip || (tag1.valid && tag1.fetch);
+
+  // samples that arrive during a core reset are discarded here, so that
+  // their slot starts are still counted
+  assign sample_pop = rst_n ? (sample_skip || (tag1.valid && tag1.fetch)) : sample_valid;
 
   // a newer slot start stays in the buffer for the next slot
   assign realign_found = judge && head_distance < 6'sd0;
 
+  logic history_clear;
+  logic reset_start;
+
+  assign history_clear = !rst_n && fh_reset;
+  assign reset_start = !rst_n && head_start && distance_known;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (history_clear) begin
       chan_known <= 1'b0;
       chan_number <= '0;
       distance_known <= 1'b0;
       distance <= '0;
       sample_number <= '0;
       head_counted <= 1'b0;
+    end else if (!rst_n) begin
+      if (reset_start) begin
+        distance <= head_distance;
+        sample_number <= sample_user[3:1];
+      end
+      if (sample_pop || sample_flush) begin
+        head_counted <= 1'b0;
+      end
     end else begin
       if (chan_keep && !chan_synced) begin
         chan_known <= 1'b1;

@@ -17,6 +17,7 @@ module panel_ingest (
   input  logic        sample_pop,
 
   output logic        flush_start,
+  output logic        fh_reset,
   output logic        sts_abort
 );
 
@@ -44,7 +45,6 @@ module panel_ingest (
   logic        flush_ack;
   logic        flushing;
   logic        read_issue;
-  logic        read_advance;
   logic        read_pending;
   logic        output_ready;
   logic        output_valid;
@@ -142,6 +142,7 @@ module panel_ingest (
   );
 
   assign fh_reset_seen = !fh_rst_n_core;
+  assign fh_reset = fh_reset_seen;
   assign flush_start = fh_reset_seen && !flush_ack;
   assign flushing = fh_reset_seen || flush_ack;
   assign empty = read_gray == write_gray_core;
@@ -152,12 +153,11 @@ module panel_ingest (
     flush_ack <= fh_reset_seen || (flush_ack && write_gray_core != '0);
   end
 
-  // words in flight and in the slice never exceed its two places
-  assign read_issue = !empty && !flushing && core_rst_n && output_ready && !(output_valid && read_pending);
-
-  // a core reset alone discards the buffered words one a cycle
-  assign read_advance = core_rst_n ? read_issue : !empty;
-  assign read_binary_next = read_binary + 7'(read_advance);
+  // words in flight and in the slice never exceed its two places. The read
+  // side runs through a core reset, so that the control discards the words
+  // and follows the slot starts among them.
+  assign read_issue = !empty && !flushing && output_ready && !(output_valid && read_pending);
+  assign read_binary_next = read_binary + 7'(read_issue);
 
   always_ff @(posedge core_clk) begin
     if (flushing) begin
@@ -170,7 +170,7 @@ module panel_ingest (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || flushing) begin
+    if (flushing) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= read_issue;
@@ -185,7 +185,7 @@ module panel_ingest (
     end
   end
 
-  assign output_rst_n = core_rst_n && !flushing;
+  assign output_rst_n = !flushing;
 
   epd_skid_buffer #(
     .WIDTH (52)
