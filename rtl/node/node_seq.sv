@@ -224,6 +224,7 @@ module node_seq
   logic [PANELS-1:0]            known_next;
   logic [PANELS-1:0][7:0]       lag_next;
   logic [PANELS-1:0][7:0]       offset_next;
+  logic [PANELS-1:0][2:0]       floor_sent_next;
 
   function automatic logic [7:0] saturate(input logic signed [9:0] value);
     if (value > 10'sd255) begin
@@ -246,14 +247,16 @@ module node_seq
     // position of each new slot against the floor at the start
     advance_next = 10'(advance);
     for (int panel = 0; panel < PANELS; panel++) begin
+      logic [7:0] offset;
       logic [2:0] sent;
       logic [2:0] beyond;
       logic [2:0] apart;
-      sent = start_floor - start_offset[panel][2:0];
+      offset = start_offset[panel];
+      sent = start_floor - offset[2:0];
       beyond = number_q[panel] - sent - 3'd1;
       apart = number_q[panel] - base;
       if (start_valid) begin
-        position[panel] = 10'sd1 + 10'(beyond) - 10'(start_offset[panel]);
+        position[panel] = 10'sd1 + 10'(beyond) - 10'(offset);
       end else begin
         position[panel] = apart <= 3'd3 ? 10'(apart) : 10'(apart) - 10'sd8;
       end
@@ -273,6 +276,7 @@ module node_seq
         lag_next[panel] = saturate(10'(lag[panel]) + 10'(advance_step));
       end
       offset_next[panel] = (known_next[panel] && lag_next[panel] > 8'd7) ? lag_next[panel] - 8'd7 : 8'd0;
+      floor_sent_next[panel] = floor_number_next - 3'(offset_next[panel]);
     end
   end
 
@@ -301,9 +305,7 @@ module node_seq
         start_offset    <= offset_next;
         advance         <= '0;
         ctl_floor_valid <= floor_valid_next;
-        for (int panel = 0; panel < PANELS; panel++) begin
-          ctl_slot_floor[panel] <= floor_number_next - offset_next[panel][2:0];
-        end
+        ctl_slot_floor  <= floor_sent_next;
       end
     end
   end
