@@ -363,10 +363,9 @@ on the fourth or fifth edge after the port rises.
 After any of them the node drops sample and channel beats up to the next
 matching slot start, so the sources need no special action. After a reset
 of ``fh_clk`` or ``cfg_clk`` a previous slot still in flight is completed.
-The estimator should skip slots rather than hold its stream through a
-reset of ``core_clk`` longer than 1.5 ms, because the panels can then no
-longer tell how far apart the two streams are (:doc:`interface`, section
-Resets). A stream beat
+The estimator may hold its stream through a reset of ``core_clk`` of any
+length, and a channel source may fall behind the others by up to 255
+slots (:doc:`interface`, section Resets). A stream beat
 taken in the first two edges of a reset is lost with the aborted slot. The
 testbench runs each reset alone in mid-traffic and all three at their
 minimum lengths, alone and together (``reset_core``, ``reset_cfg``,

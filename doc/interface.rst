@@ -288,7 +288,7 @@ panel, so they are given here.
    * - ``ctl_enable``
      - in
      - 1
-     - detection enabled
+     - detection enabled, set in every cycle of ``ctl_slot_start``
    * - ``ctl_abort``
      - in
      - 1
@@ -296,13 +296,14 @@ panel, so they are given here.
    * - ``ctl_slot_floor``
      - in
      - 3
-     - newest channel slot number taken by a panel in the latest slot in
-       which any panel took one, valid with ``ctl_slot_start``
+     - this panel's floor: the newest channel slot number taken by any
+       panel, or the number 7 slots after the panel's own last ``K`` when
+       it is further behind, valid with ``ctl_slot_start``
    * - ``ctl_floor_valid``
      - in
      - 1
      - ``ctl_slot_floor`` holds a number, which it does once a panel has
-       taken a channel slot since the last reset of ``core_clk``
+       taken a channel slot since the stream history was last cleared
    * - ``sts_slot_done``
      - out
      - 1
@@ -392,7 +393,7 @@ current slot node-wide:
   ``core_clk`` are low from the first edge of the internal reset. The
   sample ports on ``fh_clk`` go on taking beats, and each panel discards
   its buffered samples during the reset, which are not counted as
-  dropped. The configuration registers on ``cfg_clk`` keep their values,
+  dropped, and follows the slot starts among them. The configuration registers on ``cfg_clk`` keep their values,
   and the drop counters count no transfer during the reset.
 * ``cfg_rst_n``: the registers return to their reset values, the AXI4-Lite
   handshake outputs are low during the reset, and the slot in progress is
@@ -442,40 +443,48 @@ stream is behind the channel stream:
 
 Each panel follows both streams' numbers from one slot start to the next,
 every channel slot start that it takes and every sample slot start that it
-judges, and counts each step as 1 to 8 slots, a step to the same number
-modulo 8 as 8. The distance is therefore exact while neither stream moves
-on by more than 8 slots between two slot starts that the panel sees. It is
-held within -32 to +31. A reset of ``core_clk`` clears it, and the first
-judgement after that reset takes the distance from ``(S - K) mod 8``, where
-``S`` is the sample slot start's number: 0 is the channel's slot, 1 to 3
-are newer and 4 to 7 are older (1 to 4 slots behind).
+judges or discards, and counts each step as 1 to 8 slots, a step to the
+same number modulo 8 as 8. The distance is therefore exact while neither
+stream moves on by more than 8 slots between two slot starts that the
+panel sees. It is held within -32 to +31. This stream history is kept
+through a reset of ``core_clk`` alone, since the channel stream does not
+move while ``chanP_tready`` is low and the panel counts the sample slot
+starts that it discards during the reset. It is cleared only while
+``core_rst_n`` and ``fh_rst_n`` are low together, as at power-up, and the
+first judgement after that takes the distance from ``(S - K) mod 8``,
+where ``S`` is the sample slot start's number: 0 is the channel's slot, 1
+to 3 are newer and 4 to 7 are older (1 to 4 slots behind).
 
 Both streams carry their slots in ascending order, and a number may skip
 forward after an abort but never goes back. A newer sample slot start
 therefore means that the slot numbered ``K`` was lost, for example when a
-reset of ``fh_clk`` flushed it, and that slot cannot be detected. Its
-samples may still reach the other panels, so the whole node must drop it
-to keep the four partial sums of a word from one slot. At the next slot
-start every panel takes the next channel slot, and the kept slot start is
-matched, found older, or found newer again, once for each further slot
-that was lost. Because a panel takes no channel slot before it has a
-sample slot start, an abort leaves its sample stream at most one slot
-behind. During a reset of ``core_clk`` the channel stream is held and the
-panels discard samples, so the window after that reset holds only while
-the sample stream has moved at most 3 slots ahead of the channel stream
-(a reset of 1.5 ms while the estimator holds its stream) and neither
-source has skipped slots. Outside the window a slot is paired with
-samples 8 slots away.
+reset of ``fh_clk`` flushed it or a reset of ``core_clk`` discarded it, and
+that slot cannot be detected. Its samples may still reach the other
+panels, so the whole node must drop it to keep the four partial sums of a
+word from one slot. At the next slot start every panel takes the next
+channel slot, and the kept slot start is matched, found older, or found
+newer again, once for each further slot that was lost. A channel stream
+held through a long reset of ``core_clk`` thus costs one aborted slot for
+each slot of samples discarded, and the slots after them are detected
+from their own channel and samples.
 
 The four panels must detect the same slot. Each reports the number ``K``
-that it took on ``sts_slot_taken`` and ``sts_slot_number``. Once all four
-have taken a channel slot start in a slot, ``node_seq`` compares their
-numbers and aborts the slot if they differ, which sets ``STATUS`` bit 1
-like a newer sample slot start. At each slot start it gives the panels, on
-``ctl_slot_floor``, the newest number that any panel took in the latest
-slot in which one did, judging numbers up to 3 apart. A panel whose own last ``K`` is 1 to 3
-behind that number discards channel slots up to it, counted as dropped
-channel beats. A panel that has taken no channel slot since a reset of
-``core_clk`` discards every channel slot numbered 0 to 3 behind it. A panel whose channel source held back a slot that the
-others loaded before an abort therefore skips that slot and takes the next
-one with the others.
+that it took on ``sts_slot_taken`` and ``sts_slot_number``. ``node_seq``
+follows every panel's lag behind the floor, the newest channel slot that
+any panel has taken, and gives each panel its own ``ctl_slot_floor`` at
+each slot start: the floor, or the number 7 slots after the panel's own
+``K`` when the panel is further behind. A panel discards channel slots up
+to its floor, counted as dropped channel beats, and takes the next, which
+lies 1 to 8 slots after it, so ``node_seq`` knows the position of every
+slot taken. Once all four have taken a channel slot start in a slot,
+``node_seq`` aborts the slot if their positions differ, which sets
+``STATUS`` bit 1 like a newer sample slot start. A panel whose channel
+source held back slots that the others loaded before aborts therefore
+discards them and takes the same slot as the others at the next start,
+or catches up by 7 slots a start while it is further behind. The lags are
+kept and cleared with the panels' history and are exact up to 255 slots;
+a channel stream that falls further behind the others is not supported.
+In the first slot after the history is cleared there is no floor, and
+``node_seq`` places the numbers taken from 4 behind to 3 ahead of the
+first one. A panel that has taken no channel slot since its history was
+cleared discards every channel slot numbered 0 to 3 behind its floor.

@@ -455,8 +455,10 @@ and the next slot start waits until it has left the combiner and the EP
 core. A reset of ``core_clk`` clears every slot. After an abort, each panel waits for a sample
 slot start, takes the next channel slot start, and pairs the two streams
 by the distance between their slot numbers, which it follows from slot to
-slot. The four panels' channel slot numbers are compared, and a panel that
-missed a slot skips it at the next start. The combiner drops the aborted
+slot, through a reset of ``core_clk`` alone too. ``node_seq`` follows how
+far each panel's channel stream lags the newest slot taken, gives each
+panel a floor up to which it discards channel slots, and aborts a slot
+whose four channel slots differ. The combiner drops the aborted
 slot's beats, clears its words once the previous slot has left, and then
 drops each link's beats up to a ``psum_first`` of the new parity. The EP
 core finishes what it has admitted of the aborted slot, and those
@@ -993,3 +995,18 @@ mended rules added R29 to R31. Each fault has a bench run of its own
 (``abort_keep``, ``sample_lag``, ``slot_agree``, ``drop_count``) that fails
 on the RTL before the change, and ``reset_min`` now resets every domain
 while a slot's first channel beat waits.
+
+A third change, to both levels, mends three further faults that the same
+kind of bench run showed. A reset of ``core_clk`` cleared the panels' stream
+history, so a channel stream held through a reset while the samples moved
+on by 4 to 7 slots was paired with samples 8 slots away (R29). A panel
+whose channel source fell 4 or more slots behind the others through
+aborted slots never rejoined them, or was summed with slots 8 apart, since
+the 3-bit numbers alone were judged (R32). A clear of ``CTRL.enable`` in
+the cycle after ``node_seq``'s start decision started a slot that no panel
+began (R31). ``panel_ingest`` and ``panel_ctrl`` now keep the history
+through a core reset and count the sample slot starts discarded during
+it. ``node_seq`` follows each panel's lag, gives each panel its own floor
+(the panel's ``ctl_slot_floor`` port keeps its width), keeps this through
+a core reset, and registers ``ctl_enable`` beside the start. The panel's
+ports are unchanged. The frozen outlines are kept.

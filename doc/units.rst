@@ -67,8 +67,11 @@ Panel (``epd_panel``)
   Slot phases (idle, channel load, Gram, data), group and subcarrier-symbol
   counters, the search for the slot starts of both streams, and status. The
   stream history (the last channel and sample slot numbers and the signed
-  distance between the streams) survives aborts and is cleared only by a
-  reset of ``core_clk``. The channel slot start is taken with its step added
+  distance between the streams) survives aborts and resets of ``core_clk``
+  alone, and is cleared only while ``core_clk`` and ``fh_clk`` are in reset
+  together. During a reset of ``core_clk`` the ingest's read side keeps
+  running and ``panel_ctrl`` pops every sample beat, counting the steps of
+  the slot starts among them. The channel slot start is taken with its step added
   to the distance, and the sample slot start at the head of the buffer is
   judged a cycle or more later, with its own step subtracted once. A newer
   sample slot start is not popped. It sets ``realign`` for one cycle, which
@@ -83,8 +86,8 @@ Phases of a slot at ``LANES`` = 4, after ``ctl_slot_start``:
 * Channel load: ``128 x G`` beats, taken once a sample slot start is at
   the head of the sample buffer (non-start sample beats ahead of it are
   dropped and counted). The first channel beat kept must carry slot start.
-  Beats before it, and channel slots up to ``ctl_slot_floor``, are dropped
-  and counted. Its slot number ``K`` is kept.
+  Beats before it, and channel slots up to ``ctl_slot_floor`` (1 to 7
+  ahead of the panel's own last ``K``), are dropped and counted. Its slot number ``K`` is kept.
 * Gram: for each group, 9 rounds of 32 cycles. In round ``m`` lane ``k``
   computes entry ``4m + k`` of the upper-triangle order, reading all four
   banks of antenna ``a`` in cycle ``a`` of the round.
@@ -106,8 +109,9 @@ Top (``epd_node``)
 ------------------
 
 ``node_reset``
-  One ``epd_reset_sync`` for each of ``core_clk`` and ``cfg_clk``. The
-  panels have their own.
+  One ``epd_reset_sync`` for each of ``core_clk`` and ``cfg_clk``, and a
+  two-flop synchroniser of ``fh_rst_n`` on ``core_clk``, which only clears
+  ``node_seq``'s stream history. The panels have their own.
 
 ``node_cfg`` (``cfg_clk``)
   AXI4-Lite slave, the pending register copies, and the status and drop
@@ -129,8 +133,14 @@ Top (``epd_node``)
   previous slot's last word and the EP core has nothing in flight, so that
   the previous slot keeps its parameters and the EP core releases the
   aborted slot's Gram buffer. The slot number ``K`` is panel 0's
-  ``sts_slot_number`` when its ``sts_slot_taken`` rises, and the newest
-  number taken by any panel goes to ``ctl_slot_floor`` at the next start.
+  ``sts_slot_number`` when its ``sts_slot_taken`` rises. ``node_seq``
+  follows each panel's lag behind the newest slot taken (8 bits,
+  saturating), from the floor that it gave the panel and the number that
+  the panel took, and at each start gives each panel its own
+  ``ctl_slot_floor``, at most 7 ahead of the panel's last ``K``. A slot is
+  aborted once all four have taken one and their lags differ. The lags and
+  the floor survive a reset of ``core_clk`` alone, like the panels'
+  history, and ``ctl_enable`` is registered beside ``ctl_slot_start``.
 
 ``node_link_rx`` (4 copies)
   Two full register slices a link: one placed under the panel's link pins
