@@ -7,6 +7,7 @@ module epd_node_tb;
 
   localparam int GUARD_CYCLES = 300;
   localparam int RECOVERY_SYMBOLS = 96;
+  localparam int RECOVERY_SLOTS = 4;
   localparam int GRAM_CYCLES_PER_GROUP = 288;
   localparam real FH_PERIOD_NS = 2.034;
 
@@ -483,6 +484,15 @@ module epd_node_tb;
         if (chan_tlast[p])
           chan_group_end[p] = core_cycle;
       end
+
+  // Slot starts taken at the ports. A channel slot start taken at a port may still be discarded by the panel.
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PANELS; p++)
+      if (check_enable && chan_tvalid[p] && chan_tready[p] && chan_tuser[p][0])
+        $display("%0t panel %0d port takes the start of channel slot %0d", $realtime, p, chan_slot[p]);
+    if (check_enable && soft_tvalid && soft_tready && soft_tlast && soft_tdata[52])
+      $display("%0t soft slot number %0d starts, abort flag %0d", $realtime, soft_tdata[55:53], soft_tdata[51]);
+  end
 
   // the sample buffer is empty after power-on and smp_tready falls only when it is full,
   // so each panel must take its first beats in the cycle they are offered
@@ -1206,10 +1216,8 @@ module epd_node_tb;
     next = slot + 2;
 
     // after a core reset the held panel may take its late slot against the next one on the others
-    if (resets_core(first) || resets_core(second)) begin
-      u_check.mark_abort_slot(slot + 2);
+    if (resets_core(first) || resets_core(second))
       slot_after_late(held, slot + 1, next);
-    end
     chan_keep = '0;
     $display("%0t panel %0d held back slot %0d through %s and %s resets; slot %0d is next", $realtime, held,
              slot + 1, first, second, next);
@@ -1280,12 +1288,17 @@ module epd_node_tb;
       second[pick] = name;
     end
     slot = abort_bound;
-    slot_limit = slot + 13;
+
+    // room for four pairs that each end RECOVERY_SLOTS past their held slot
+    slot_limit = slot + 4 * (RECOVERY_SLOTS + 1) + 1;
     for (int i = 0; i < 4; i++)
       reset_waiting_pair(slot, first[i], second[i], slot);
-    slot_limit = slot + 1;
+
+    // the last slot reached runs whole, and the slot after it is detected
+    slot_limit = slot + 2;
     symbol_limit = RECOVERY_SYMBOLS;
     wait_done();
+    check_slot_complete(slot);
   endtask
 
   // The caller holds back a source until this slot runs, so the run ends here if it never does. The
@@ -1551,21 +1564,34 @@ module epd_node_tb;
       fail($sformatf("no abort within %0d core cycles", limit));
   endtask
 
-  // After a core reset the node may abort the slot in which the late panel takes its held one, as soon as
-  // that panel takes the held slot's first beat and before any subcarrier-symbol of it. If none comes out,
-  // the samples move on. STATUS does not tell, since an fh reset that overlaps a core reset may set bit 1.
+  // After a core reset no panel has a floor, so the late panel may take its held slot against a later one on
+  // the others, and slots are aborted until the four take the same one. A slot start taken at a port as an
+  // abort lands is lost with that slot, so the first slot detected is read from the soft port, not assumed.
+  // STATUS does not tell, since an fh reset that overlaps a core reset may set bit 1.
   task automatic slot_after_late(int held, int slot, output int next);
     longint start;
+    u_check.expect_recovery(slot + 1, slot + 1 + RECOVERY_SLOTS);
     wait_panel_beats(slot, 1, PANELS'(1) << held);
     start = core_cycle;
+
+    // older samples left by an aborted slot are discarded at the fronthaul rate, so the samples skip ahead
     while (out_slot <= slot && core_cycle - start < 10000)
       @(posedge core_clk);
-    next = slot + 1;
-    if (out_slot <= slot) begin
+    if (out_slot <= slot)
       jump_after_guard(slot + 2);
-      next = slot + 2;
+
+    // first slot detected, within the bound
+    while (u_check.recovered < 0 && core_cycle - start < 80000)
+      @(posedge core_clk);
+    if (u_check.recovered < 0) begin
+      fail($sformatf("no slot detected in 80000 core cycles after panel %0d sent its held slot %0d (soft slot %0d)",
+                     held, slot, out_slot));
+      finish();
     end
-    $display("%0t panel %0d took its held slot %0d; slot %0d is next", $realtime, held, slot, next);
+    next = u_check.recovered;
+    if (next > slot + RECOVERY_SLOTS)
+      fail($sformatf("slot %0d is the first detected after panel %0d sent its held slot %0d", next, held, slot));
+    $display("%0t panel %0d took its held slot %0d; slot %0d is the first detected", $realtime, held, slot, next);
   endtask
 
   task automatic run_slot_agree();
@@ -1957,7 +1983,7 @@ module epd_node_tb;
       "backpressure": return 160000;
       "cfg_change": return 100000;
       "reset_fh": return 60000;
-      "reset_min": return 150000;
+      "reset_min": return 200000;
       "reset_slot_end": return 150000;
       "axil": return 3000;
       "abort_keep": return 300000;

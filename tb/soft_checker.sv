@@ -35,6 +35,8 @@ module soft_checker (
   int eligible_below;
   bit may_abort [MAX_SLOTS];
   bit absent [MAX_SLOTS];
+  int recovery_from;
+  int recovery_below;
   int layer_position;
   bit symbol_abort;
   bit slot_aborted;
@@ -52,6 +54,7 @@ module soft_checker (
   int slot_symbols [MAX_SLOTS];
   int slot_flagged [MAX_SLOTS];
   int flagged_total;
+  int recovered;
   longint beats_total;
 
   function automatic int unsigned random_next();
@@ -96,8 +99,18 @@ module soft_checker (
     absent[index] = 1;
   endtask
 
+  // Slots from the first to below the bound may be lost until one of them sends a valid subcarrier-symbol,
+  // which is kept in recovered. From that slot on none may be lost unless a later mark allows it.
+  task automatic expect_recovery(int first, int bound);
+    recovery_from = first;
+    recovery_below = bound;
+    recovered = -1;
+  endtask
+
   function automatic bit abort_allowed(int index);
-    return index < eligible_below || may_abort[index];
+    if (index < eligible_below || may_abort[index])
+      return 1;
+    return index >= recovery_from && index < recovery_below && (recovered < 0 || index < recovered);
   endfunction
 
   task automatic clear_slots();
@@ -105,6 +118,9 @@ module soft_checker (
     symbol = 0;
     done = 1'b0;
     eligible_below = 0;
+    recovery_from = MAX_SLOTS;
+    recovery_below = 0;
+    recovered = -1;
     layer_position = 0;
     symbol_abort = 0;
     slot_aborted = 0;
@@ -149,6 +165,9 @@ module soft_checker (
     end else if (slot_aborted) begin
       report("subcarrier-symbol without the abort flag after aborted ones in the same slot");
     end
+
+    if (!flag_abort && recovered < 0 && slot >= recovery_from)
+      recovered = slot;
   endtask
 
   task automatic take_beat();
