@@ -109,6 +109,7 @@ module node_seq
   logic       abort_event;
   logic       abort_drain;
   logic       start_next;
+  logic       history_busy;
   logic       disagree;
   logic       slot_live;
 
@@ -123,7 +124,8 @@ module node_seq
   // buffer of an aborted slot only while the abort is raised
   assign abort_event = slot_live && ((|panel_abort_q) || !cfg_rst_n || (disagree && !abort_q));
   assign abort_drain = abort_q && ((|ep_busy) || psum_tail_open);
-  assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event && !abort_drain;
+  assign start_next  = cfg_enable && cfg_rst_n && (&done_q) && (holdoff == 4'd0) && !abort_event && !abort_drain
+                    && !history_busy;
 
   // ctl_enable is registered beside the start, so that every start reaches
   // the panels with enable set even if CTRL.enable is cleared in the next cycle
@@ -171,31 +173,6 @@ module node_seq
     end
   end
 
-  // panels that took a channel slot in this slot. A panel's flag falls a few
-  // cycles after the start and rises when it takes the slot.
-  logic [PANELS-1:0] took;
-  logic [PANELS-1:0] rise;
-
-  assign rise = taken_q & ~taken_prev;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      took         <= '0;
-      prm_slot_num <= '0;
-    end else begin
-      for (int panel = 0; panel < PANELS; panel++) begin
-        if (start_next) begin
-          took[panel] <= 1'b0;
-        end else if (rise[panel]) begin
-          took[panel] <= 1'b1;
-        end
-      end
-      if (rise[0] && !took[0] && !start_next) begin
-        prm_slot_num[parity_q] <= number_q[0];
-      end
-    end
-  end
-
   // Every panel's channel slot is followed as its lag behind the floor, the
   // newest slot that any panel took. A panel takes a slot 1 to 8 after the
   // floor that it was given at the start, so its lag is exact however far
@@ -203,7 +180,10 @@ module node_seq
   // given a floor 7 ahead of its own slot, so that it catches up by 7 slots a
   // start. Without a floor at the start, as after the history is cleared,
   // numbers up to 3 apart are judged against the first one taken.
+  logic [PANELS-1:0]            rise;
+  logic [PANELS-1:0]            rise_q;
   logic                         floor_valid;
+  logic                         based;
   logic [2:0]                   floor_number;
   logic [PANELS-1:0]            known;
   logic [PANELS-1:0][7:0]       lag;
@@ -212,19 +192,14 @@ module node_seq
   logic [PANELS-1:0][7:0]       start_offset;
   logic [3:0]                   advance;
 
-  logic                         any_rise;
   logic [2:0]                   first_number;
   logic [2:0]                   base;
   logic signed [9:0]            position [PANELS];
+  logic signed [9:0]            position_q [PANELS];
   logic signed [9:0]            advance_next;
   logic [3:0]                   advance_step;
-  logic                         floor_valid_next;
-  logic [2:0]                   floor_number_next;
-  logic [2:0]                   start_floor_next;
-  logic [PANELS-1:0]            known_next;
-  logic [PANELS-1:0][7:0]       lag_next;
-  logic [PANELS-1:0][7:0]       offset_next;
-  logic [PANELS-1:0][2:0]       floor_sent_next;
+  logic [PANELS-1:0][7:0]       offset;
+  logic [PANELS-1:0][2:0]       floor_sent;
 
   function automatic logic [7:0] saturate(input logic signed [9:0] value);
     if (value > 10'sd255) begin
@@ -233,56 +208,63 @@ module node_seq
     return value[7:0];
   endfunction
 
+  assign rise = taken_q & ~taken_prev;
+
+  // The update takes two cycles after a take, and no slot starts meanwhile,
+  // so that a start always sees the floor and lags of every slot taken.
+  assign history_busy = (|rise) || (|rise_q);
+
+  // position of each new slot against the floor at the start
   always_comb begin
-    any_rise = |rise;
     first_number = number_q[0];
     for (int panel = PANELS - 1; panel >= 0; panel--) begin
       if (rise[panel]) begin
         first_number = number_q[panel];
       end
     end
-    start_floor_next = (!start_valid && !floor_valid && any_rise) ? first_number : start_floor;
-    base = start_floor_next;
+    base = (start_valid || based) ? start_floor : first_number;
 
-    // position of each new slot against the floor at the start
-    advance_next = 10'(advance);
     for (int panel = 0; panel < PANELS; panel++) begin
-      logic [7:0] offset;
+      logic [7:0] start_lead;
       logic [2:0] sent;
       logic [2:0] beyond;
       logic [2:0] apart;
-      offset = start_offset[panel];
-      sent = start_floor - offset[2:0];
+      start_lead = start_offset[panel];
+      sent = start_floor - start_lead[2:0];
       beyond = number_q[panel] - sent - 3'd1;
       apart = number_q[panel] - base;
       if (start_valid) begin
-        position[panel] = 10'sd1 + 10'(beyond) - 10'(offset);
+        position[panel] = 10'sd1 + 10'(beyond) - 10'(start_lead);
       end else begin
         position[panel] = apart <= 3'd3 ? 10'(apart) : 10'(apart) - 10'sd8;
       end
-      if (rise[panel] && position[panel] > advance_next) begin
-        advance_next = position[panel];
+    end
+  end
+
+  // floor and lags a cycle later
+  always_comb begin
+    advance_next = 10'(advance);
+    for (int panel = 0; panel < PANELS; panel++) begin
+      if (rise_q[panel] && position_q[panel] > advance_next) begin
+        advance_next = position_q[panel];
       end
     end
     advance_step = advance_next[3:0] - advance;
+  end
 
-    floor_valid_next = floor_valid || any_rise;
-    floor_number_next = start_floor_next + advance_next[2:0];
+  // floors given at the start
+  always_comb begin
     for (int panel = 0; panel < PANELS; panel++) begin
-      known_next[panel] = known[panel] || rise[panel];
-      if (rise[panel]) begin
-        lag_next[panel] = saturate(advance_next - position[panel]);
-      end else begin
-        lag_next[panel] = saturate(10'(lag[panel]) + 10'(advance_step));
-      end
-      offset_next[panel] = (known_next[panel] && lag_next[panel] > 8'd7) ? lag_next[panel] - 8'd7 : 8'd0;
-      floor_sent_next[panel] = floor_number_next - 3'(offset_next[panel]);
+      offset[panel] = (known[panel] && lag[panel] > 8'd7) ? lag[panel] - 8'd7 : 8'd0;
+      floor_sent[panel] = floor_number - 3'(offset[panel]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (history_clear) begin
+      rise_q          <= '0;
       floor_valid     <= 1'b0;
+      based           <= 1'b0;
       floor_number    <= '0;
       known           <= '0;
       lag             <= '0;
@@ -293,19 +275,58 @@ module node_seq
       ctl_slot_floor  <= '0;
       ctl_floor_valid <= 1'b0;
     end else begin
-      floor_valid  <= floor_valid_next;
-      floor_number <= floor_number_next;
-      known        <= known_next;
-      lag          <= lag_next;
-      start_floor  <= start_floor_next;
-      advance      <= advance_next[3:0];
+      rise_q <= rise;
+      for (int panel = 0; panel < PANELS; panel++) begin
+        position_q[panel] <= position[panel];
+      end
+      if (|rise) begin
+        floor_valid <= 1'b1;
+        based <= 1'b1;
+        start_floor <= base;
+      end
+
+      if (|rise_q) begin
+        advance <= advance_next[3:0];
+        floor_number <= start_floor + advance_next[2:0];
+        for (int panel = 0; panel < PANELS; panel++) begin
+          if (rise_q[panel]) begin
+            known[panel] <= 1'b1;
+            lag[panel] <= saturate(advance_next - position_q[panel]);
+          end else begin
+            lag[panel] <= saturate(10'(lag[panel]) + 10'(advance_step));
+          end
+        end
+      end
+
       if (start_next) begin
-        start_valid     <= floor_valid_next;
-        start_floor     <= floor_number_next;
-        start_offset    <= offset_next;
+        start_valid     <= floor_valid;
+        start_floor     <= floor_number;
+        start_offset    <= offset;
         advance         <= '0;
-        ctl_floor_valid <= floor_valid_next;
-        ctl_slot_floor  <= floor_sent_next;
+        based           <= 1'b0;
+        ctl_floor_valid <= floor_valid;
+        ctl_slot_floor  <= floor_sent;
+      end
+    end
+  end
+
+  // panels that took a channel slot in this slot, set with their lags
+  logic [PANELS-1:0] took;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took         <= '0;
+      prm_slot_num <= '0;
+    end else begin
+      for (int panel = 0; panel < PANELS; panel++) begin
+        if (start_next) begin
+          took[panel] <= 1'b0;
+        end else if (rise_q[panel]) begin
+          took[panel] <= 1'b1;
+        end
+      end
+      if (rise[0] && !took[0]) begin
+        prm_slot_num[parity_q] <= number_q[0];
       end
     end
   end
