@@ -423,7 +423,9 @@ its own, fed like the nearest register leaf.
 
 The taps, the panels and ``cfg_clk`` are levelled again at the top on the
 global routes, before repair, because the long trunk nets read later there
-than on placement parasitics.
+than on placement parasitics. The trees' cells are then held in place, so
+that no later legalization moves a trunk repeater and gets its net routed
+anew along another path than the one the trees were levelled on.
 
 A leaf of the top's tree whose register clock pins read more than 55 ps of
 slew at SS gets a twin of its driver (a buffer or a clock gate) on the same
@@ -885,11 +887,16 @@ cavity store, and the output stage and the AXI4-Lite slave over their pins.
 The combiner, the Gram store's control and the sequencer start over the
 banks and the partial-sum store. The seeds set only where a unit starts,
 and wirelength still moves whole units. Each panel's first link slice is
-held under the panel's link pins through global placement. A blockage over
-the panel row keeps the core's logic in the south strip during global
-placement. In its clock-tree stage the top puts a chain of hold cells on
-each panel input with less than 20 ps of hold slack, placed just outside
-the panel's edge and sized within the setup slack of its pin.
+held under the panel's link pins through global placement, and each link's
+second slice in the rows below, over the Gram banks and the partial-sum
+store, in panel order. The sequencer's registers that only the combiner
+reads (its shifts, last group and slot number for each parity) are held
+under the combiner's slices, so that the combiner's parity selects and its
+scale unit stay together. A blockage over the panel row keeps the core's
+logic in the south strip during global placement. In its clock-tree stage
+the top puts a chain of hold cells on each panel input with less than 20
+ps of hold slack, placed just outside the panel's edge and sized within the
+setup slack of its pin.
 
 At the top two stages follow the global route. The first mends, by netlist
 edits, what the flow's repairs pass by. ``test_mode``, which the flow's own

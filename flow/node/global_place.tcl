@@ -35,7 +35,9 @@ proc pin_loads {net depth} {
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_ly [[$block getCoreArea] yMin]
+set core [$block getCoreArea]
+set core_ly [$core yMin]
+set slice_floor [$core yMax]
 set seeded {}
 foreach panel_index {0 1 2 3} {
   set panel [$block findInst u_panel$panel_index]
@@ -82,9 +84,118 @@ foreach panel_index {0 1 2 3} {
     lappend seeded $inst
     incr count
   }
+  set slice_floor [expr {min($slice_floor, $slice_top - 4 * $row_height)}]
   puts "seeded $count flops of u_link_rx$panel_index/u_panel_slice under u_panel$panel_index,\
     [dict size $flop_x] of them below their link pin"
 }
+
+# The combiner's slices are held in the same way, in the rows under the
+# panel slices and over the Gram banks and the partial-sum store, a quarter
+# of that width for each link in panel order, bit by bit. Started from a
+# seed, the slice of link 3 slid 190 um east along its bus and the combiner
+# spread after it from x 365 to 550 um. The flops fill three quarters of
+# their rows, which leaves room for the slices' own muxes between them.
+set band_left [$core xMax]
+set band_right [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^(u_combiner|u_gram_store)/} [$inst getName]]} {
+    set band_left [expr {min($band_left, [[$inst getBBox] xMin])}]
+    set band_right [expr {max($band_right, [[$inst getBBox] xMax])}]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set column_width [expr {($band_right - $band_left) / 4}]
+set combiner_floor $slice_floor
+foreach link {0 1 2 3} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_link_rx$link/u_combiner_slice/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set bit -1
+      regexp {\[(\d+)\\?\]} [$inst getName] -> bit
+      lappend flops [list $bit [$inst getName] $inst]
+    }
+  }
+  if {![llength $flops]} {
+    error "u_link_rx$link/u_combiner_slice has no flop"
+  }
+  set width [tcl::mathfunc::max {*}[lmap flop $flops {[[lindex $flop 2] getMaster] getWidth}]]
+  set pitch [expr {int(ceil($width / 0.75 / $site_width)) * $site_width}]
+  set per_row [expr {$column_width / $pitch}]
+  set column_left [expr {$band_left + $link * $column_width}]
+  set column_left [expr {$column_left - $column_left % $site_width}]
+  set index 0
+  foreach flop [lsort -integer -index 0 [lsort -dictionary -index 1 $flops]] {
+    set inst [lindex $flop 2]
+    $inst setLocation [expr {$column_left + ($index % $per_row) * $pitch}] \
+      [expr {$slice_floor - ($index / $per_row + 1) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend seeded $inst
+    incr index
+  }
+  set rows [expr {($index + $per_row - 1) / $per_row}]
+  set combiner_floor [expr {min($combiner_floor, $slice_floor - $rows * $row_height)}]
+  puts [format "held %d flops of u_link_rx%d/u_combiner_slice in %d rows from x %.1f um" \
+    $index $link $rows [expr {$column_left / double($dbu)}]]
+}
+
+# The sequencer's registers that only the combiner reads are held in the
+# rows under the combiner's slices, in the middle of the band. Started with
+# the sequencer or with the combiner, its shift and last-group registers
+# went to the configuration slave 250 um west with the other parameter
+# sets, and the combiner's parity selects followed them, which put four
+# long wires into the path from s2_first to the scale unit.
+proc load_units {net depth} {
+  set units {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$depth > 0 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend units {*}[load_units [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    } else {
+      lappend units [lindex [split [$inst getName] /] 0]
+    }
+  }
+  return [lsort -unique $units]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match u_seq/* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend units {*}[load_units [$iterm getNet] 2]
+    }
+  }
+  if {[lsort -unique $units] in {u_combiner {u_combiner u_seq}}} {
+    lappend registers [list [$inst getName] $inst]
+  }
+}
+if {![llength $registers]} {
+  error "no register of u_seq is read by the combiner alone"
+}
+set per_row [expr {2 * $per_row}]
+set row_left [expr {($band_left + $band_right - $per_row * $pitch) / 2}]
+set row_left [expr {$row_left - $row_left % $site_width}]
+set index 0
+foreach register [lsort -dictionary -index 0 $registers] {
+  set inst [lindex $register 1]
+  $inst setLocation [expr {$row_left + ($index % $per_row) * $pitch}] \
+    [expr {$combiner_floor - ($index / $per_row + 1) * $row_height}]
+  $inst setPlacementStatus FIRM
+  lappend seeded $inst
+  incr index
+}
+puts [format "held %d registers of u_seq that only the combiner reads in %d rows under the combiner's slices" \
+  $index [expr {($index + $per_row - 1) / $per_row}]]
 
 # The band of the panels, their channels and the strip above them, is kept
 # for the north ports' buffers and the panels' clock and hold chains. A
@@ -92,7 +203,6 @@ foreach panel_index {0 1 2 3} {
 # because at this density the placer spread 2,671 of the core's cells there
 # (1,683 of them from solve lane 1) and the clock tree then hung leaves 100
 # um and more from their branches.
-set core [$block getCoreArea]
 set band_y [$core yMax]
 foreach panel_index {0 1 2 3} {
   set band_y [expr {min($band_y, [[[$block findInst u_panel$panel_index] getBBox] yMin] - round(1.08 * $dbu))}]

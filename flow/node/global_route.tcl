@@ -31,6 +31,19 @@ balance_clocks _grt
 detailed_placement
 global_route -end_incremental
 
+# The trees' cells stay where they are from here on, because the trees were
+# levelled on these routes. Left movable, a trunk repeater was shifted by
+# three sites in a later legalization, its net was routed again without
+# its detour, and the west half of core_clk came 40 ps early, which broke
+# hold from the sequencer into the configuration slave by 28 ps at SS.
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # repair with global-route parasitics
 estimate_parasitics -global_routing
 repair_design
