@@ -176,10 +176,12 @@ module node_seq
   // Every panel's channel slot is followed as its lag behind the floor, the
   // newest slot that any panel took. A panel takes a slot 1 to 8 after the
   // floor that it was given at the start, so its lag is exact however far
-  // behind it falls, up to the limit of 255. A panel more than 7 behind is
-  // given a floor 7 ahead of its own slot, so that it catches up by 7 slots a
-  // start. Without a floor at the start, as after the history is cleared,
-  // numbers up to 3 apart are judged against the first one taken.
+  // behind it falls, up to 254; a lag that reaches 255 stays there. A panel
+  // more than 7 behind is given a floor 7 ahead of its own slot, so that it
+  // catches up by 7 slots a start. Without a floor at the start, as after
+  // the history is cleared, numbers from 4 behind to 3 ahead are placed
+  // against the first one taken. A panel that has taken none since then lags
+  // from that first number, and is given the slot before it as its floor.
   logic [PANELS-1:0]            rise;
   logic [PANELS-1:0]            rise_q;
   logic                         floor_valid;
@@ -189,7 +191,7 @@ module node_seq
   logic [PANELS-1:0][7:0]       lag;
   logic                         start_valid;
   logic [2:0]                   start_floor;
-  logic [PANELS-1:0][7:0]       start_offset;
+  logic [PANELS-1:0][8:0]       start_offset;
   logic [3:0]                   advance;
 
   logic [2:0]                   first_number;
@@ -198,11 +200,11 @@ module node_seq
   logic signed [9:0]            position_q [PANELS];
   logic signed [9:0]            advance_next;
   logic [3:0]                   advance_step;
-  logic [PANELS-1:0][7:0]       offset;
+  logic [PANELS-1:0][8:0]       offset;
   logic [PANELS-1:0][2:0]       floor_sent;
 
-  function automatic logic [7:0] saturate(input logic signed [9:0] value);
-    if (value > 10'sd255) begin
+  function automatic logic [7:0] saturate(input logic [7:0] last, input logic signed [9:0] value);
+    if (last == 8'd255 || value > 10'sd255) begin
       return 8'd255;
     end
     return value[7:0];
@@ -225,7 +227,7 @@ module node_seq
     base = (start_valid || based) ? start_floor : first_number;
 
     for (int panel = 0; panel < PANELS; panel++) begin
-      logic [7:0] start_lead;
+      logic [8:0] start_lead;
       logic [2:0] sent;
       logic [2:0] beyond;
       logic [2:0] apart;
@@ -255,7 +257,13 @@ module node_seq
   // floors given at the start
   always_comb begin
     for (int panel = 0; panel < PANELS; panel++) begin
-      offset[panel] = (known[panel] && lag[panel] > 8'd7) ? lag[panel] - 8'd7 : 8'd0;
+      if (!known[panel]) begin
+        offset[panel] = 9'(lag[panel]) + 9'd1;
+      end else if (lag[panel] > 8'd7) begin
+        offset[panel] = 9'(lag[panel] - 8'd7);
+      end else begin
+        offset[panel] = '0;
+      end
       floor_sent[panel] = floor_number - 3'(offset[panel]);
     end
   end
@@ -291,9 +299,9 @@ module node_seq
         for (int panel = 0; panel < PANELS; panel++) begin
           if (rise_q[panel]) begin
             known[panel] <= 1'b1;
-            lag[panel] <= saturate(advance_next - position_q[panel]);
+            lag[panel] <= saturate(lag[panel], advance_next - position_q[panel]);
           end else begin
-            lag[panel] <= saturate(10'(lag[panel]) + 10'(advance_step));
+            lag[panel] <= saturate(lag[panel], 10'(lag[panel]) + 10'(advance_step));
           end
         end
       end

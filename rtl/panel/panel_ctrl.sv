@@ -174,36 +174,63 @@ module panel_ctrl
   // alone, and cleared only while core_clk and fh_clk are in reset together.
   // distance is the channel slot's number minus the sample slot start's, each
   // stream counted forward from one slot start to the next by 1 to 8 slots.
-  logic              chan_known;
-  logic [2:0]        chan_number;
-  logic              distance_known;
-  logic signed [5:0] distance;
-  logic [2:0]        sample_number;
-  logic              head_counted;
+  // Before the first channel slot it counts the sample slot starts since the
+  // first one, sample_base. A distance that reaches either end stays there.
+  localparam int DISTANCE_BITS = 16;
+  localparam logic signed [DISTANCE_BITS-1:0] DISTANCE_MAX = {1'b0, {(DISTANCE_BITS-1){1'b1}}};
+  localparam logic signed [DISTANCE_BITS-1:0] DISTANCE_MIN = {1'b1, {(DISTANCE_BITS-1){1'b0}}};
 
-  logic              head_start;
-  logic [3:0]        chan_step;
-  logic [3:0]        sample_step;
-  logic [2:0]        floor_ahead;
-  logic              floor_skip;
-  logic [2:0]        window;
-  logic signed [5:0] window_distance;
-  logic signed [5:0] head_distance;
-  logic              sample_prefind;
-  logic              judge;
-  logic              judge_match;
-  logic              judge_older;
+  logic                            chan_known;
+  logic [2:0]                      chan_number;
+  logic                            sample_known;
+  logic [2:0]                      sample_base;
+  logic                            distance_known;
+  logic signed [DISTANCE_BITS-1:0] distance;
+  logic [2:0]                      sample_number;
+  logic                            head_counted;
 
-  function automatic logic signed [5:0] add_steps(input logic signed [5:0] value, input logic signed [5:0] step);
-    logic signed [6:0] sum;
-    sum = 7'(value) + 7'(step);
-    if (sum > 7'sd31) begin
-      return 6'sd31;
+  logic                            head_start;
+  logic [3:0]                      chan_step;
+  logic [3:0]                      sample_step;
+  logic [2:0]                      floor_ahead;
+  logic                            floor_skip;
+  logic [2:0]                      window;
+  logic [2:0]                      base_window;
+  logic [3:0]                      head_step;
+  logic signed [DISTANCE_BITS-1:0] head_distance;
+  logic                            head_zero;
+  logic                            head_older;
+  logic                            head_newer;
+  logic                            sample_prefind;
+  logic                            judge;
+  logic                            judge_match;
+  logic                            judge_older;
+
+  function automatic logic signed [DISTANCE_BITS-1:0] add_steps(input logic signed [DISTANCE_BITS-1:0] value,
+                                                                input logic signed [4:0] step);
+    logic signed [DISTANCE_BITS:0] sum;
+    sum = (DISTANCE_BITS+1)'(value) + (DISTANCE_BITS+1)'(step);
+    if (value == DISTANCE_MAX || value == DISTANCE_MIN) begin
+      return value;
     end
-    if (sum < -7'sd32) begin
-      return -6'sd32;
+    if (sum > (DISTANCE_BITS+1)'(DISTANCE_MAX)) begin
+      return DISTANCE_MAX;
     end
-    return sum[5:0];
+    if (sum < (DISTANCE_BITS+1)'(DISTANCE_MIN)) begin
+      return DISTANCE_MIN;
+    end
+    return sum[DISTANCE_BITS-1:0];
+  endfunction
+
+  // 1 to 3 ahead is newer, 1 to 4 behind older
+  function automatic logic signed [DISTANCE_BITS-1:0] window_distance(input logic [2:0] apart);
+    if (apart == 3'd0) begin
+      return '0;
+    end
+    if (apart <= 3'd3) begin
+      return -(DISTANCE_BITS)'(apart);
+    end
+    return (DISTANCE_BITS)'(4'd8 - 4'(apart));
   endfunction
 
   // a step of 0 modulo 8 is a step of 8
@@ -234,20 +261,36 @@ module panel_ctrl
   assign chan_room_many = load_next && chan_open && left_next >= 11'd2;
   assign chan_room_one = load_next && chan_open && left_next == 11'd1;
 
-  // first judgement after a reset: 1 to 3 ahead is newer, 1 to 4 behind older
+  // The head start's distance, known once both streams have been seen. The
+  // judgement takes its sign from the distance's top bits and the step, so
+  // that the whole subtraction stays off the path to sample_pop.
   assign window = sample_user[3:1] - chan_number;
-  assign window_distance = window == 3'd0 ? 6'sd0 : (window <= 3'd3 ? -6'(window) : 6'(4'd8 - 4'(window)));
+  assign base_window = sample_base - chan_user[3:1];
+  assign head_step = head_counted ? 4'd0 : sample_step;
+  assign head_distance = add_steps(distance, -5'(head_step));
 
-  assign head_distance = !distance_known ? window_distance
-                       : head_counted ? distance
-                       : add_steps(distance, -6'(sample_step));
+  always_comb begin
+    logic high;
+    logic [4:0] low;
+    high = distance[DISTANCE_BITS-1] || |distance[DISTANCE_BITS-2:4];
+    low = {1'b0, distance[3:0]};
+    if (!distance_known) begin
+      head_zero = window == 3'd0;
+      head_older = window >= 3'd4;
+      head_newer = window != 3'd0 && window <= 3'd3;
+    end else begin
+      head_zero = !high && low == 5'(head_step);
+      head_older = !distance[DISTANCE_BITS-1] && (high || low > 5'(head_step));
+      head_newer = distance[DISTANCE_BITS-1] || (!high && low < 5'(head_step));
+    end
+  end
 
   // sample search, before the channel slot start and then against it
   assign sample_prefind = phase == LOAD && !chan_synced && !stop;
   assign sample_search = chan_synced && !sample_synced && phase != IDLE && !stop;
   assign judge = sample_search && head_start;
-  assign judge_match = judge && head_distance == 6'sd0;
-  assign judge_older = judge && head_distance > 6'sd0;
+  assign judge_match = judge && head_zero;
+  assign judge_older = judge && head_older;
   assign sample_skip = sample_valid && (sample_prefind || sample_search) && (!sample_user[0] || judge_older);
 
   // samples that arrive during a core reset are discarded here, so that
@@ -255,46 +298,53 @@ module panel_ctrl
   assign sample_pop = rst_n ? (sample_skip || (tag1.valid && tag1.fetch)) : sample_valid;
 
   // a newer slot start stays in the buffer for the next slot
-  assign realign_found = judge && head_distance < 6'sd0;
+  assign realign_found = judge && head_newer;
 
   logic history_clear;
-  logic reset_start;
+  logic count_start;
 
   assign history_clear = !rst_n && fh_reset;
-  assign reset_start = !rst_n && head_start && distance_known;
+  assign count_start = rst_n ? judge : head_start;
 
   always_ff @(posedge clk) begin
     if (history_clear) begin
       chan_known <= 1'b0;
       chan_number <= '0;
+      sample_known <= 1'b0;
+      sample_base <= '0;
       distance_known <= 1'b0;
       distance <= '0;
       sample_number <= '0;
       head_counted <= 1'b0;
-    end else if (!rst_n) begin
-      if (reset_start) begin
-        distance <= head_distance;
-        sample_number <= sample_user[3:1];
-      end
-      if (sample_pop || sample_flush) begin
-        head_counted <= 1'b0;
-      end
     end else begin
-      if (chan_keep && !chan_synced) begin
+      if (rst_n && chan_keep && !chan_synced) begin
         chan_known <= 1'b1;
         chan_number <= chan_user[3:1];
         if (distance_known) begin
-          distance <= add_steps(distance, 6'(chan_step));
+          distance <= add_steps(distance, 5'(chan_step));
+        end else if (sample_known) begin
+          distance_known <= 1'b1;
+          distance <= add_steps(distance, 5'(window_distance(base_window)));
         end
       end
-      if (judge) begin
-        distance_known <= 1'b1;
-        distance <= head_distance;
+
+      if (count_start) begin
+        sample_known <= 1'b1;
         sample_number <= sample_user[3:1];
+        if (distance_known || sample_known) begin
+          distance <= head_distance;
+        end else if (chan_known) begin
+          distance_known <= 1'b1;
+          distance <= window_distance(window);
+        end else begin
+          sample_base <= sample_user[3:1];
+          distance <= '0;
+        end
       end
+
       if (sample_pop || sample_flush) begin
         head_counted <= 1'b0;
-      end else if (judge) begin
+      end else if (count_start) begin
         head_counted <= 1'b1;
       end
     end
