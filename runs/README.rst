@@ -430,4 +430,23 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations (route and three reroutes); the ECO's own route of changed nets stopped at 96 and 1,392
      - 83,709 cells at synthesis, 99,254 at the finish
      - :doc:`release-run-3`
-     - :doc:`release-run-3`
+   * - release-run-4
+     - ``epd_panel``
+     - synthesis to GDS and views at ``eeec6db``'s RTL on four threads, then ``signoff run`` without ``--record`` or ``--release`` (27 passed, crossings and record failed)
+     - +22.8 at the finish, +26.2 in the sign-off (extracted)
+     - 0
+     - +5.3 at FF (finish and sign-off)
+     - 0
+     - 0 router violations, sign-off DRC passed
+     - 5,233.6 um2 of cells (41,233 cells) at the finish, 56.5% with the macros
+     - :doc:`release-run-4`
+   * - release-run-4
+     - ``epd_node``
+     - synthesis of ``6c4d7b0``, placement with the holds of ``b47a3e7``, clock tree, global route with repair, detailed route, three ECO passes each followed by a whole reroute, finish and GDS, no sign-off
+     - +1.0 at placement (ideal clocks), +0.5 after the clock tree, -6.6 and +14.6 after the two repairs on the global routes, -28.5, -0.7 and +10.0 read by the three ECO passes, +8.7 at the finish (extracted)
+     - 0 (finish)
+     - +16.0 at SS, +1.7 at FF (finish)
+     - 0 after 5 extra iterations
+     - 0 router violations (route and three reroutes) and 0 antenna violations, sign-off DRC not run
+     - 84,411 cells at synthesis, design area 81,772 um2 at the finish (70%)
+     - :doc:`release-run-4`
