@@ -60,8 +60,8 @@ reason = "group counts are 1 to 8 and the panel keeps them in three bits, where 
 # clock-domain crossings in the sample buffer and the reset synchronisers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.write_gray", "u_ingest.write_binary[6]", "u_ingest.read_gray", "u_ingest.flush_ack"]
-reason = "Gray write and read pointers and the flush acknowledge level, each through epd_sync2; synthesis merged write_gray[6] into write_binary[6], which a Gray code of the binary count always equals"
+from = ["u_ingest.write_gray", "u_ingest.write_binary[6]", "u_ingest.read_gray", "u_ingest.read_binary[6]", "u_ingest.flush_ack"]
+reason = "Gray write and read pointers and the flush acknowledge level, each through epd_sync2; synthesis merged write_gray[6] into write_binary[6] and read_gray[6] into read_binary[6], which the Gray code of a binary count always equals in its top bit"
 
 [[crossing]]
 scheme = "synchroniser"
