@@ -195,7 +195,6 @@ module panel_ctrl
   logic [2:0]                      floor_ahead;
   logic                            floor_skip;
   logic [2:0]                      window;
-  logic [2:0]                      base_window;
   logic [3:0]                      head_step;
   logic signed [DISTANCE_BITS-1:0] head_distance;
   logic                            head_zero;
@@ -265,7 +264,6 @@ module panel_ctrl
   // judgement takes its sign from the distance's top bits and the step, so
   // that the whole subtraction stays off the path to sample_pop.
   assign window = sample_user[3:1] - chan_number;
-  assign base_window = sample_base - chan_user[3:1];
   assign head_step = head_counted ? 4'd0 : sample_step;
   assign head_distance = add_steps(distance, -5'(head_step));
 
@@ -300,11 +298,53 @@ module panel_ctrl
   // a newer slot start stays in the buffer for the next slot
   assign realign_found = judge && head_newer;
 
-  logic history_clear;
-  logic count_start;
+  // Every sample slot start is counted once, as it first reaches the head of
+  // the buffer, in any phase and through a reset of core_clk, so that starts
+  // that a flush or a core reset takes away later are counted too. A start
+  // counted in the cycle of a channel slot start is taken as the earlier.
+  logic                            history_clear;
+  logic                            take_start;
+  logic                            count_start;
+  logic                            counted_known;
+  logic                            counted_sample;
+  logic [2:0]                      counted_base;
+  logic signed [DISTANCE_BITS-1:0] counted_distance;
+  logic                            taken_known;
+  logic signed [DISTANCE_BITS-1:0] taken_distance;
 
   assign history_clear = !rst_n && fh_reset;
-  assign count_start = rst_n ? judge : head_start;
+  assign take_start = rst_n && chan_keep && !chan_synced;
+  assign count_start = head_start && !head_counted;
+
+  always_comb begin
+    counted_known = distance_known;
+    counted_sample = sample_known;
+    counted_base = sample_base;
+    counted_distance = distance;
+    if (count_start) begin
+      counted_sample = 1'b1;
+      if (distance_known || sample_known) begin
+        counted_distance = head_distance;
+      end else if (chan_known) begin
+        counted_known = 1'b1;
+        counted_distance = window_distance(window);
+      end else begin
+        counted_base = sample_user[3:1];
+        counted_distance = '0;
+      end
+    end
+
+    taken_known = counted_known;
+    taken_distance = counted_distance;
+    if (take_start) begin
+      if (counted_known) begin
+        taken_distance = add_steps(counted_distance, 5'(chan_step));
+      end else if (counted_sample) begin
+        taken_known = 1'b1;
+        taken_distance = add_steps(counted_distance, 5'(window_distance(counted_base - chan_user[3:1])));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (history_clear) begin
@@ -317,30 +357,17 @@ module panel_ctrl
       sample_number <= '0;
       head_counted <= 1'b0;
     end else begin
-      if (rst_n && chan_keep && !chan_synced) begin
+      if (take_start) begin
         chan_known <= 1'b1;
         chan_number <= chan_user[3:1];
-        if (distance_known) begin
-          distance <= add_steps(distance, 5'(chan_step));
-        end else if (sample_known) begin
-          distance_known <= 1'b1;
-          distance <= add_steps(distance, 5'(window_distance(base_window)));
-        end
       end
-
       if (count_start) begin
-        sample_known <= 1'b1;
         sample_number <= sample_user[3:1];
-        if (distance_known || sample_known) begin
-          distance <= head_distance;
-        end else if (chan_known) begin
-          distance_known <= 1'b1;
-          distance <= window_distance(window);
-        end else begin
-          sample_base <= sample_user[3:1];
-          distance <= '0;
-        end
       end
+      sample_known <= counted_sample;
+      sample_base <= counted_base;
+      distance_known <= taken_known;
+      distance <= taken_distance;
 
       if (sample_pop || sample_flush) begin
         head_counted <= 1'b0;
