@@ -33,6 +33,10 @@ CASES = {
     "edge": (29, [SlotSpec(groups=1, noise_var=4, damping=256, gram_shift=6, mf_shift=5, number=4, channel_gain=64.0),
                   SlotSpec(groups=1, noise_var=65535, damping=192, gram_shift=15, mf_shift=7, number=5,
                            channel_gain=0.05)]),
+    # eleven channels under one register set, so that a slot detected with the channel of any slot up to
+    # 10 away, on one panel or on all, differs from the reference
+    "channel11": (41, [SlotSpec(groups=1, noise_var=256, damping=32, gram_shift=12, mf_shift=11, number=n % 8)
+                       for n in range(11)]),
 }
 
 

@@ -9,6 +9,13 @@ module epd_node_tb;
   localparam int RECOVERY_SYMBOLS = 96;
   localparam int RECOVERY_SLOTS = 4;
   localparam int GRAM_CYCLES_PER_GROUP = 288;
+  localparam int SLOT_BEATS = SLOT_SYMBOLS_PER_GROUP * SAMPLE_BEATS_PER_SYMBOL;
+  localparam int LAG_MARGIN_BEATS = 400;
+  localparam int IDLE_CYCLES = 1000;
+  localparam int PLACEMENT_FIRST = 2;
+  localparam int PLACEMENT_LAST = 14;
+  localparam int START_DELAY_GUESS = 12;
+  localparam int SWEEP_SLOTS = 24;
   localparam real FH_PERIOD_NS = 2.034;
 
   // clocks
@@ -184,6 +191,7 @@ module epd_node_tb;
   logic [PANELS-1:0] smp_pause;
   logic [PANELS-1:0] chan_hold;
   logic [PANELS-1:0] smp_hold;
+  logic [PANELS-1:0] smp_hold_end;
   int jump_count;
   int jump_slot;
   int smp_lead [PANELS];
@@ -204,6 +212,7 @@ module epd_node_tb;
   longint chan_first_cycle [PANELS];
   int smp_slot [PANELS];
   int smp_symbol [PANELS];
+  int smp_beat [PANELS];
   logic [PANELS-1:0] chan_started;
   logic [PANELS-1:0] smp_started;
 
@@ -246,6 +255,7 @@ module epd_node_tb;
       .gap_percent (smp_gap_percent),
       .pause       (smp_pause[p]),
       .hold        (smp_hold[p]),
+      .hold_end    (smp_hold_end[p]),
       .jump_count  (jump_count),
       .jump_slot   (jump_slot),
       .jump_lead   (smp_lead[p]),
@@ -256,6 +266,7 @@ module epd_node_tb;
       .slot_limit  (slot_limit),
       .slot        (smp_slot[p]),
       .symbol      (smp_symbol[p]),
+      .beat        (smp_beat[p]),
       .started     (smp_started[p])
     );
   end
@@ -492,6 +503,38 @@ module epd_node_tb;
         $display("%0t panel %0d port takes the start of channel slot %0d", $realtime, p, chan_slot[p]);
     if (check_enable && soft_tvalid && soft_tready && soft_tlast && soft_tdata[52])
       $display("%0t soft slot number %0d starts, abort flag %0d", $realtime, soft_tdata[55:53], soft_tdata[51]);
+  end
+
+  // the core cycle of each panel's latest chan_tready rise, and of the latest CTRL write, whose address and
+  // data may be taken in different cycles
+  longint ready_rise [PANELS];
+  logic [PANELS-1:0] ready_last;
+  longint ctrl_address_cycle;
+  longint ctrl_data_cycle;
+  int cfg_edge_parity;
+
+  initial begin
+    for (int p = 0; p < PANELS; p++)
+      ready_rise[p] = -1;
+    ready_last = '0;
+    ctrl_address_cycle = -1;
+    ctrl_data_cycle = -1;
+    cfg_edge_parity = 0;
+  end
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PANELS; p++)
+      if (chan_tready[p] && !ready_last[p])
+        ready_rise[p] = core_cycle;
+    ready_last = chan_tready;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_parity = int'(core_cycle % 2);
+    if (axil_awvalid && axil_awready && axil_awaddr == ADDR_CTRL)
+      ctrl_address_cycle = core_cycle;
+    if (axil_wvalid && axil_wready)
+      ctrl_data_cycle = core_cycle;
   end
 
   // the sample buffer is empty after power-on and smp_tready falls only when it is full,
@@ -1498,8 +1541,8 @@ module epd_node_tb;
       u_check.mark_absent(slot);
     start_detection();
 
-    // a slot aborted in its channel load has no subcarrier-symbol, and since every slot carries the
-    // same channel, a later slot detected with its samples would look like it
+    // a slot aborted in its channel load has no subcarrier-symbol, so a subcarrier-symbol with its slot
+    // number belongs to a later slot
     for (int slot = 0; slot < 6; slot++) begin
       wait_chan_beats(slot, random_range(1, 100));
       u_check.mark_absent(slot);
@@ -1742,6 +1785,438 @@ module epd_node_tb;
     wait_done();
   endtask
 
+  // sample beats that a panel's source has sent since slot 0, at one group a slot
+  function automatic longint sample_position(int panel);
+    return longint'(smp_slot[panel]) * SLOT_BEATS +
+           longint'(smp_symbol[panel] * SAMPLE_BEATS_PER_SYMBOL + smp_beat[panel]);
+  endfunction
+
+  // The core reset is held while the samples move on by least to most slots, and ends at least 400 sample beats
+  // away from a slot start, so that the last sample slot started in the reset is known. Every channel slot up
+  // to that one has lost its samples.
+  task automatic core_reset_for_samples(int least, int most, output int last_lost);
+    longint target;
+    longint offset;
+    longint fall;
+    longint first_position;
+    real phase;
+    first_position = sample_position(0);
+    target = first_position + longint'(random_range(least * SLOT_BEATS, most * SLOT_BEATS));
+    offset = target % SLOT_BEATS;
+    if (offset < LAG_MARGIN_BEATS)
+      target += LAG_MARGIN_BEATS - offset;
+    if (offset > SLOT_BEATS - LAG_MARGIN_BEATS)
+      target -= offset - (SLOT_BEATS - LAG_MARGIN_BEATS);
+
+    phase = 0.1 * real'(random_range(1, 9));
+    @(posedge core_clk);
+    #(phase * core_period_ns);
+    core_rst_n = 1'b0;
+    fall = core_cycle;
+    while (sample_position(0) < target)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    #(0.5 * core_period_ns);
+    core_rst_n = 1'b1;
+
+    last_lost = smp_slot[0];
+    for (int p = 0; p < PANELS; p++) begin
+      offset = sample_position(p) - longint'(last_lost) * SLOT_BEATS;
+      if (offset < LAG_MARGIN_BEATS / 2 || offset > SLOT_BEATS - LAG_MARGIN_BEATS / 2)
+        fail($sformatf("the sample source of panel %0d is %0d beats into slot %0d at the end of the reset", p,
+                       offset, last_lost));
+    end
+    $display("%0t core reset of %0d cycles, %.2f slots of samples; sample slot %0d is the last started in it",
+             $realtime, core_cycle - fall, real'(sample_position(0) - first_position) / real'(SLOT_BEATS), last_lost);
+  endtask
+
+  // A core reset in the data phase of slot 1, held while the samples move on by least to most slots and every
+  // channel source keeps the first beat of slot 2 on offer. The channels then go on in order from slot 2. No
+  // channel slot whose samples went by in the reset may be detected, and the first slot whose channel and
+  // samples both come after the reset must be, and so must the one after it.
+  task automatic run_core_lag(int least, int most);
+    int last_lost;
+    slot_limit = most + 6;
+    symbol_limit = RECOVERY_SYMBOLS;
+    start_detection();
+
+    wait_output_symbol(1, random_range(48, 200));
+    for (int p = 0; p < PANELS; p++)
+      if (!(chan_tvalid[p] && !chan_tready[p] && chan_slot[p] == 2 && chan_beat[p] == 0))
+        fail($sformatf("panel %0d has no first beat of slot 2 waiting in the data phase of slot 1", p));
+
+    u_check.mark_abort_slot(1);
+    core_reset_for_samples(least, most, last_lost);
+
+    // nothing more of slot 1 can come out, so its slot number now belongs to slot 9
+    u_check.mark_absent(1);
+    for (int slot = 2; slot <= last_lost; slot++)
+      u_check.mark_lost(slot);
+    $display("%0t channel slots 2 to %0d lost, slot %0d is the first whole slot", $realtime, last_lost,
+             last_lost + 1);
+    slot_limit = last_lost + 3;
+    wait_done();
+    check_slot_complete(last_lost + 1);
+  endtask
+
+  // A core reset after power-up and before the first slot, held while the samples move on by 4 to 7 slots.
+  // Without enabled, the registers are written with CTRL.enable clear, every channel source offers the first
+  // beat of slot 0 and holds it, and the enable is set after the reset. With enabled, detection is enabled
+  // from the start and the channel sources begin only after the reset. The channel slots whose samples went
+  // by in the reset are lost, and the two slots after them must be detected.
+  task automatic run_core_lag_start(bit enabled);
+    int last_lost;
+    bit filled;
+    slot_limit = 13;
+    symbol_limit = RECOVERY_SYMBOLS;
+    chan_hold = enabled ? '1 : '0;
+    program_slot(0);
+    if (enabled)
+      enable_detection();
+
+    // sample buffers full of the first beats of slot 0
+    filled = 0;
+    while (!filled) begin
+      @(posedge fh_clk);
+      filled = 1;
+      for (int p = 0; p < PANELS; p++)
+        if (!(smp_tvalid[p] && !smp_tready[p] && smp_slot[p] == 0 && smp_started[p]))
+          filled = 0;
+    end
+    core_cycles(random_range(3500, 4500));
+    for (int p = 0; p < PANELS; p++) begin
+      if (!enabled && !(chan_tvalid[p] && chan_slot[p] == 0 && chan_beat[p] == 0))
+        fail($sformatf("panel %0d has taken a channel beat or has no first beat of slot 0 on offer, detection disabled",
+                       p));
+      if (enabled && chan_started[p])
+        fail($sformatf("the channel source of panel %0d started before the reset", p));
+    end
+
+    core_reset_for_samples(4, 7, last_lost);
+    core_cycles(8);
+    if (enabled)
+      chan_hold = '0;
+    else
+      enable_detection();
+
+    for (int slot = 0; slot <= last_lost; slot++)
+      u_check.mark_lost(slot);
+    $display("%0t channel slots 0 to %0d lost, slot %0d is the first whole slot", $realtime, last_lost,
+             last_lost + 1);
+    slot_limit = last_lost + 3;
+    wait_done();
+    check_slot_complete(last_lost + 1);
+  endtask
+
+  // a slot loaded by every panel but the late one, aborted by one reset
+  task automatic abort_loaded(int slot, int late, string kind, int length);
+    real phase;
+    u_check.mark_lost(slot);
+    phase = 0.1 * real'(random_range(1, 9));
+    $display("%0t %s reset of %0d cycles with slot %0d loaded in every panel but %0d", $realtime, kind, length, slot,
+             late);
+    case (kind)
+      "core": pulse_core_reset(length, phase, 0);
+      "cfg": begin
+        pulse_cfg_reset(length, phase, 0);
+        program_slot(0);
+        enable_detection();
+      end
+      default: pulse_fh_reset(length, phase, 0);
+    endcase
+    jump_after_guard(slot + 1);
+  endtask
+
+  // Once the late source is released, slots from the others' next one on may be lost until one is detected,
+  // which must come within RECOVERY_SLOTS slots. From it on every slot is detected, and it runs whole.
+  task automatic recover_late(int late, int released);
+    logic [PANELS-1:0] others;
+    longint given_up;
+    others = ~(PANELS'(1) << late);
+    u_check.expect_recovery(released, released + RECOVERY_SLOTS);
+    slot_limit = released + RECOVERY_SLOTS + 2;
+
+    // the held slot comes before or after the others take their next one
+    if (random_range(0, 1) == 1)
+      wait_panel_beats(released, 1, others);
+    chan_hold[late] = 1'b0;
+    $display("%0t panel %0d sends its held slots, the others are at slot %0d", $realtime, late, released);
+
+    given_up = -1;
+    while (u_check.recovered < 0) begin
+      @(posedge core_clk);
+      if (given_up < 0 && panels_past(released + RECOVERY_SLOTS, others))
+        given_up = core_cycle;
+      if (given_up >= 0 && core_cycle - given_up > 2000) begin
+        fail($sformatf("no slot from %0d to %0d was detected after panel %0d sent its held slots", released,
+                       released + RECOVERY_SLOTS - 1, late));
+        finish();
+      end
+    end
+    slot_limit = u_check.recovered + 2;
+    $display("%0t slot %0d is the first detected, %0d slots after the release", $realtime, u_check.recovered,
+             u_check.recovered - released);
+    wait_done();
+    check_slot_complete(u_check.recovered);
+  endtask
+
+  // One panel's channel source holds back the first beat of slot 2, and the other three load slots 2, 3 and on,
+  // each aborted by an fh or a cfg reset once they have loaded it, and with core set one of them by a core
+  // reset. After least to most such slots the held source sends its slots in order from slot 2.
+  task automatic run_late_channel(int least, int most, bit with_core);
+    int late;
+    logic [PANELS-1:0] others;
+    int aborts;
+    int core_abort;
+    int slot;
+    late = random_range(0, PANELS - 1);
+    others = ~(PANELS'(1) << late);
+    aborts = random_range(least, most);
+    core_abort = with_core ? random_range(0, aborts - 1) : -1;
+    slot_limit = 2 + aborts + RECOVERY_SLOTS + 2;
+    symbol_limit = RECOVERY_SYMBOLS;
+    chan_keep = '1;
+    start_detection();
+
+    // slots 0 and 1 in every panel, each aborted by an fh reset in its data phase
+    wait_detected(0, 48);
+    chan_hold[late] = 1'b1;
+    u_check.mark_abort_slot(0);
+    reset_at_minimum("fh", 0);
+    jump_after_guard(1);
+    wait_detected(1, 48);
+    u_check.mark_abort_slot(1);
+    reset_at_minimum("fh", 0);
+    jump_after_guard(2);
+
+    for (int i = 0; i < aborts; i++) begin
+      slot = 2 + i;
+      wait_panel_beats(slot, CHAN_BEATS_PER_GROUP, others);
+      core_cycles(random_range(0, 200));
+      if (i == core_abort)
+        abort_loaded(slot, late, "core", random_range(8, 20));
+      else if (random_range(0, 1) == 1)
+        abort_loaded(slot, late, "cfg", random_range(8, 10));
+      else
+        abort_loaded(slot, late, "fh", random_range(16, 20));
+    end
+
+    // the last subcarrier-symbols of slot 1 are long out, and its slot number may come back with slot 9
+    u_check.mark_absent(1);
+    recover_late(late, 2 + aborts);
+  endtask
+
+  // Panel 1's channel source holds back the first beat of slot 0 from power-up, so that it has taken no slot
+  // when the others' slots are aborted. Panels 0, 2 and 3 load slots 0 and on, each aborted 1 to 300 cycles
+  // after the load by the resets below in turn. With core clear a cfg reset stands for the core reset.
+  task automatic run_late_start(int aborts, bit with_core);
+    string kinds [7];
+    int lengths [7];
+    kinds = '{"cfg", "fh", "core", "fh", "cfg", "fh", "cfg"};
+    lengths = '{10, 22, 13, 17, 12, 23, 9};
+    if (!with_core)
+      kinds[2] = "cfg";
+    slot_limit = aborts + RECOVERY_SLOTS + 2;
+    symbol_limit = RECOVERY_SYMBOLS;
+    chan_keep = '1;
+    chan_hold[1] = 1'b1;
+    start_detection();
+
+    for (int slot = 0; slot < aborts; slot++) begin
+      wait_panel_beats(slot, CHAN_BEATS_PER_GROUP, 4'b1101);
+      core_cycles(random_range(1, 300));
+      abort_loaded(slot, 1, kinds[slot], lengths[slot]);
+    end
+    recover_late(1, aborts);
+  endtask
+
+  // each of these panels has taken the first beat of the slot, or has gone past it
+  function automatic bit panels_past(int slot, logic [PANELS-1:0] panels);
+    for (int p = 0; p < PANELS; p++)
+      if (panels[p] && (chan_slot[p] < slot || (chan_slot[p] == slot && chan_beat[p] == 0)))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_slot_whole(int slot);
+    longint start;
+    start = core_cycle;
+    while (u_check.slot_symbols[slot] < symbols_of(slot % int'(params[5])) && core_cycle - start < 100000)
+      @(posedge core_clk);
+    if (u_check.slot_symbols[slot] < symbols_of(slot % int'(params[5]))) begin
+      fail($sformatf("slot %0d sent %0d of %0d subcarrier-symbols in 100000 core cycles", slot,
+                     u_check.slot_symbols[slot], symbols_of(slot % int'(params[5]))));
+      finish();
+    end
+  endtask
+
+  // with detection disabled and the last slot out, no slot runs and nothing was dropped
+  task automatic check_idle(int completed);
+    logic [31:0] status;
+    logic [31:0] drops;
+    core_cycles(IDLE_CYCLES);
+    u_axil.read_value(ADDR_STATUS, status);
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (status[0] || status[1] || status[15:8] != 8'(completed))
+      fail($sformatf("STATUS %08h in the idle node with detection disabled, expected %0d completed and none running",
+                     status, completed));
+    if (drops != 32'h0)
+      fail($sformatf("DROPS reads %08h", drops));
+  endtask
+
+  function automatic longint ctrl_write_cycle();
+    return (ctrl_address_cycle > ctrl_data_cycle) ? ctrl_address_cycle : ctrl_data_cycle;
+  endfunction
+
+  // index of the first core_clk edge after a time
+  function automatic longint core_edge_after(realtime moment);
+    return longint'($floor(moment / core_period_ns - 0.5)) + 1;
+  endfunction
+
+  // CTRL.enable is cleared in one core cycle from 14 to 2 cycles before the chan_tready rise that starts a slot,
+  // at a different placement in each slot, and set again once the node is idle. Either the slot starts and runs
+  // whole, or no slot starts, and STATUS bit 0 reads 0 in the idle node either way. Panel 0's last sample beat
+  // of each slot is held back until the other panels have finished the slot, so that the rise follows its
+  // release by a fixed number of core cycles, which the first slot that starts measures.
+  task automatic run_enable_sweep();
+    int running;
+    int count;
+    int target;
+    int delay;
+    bit measured;
+    bit all;
+    longint predicted;
+    longint write;
+    longint handshake;
+    longint rise;
+    logic [PANELS-1:0] rose;
+    longint rises [PANELS];
+    longint handshake_edge [SWEEP_SLOTS];
+    longint write_edge [SWEEP_SLOTS];
+    longint rise_edge [SWEEP_SLOTS];
+    int placement [SWEEP_SLOTS];
+    bit reached [PLACEMENT_LAST+1];
+    slot_limit = 2 * SWEEP_SLOTS + 2;
+    symbol_limit = RECOVERY_SYMBOLS;
+    start_detection();
+    running = 0;
+    count = 0;
+    measured = 0;
+    delay = START_DELAY_GUESS;
+    all = 0;
+    for (int p = 0; p <= PLACEMENT_LAST; p++)
+      reached[p] = 0;
+
+    while (count < SWEEP_SLOTS && !all) begin
+      target = PLACEMENT_FIRST;
+      while (reached[target] && target < PLACEMENT_LAST)
+        target++;
+
+      // panel 0's last beat waits until the other panels have finished the slot
+      smp_hold_end[0] = 1'b1;
+      while (!(smp_slot[0] == running && smp_symbol[0] == symbols_of(0) - 1 &&
+               smp_beat[0] == SAMPLE_BEATS_PER_SYMBOL - 1 && !smp_tvalid[0]))
+        @(posedge fh_clk);
+      for (int p = 1; p < PANELS; p++)
+        wait_sample_symbol(p, running + 1, 0);
+      core_cycles(400);
+
+      // The beat is taken two fh_clk edges after its release and written one edge later. The release edge is
+      // chosen so that the wanted write cycle falls on a cfg_clk edge.
+      forever begin
+        @(posedge fh_clk);
+        #(DRIVE_DELAY_NS);
+        predicted = core_edge_after($realtime - DRIVE_DELAY_NS + 3.0 * FH_PERIOD_NS);
+        write = predicted + delay - target;
+        if (write % 2 == cfg_edge_parity && write - 4 >= core_cycle)
+          break;
+      end
+      smp_hold_end[0] = 1'b0;
+      fork
+        begin
+          while (core_cycle < write - 3) begin
+            @(posedge core_clk);
+            #(DRIVE_DELAY_NS);
+          end
+          u_axil.write_check(ADDR_CTRL, 32'h0, RESP_OKAY);
+        end
+        begin
+          wait_sample_handshake(0);
+          handshake = core_edge_after($realtime + FH_PERIOD_NS);
+        end
+      join
+      core_cycles(300);
+
+      rose = '0;
+      rise = -1;
+      for (int p = 0; p < PANELS; p++) begin
+        rises[p] = ready_rise[p];
+        if (ready_rise[p] > handshake) begin
+          rose[p] = 1'b1;
+          if (rise < 0 || ready_rise[p] < rise)
+            rise = ready_rise[p];
+        end
+      end
+      handshake_edge[count] = handshake;
+      write_edge[count] = ctrl_write_cycle();
+      rise_edge[count] = rise;
+      if (rose != '0 && rose != '1)
+        fail($sformatf("the slot start after slot %0d reached panels %b only", running, rose));
+      if (rose != '0 && !measured) begin
+        delay = int'(rise - handshake);
+        measured = 1;
+      end
+      $display("%0t slot %0d: last beat of panel 0 written before core edge %0d, CTRL written in edge %0d, %s",
+               $realtime, running, handshake, write_edge[count],
+               (rose == '0) ? "no slot started" : $sformatf("chan_tready rose in edge %0d", rise));
+
+      // the slot that started runs whole, and no slot follows it
+      if (rose != '0) begin
+        wait_slot_whole(running + 1);
+        check_idle(running + 2);
+        if (u_check.slot_symbols[running + 2] != 0)
+          fail($sformatf("slot %0d started with detection disabled", running + 2));
+        for (int p = 0; p < PANELS; p++)
+          if (ready_rise[p] != rises[p])
+            fail($sformatf("panel %0d raised chan_tready again with detection disabled", p));
+        running += 2;
+      end else begin
+        wait_slot_whole(running);
+        check_idle(running + 1);
+        if (u_check.slot_symbols[running + 1] != 0)
+          fail($sformatf("slot %0d started with detection disabled", running + 1));
+        for (int p = 0; p < PANELS; p++)
+          if (ready_rise[p] != rises[p] || chan_slot[p] != running + 1 || chan_beat[p] != 0)
+            fail($sformatf("panel %0d took channel beats of slot %0d with detection disabled", p, running + 1));
+        running += 1;
+      end
+      count++;
+      enable_detection();
+
+      // placements of the slots so far, from the delay that the slots that started show
+      all = measured;
+      for (int i = 0; i < count; i++) begin
+        if (rise_edge[i] >= 0 && rise_edge[i] - handshake_edge[i] != delay)
+          fail($sformatf("chan_tready rose %0d core cycles after the last sample beat, %0d before", rise_edge[i] -
+                         handshake_edge[i], delay));
+        placement[i] = int'(handshake_edge[i] + delay - write_edge[i]);
+        if (placement[i] >= PLACEMENT_FIRST && placement[i] <= PLACEMENT_LAST && measured)
+          reached[placement[i]] = 1;
+      end
+      for (int p = PLACEMENT_FIRST; p <= PLACEMENT_LAST; p++)
+        if (!reached[p])
+          all = 0;
+    end
+
+    for (int i = 0; i < count; i++)
+      $display("write %0d core cycles before the rise: %s", placement[i], (rise_edge[i] < 0) ? "no start" : "started");
+    if (!all)
+      fail($sformatf("not every placement from %0d to %0d was reached in %0d slots", PLACEMENT_FIRST,
+                     PLACEMENT_LAST, count));
+    slot_limit = running + 1;
+    wait_done();
+  endtask
+
   task automatic run_axil();
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1899,6 +2374,7 @@ module epd_node_tb;
     smp_pause = '0;
     chan_hold = '0;
     smp_hold = '0;
+    smp_hold_end = '0;
     jump_slot = 0;
     smp_keep = '0;
     chan_keep = '0;
@@ -1972,6 +2448,16 @@ module epd_node_tb;
       "sample_lag": run_sample_lag();
       "slot_agree": run_slot_agree();
       "drop_count": run_drop_count();
+      "core_lag": run_core_lag(4, 7);
+      "core_lag_long": run_core_lag(33, 38);
+      "core_lag_start": run_core_lag_start(0);
+      "core_lag_start_enabled": run_core_lag_start(1);
+      "late_channel": run_late_channel(4, 7, 0);
+      "late_channel_core": run_late_channel(4, 7, 1);
+      "late_channel_far": run_late_channel(8, 9, 0);
+      "late_start": run_late_start(random_range(5, 7), 0);
+      "late_start_core": run_late_start(6, 1);
+      "enable_sweep": run_enable_sweep();
       default: fail("unknown test");
     endcase
   endtask
@@ -1990,6 +2476,16 @@ module epd_node_tb;
       "sample_lag": return 300000;
       "slot_agree": return 150000;
       "drop_count": return 60000;
+      "core_lag": return 450000;
+      "core_lag_long": return 1250000;
+      "core_lag_start": return 300000;
+      "core_lag_start_enabled": return 300000;
+      "late_channel": return 300000;
+      "late_channel_core": return 300000;
+      "late_channel_far": return 300000;
+      "late_start": return 300000;
+      "late_start_core": return 300000;
+      "enable_sweep": return 1600000;
       default: return 40000;
     endcase
   endfunction

@@ -6,7 +6,7 @@ package epd_tb_pkg;
   localparam int SAMPLE_PATTERNS = 96;
   localparam int CHAN_BEATS_PER_GROUP = 128;
   localparam int SAMPLE_BEATS_PER_SYMBOL = 16;
-  localparam int MAX_CASE_SLOTS = 2;
+  localparam int MAX_CASE_SLOTS = 11;
 
   // master tasks drive this long after an edge, because a task resumed on an edge can race the design's sampling of it
   localparam real DRIVE_DELAY_NS = 0.1;
@@ -51,6 +51,8 @@ package epd_tb_pkg;
       "full8": return "g8";
       "cfg_change": return "cfg2";
       "backpressure": return "edge";
+      "sample_lag", "slot_agree", "core_lag", "core_lag_long", "core_lag_start", "core_lag_start_enabled",
+        "late_channel", "late_channel_core", "late_channel_far", "late_start", "late_start_core": return "channel11";
       default: return "g1";
     endcase
   endfunction
@@ -59,12 +61,12 @@ package epd_tb_pkg;
     return {"tests/cases/", case_of_test(test_name()), "/", file_name};
   endfunction
 
-  // With one slot of one group in the case, every subcarrier-symbol sees the same channel, so its soft
-  // symbol depends on its sample pattern alone. Each slot then starts at its own pattern, which makes a
-  // slot detected with the samples of another slot differ from the reference.
-  function automatic int pattern_shift(int slot, int case_slots, int first_groups);
+  // With one group in every slot of the case, the subcarrier-symbols of a slot all see one channel, so
+  // each slot can start at its own sample pattern. That makes a slot detected with the samples of another
+  // slot differ from the reference, even where the two slots carry the same channel.
+  function automatic int pattern_shift(int slot, bit one_group);
     int shift;
-    if (case_slots != 1 || first_groups != 1)
+    if (!one_group)
       return 0;
     shift = (slot * 37) % SAMPLE_PATTERNS;
     return (shift < 0) ? shift + SAMPLE_PATTERNS : shift;

@@ -12,6 +12,7 @@ module sample_source #(
   input  int          gap_percent,
   input  logic        pause,
   input  logic        hold,
+  input  logic        hold_end,
   input  int          jump_count,
   input  int          jump_slot,
   input  int          jump_lead,
@@ -22,6 +23,7 @@ module sample_source #(
   input  int          slot_limit,
   output int          slot,
   output int          symbol,
+  output int          beat,
   output logic        started
 );
 
@@ -32,8 +34,8 @@ module sample_source #(
   int case_slots;
   int groups [MAX_CASE_SLOTS];
   logic [2:0] first_number;
+  bit one_group;
   int unsigned random_state;
-  int beat;
   int seen_jump;
   bit offering;
   int shift;
@@ -61,6 +63,8 @@ module sample_source #(
       return 0;
     if (hold && symbol == 0 && beat == 0)
       return 0;
+    if (hold_end && symbol == symbols_in_slot(slot) - 1 && beat == SAMPLE_BEATS_PER_SYMBOL - 1)
+      return 0;
     return (random_next() % 100) >= gap_percent;
   endfunction
 
@@ -71,8 +75,12 @@ module sample_source #(
     $readmemh(case_file("params.hex"), params);
     $readmemh(case_file($sformatf("smp_p%0d.hex", PANEL)), patterns);
     case_slots = int'(params[5]);
-    for (int s = 0; s < MAX_CASE_SLOTS; s++)
+    one_group = 1;
+    for (int s = 0; s < MAX_CASE_SLOTS; s++) begin
       groups[s] = (s < case_slots) ? int'(params[6*s]) : 0;
+      if (s < case_slots && groups[s] != 1)
+        one_group = 0;
+    end
     first_number = params[4][2:0];
   end
 
@@ -139,7 +147,7 @@ module sample_source #(
       slot++;
 
     // the slot number field is only read on a slot-start beat, so other beats carry noise there
-    shift = pattern_shift(slot, case_slots, groups[0]);
+    shift = pattern_shift(slot, one_group);
     if (!offering && !restart && may_offer()) begin
       tdata <= patterns[((symbol + shift) % SAMPLE_PATTERNS) * SAMPLE_BEATS_PER_SYMBOL + beat];
       tlast <= beat == SAMPLE_BEATS_PER_SYMBOL - 1;

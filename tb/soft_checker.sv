@@ -24,17 +24,20 @@ module soft_checker (
   localparam int MAX_SLOTS = 64;
   localparam int MEASURE_SKIP = 32;
 
-  logic [47:0] expected_first [0:4095];
-  logic [47:0] expected_second [0:4095];
+  localparam int CASE_ENTRIES = 4096;
+
+  logic [47:0] expected [0:MAX_CASE_SLOTS*CASE_ENTRIES-1];
   logic [31:0] params [0:6*MAX_CASE_SLOTS-1];
   int case_slots;
   int groups [MAX_CASE_SLOTS];
   int period [MAX_CASE_SLOTS];
   logic [2:0] first_number;
+  bit one_group;
 
   int eligible_below;
   bit may_abort [MAX_SLOTS];
   bit absent [MAX_SLOTS];
+  bit lost [MAX_SLOTS];
   int recovery_from;
   int recovery_below;
   int layer_position;
@@ -99,6 +102,12 @@ module soft_checker (
     absent[index] = 1;
   endtask
 
+  // This slot cannot be detected, because its samples or a panel's channel are gone. Its subcarrier-symbols
+  // may only come out with the abort flag, so a valid one with its slot number belongs to a later slot.
+  task automatic mark_lost(int index);
+    lost[index] = 1;
+  endtask
+
   // Slots from the first to below the bound may be lost until one of them sends a valid subcarrier-symbol,
   // which is kept in recovered. From that slot on none may be lost unless a later mark allows it.
   task automatic expect_recovery(int first, int bound);
@@ -108,9 +117,14 @@ module soft_checker (
   endtask
 
   function automatic bit abort_allowed(int index);
-    if (index < eligible_below || may_abort[index])
+    if (index < eligible_below || may_abort[index] || lost[index])
       return 1;
     return index >= recovery_from && index < recovery_below && (recovered < 0 || index < recovered);
+  endfunction
+
+  // slots that a subcarrier-symbol with this abort flag cannot belong to
+  function automatic bit passed_over(int index, bit flag_abort);
+    return absent[index] || (lost[index] && !flag_abort);
   endfunction
 
   task automatic clear_slots();
@@ -128,6 +142,7 @@ module soft_checker (
     for (int j = 0; j < MAX_SLOTS; j++) begin
       may_abort[j] = 0;
       absent[j] = 0;
+      lost[j] = 0;
       slot_last_cycle[j] = -1;
       measure_start_cycle[j] = -1;
       measure_end_cycle[j] = -1;
@@ -141,14 +156,15 @@ module soft_checker (
     int skipped;
     original = slot;
     skipped = 0;
-    while (number != slot_number(slot) || absent[slot] || symbol >= symbols_in_slot(slot)) begin
+    while (number != slot_number(slot) || passed_over(slot, flag_abort) || symbol >= symbols_in_slot(slot)) begin
       if (symbol < symbols_in_slot(slot) && !absent[slot] && !abort_allowed(slot))
         report($sformatf("slot %0d ended after %0d of %0d subcarrier-symbols with no abort",
                          slot, symbol, symbols_in_slot(slot)));
+      if (!passed_over(slot, flag_abort))
+        skipped++;
       slot++;
       symbol = 0;
       slot_aborted = 0;
-      skipped++;
       if (slot >= slot_limit || skipped > 8) begin
         slot = original;
         report($sformatf("slot number %0d matches no expected slot", number));
@@ -204,9 +220,9 @@ module soft_checker (
     if (tlast != (layer_position == 7))
       report($sformatf("soft_tlast %0d", tlast));
     if (!symbol_abort) begin
-      shift = pattern_shift(slot, case_slots, groups[0]);
+      shift = pattern_shift(slot, one_group);
       entry = ((symbol + shift) % period[slot % case_slots]) * 8 + layer_position;
-      want = (slot % case_slots == 0) ? expected_first[entry] : expected_second[entry];
+      want = expected[(slot % case_slots) * CASE_ENTRIES + entry];
       if (tdata[47:0] != want)
         report($sformatf("soft_tdata[47:0] %012h, expected %012h (mean %04h %04h, variance %04h)",
                          tdata[47:0], want, want[15:0], want[31:16], want[47:32]));
@@ -231,19 +247,19 @@ module soft_checker (
   initial begin
     for (int i = 0; i < 6 * MAX_CASE_SLOTS; i++)
       params[i] = '0;
-    for (int i = 0; i < 4096; i++) begin
-      expected_first[i] = '0;
-      expected_second[i] = '0;
-    end
+    for (int i = 0; i < MAX_CASE_SLOTS * CASE_ENTRIES; i++)
+      expected[i] = '0;
     $readmemh(case_file("params.hex"), params);
     case_slots = int'(params[5]);
+    one_group = 1;
     for (int s = 0; s < MAX_CASE_SLOTS; s++) begin
       groups[s] = (s < case_slots) ? int'(params[6*s]) : 1;
       period[s] = lcm(48 * groups[s], SAMPLE_PATTERNS);
+      if (groups[s] != 1)
+        one_group = 0;
     end
-    $readmemh(case_file("soft_s0.hex"), expected_first);
-    if (case_slots > 1)
-      $readmemh(case_file("soft_s1.hex"), expected_second);
+    for (int s = 0; s < case_slots; s++)
+      $readmemh(case_file($sformatf("soft_s%0d.hex", s)), expected, s * CASE_ENTRIES);
     first_number = params[4][2:0];
   end
 
