@@ -274,7 +274,8 @@ Findings from the work since
        slot, so an abort leaves the samples at most one slot behind, and
        follows the distance between the streams from slot start to slot
        start, counting each step as 1 to 8 slots. Only the first judgement
-       after a reset of ``core_clk`` uses the window.
+       after the history is cleared (``core_clk`` and ``fh_clk`` in reset
+       together) uses the window.
      - ``sample_lag``
    * - R27
      - Panel 1's channel source holds back slot 2 while the others load it,
@@ -284,8 +285,7 @@ Findings from the work since
      - serious
      - The panels report the slot numbers they took, ``node_seq`` aborts a
        slot on which they differ, and at the next start the panels drop
-       channel slots up to the newest number taken in the previous slot,
-       also a panel whose history a core reset cleared.
+       channel slots up to a floor from ``node_seq`` (R32).
      - ``slot_agree``, ``reset_min``
    * - R28
      - Tails of 49, 27, 19 and 17 channel beats ahead of slot 0 read as 60
@@ -300,12 +300,12 @@ Findings from the work since
        to 7 slots, while the panels discard samples. The first judgement
        after the reset reads a sample stream 5 ahead as 3 behind, and
        channel slot 0 is detected with the samples of slot 8.
-     - serious if the estimator holds
-     - None in the RTL: with 3-bit slot numbers the panels keep no history
-       through a reset of ``core_clk``. :doc:`interface` and
-       :doc:`integration` state the limit (1.5 ms) and ask the estimator to
-       skip slots through a longer reset.
-     - none (outside the stated inputs)
+     - serious
+     - The panels keep their stream history through a reset of
+       ``core_clk`` alone and count the sample slot starts that they
+       discard during it. The history is cleared only while ``core_clk``
+       and ``fh_clk`` are in reset together.
+     - ``core_lag``
    * - R30
      - Every panel has finished slot N's reads and the next start is a
        cycle away when an fh reset or a cfg reset raises an abort. Slot N's
@@ -322,6 +322,60 @@ Findings from the work since
        ``ctl_enable``. ``node_seq`` starts the slot and no panel begins it,
        so ``STATUS[0]`` stays set while the node is disabled.
      - minor
-     - Not changed with the abort and pairing mends, which were to add no
-       other work. Open.
-     - none
+     - ``node_seq`` registers ``ctl_enable`` beside ``ctl_slot_start``, so
+       every start reaches the panels with enable set.
+     - ``enable_sweep``
+   * - R32
+     - Panel 0's channel source holds back slot 2 while the others load
+       slots 2 to 7, each aborted by a reset. Released, panel 0 runs 4
+       slots behind the others, and every later slot is aborted for the
+       disagreement. With a reset of ``core_clk`` among the aborts, panels
+       5 to 7 apart read as 3 to 1 apart the other way, the wrong side
+       drops its slots, and the slot numbered 4 is summed from slots 4
+       and 12, flagged valid.
+     - serious
+     - ``node_seq`` follows each panel's lag behind the newest slot taken,
+       exact to 254 slots because a panel takes a slot 1 to 8 after the
+       floor that it was given, and gives each panel its own floor, at most
+       7 ahead of its last slot. It aborts a slot on a difference of
+       position, not of the 3-bit number.
+     - ``late_channel``, ``late_channel_core``,
+       ``late_channel_far``
+   * - R33
+     - Every channel source holds slot 2 through a reset of ``core_clk``
+       during which the samples move on by 36.6 slots. The 6-bit distance
+       saturates at -32, reaches 0 five channel slots early, and channel
+       slot 35 is detected with sample slot 40, flagged valid.
+     - serious
+     - The distance is 16 bits, and a distance that reaches either end
+       stays there until the history is cleared, so the panel then aborts
+       every slot instead.
+     - ``core_lag_long``
+   * - R34
+     - A reset of ``core_clk`` between power-up and the first slot while
+       the samples move on by 4 to 7 slots. The panels counted discarded
+       sample slot starts only once a distance was known, so the first
+       judgement read the samples modulo 8 and channel slot 0 was detected
+       with sample slot 8.
+     - serious
+     - The panel counts every sample slot start once, as it first reaches
+       the head of the buffer, from the first one after the history is
+       cleared. The first channel slot taken judges that first start by the
+       window and adds the starts counted since.
+     - ``core_lag_start``,
+       ``core_lag_start_enabled``
+   * - R35
+     - Panel 1's channel source holds slot 0 from power-up while the others
+       load slots 0 to 5, each aborted. Released, panel 1 drops only slots
+       0 to 3 behind its floor and takes slot 0, and ``node_seq`` places
+       it 1 to 8 after the floor, 8 wrong. The slot numbered 3 is summed
+       from panel 1's slot 3 and the others' slot 11, or the others are
+       sent a floor that drops every later slot. Where the aborts are
+       resets of ``fh_clk``, panel 1's flushed sample slot starts were not
+       counted either, and it fell 7 slots of samples behind.
+     - serious
+     - ``node_seq`` gives a panel that has taken no slot since the history
+       was cleared the slot before the first number taken as its floor and
+       places its first slot against it. A lag that reaches 255 stays
+       there. The panel counts its sample slot starts as in R34.
+     - ``late_start``, ``late_start_core``

@@ -364,8 +364,11 @@ After any of them the node drops sample and channel beats up to the next
 matching slot start, so the sources need no special action. After a reset
 of ``fh_clk`` or ``cfg_clk`` a previous slot still in flight is completed.
 The estimator may hold its stream through a reset of ``core_clk`` of any
-length, and a channel source may fall behind the others by up to 255
-slots (:doc:`interface`, section Resets). A stream beat
+length, and a channel source may fall behind the others by up to 254
+slots (:doc:`interface`, section Resets). A reset during which the samples
+move on by 32,767 slots or more (about 0.72 s) leaves the panels aborting
+every slot until ``core_rst_n`` and ``fh_rst_n`` are low together, and so
+does a channel source 255 or more slots behind the others. A stream beat
 taken in the first two edges of a reset is lost with the aborted slot. The
 testbench runs each reset alone in mid-traffic and all three at their
 minimum lengths, alone and together (``reset_core``, ``reset_cfg``,

@@ -442,18 +442,27 @@ stream is behind the channel stream:
        and judges the next sample slot start
 
 Each panel follows both streams' numbers from one slot start to the next,
-every channel slot start that it takes and every sample slot start that it
-judges or discards, and counts each step as 1 to 8 slots, a step to the
+every channel slot start that it takes and every sample slot start as it
+first reaches the head of the sample buffer, in any phase and during a
+reset of ``core_clk``, and counts each step as 1 to 8 slots, a step to the
 same number modulo 8 as 8. The distance is therefore exact while neither
 stream moves on by more than 8 slots between two slot starts that the
-panel sees. It is held within -32 to +31. This stream history is kept
+panel sees. It is held within -32,768 to +32,767, and a distance that
+reaches either end stays there until the history is cleared, so that the
+panel then aborts every slot, or discards every sample slot, rather than
+detect a slot from another slot's samples. This stream history is kept
 through a reset of ``core_clk`` alone, since the channel stream does not
 move while ``chanP_tready`` is low and the panel counts the sample slot
 starts that it discards during the reset. It is cleared only while
-``core_rst_n`` and ``fh_rst_n`` are low together, as at power-up, and the
-first judgement after that takes the distance from ``(S - K) mod 8``,
-where ``S`` is the sample slot start's number: 0 is the channel's slot, 1
-to 3 are newer and 4 to 7 are older (1 to 4 slots behind).
+``core_rst_n`` and ``fh_rst_n`` are low together, as at power-up. The
+first channel slot start that the panel takes after that is judged against
+the first sample slot start that reached the head of its buffer by
+``(S - K) mod 8``, where ``S`` is the sample slot start's number: 0 is the
+channel's slot, 1 to 3 are newer and 4 to 7 are older (1 to 4 slots
+behind), and the sample slot starts counted since are added. The two
+streams must start within this window. Sample slot starts that a reset of
+``core_clk`` or a flush takes away before the first channel slot is taken
+are thus counted too.
 
 Both streams carry their slots in ascending order, and a number may skip
 forward after an abort but never goes back. A newer sample slot start
@@ -482,9 +491,16 @@ slot taken. Once all four have taken a channel slot start in a slot,
 source held back slots that the others loaded before aborts therefore
 discards them and takes the same slot as the others at the next start,
 or catches up by 7 slots a start while it is further behind. The lags are
-kept and cleared with the panels' history and are exact up to 255 slots;
-a channel stream that falls further behind the others is not supported.
-In the first slot after the history is cleared there is no floor, and
-``node_seq`` places the numbers taken from 4 behind to 3 ahead of the
-first one. A panel that has taken no channel slot since its history was
-cleared discards every channel slot numbered 0 to 3 behind its floor.
+kept and cleared with the panels' history and are exact up to 254 slots.
+A lag that reaches 255 stays there until the history is cleared, and the
+slots that the panel takes with the others are then aborted, so a channel
+stream that falls 255 or more slots behind the others stops detection
+until then. In the first slot after the history is cleared there is no
+floor, and ``node_seq`` places the numbers taken from 4 behind to 3 ahead
+of the first one. A panel that has taken no channel slot since its history
+was cleared lags from that first number, is given the slot before it as
+its floor, and discards every channel slot numbered 0 to 3 behind its
+floor, so that it takes a slot from the first number to 3 after it. When
+its source is released after the others have taken further slots, that
+first slot is aborted for the difference, and the panel catches up from
+there as above.

@@ -1015,5 +1015,13 @@ began (R31). ``panel_ingest`` and ``panel_ctrl`` now keep the history
 through a core reset and count the sample slot starts discarded during
 it. ``node_seq`` follows each panel's lag, gives each panel its own floor
 (the panel's ``ctl_slot_floor`` port keeps its width), keeps this through
-a core reset, and registers ``ctl_enable`` beside the start. The panel's
-ports are unchanged. The frozen outlines are kept.
+a core reset, and registers ``ctl_enable`` beside the start. The same
+change mends three further cases of these causes (R33 to R35): the
+panels' distance was 6 bits wide and saturated through a core reset of
+more than 32 slots of samples, the sample slot starts discarded or flushed
+before the first channel slot after power-up were not counted, and a panel
+that had taken no slot since power-up was placed from the floor rather
+than from the first number taken. Each sample slot start is now counted as
+it first reaches the head of the sample buffer. The panel's distance is now 16 bits and stays at
+either end once it reaches it, as does a lag of 255 in ``node_seq``. The
+panel's ports are unchanged. The frozen outlines are kept.

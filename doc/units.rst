@@ -66,14 +66,18 @@ Panel (``epd_panel``)
 ``panel_ctrl``
   Slot phases (idle, channel load, Gram, data), group and subcarrier-symbol
   counters, the search for the slot starts of both streams, and status. The
-  stream history (the last channel and sample slot numbers and the signed
-  distance between the streams) survives aborts and resets of ``core_clk``
-  alone, and is cleared only while ``core_clk`` and ``fh_clk`` are in reset
-  together. During a reset of ``core_clk`` the ingest's read side keeps
+  stream history (the last channel and sample slot numbers, the first
+  sample slot number and the signed 16-bit distance between the streams,
+  which stays at either end once it reaches it) survives aborts and resets
+  of ``core_clk`` alone, and is cleared only while ``core_clk`` and
+  ``fh_clk`` are in reset together. Each sample slot start is counted once,
+  as it first reaches the head of the buffer, in any phase, from the first
+  one after that, also before any channel slot is taken. During a reset of ``core_clk`` the ingest's read side keeps
   running and ``panel_ctrl`` pops every sample beat, counting the steps of
-  the slot starts among them. The channel slot start is taken with its step added
-  to the distance, and the sample slot start at the head of the buffer is
-  judged a cycle or more later, with its own step subtracted once. A newer
+  the slot starts among them. The channel slot start is taken with its step
+  added to the distance, and the sample slot start at the head of the
+  buffer, whose step was subtracted once as it arrived there, is judged a
+  cycle or more later. A newer
   sample slot start is not popped. It sets ``realign`` for one cycle, which
   ends the slot like a flush and is ORed with the flush pulse of
   ``panel_ingest`` into ``sts_abort``. An abort flushes the lanes only once
@@ -134,10 +138,12 @@ Top (``epd_node``)
   the previous slot keeps its parameters and the EP core releases the
   aborted slot's Gram buffer. The slot number ``K`` is panel 0's
   ``sts_slot_number`` when its ``sts_slot_taken`` rises. ``node_seq``
-  follows each panel's lag behind the newest slot taken (8 bits,
-  saturating), from the floor that it gave the panel and the number that
-  the panel took, and at each start gives each panel its own
-  ``ctl_slot_floor``, at most 7 ahead of the panel's last ``K``. A slot is
+  follows each panel's lag behind the newest slot taken (8 bits, staying at
+  255 once it reaches it), from the floor that it gave the panel and the
+  number that the panel took, and at each start gives each panel its own
+  ``ctl_slot_floor``, at most 7 ahead of the panel's last ``K``. A panel
+  that has taken no slot since the history was cleared lags from the first
+  number taken since then and is given the slot before it. A slot is
   aborted once all four have taken one and their lags differ. The lags and
   the floor survive a reset of ``core_clk`` alone, like the panels'
   history, and ``ctl_enable`` is registered beside ``ctl_slot_start``.
