@@ -196,7 +196,6 @@ module panel_ctrl
   logic                            floor_skip;
   logic [2:0]                      window;
   logic [3:0]                      head_step;
-  logic signed [DISTANCE_BITS-1:0] head_distance;
   logic                            head_zero;
   logic                            head_older;
   logic                            head_newer;
@@ -205,31 +204,15 @@ module panel_ctrl
   logic                            judge_match;
   logic                            judge_older;
 
-  function automatic logic signed [DISTANCE_BITS-1:0] add_steps(input logic signed [DISTANCE_BITS-1:0] value,
-                                                                input logic signed [4:0] step);
-    logic signed [DISTANCE_BITS:0] sum;
-    sum = (DISTANCE_BITS+1)'(value) + (DISTANCE_BITS+1)'(step);
-    if (value == DISTANCE_MAX || value == DISTANCE_MIN) begin
-      return value;
-    end
-    if (sum > (DISTANCE_BITS+1)'(DISTANCE_MAX)) begin
-      return DISTANCE_MAX;
-    end
-    if (sum < (DISTANCE_BITS+1)'(DISTANCE_MIN)) begin
-      return DISTANCE_MIN;
-    end
-    return sum[DISTANCE_BITS-1:0];
-  endfunction
-
   // 1 to 3 ahead is newer, 1 to 4 behind older
-  function automatic logic signed [DISTANCE_BITS-1:0] window_distance(input logic [2:0] apart);
+  function automatic logic signed [5:0] window_distance(input logic [2:0] apart);
     if (apart == 3'd0) begin
       return '0;
     end
     if (apart <= 3'd3) begin
-      return -(DISTANCE_BITS)'(apart);
+      return -6'(apart);
     end
-    return (DISTANCE_BITS)'(4'd8 - 4'(apart));
+    return 6'(4'd8 - 4'(apart));
   endfunction
 
   // a step of 0 modulo 8 is a step of 8
@@ -265,7 +248,6 @@ module panel_ctrl
   // that the whole subtraction stays off the path to sample_pop.
   assign window = sample_user[3:1] - chan_number;
   assign head_step = head_counted ? 4'd0 : sample_step;
-  assign head_distance = add_steps(distance, -5'(head_step));
 
   always_comb begin
     logic high;
@@ -302,47 +284,60 @@ module panel_ctrl
   // the buffer, in any phase and through a reset of core_clk, so that starts
   // that a flush or a core reset takes away later are counted too. A start
   // counted in the cycle of a channel slot start is taken as the earlier.
+  // Both steps go through one adder, which stays at either end once there.
   logic                            history_clear;
   logic                            take_start;
   logic                            count_start;
+  logic                            first_count;
   logic                            counted_known;
   logic                            counted_sample;
   logic [2:0]                      counted_base;
-  logic signed [DISTANCE_BITS-1:0] counted_distance;
   logic                            taken_known;
-  logic signed [DISTANCE_BITS-1:0] taken_distance;
+  logic signed [5:0]               count_step;
+  logic signed [5:0]               take_step;
+  logic signed [DISTANCE_BITS-1:0] distance_from;
+  logic signed [DISTANCE_BITS:0]   distance_sum;
+  logic signed [DISTANCE_BITS-1:0] distance_next;
 
   assign history_clear = !rst_n && fh_reset;
   assign take_start = rst_n && chan_keep && !chan_synced;
   assign count_start = head_start && !head_counted;
+  assign first_count = count_start && !distance_known && !sample_known;
 
   always_comb begin
-    counted_known = distance_known;
-    counted_sample = sample_known;
-    counted_base = sample_base;
-    counted_distance = distance;
+    counted_known = distance_known || (first_count && chan_known);
+    counted_sample = sample_known || count_start;
+    counted_base = first_count ? sample_user[3:1] : sample_base;
+    count_step = '0;
     if (count_start) begin
-      counted_sample = 1'b1;
-      if (distance_known || sample_known) begin
-        counted_distance = head_distance;
+      if (!first_count) begin
+        count_step = -6'(sample_step);
       end else if (chan_known) begin
-        counted_known = 1'b1;
-        counted_distance = window_distance(window);
-      end else begin
-        counted_base = sample_user[3:1];
-        counted_distance = '0;
+        count_step = window_distance(window);
       end
     end
 
     taken_known = counted_known;
-    taken_distance = counted_distance;
+    take_step = '0;
     if (take_start) begin
       if (counted_known) begin
-        taken_distance = add_steps(counted_distance, 5'(chan_step));
+        take_step = 6'(chan_step);
       end else if (counted_sample) begin
         taken_known = 1'b1;
-        taken_distance = add_steps(counted_distance, 5'(window_distance(counted_base - chan_user[3:1])));
+        take_step = window_distance(counted_base - chan_user[3:1]);
       end
+    end
+
+    distance_from = first_count ? '0 : distance;
+    distance_sum = (DISTANCE_BITS+1)'(distance_from) + (DISTANCE_BITS+1)'(count_step + take_step);
+    if (!first_count && (distance == DISTANCE_MAX || distance == DISTANCE_MIN)) begin
+      distance_next = distance;
+    end else if (distance_sum > (DISTANCE_BITS+1)'(DISTANCE_MAX)) begin
+      distance_next = DISTANCE_MAX;
+    end else if (distance_sum < (DISTANCE_BITS+1)'(DISTANCE_MIN)) begin
+      distance_next = DISTANCE_MIN;
+    end else begin
+      distance_next = distance_sum[DISTANCE_BITS-1:0];
     end
   end
 
@@ -367,7 +362,7 @@ module panel_ctrl
       sample_known <= counted_sample;
       sample_base <= counted_base;
       distance_known <= taken_known;
-      distance <= taken_distance;
+      distance <= distance_next;
 
       if (sample_pop || sample_flush) begin
         head_counted <= 1'b0;
