@@ -98,7 +98,7 @@
       "+test=reset_min +seed=2",
       "+test=abort_keep",
       "+test=sample_lag+core_lag+core_lag_long",
-      "+test=slot_agree+late_channel+late_channel_core+late_channel_far+core_lag_start+core_lag_start_enabled+late_start_core+late_start",
+      "+test=slot_agree+late_channel+late_channel_core+late_channel_far+late_channel_waiting+core_lag_start+core_lag_start_enabled+start_newer+start_older+late_start_core+late_start",
       "+test=drop_count+enable_sweep"
     ]
   },

@@ -16,6 +16,7 @@ module epd_node_tb;
   localparam int PLACEMENT_LAST = 14;
   localparam int START_DELAY_GUESS = 12;
   localparam int SWEEP_SLOTS = 24;
+  localparam int WAITING_ABORTS = 16;
   localparam real FH_PERIOD_NS = 2.034;
 
   // clocks
@@ -1908,6 +1909,40 @@ module epd_node_tb;
     check_slot_complete(last_lost + 1);
   endtask
 
+  // The streams start one slot apart at power-up, so the first judgement reads the window. Samples a slot newer
+  // end the first channel slot at its start, and the next channel slot is detected. Samples a slot older are
+  // discarded to their next slot start, and the first channel slot is detected with no abort.
+  task automatic run_start_window(bit newer);
+    logic [31:0] status;
+    logic [31:0] drops;
+    chan_skip_count = 1;
+    for (int p = 0; p < PANELS; p++) begin
+      if (newer)
+        smp_skip[p] = 0;
+      else
+        chan_skip[p] = 0;
+    end
+    power_up();
+
+    slot_limit = 2;
+    symbol_limit = RECOVERY_SYMBOLS;
+    u_check.mark_absent(0);
+    start_detection();
+    wait_output_symbol(1, 1);
+
+    // channel beats left by the aborted slot, or the discarded sample slot, saturate their counts
+    u_axil.read_value(ADDR_STATUS, status);
+    u_axil.read_value(ADDR_DROPS, drops);
+    if (status[1] != newer)
+      fail($sformatf("STATUS %08h after samples a slot %s than the channel at power-up", status,
+                     newer ? "newer" : "older"));
+    if (newer && drops != {8'd0, 8'd0, 8'd0, 8'd255})
+      fail($sformatf("DROPS %08h after channel slot 0 was aborted at its start", drops));
+    if (!newer && drops != {8'd0, 8'd0, 8'd255, 8'd0})
+      fail($sformatf("DROPS %08h after sample slot 0 was discarded", drops));
+    wait_done();
+  endtask
+
   // a slot loaded by every panel but the late one, aborted by one reset
   task automatic abort_loaded(int slot, int late, string kind, int length);
     real phase;
@@ -2004,6 +2039,71 @@ module epd_node_tb;
     // the last subcarrier-symbols of slot 1 are long out, and its slot number may come back with slot 9
     u_check.mark_absent(1);
     recover_late(late, 2 + aborts);
+  endtask
+
+  // One panel's channel source holds back slot 1 while the others load slots 1 to 16, each aborted by a cfg
+  // reset, so that the late panel's sample buffer waits at the start of sample slot 1. Released, the late panel
+  // is given floors 7 ahead of its own slot and takes slots 8 and 16 at the next two starts, while its samples
+  // move on by one slot a start. At the third start it takes slot 19 with the others, 16 slots ahead of its
+  // samples, and slot 19 must be detected from its own samples. The late deframer then skips forward at most 8
+  // slots at a time, which keeps the distance exact, so that the run does not wait for 16 slots of samples.
+  task automatic run_late_channel_waiting();
+    int late;
+    logic [PANELS-1:0] others;
+    int released;
+    int agreed;
+    int behind;
+    int target;
+    late = random_range(0, PANELS - 1);
+    others = ~(PANELS'(1) << late);
+    released = 1 + WAITING_ABORTS;
+    agreed = released + 2;
+    slot_limit = agreed + 1;
+    symbol_limit = RECOVERY_SYMBOLS;
+    chan_keep = '1;
+    start_detection();
+
+    // slot 0 in every panel, aborted by an fh reset, after which every sample source goes on from slot 1
+    wait_detected(0, 48);
+    chan_hold[late] = 1'b1;
+    u_check.mark_abort_slot(0);
+    reset_at_minimum("fh", 0);
+    jump_after_guard(1);
+    wait_sample_symbol(late, 1, 0);
+    smp_keep[late] = 1'b1;
+
+    for (int slot = 1; slot < released; slot++) begin
+      wait_panel_beats(slot, CHAN_BEATS_PER_GROUP, others);
+      core_cycles(random_range(0, 200));
+      abort_loaded(slot, late, "cfg", random_range(8, 10));
+    end
+
+    u_check.expect_recovery(released, agreed + 1);
+    chan_hold[late] = 1'b0;
+    $display("%0t panel %0d sends its held slots, the others are at slot %0d", $realtime, late, released);
+    while (chan_slot[late] < agreed || (chan_slot[late] == agreed && chan_beat[late] == 0))
+      @(posedge core_clk);
+    behind = agreed - smp_slot[late];
+    $display("%0t panel %0d takes slot %0d with its samples at slot %0d", $realtime, late, agreed, smp_slot[late]);
+    if (behind < 16)
+      fail($sformatf("the samples of panel %0d are only %0d slots behind its channel slot %0d", late, behind,
+                     agreed));
+
+    // the late deframer skips forward, and the other sources keep their place
+    smp_keep = others;
+    target = smp_slot[late];
+    while (target < agreed) begin
+      target += ((agreed - target) % 8 == 0) ? 8 : (agreed - target) % 8;
+      jump_slot = target;
+      jump_count++;
+      while (smp_slot[late] != target)
+        @(posedge fh_clk);
+    end
+
+    wait_detected(agreed, 1);
+    if (u_check.recovered != agreed)
+      fail($sformatf("slot %0d is the first detected after the release, expected %0d", u_check.recovered, agreed));
+    wait_done();
   endtask
 
   // Panel 1's channel source holds back the first beat of slot 0 from power-up, so that it has taken no slot
@@ -2412,9 +2512,13 @@ module epd_node_tb;
   // the next test of a chain starts from the state after power-on: the node in reset on all three
   // clocks, and the sources and the checker at slot 0
   task automatic restart();
+    clear_controls();
+    power_up();
+  endtask
+
+  task automatic power_up();
     realtime next_fh;
     check_enable = 1'b0;
-    clear_controls();
     @(posedge core_clk);
     #(0.3 * core_period_ns);
     next_fh = fh_last_edge + FH_PERIOD_NS;
@@ -2452,9 +2556,12 @@ module epd_node_tb;
       "core_lag_long": run_core_lag(33, 38);
       "core_lag_start": run_core_lag_start(0);
       "core_lag_start_enabled": run_core_lag_start(1);
+      "start_newer": run_start_window(1);
+      "start_older": run_start_window(0);
       "late_channel": run_late_channel(4, 7, 0);
       "late_channel_core": run_late_channel(4, 7, 1);
       "late_channel_far": run_late_channel(8, 9, 0);
+      "late_channel_waiting": run_late_channel_waiting();
       "late_start": run_late_start(random_range(5, 7), 0);
       "late_start_core": run_late_start(6, 1);
       "enable_sweep": run_enable_sweep();
@@ -2480,9 +2587,12 @@ module epd_node_tb;
       "core_lag_long": return 1250000;
       "core_lag_start": return 300000;
       "core_lag_start_enabled": return 300000;
+      "start_newer": return 30000;
+      "start_older": return 60000;
       "late_channel": return 300000;
       "late_channel_core": return 300000;
       "late_channel_far": return 300000;
+      "late_channel_waiting": return 150000;
       "late_start": return 300000;
       "late_start_core": return 300000;
       "enable_sweep": return 1600000;

@@ -52,7 +52,8 @@ package epd_tb_pkg;
       "cfg_change": return "cfg2";
       "backpressure": return "edge";
       "sample_lag", "slot_agree", "core_lag", "core_lag_long", "core_lag_start", "core_lag_start_enabled",
-        "late_channel", "late_channel_core", "late_channel_far", "late_start", "late_start_core": return "channel11";
+        "late_channel", "late_channel_core", "late_channel_far", "late_channel_waiting", "late_start",
+        "late_start_core", "start_newer", "start_older": return "channel11";
       default: return "g1";
     endcase
   endfunction
