@@ -340,7 +340,7 @@ Findings from the work since
        7 ahead of its last slot. It aborts a slot on a difference of
        position, not of the 3-bit number.
      - ``late_channel``, ``late_channel_core``,
-       ``late_channel_far``
+       ``late_channel_far``, ``late_channel_waiting``
    * - R33
      - Every channel source holds slot 2 through a reset of ``core_clk``
        during which the samples move on by 36.6 slots. The 6-bit distance
@@ -363,7 +363,7 @@ Findings from the work since
        cleared. The first channel slot taken judges that first start by the
        window and adds the starts counted since.
      - ``core_lag_start``,
-       ``core_lag_start_enabled``
+       ``core_lag_start_enabled``, ``start_newer``, ``start_older``
    * - R35
      - Panel 1's channel source holds slot 0 from power-up while the others
        load slots 0 to 5, each aborted. Released, panel 1 drops only slots
