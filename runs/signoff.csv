@@ -19,16 +19,16 @@ epd_node,wire_length_um,765356
 epd_panel,bench_lanes,4
 epd_panel,bench_slot_cycles,369965
 epd_panel,bench_symbol_cycles,68
-epd_panel,cell_area_um2,5236.12
+epd_panel,cell_area_um2,5262.49
 epd_panel,core_area_um2,15144.2
 epd_panel,die_area_um2,16242.2
-epd_panel,excepted_endpoints,916
+epd_panel,excepted_endpoints,912
 epd_panel,exceptions,12
-epd_panel,hold_slack_ns,0.000941
+epd_panel,hold_slack_ns,0.000981
 epd_panel,max_delays_ns,13.21
 epd_panel,period_ns,1.176
-epd_panel,power_mw,42.3271
-epd_panel,setup_slack_ns,0.127051
-epd_panel,synth_cells,39171
-epd_panel,timed_endpoints,12900
-epd_panel,wire_length_um,234425
+epd_panel,power_mw,42.377
+epd_panel,setup_slack_ns,0.052702
+epd_panel,synth_cells,39795
+epd_panel,timed_endpoints,12956
+epd_panel,wire_length_um,239974
