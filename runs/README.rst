@@ -450,3 +450,13 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations (route and three reroutes) and 0 antenna violations, sign-off DRC not run
      - 84,411 cells at synthesis, design area 81,772 um2 at the finish (70%)
      - :doc:`release-run-4`
+   * - release-run-5
+     - ``epd_panel``
+     - synthesis to GDS and views at ``7f0f195``'s RTL on eight threads (third start), then ``signoff run --record``
+     - +39.1 at the finish, +52.7 in the sign-off (extracted)
+     - 0
+     - +1.2 at FF at the finish, +1.0 in the sign-off
+     - 0
+     - 0 router violations, sign-off DRC passed
+     - 5,261.9 um2 of cells (41,617 cells) at the finish, 56.7% with the macros; 53.9% at the floorplan
+     - :doc:`release-run-5`

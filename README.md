@@ -10,12 +10,12 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed top](runs/node-route-6/epd_node_route.png)
+![routed top](runs/release-run-4/epd_node_final.png)
 
-The routed top (node-route-6): four panels in a row under the north edge,
+The routed top (release-run-4): four panels in a row under the north edge,
 and the south strip with the EP core at its west end, the Gram banks and
 the partial-sum store at the centre, and the combiner beside them. It
-holds the RTL before `968efb8`.
+holds the RTL of the first slot-pairing mend (`eeec6db`, `6c4d7b0`).
 
 ## Status
 
@@ -23,72 +23,87 @@ Figures in this section come from the commits and runs named with them
 (records in `runs/`). The newest commit that they describe is this
 README's own.
 
-**The panel at this commit's RTL is signed off at the release bars:
-`signoff run --release` gave `SIGNOFF PASS epd_panel: 29 passed` on
-release-run-3's layout, with the bench of `e399d09`. The top at this RTL
-is laid out to GDS (release-run-3) but misses setup by 32.0 ps at SS and
-is not signed off, so the node is not signed off.** `968efb8` and `67d78ad` change the RTL of both levels to
-mend four faults of aborts and slot pairing (specification, RTL freeze;
-design review R25 to R31): an abort of one slot destroyed the previous
-slot still in flight, a sample stream five or more slots behind was
-paired with a channel eight slots newer, an abort while one panel had not
-taken a slot's first channel beat left the panels one slot apart, and the
-drop counts stopped at 15 a panel and slot. The panel gains four ports
-(`ctl_slot_floor`, `ctl_floor_valid`, `sts_slot_taken`,
-`sts_slot_number`) and about 125 um2 of cells, and its floorplan now sets the
-outline frozen at RTL freeze, so the starting utilization is 53.8%.
+**The panel at this commit's RTL is signed off: `signoff run --record`
+gave `SIGNOFF PASS epd_panel: 28 passed` on release-run-5's layout at
+`7f0f195`. A `--release` run of the panel with the bench of `4e147fc` had
+not ended at this commit. The top at this RTL is laid out in release-run-5
+but not signed off, so the node is not signed off.**
+
+The third slot-pairing change (`eeec6db` to `7f0f195`; specification, RTL
+freeze; design review R29 and R31 to R35) mends six faults found by
+driving the node at its ports: a channel stream held through a reset of
+`core_clk` was paired with samples 8 slots away, or 5 slots away beyond
+32 slots of samples; a reset of `core_clk` before the first slot paired
+slots 8 apart; a channel source held back through 4 or more aborted
+slots, or from power-up, never rejoined or was summed with another slot;
+and a clear of `CTRL.enable` at a slot start left `STATUS` bit 0 set.
+`panel_ctrl` keeps the stream history through a core reset, counts every
+sample slot start as it reaches the head of its buffer and holds a 16-bit
+distance; `node_seq` follows each panel's lag and gives each its own
+floor, places a panel that has taken no slot since power-up, and
+registers `ctl_enable` beside the start. The panel's ports are unchanged;
+its cells grew to 4,841.9 um2 at synthesis, a starting utilization of
+53.9% in the frozen outline.
 
 Verification of this RTL, all in `signoff run --only` on this machine:
-every bench run passes at both levels (12 runs each, among them
-`abort_keep`, `sample_lag`, `slot_agree`, `drop_count` and the new
-`reset_min` windows, which fail on the RTL before `968efb8`), and the
-coverage check passes at both levels. The mutant check passes at the panel and catches 25 of 30 at the top, under its bar of 85% (below), in the draws of `67d78ad`. With the bench of `df343e7`, whose `abort_keep` adds an fh reset after every panel has read a slot and lands its Gram-phase abort by the ends of the panels' channel loads, the panel's draw catches 29 of 30 and 19 of 20 in control logic (`signoff run --only mutants` in a clone of that commit's bench); both levels' bench runs pass there (17 and 16 items). The CI trial of `6ce3cee` (clean clone, empty `HOME`, three cores) passed 11 steps and failed none in 26 min 27 s.
+every bench run passes at both levels (17 and 16 items), among them the
+new `core_lag`, `core_lag_long`, `core_lag_start`,
+`core_lag_start_enabled`, `late_channel`, `late_channel_core`,
+`late_channel_far`, `late_start`, `late_start_core` and `enable_sweep`,
+each of which fails on the RTL before the change (commit messages give
+the figures), and `late_channel_waiting`, `start_newer` and
+`start_older`. The runs take about 90 s together, over the command's 40 s
+guide, so gatesim and the mutant checks take about twice as long as
+before. Coverage passes at both levels. The panel's mutant check passes: 27 of 30, and 20 of 20
+in control logic, in release-run-5's panel sign-off with the bench of
+`7f0f195`, and 29 of 30 with that of `4e147fc`, whose
+`late_channel_waiting`, `start_newer` and `start_older` catch the two
+survivors in the history logic (`signoff run --only mutants`). The top's
+catches 25 of 30 (17 of 20 in control logic) in the CI trial of
+`7f0f195`, under its bar (below). The four-state
+simulation of the RTL passes (`scripts/four_state.py rtl`). The CI trial of `7f0f195` (clean clone, empty `HOME`, three cores)
+passed 11 steps and failed none in 40 min 43 s; that of `5a0e851` had
+failed the panel's floorplan check at 54.1%, which `7f0f195` mends.
 
-release-run-3 (record release-run-3) lays this RTL out from an empty
-build folder with `make signoff`. Its panel took 47 min from synthesis to
-GDS on eight threads and routed with 0 violations (234,425 um); setup
-+127.1 ps at SS, hold +0.9 ps at FF, 42.33 mW. A whole `signoff run
---record` on it wrote the panel's rows of `runs/signoff.csv`, and a whole
-`signoff run --release` then gave `SIGNOFF PASS epd_panel: 29 passed`.
+release-run-5 (record release-run-5) lays this RTL out. Its panel took
+43 min 41 s from synthesis to GDS on eight threads and routed with 0
+violations (239,974 um); its finish reads setup +39.1 ps at SS and hold
++1.2 ps at FF, and the sign-off (extracted) setup +52.7 ps, hold +1.0
+ps, 42.38 mW, static IR 0.52% on VDD. The top synthesized to 84,573
+cells, placed at +27.7 ps, and routed; the first ECO pass read setup
++3.7 ps at SS and hold +3.8 ps at FF on the extracted routes before its
+repairs. Its figures at the finish are in the record.
 
-The top was synthesized (83,709 cells), placed, clock-tree built, routed
-(0 violations, 782,432 um) and taken through three ECO passes, each now
-ending at global routes for a whole reroute (`7b3ee74`): the ECO's own
-route of its changed nets stopped at 96 and then 1,392 violations that
-removing the nets' wires did not clear. Its finish (`final.gds`, 99,254
-cells, 782,465 um of wire after the last reroute) reads
-setup -32.0 ps (TNS -332.4 ps) at SS, +195.1 ps at FF, and hold +10.9 /
-+2.0 ps at SS / FF. Each whole reroute moved the worst slack by up to 45
-ps against the ECO's estimate, and the worst path runs through the
-combiner's cone split by placement, with four long-wire stages of 97 to
-126 ps. `make check-targets` and the four-state simulation passed on the
-final databases. The top's `signoff run --record` was stopped at the
-session's end; the checks that it had ended passed (lock, size, design,
-bench 17 of 17, equivalence, structure, placement, crossings, coverage,
-rtl, LVS, gatesim 24 of 24, grid) but for the open mutant item (25 of 30),
-and it could not have passed as a whole (setup miss, open mutant item).
-The scan-shift check passed (51 chains); the views, flat timing and
-check-views have not run to their end on this layout.
+release-run-4 (record release-run-4) laid out the change's first RTL
+(`eeec6db`, with `6c4d7b0`'s sequencer and `b47a3e7`'s placement) at both
+levels. Its top closed at +8.7 ps setup at SS and +1.7 ps hold at FF
+after three ECO passes, 0 route violations, the combiner's split cone no
+longer among the worst paths. It was not signed off, and the RTL changed
+after it.
+
+Every ECO pass of the top is a stage of `make final-node`
+(`flow/node/eco.tcl`, `flow/node/reroute.tcl`), run at every commit; no
+script or patch of an earlier ECO or metal change stands outside the
+flow.
 
 The layouts that were signed off before, panel-route-4 (`SIGNOFF PASS
-epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), and
-release-run-1 and release-run-2, hold the RTL before `968efb8`. The table
-below keeps their figures, which describe that RTL and not this one,
-except where a row names release-run-3.
+epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), hold the
+RTL before `968efb8`. Rows of the table below that name them describe
+that RTL.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +114.0 ps (sign-off, extracted); top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted); flat across the levels +8.9 ps at SS | panel-route-4, node-route-6 |
-| Hold at SS and FF | panel +2.6 ps at FF (sign-off); top +13.0 ps at SS and +5.2 ps at FF (sign-off); flat +13.0 ps at SS and +2.6 ps at FF, both modes | panel-route-4, node-route-6 |
-| SLVT at most 35% of cells, each level | panel 0.2% of 40,590 cells; top 22.2% of 98,021 cells | `make check-targets` on node-route-6 with panel-route-4's panel |
-| Starting utilization, panel 53% | 53.0% at the floorplan for the frozen RTL; 53.8% with the RTL of `67d78ad` in the same frozen outline | panel-route-1; release-run-3 |
+| Setup at SS with 5% OCV, every mode | panel +52.7 ps (sign-off, extracted) at this RTL; top at this RTL +3.7 ps at SS as the first ECO pass read it on the routed and extracted layout, not signed off; at the RTL before `968efb8` top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted), flat across the levels +8.9 ps | release-run-5; node-route-6 |
+| Hold at SS and FF | panel +1.0 ps (sign-off) at this RTL; top at this RTL +3.8 ps at FF at the same reading, not signed off; at the RTL before `968efb8` top +13.0 ps at SS and +5.2 ps at FF (sign-off), flat +13.0 / +2.6 ps | release-run-5; node-route-6 |
+| SLVT at most 35% of cells, each level | panel 0.1% of 41,617 cells at this RTL (finish report); top 31.7% of 84,573 cells at synthesis at this RTL; 22.2% of 98,021 cells by `make check-targets` at node-route-6 | release-run-5; node-route-6 |
+| Starting utilization, panel 53% | 53.9% at this RTL in the frozen outline (53.0% for the frozen RTL) | release-run-5; panel-route-1 |
 | Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges) | `make check-targets` on node-route-6 |
-| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%); top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%), on the 6 um mesh of `2eaefb7` | panel-route-4, node-route-6 (sign-off) |
+| Static IR drop at most 2.5% per rail | panel 0.52% on VDD, 0.49% on VSS (its share 1.0%) at this RTL; top at the bumps 0.75% on VDD and 0.97% on VSS (its share 1.5%) at node-route-6 | release-run-5 (sign-off); node-route-6 (sign-off) |
 | Channel-store read at most 3 core cycles | 3 cycles, traced in the panel netlist by `make check-targets` | panel-route-4's netlist, node-route-6's own checks |
-| Withdrawn macro, zero instances | 0 in both synthesized netlists and in both levels' final netlists and GDS | `make check-targets` on node-route-6 |
-| One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` in node-route-6's sign-off run |
-| Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` in node-route-6's sign-off run |
-| Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | panel-route-4, node-route-3 and node-route-6 |
+| Withdrawn macro, zero instances | 0 in both synthesized netlists and both levels' final netlists and GDS at node-route-6; 0 in the panel's and top's GDS by the flow's own check at this RTL | `make check-targets` on node-route-6; release-run-5 |
+| One subcarrier-symbol every 72 core cycles at 4 lanes | 68 cycles | bench run `workload` in release-run-5's panel sign-off |
+| Full 8-group slot within 425,000 cycles | 369,965 cycles | bench run `full8` in release-run-5's panel sign-off |
+| Outline frozen at RTL freeze | panel 150.768 x 107.730 um (16,242.2 um2, goal 16,234 to 16,251); top 641.088 x 183.060 um (117,358 um2, goal 117,300 to 117,420) | release-run-5 (panel sign-off); node-route-6 |
 
 Sizes against the hand-off sheet's estimates, as measured: a panel
 synthesizes to 38,714 cells (about 24,000 estimated, panel-route-3), the
@@ -101,48 +116,52 @@ the cause, and both levels pass the locked `cells`.
 Open, in short (the sign-off items stand in `signoff/pending` with their
 figures and causes):
 
-- The top at this commit's RTL misses setup by 32.0 ps at SS after its
-  last reroute (release-run-3), on the combiner's cone that placement
-  splits; the fix is in placement or in an ECO whose own route ends clean.
-  The top is not signed off at this RTL, its views and own timing checks
-  have not run, and release 1.0 has not been made.
-- The top's mutant draw catches 25 of 30 (bar 85%). Four survivors are
-  node-mutants-1's, which no port shows; the fifth leaves a running total
-  without its reset, which the register's differences hide. The row
-  stands in `signoff/pending`.
-- In the panel's mutant draw (which passes its bars), survivors 17 (a
-  Booth digit decode constant in lane 3) and 109 (the sample slice's
-  accept stuck at 1) have not been worked through. Survivor 106 (the
-  flush's phase condition) is caught since `df343e7`, by the fh reset
-  after a slot's reads, not by the Gram-phase abort: no landing of that
-  abort over about 90 consecutive cycles caught it. A flush fault of lane 0
-  alone (not a drawn mutant, tried by hand on a scratch copy) is still not
-  caught. The reset after the reads rests on a 500-cycle wait for the
-  panels' last sample reads, a timing argument that no port shows.
-- After a reset of `core_clk` longer than about 1.5 ms, while the
-  estimator holds its stream, the panels can pair a slot with samples 8
-  slots away (design review R29). The documents state the limit; no RTL
-  change can remove it with 3-bit slot numbers.
-- A write that clears `CTRL.enable` in the cycle between `node_seq`'s
-  start and the panels' capture of `ctl_enable` starts a slot that no
-  panel runs (R31). It predates the abort change and is not mended.
+- The top at this commit's RTL (release-run-5) is not signed off: its
+  sign-off, hand-off views, flat timing, scan-shift and four-state checks
+  of the netlist have not run on this layout, and release 1.0 has not been
+  made.
+- The top's mutant draw catches 25 of 30 (bar 85%), the same five
+  survivors in every draw since `968efb8`, the last two in the CI trials of
+  `5a0e851` and `7f0f195`. Four are node-mutants-1's, which no port shows;
+  the fifth leaves a running total without its reset, which the register's
+  differences hide. The row stands in `signoff/pending`.
+- In the panel's draw (which passes, 27 of 30 and 20 of 20 in control
+  logic at release-run-5), one survivor in a Booth digit decode of lane 3
+  needs channel values below -24,577 that no vector case but `edge` holds,
+  and `edge` does not catch it; not worked through. A flush fault of lane
+  0 alone (not a drawn mutant) is not caught, and the reset after a slot's
+  reads in `abort_keep` rests on a 500-cycle wait, which no port shows.
+- The bench's runs take about 90 s together, over the sign-off command's
+  40 s guide, so gatesim (58 min at the panel on four cores) and the
+  mutant checks run about twice as long, and the CI run takes about 41 min
+  on three cores.
+- `reset_min` and `abort_keep` use the vector case `g1`, whose slots share
+  one channel, so a slot paired with another slot's channel cannot show in
+  their data.
+- Stated limits of the slot pairing (Interface, Resets): the two streams
+  must start within 4 slots behind to 3 ahead of each other, as must the
+  panels' first channel slots; a reset of `core_clk` during which the
+  samples move on 32,767 slots or more, or a channel source 255 or more
+  slots behind the others, leaves the panels aborting every slot until
+  `core_rst_n` and `fh_rst_n` are low together. The panels and `node_seq`
+  each synchronize `fh_rst_n` for their history clear, so a reset of both
+  domains that overlaps by under about three cycles can clear one history
+  and not the other; no run covers it.
 - Hand-off views: `make check-views` failed on node-route-6 (5 ps bar,
   308 of 690 ports in `func` at SS setup, worst 8.6 ps), caused by the
   model's lumped 17.6 fF `core_clk` pin. From `2b857ad` the port drives two
   buffers; check-views has not run on such a layout.
-- The combiner cone split by placement (release-run-2: 13 AND gates 254 um
-  west of the combiner) is not changed.
 - The EP detector's cavity update is never taken at ordinary operating
   points (Arithmetic, Cavity update; R21); two moments that take it make
   more symbol errors, kept as expected failures in
   `model/test_cavity_update.py`.
 - 44 unread flops counted in node-rtl-2 have not been counted again.
-- `runs/signoff.csv` holds release-run-3's panel figures and node-route-6's
-  top figures (the old RTL); a release run cannot rewrite it.
+- `runs/signoff.csv` holds release-run-5's panel figures and node-route-6's
+  top figures (the RTL before `968efb8`).
 - `make signoff` from an empty build folder takes longer than one working
-  session (about nine hours in release-run-1 on four panel threads; the
-  panel takes under an hour on eight), so a release run lives on only if
-  its build folder is kept.
+  session (release-run-5: the panel 44 min on eight threads, the top about
+  three hours, each sign-off one to two hours more), so a release run
+  lives on only if its build folder is kept.
 
 ## Layout of the repository
 
