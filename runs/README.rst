@@ -452,7 +452,7 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - :doc:`release-run-4`
    * - release-run-5
      - ``epd_panel``
-     - synthesis to GDS and views at ``7f0f195``'s RTL on eight threads (third start), then ``signoff run --record``
+     - synthesis to GDS and views at ``7f0f195``'s RTL on eight threads (third start), then ``signoff run --record`` (28 passed) and ``--release`` (29 passed)
      - +39.1 at the finish, +52.7 in the sign-off (extracted)
      - 0
      - +1.2 at FF at the finish, +1.0 in the sign-off

@@ -100,7 +100,16 @@ The crossing check passes since ``3b4f18f`` lists ``read_binary[6]`` of
 the sample buffer (release-run-4). Static IR drop is 0.52% on VDD and
 0.49% on VSS, coverage 98.2% of lines and 97.1% of branches, and the
 mutant draw catches 27 of 30 and 20 of 20 in control logic. A
-``--release`` run with the bench of ``4e147fc`` followed.
+``--release`` run with the bench of ``4e147fc``, whose three further runs
+catch two of those survivors, followed in 83 min on four cores beside the
+top's route::
+
+   PASS  gatesim      24 of 24 items passed, 4380 s
+   PASS  mutants      2 of 2 items passed, 4968 s
+   SIGNOFF PASS epd_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its draw catches 29 of 30, and 20 of 20 in control logic. Its figures
+agree with the record's: setup +52.7 ps at SS and hold +1.0 ps at FF.
 
 The top
 -------

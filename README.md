@@ -23,11 +23,11 @@ Figures in this section come from the commits and runs named with them
 (records in `runs/`). The newest commit that they describe is this
 README's own.
 
-**The panel at this commit's RTL is signed off: `signoff run --record`
-gave `SIGNOFF PASS epd_panel: 28 passed` on release-run-5's layout at
-`7f0f195`. A `--release` run of the panel with the bench of `4e147fc` had
-not ended at this commit. The top at this RTL is laid out in release-run-5
-but not signed off, so the node is not signed off.**
+**The panel at this commit's RTL is signed off at the release bars:
+`signoff run --release` gave `SIGNOFF PASS epd_panel: 29 passed` on
+release-run-5's layout at `7f0f195`, with the bench of `4e147fc`, after a
+`--record` run (28 passed) wrote its figures. The top at this RTL is laid
+out in release-run-5 but not signed off, so the node is not signed off.**
 
 The third slot-pairing change (`eeec6db` to `7f0f195`; specification, RTL
 freeze; design review R29 and R31 to R35) mends six faults found by
@@ -56,9 +56,9 @@ the figures), and `late_channel_waiting`, `start_newer` and
 guide, so gatesim and the mutant checks take about twice as long as
 before. Coverage passes at both levels. The panel's mutant check passes: 27 of 30, and 20 of 20
 in control logic, in release-run-5's panel sign-off with the bench of
-`7f0f195`, and 29 of 30 with that of `4e147fc`, whose
+`7f0f195`, and 29 of 30 with that of `4e147fc` in the release run, whose
 `late_channel_waiting`, `start_newer` and `start_older` catch the two
-survivors in the history logic (`signoff run --only mutants`). The top's
+survivors in the history logic. The top's
 catches 25 of 30 (17 of 20 in control logic) in the CI trial of
 `7f0f195`, under its bar (below). The four-state
 simulation of the RTL passes (`scripts/four_state.py rtl`). The CI trial of `7f0f195` (clean clone, empty `HOME`, three cores)
@@ -125,8 +125,8 @@ figures and causes):
   `5a0e851` and `7f0f195`. Four are node-mutants-1's, which no port shows;
   the fifth leaves a running total without its reset, which the register's
   differences hide. The row stands in `signoff/pending`.
-- In the panel's draw (which passes, 27 of 30 and 20 of 20 in control
-  logic at release-run-5), one survivor in a Booth digit decode of lane 3
+- In the panel's draw (which passes, 29 of 30 and 20 of 20 in control
+  logic in release-run-5's release run), one survivor in a Booth digit decode of lane 3
   needs channel values below -24,577 that no vector case but `edge` holds,
   and `edge` does not catch it; not worked through. A flush fault of lane
   0 alone (not a drawn mutant) is not caught, and the reset after a slot's
