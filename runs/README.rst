@@ -460,3 +460,13 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations, sign-off DRC passed
      - 5,261.9 um2 of cells (41,617 cells) at the finish, 56.7% with the macros; 53.9% at the floorplan
      - :doc:`release-run-5`
+   * - release-run-5
+     - ``epd_node``
+     - synthesis, floorplan to GDS at ``7f0f195``'s RTL (third start), three ECO passes each followed by a whole reroute, no sign-off
+     - +27.7 at placement (ideal clocks), +19.9 after the global route's repairs, +3.7, +4.1 and +13.6 read by the ECO passes, +13.2 at the finish (extracted)
+     - 0 (finish)
+     - +23.6 at SS, +6.8 at FF (finish)
+     - 0
+     - 0 router violations (route and three reroutes), sign-off DRC not run
+     - 84,573 cells at synthesis
+     - :doc:`release-run-5`

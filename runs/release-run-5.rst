@@ -125,5 +125,17 @@ the first ECO pass read the extracted routes at::
    ss setup WNS 3.7 ps, TNS 0.0 ps, hold WNS 20.5 ps, TNS 0.0 ps
    ff setup WNS 215.2 ps, TNS 0.0 ps, hold WNS 3.8 ps, TNS 0.0 ps
 
-The later ECO passes, the finish and the top's sign-off had not ended
-when this record was written.
+The second and third ECO passes read +4.1 and +13.6 ps setup at SS and
++0.7 and +2.6 ps hold at FF, each followed by a whole reroute that ended
+with 0 violations. The finish (787,697 um of wire) reads from its log::
+
+   ss setup WNS 13.2 ps, TNS 0.0 ps, hold WNS 23.6 ps, TNS 0.0 ps
+   ff setup WNS 214.9 ps, TNS 0.0 ps, hold WNS 6.8 ps, TNS 0.0 ps
+
+``make final-node`` took 222 min from the floorplan to GDS, the flow's
+check found no ``fakeram_256x128`` in the GDS, and the picture is below.
+The top's sign-off, its views, flat timing and the own checks of its
+netlist were not run on this layout, so the top is not signed off.
+
+.. image:: release-run-5/epd_node_final.png
+   :alt: the routed top of release-run-5

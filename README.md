@@ -62,7 +62,8 @@ survivors in the history logic. The top's
 catches 25 of 30 (17 of 20 in control logic) in the CI trial of
 `7f0f195`, under its bar (below). The four-state
 simulation of the RTL passes (`scripts/four_state.py rtl`). The CI trial of `7f0f195` (clean clone, empty `HOME`, three cores)
-passed 11 steps and failed none in 40 min 43 s; that of `5a0e851` had
+passed 11 steps and failed none in 40 min 43 s, and that of `dae45f4` in
+55 min 45 s beside the layout runs; that of `5a0e851` had
 failed the panel's floorplan check at 54.1%, which `7f0f195` mends.
 
 release-run-5 (record release-run-5) lays this RTL out. Its panel took
@@ -70,9 +71,10 @@ release-run-5 (record release-run-5) lays this RTL out. Its panel took
 violations (239,974 um); its finish reads setup +39.1 ps at SS and hold
 +1.2 ps at FF, and the sign-off (extracted) setup +52.7 ps, hold +1.0
 ps, 42.38 mW, static IR 0.52% on VDD. The top synthesized to 84,573
-cells, placed at +27.7 ps, and routed; the first ECO pass read setup
-+3.7 ps at SS and hold +3.8 ps at FF on the extracted routes before its
-repairs. Its figures at the finish are in the record.
+cells, placed at +27.7 ps, routed with 0 violations and took three ECO
+passes with whole reroutes (222 min from the floorplan on eight and
+eleven threads). Its finish reads setup +13.2 ps at SS and hold +6.8 ps
+at FF (787,697 um of wire). Its sign-off has not run.
 
 release-run-4 (record release-run-4) laid out the change's first RTL
 (`eeec6db`, with `6c4d7b0`'s sequencer and `b47a3e7`'s placement) at both
@@ -93,8 +95,8 @@ that RTL.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +52.7 ps (sign-off, extracted) at this RTL; top at this RTL +3.7 ps at SS as the first ECO pass read it on the routed and extracted layout, not signed off; at the RTL before `968efb8` top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted), flat across the levels +8.9 ps | release-run-5; node-route-6 |
-| Hold at SS and FF | panel +1.0 ps (sign-off) at this RTL; top at this RTL +3.8 ps at FF at the same reading, not signed off; at the RTL before `968efb8` top +13.0 ps at SS and +5.2 ps at FF (sign-off), flat +13.0 / +2.6 ps | release-run-5; node-route-6 |
+| Setup at SS with 5% OCV, every mode | panel +52.7 ps (sign-off, extracted) at this RTL; top at this RTL +13.2 ps at SS at the finish, not signed off; at the RTL before `968efb8` top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted), flat across the levels +8.9 ps | release-run-5; node-route-6 |
+| Hold at SS and FF | panel +1.0 ps (sign-off) at this RTL; top at this RTL +23.6 ps at SS and +6.8 ps at FF at the finish, not signed off; at the RTL before `968efb8` top +13.0 ps at SS and +5.2 ps at FF (sign-off), flat +13.0 / +2.6 ps | release-run-5; node-route-6 |
 | SLVT at most 35% of cells, each level | panel 0.1% of 41,617 cells at this RTL (finish report); top 31.7% of 84,573 cells at synthesis at this RTL; 22.2% of 98,021 cells by `make check-targets` at node-route-6 | release-run-5; node-route-6 |
 | Starting utilization, panel 53% | 53.9% at this RTL in the frozen outline (53.0% for the frozen RTL) | release-run-5; panel-route-1 |
 | Channels between partitions at most 12 um | 3.984 to 10.032 um (panel to panel and outer panels to the die edges) | `make check-targets` on node-route-6 |
