@@ -10,12 +10,12 @@ design is built on ASAP7 at 850 MHz against the SRAM release that withdraws
 `fakeram_256x128`; each panel's channel store is rebanked onto four
 `fakeram_256x64`.
 
-![routed top](runs/release-run-4/epd_node_final.png)
+![routed top](runs/release-run-5/epd_node_final.png)
 
-The routed top (release-run-4): four panels in a row under the north edge,
+The routed top (release-run-5): four panels in a row under the north edge,
 and the south strip with the EP core at its west end, the Gram banks and
 the partial-sum store at the centre, and the combiner beside them. It
-holds the RTL of the first slot-pairing mend (`eeec6db`, `6c4d7b0`).
+holds the RTL of `7f0f195`.
 
 ## Status
 
