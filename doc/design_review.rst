@@ -379,3 +379,21 @@ Findings from the work since
        places its first slot against it. A lag that reaches 255 stays
        there. The panel counts its sample slot starts as in R34.
      - ``late_start``, ``late_start_core``
+   * - R36
+     - One panel's channel source holds slot 2 while the others load
+       slots 2 to 6, each aborted by a reset of one domain alone. Then
+       ``fh_rst_n`` is low for 17 ``fh_clk`` cycles and ``core_rst_n``
+       falls 5 ``core_clk`` cycles after it rises. A panel sees the fh
+       reset about 2 ``fh_clk`` cycles later and releases it about 4 later
+       than ``node_seq``, so the panels clear their history and
+       ``node_seq`` keeps its own. The held panel is placed 4 after its
+       floor, and slot 3 is summed from its slot 3 and the others' slot
+       11, flagged valid. With ``fh_rst_n`` falling 1.5 ``core_clk`` cycles
+       after ``core_rst_n`` rises, only ``node_seq`` clears, and slot 6 is
+       summed from slots 6 and 14.
+     - serious
+     - Stated limit: the spacings of ``core_rst_n`` and ``fh_rst_n`` at
+       which the units can decide differently are not supported
+       (:doc:`interface` and :doc:`integration`, sections Resets). The
+       RTL is unchanged.
+     - none, since a limit on the inputs has no run

@@ -328,7 +328,16 @@ Resets
 ------
 
 Each reset may be asserted and released asynchronously, alone or together,
-and must be held low for at least its minimum length. A transfer offered on
+and must be held low for at least its minimum length. ``core_rst_n`` and
+``fh_rst_n`` must also keep the spacings of :doc:`interface`, section
+Resets, so that every panel and ``node_seq`` take the same decision on
+the stream history. A reset controller that pulses them apart must let
+``core_rst_n`` fall 10 or more ``core_clk`` cycles after ``fh_rst_n``
+rises, and ``fh_rst_n`` fall 4 or more ``core_clk`` cycles after
+``core_rst_n`` rises. One that asserts them together must let
+``core_rst_n`` fall 4 or more ``core_clk`` cycles before ``fh_rst_n``
+rises, and ``fh_rst_n`` fall 4 or more ``fh_clk`` cycles before
+``core_rst_n`` rises. A transfer offered on
 the first two clock edges after a reset port falls can still complete, and
 none completes later while the reset is low. The internal reset is released
 on the fourth or fifth edge after the port rises.

@@ -454,8 +454,9 @@ detect a slot from another slot's samples. This stream history is kept
 through a reset of ``core_clk`` alone, since the channel stream does not
 move while ``chanP_tready`` is low and the panel counts the sample slot
 starts that it discards during the reset. It is cleared only while
-``core_rst_n`` and ``fh_rst_n`` are low together, as at power-up. The
-first channel slot start that the panel takes after that is judged against
+``core_rst_n`` and ``fh_rst_n`` are low together, as at power-up, and the
+two resets must then keep the spacings given at the end of this section.
+The first channel slot start that the panel takes after that is judged against
 the first sample slot start that reached the head of its buffer by
 ``(S - K) mod 8``, where ``S`` is the sample slot start's number: 0 is the
 channel's slot, 1 to 3 are newer and 4 to 7 are older (1 to 4 slots
@@ -504,3 +505,50 @@ floor, so that it takes a slot from the first number to 3 after it. When
 its source is released after the others have taken further slots, that
 first slot is aborted for the difference, and the panel catches up from
 there as above.
+
+Each panel and ``node_seq`` decide on their own whether the two resets
+clear the history, from their own synchronised copies, and a panel sees
+``fh_rst_n`` through more stages than ``node_seq``. Where the two resets
+lie close together, some of these five units can therefore clear the
+history while the others keep it, and the node can then sum the partials
+of two different slots into words flagged valid. The two resets must be
+spaced at the ports as in the table, and the spacings in its last row are
+not supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing of the resets at the ports
+     - stream history
+   * - ``core_rst_n`` falls 4 or more ``core_clk`` cycles before
+       ``fh_rst_n`` rises, and ``fh_rst_n`` falls 4 or more ``fh_clk``
+       cycles before ``core_rst_n`` rises
+     - cleared in every panel and in ``node_seq``
+   * - ``core_rst_n`` falls 10 or more ``core_clk`` cycles after
+       ``fh_rst_n`` rises
+     - kept in every panel and in ``node_seq``
+   * - ``fh_rst_n`` falls 4 or more ``core_clk`` cycles after
+       ``core_rst_n`` rises
+     - kept in every panel and in ``node_seq``
+   * - ``core_rst_n`` falls less than 4 ``core_clk`` cycles before, or
+       less than 10 after, ``fh_rst_n`` rises, or ``fh_rst_n`` falls less
+       than 4 ``fh_clk`` cycles before, or less than 4 ``core_clk`` cycles
+       after, ``core_rst_n`` rises
+     - not supported
+
+The bounds count the edges at which each unit's copies can change. The
+internal core reset acts from the third or fourth ``core_clk`` edge after
+``core_rst_n`` falls to the fourth or fifth after it rises. ``node_seq``
+sees ``fh_rst_n`` from the third or fourth ``core_clk`` edge after it falls
+to the second or third after it rises. A panel sees it through its
+``fh_clk`` reset synchroniser first, which adds two or three ``fh_clk``
+edges when it falls and four or five when it rises, and then through the
+same two ``core_clk`` stages. The exact bounds are 3 ``core_clk`` cycles
+for the first condition of the first row, 3 ``fh_clk`` cycles plus 1
+``core_clk`` cycle (7.3 ns) for its second, 5 ``fh_clk`` cycles plus 1
+``core_clk`` cycle (11.4 ns) for the second row and 3 ``core_clk`` cycles
+for the third. Each is rounded up to whole cycles with at least 0.4 ns to
+spare for the skew between the units' clocks. Resets that fall at one
+instant and are held for their minimum lengths meet the first row, and so
+does a pulse of one reset that lies wholly inside the other's, because of
+the minimum lengths.

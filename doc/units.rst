@@ -70,7 +70,8 @@ Panel (``epd_panel``)
   sample slot number and the signed 16-bit distance between the streams,
   which stays at either end once it reaches it) survives aborts and resets
   of ``core_clk`` alone, and is cleared only while ``core_clk`` and
-  ``fh_clk`` are in reset together. Each sample slot start is counted once,
+  ``fh_clk`` are in reset together, at the spacings of the resets given in
+  :doc:`interface`, section Resets. Each sample slot start is counted once,
   as it first reaches the head of the buffer, in any phase, from the first
   one after that, also before any channel slot is taken. During a reset of ``core_clk`` the ingest's read side keeps
   running and ``panel_ctrl`` pops every sample beat, counting the steps of
@@ -115,7 +116,9 @@ Top (``epd_node``)
 ``node_reset``
   One ``epd_reset_sync`` for each of ``core_clk`` and ``cfg_clk``, and a
   two-flop synchroniser of ``fh_rst_n`` on ``core_clk``, which only clears
-  ``node_seq``'s stream history. The panels have their own.
+  ``node_seq``'s stream history. The panels have their own, after their
+  ``fh_clk`` reset synchronisers, so the two resets must keep the spacings
+  given in :doc:`interface`, section Resets, for all five to decide alike.
 
 ``node_cfg`` (``cfg_clk``)
   AXI4-Lite slave, the pending register copies, and the status and drop

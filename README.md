@@ -146,9 +146,12 @@ figures and causes):
   samples move on 32,767 slots or more, or a channel source 255 or more
   slots behind the others, leaves the panels aborting every slot until
   `core_rst_n` and `fh_rst_n` are low together. The panels and `node_seq`
-  each synchronize `fh_rst_n` for their history clear, so a reset of both
-  domains that overlaps by under about three cycles can clear one history
-  and not the other; no run covers it.
+  each decide the history clear from their own synchronized copies of the
+  two resets, so `core_rst_n` falling from 4 `core_clk` cycles before to 10
+  after `fh_rst_n` rises, or `fh_rst_n` falling from 4 `fh_clk` cycles
+  before to 4 `core_clk` cycles after `core_rst_n` rises, is not supported
+  (Interface and Integration, Resets; R36). The RTL is not changed for it,
+  and no bench run applies resets at those spacings.
 - Hand-off views: `make check-views` failed on node-route-6 (5 ps bar,
   308 of 690 ports in `func` at SS setup, worst 8.6 ps), caused by the
   model's lumped 17.6 fF `core_clk` pin. From `2b857ad` the port drives two
