@@ -150,8 +150,10 @@ figures and causes):
   two resets, so `core_rst_n` falling from 4 `core_clk` cycles before to 10
   after `fh_rst_n` rises, or `fh_rst_n` falling from 4 `fh_clk` cycles
   before to 4 `core_clk` cycles after `core_rst_n` rises, is not supported
-  (Interface and Integration, Resets; R36). The RTL is not changed for it,
-  and no bench run applies resets at those spacings.
+  (Interface and Integration, Resets; R36). The RTL is not changed for it.
+  The bench's combined resets fall at one instant and meet the spacing that
+  clears; whether every run's separate resets keep the other spacings has
+  not been checked.
 - Hand-off views: `make check-views` failed on node-route-6 (5 ps bar,
   308 of 690 ports in `func` at SS setup, worst 8.6 ps), caused by the
   model's lumped 17.6 fF `core_clk` pin. From `2b857ad` the port drives two
