@@ -76,8 +76,9 @@ names = ["axil_bresp[0]", "axil_rresp[0]", "soft_tdata[56]", "soft_tdata[57]", "
   "soft_tdata[60]", "soft_tdata[61]", "soft_tdata[62]", "soft_tdata[63]"]
 reason = "the slave answers only OKAY and SLVERR, whose low bit is 0, and bits 63 to 56 of a soft symbol beat are zero (interface, soft symbols and configuration)"
 
-# clock-domain crossings at the top: the reset synchronisers, and the raw
-# reset ports that each panel synchronises inside (proved at its own level)
+# clock-domain crossings at the top: the reset synchronisers, the fh reset's
+# synchroniser on core_clk, and the raw reset ports that each panel
+# synchronises inside (proved at its own level)
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -91,6 +92,13 @@ from = ["cfg_rst_n"]
 to = ["u_reset.u_cfg_sync.u_stage1", "u_reset.u_cfg_sync.u_stage2"]
 modes = ["func"]
 reason = "asynchronous reset input into the two asynchronously reset stages of epd_reset_sync, followed by two retime flops on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fh_rst_n"]
+to = ["u_reset.u_fh_sync.stage1"]
+modes = ["func"]
+reason = "the fh reset port taken as a level through epd_sync2 on core_clk (two flops with no reset, the first feeding only the second), whose output tells node_seq that the fh side is in reset, for the stream history's clear only (specification, Interface, Resets)"
 
 [[crossing]]
 scheme = "other"
