@@ -13,7 +13,7 @@ epd_node,max_delays_ns,15.562
 epd_node,period_ns,1.176
 epd_node,power_mw,224.313
 epd_node,setup_slack_ns,0.009111
-epd_node,synth_cells,82673
+epd_node,synth_cells,84573
 epd_node,timed_endpoints,66834
 epd_node,wire_length_um,765356
 epd_panel,bench_lanes,4
