@@ -916,19 +916,25 @@ through it keeps 30 ps at SS and FF without it, splits the clock leaves that
 read over the clock slew threshold, repairs slew, and repairs setup and
 then hold, on the extracted parasitics of every net that it keeps. New nets
 have no wire until they are routed, so after the slew repair the loads of a
-new net with more than 16 of them, and the loads that the repair leaves
-over the slew limit (every load of such a data net when it has more than
-16), go behind buffers in groups of at most 16, each group a strip along
-the longer side of its box. node-route-6 ran the grouping of ``d7b82f2``,
-which took only the loads over the limit of such a data net. Grouping all
-its loads (``f4b95e2``) is first run in release-run-1. The first pass repairs with
-15 ps of setup margin and 10 ps of hold margin, writes global routes, and
-the whole node is detail routed again along them. The wires are extracted
-again, and the second pass repairs with 5 ps of each margin, legalizes only
-new and resized cells and routes again only the nets whose pins changed.
-The third pass repeats the second on the second's extracted wires, so that
-its new nets are judged with their routes. With nothing to repair a
-database passes on unchanged.
+new net with more than 16 of them, and every load of a data net that the
+repair leaves over the slew limit when it has more than 16, go behind
+buffers in groups of at most 16, each group a strip along the longer side
+of its box. The first pass repairs with 15 ps of setup margin and 10 ps of
+hold margin, the second and third with 5 ps of each. Each pass writes
+global routes, and the whole node is detail routed again along them. With
+nothing to repair a database passes on unchanged.
+
+These passes read the constraints before the parasitics, so the register
+that ``at_mean_arrival`` takes as the reference for the port budgets is
+chosen on clock arrivals without wire, while the sign-off reads the
+parasitics first. A last ECO therefore reads the third reroute's extracted
+parasitics and then the constraints of the functional mode, as the
+sign-off does. It repairs slew with a 10% margin, setup at SS with 10 ps
+and hold at SS and FF with 2 ps, legalizes only new and resized cells, and
+routes again only the nets whose pins changed, with every other wire kept.
+The margins cover the new nets, which are judged without wire until they
+are routed, and the reference register, which the ECO chooses over SS and
+FF together where the sign-off takes each corner alone.
 
 The SRAM and register-file macros have typical views only. Their timing
 carries a 10% derate, and every figure that rests on them is an estimate.

@@ -140,7 +140,7 @@ $(NODE)/eco.inputs: FORCE | macros
 $(NODE)/extract.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/extract.tcl $(NODE_SHARED))
 
-$(NODE)/5_route.spef $(NODE)/5_4_reroute.spef $(NODE)/5_5_reroute.spef: $(NODE)/%.spef: $(NODE)/extract.inputs $(NODE)/%.odb
+$(NODE)/5_route.spef $(NODE)/5_4_reroute.spef $(NODE)/5_5_reroute.spef $(NODE)/5_6_reroute.spef: $(NODE)/%.spef: $(NODE)/extract.inputs $(NODE)/%.odb
 	EXTRACT_STAGE=$* $(NODE_ROUTE_OPENROAD) flow/node/extract.tcl 2>&1 | tee $(NODE)/logs/$*_extract.log
 
 $(NODE)/5_3_eco.odb: $(NODE)/eco.inputs $(NODE)/5_route.odb $(NODE)/5_route.spef
@@ -166,6 +166,14 @@ $(NODE)/5_6_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_6_eco.odb
 	REROUTE_FROM=5_6_eco REROUTE_TO=5_6_reroute $(NODE_ROUTE_OPENROAD) flow/node/reroute.tcl 2>&1 \
 	  | tee $(NODE)/logs/5_6_reroute.log
 
+# a last ECO timed as the sign-off times it (parasitics before constraints,
+# functional mode), whose changed nets alone are routed again
+$(NODE)/eco_final.inputs: FORCE | macros
+	$(call stamp,$@,flow/node/eco_final.tcl $(NODE_SHARED))
+
+$(NODE)/5_7_eco.odb: $(NODE)/eco_final.inputs $(NODE)/5_6_reroute.odb $(NODE)/5_6_reroute.spef
+	$(NODE_ROUTE_OPENROAD) flow/node/eco_final.tcl 2>&1 | tee $(NODE)/logs/5_7_eco.log
+
 # fill, netlist, constraints, parasitics and GDS with the panels' layout
 final-node: $(NODE)/final.gds $(NODE)/reports/6_final.png
 
@@ -178,7 +186,7 @@ $(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-FINISH_FROM ?= 5_6_reroute
+FINISH_FROM ?= 5_7_eco
 
 $(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/$(FINISH_FROM).odb
 	FINISH_FROM=$(FINISH_FROM) $(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log
