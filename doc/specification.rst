@@ -929,8 +929,11 @@ that ``at_mean_arrival`` takes as the reference for the port budgets is
 chosen on clock arrivals without wire, while the sign-off reads the
 parasitics first. A last ECO therefore reads the third reroute's extracted
 parasitics and then the constraints of the functional mode, as the
-sign-off does. It repairs slew with a 10% margin, setup at SS with 10 ps
-and hold at SS and FF with 2 ps, legalizes only new and resized cells, and
+sign-off does. It repairs slew with a 10% margin, with ``scan_en`` freed
+because the resizer leaves nets of a constant value alone, and groups the
+loads left over the limit behind buffers as the earlier passes do. It then
+repairs setup at SS with 10 ps and hold at SS and FF with 2 ps, legalizes
+only new and resized cells, and
 routes again only the nets whose pins changed, with every other wire kept.
 The margins cover the new nets, which are judged without wire until they
 are routed, and the reference register, which the ECO chooses over SS and

@@ -109,8 +109,141 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # The margins cover the new wires of the changed nets, which the repair
-# judges without wire (EST-0027) until they are routed.
+# judges without wire (EST-0027) until they are routed. The resizer leaves
+# nets with a constant value alone, so scan_en is freed for the slew
+# repair: the sign-off holds the scan-enable tree's slew to the limit in
+# both modes.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+
+# loads that repair_design leaves over the slew limit go behind buffers in
+# groups, as in the earlier passes
+set name_prefix eco4
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Loads are buffered in groups of at most 16, in strips along the longer
+# side of their box, each group behind its own buffer at its centre.
+set group_loads 16
+proc buffer_load_groups {net loads master tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend points [list $x $y $load]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set count [llength $points]
+  set groups [expr {($count + $::group_loads - 1) / $::group_loads}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set added 0
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    # a single load is split at the middle of its wire
+    if {$count == 1} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
+      }
+    }
+    incr ::slew_buffers
+    incr added
+    set name ${::name_prefix}_${tag}_$::slew_buffers
+    insert_buffer -buffer_cell [$master getName] -load_pins [lmap point $group {lindex $point 2}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "ECO: %d loads of %s behind %s (%s) at %.1f, %.1f um" [llength $group] [$net getName] $name \
+      [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $added
+}
+set slew_buffers 0
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+
+proc split_slow_loads {} {
+  set by_net [dict create]
+  set net_of [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set net_of [get_full_name $net] $net
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  set added 0
+  dict for {net_name loads} $by_net {
+    set net [sta::sta_to_db_net [dict get $net_of $net_name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "ECO: no driver on $net_name, left as it is"
+      continue
+    }
+    # The clock chain keeps its own buffer type, data nets get a BUFx4. A
+    # data net of more than 16 loads has all of them grouped: node-route-6's
+    # third pass found 15 SE pins up to 333 ps on one BUFx16f net of 96
+    # scan-enable loads within 33 x 18 um.
+    if {[$net getSigType] eq "CLOCK"} {
+      set master [[$driver getInst] getMaster]
+    } else {
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      set all [net_loads $net]
+      if {[llength $all] > $::group_loads} {
+        set loads $all
+      }
+    }
+    incr added [buffer_load_groups $net $loads $master slew]
+  }
+  return $added
+}
+puts "ECO: [split_slow_loads] buffers for the loads left over the slew limit"
+
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 2
