@@ -927,17 +927,20 @@ nothing to repair a database passes on unchanged.
 These passes read the constraints before the parasitics, so the register
 that ``at_mean_arrival`` takes as the reference for the port budgets is
 chosen on clock arrivals without wire, while the sign-off reads the
-parasitics first. A last ECO therefore reads the third reroute's extracted
-parasitics and then the constraints of the functional mode, as the
-sign-off does. It repairs slew with a 10% margin, with ``scan_en`` freed
-because the resizer leaves nets of a constant value alone, and groups the
-loads left over the limit behind buffers as the earlier passes do. It then
-repairs setup at SS with 10 ps and hold at SS and FF with 2 ps, legalizes
-only new and resized cells, and
-routes again only the nets whose pins changed, with every other wire kept.
-The margins cover the new nets, which are judged without wire until they
-are routed, and the reference register, which the ECO chooses over SS and
-FF together where the sign-off takes each corner alone.
+parasitics first. A last ECO stage (``5_7_eco``) therefore reads the third
+reroute's extracted parasitics and then the constraints of the functional
+mode, as the sign-off does. It repairs slew with a 10% margin, with
+``scan_en`` freed because the resizer leaves nets of a constant value
+alone, and groups the loads left over the limit behind buffers as the
+earlier passes do. It then repairs setup at SS with 10 ps and hold at SS
+and FF with 2 ps, legalizes only new and resized cells, and routes again
+only the nets whose pins changed, with every other wire kept. The margins
+cover the new nets, which are judged without wire until they are routed,
+and the reference register, which the ECO chooses over SS and FF together
+where the sign-off takes each corner alone. In its one trial the route of
+the changed nets stopped on a pin without an access point (DRT-1231), so
+the finish takes this stage only when asked (``FINISH_FROM=5_7_eco``) and
+otherwise starts from the third reroute.
 
 The SRAM and register-file macros have typical views only. Their timing
 carries a 10% derate, and every figure that rests on them is an estimate.

@@ -167,7 +167,9 @@ $(NODE)/5_6_reroute.odb: $(NODE)/reroute.inputs $(NODE)/5_6_eco.odb
 	  | tee $(NODE)/logs/5_6_reroute.log
 
 # a last ECO timed as the sign-off times it (parasitics before constraints,
-# functional mode), whose changed nets alone are routed again
+# functional mode), whose changed nets alone are routed again; the finish
+# takes it only with FINISH_FROM=5_7_eco, because its route stopped on
+# DRT-1231 in its one trial
 $(NODE)/eco_final.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/eco_final.tcl $(NODE_SHARED))
 
@@ -186,7 +188,7 @@ $(NODE)/reports/6_final.png: $(NODE)/route_image.inputs $(NODE)/final.gds
 $(NODE)/finish.inputs: FORCE | macros
 	$(call stamp,$@,flow/node/finish.tcl $(NODE_SHARED))
 
-FINISH_FROM ?= 5_7_eco
+FINISH_FROM ?= 5_6_reroute
 
 $(NODE)/final.odb $(NODE)/final.def $(NODE)/final.v $(NODE)/final.sdc $(NODE)/final.spef &: $(NODE)/finish.inputs $(NODE)/$(FINISH_FROM).odb
 	FINISH_FROM=$(FINISH_FROM) $(NODE_OPENROAD) flow/node/finish.tcl 2>&1 | tee $(NODE)/logs/6_final.log

@@ -470,3 +470,23 @@ have none of these figures and are recorded apart (:doc:`ci-time-1`).
      - 0 router violations (route and three reroutes), sign-off DRC not run
      - 84,573 cells at synthesis
      - :doc:`release-run-5`
+   * - release-run-6
+     - ``epd_panel``
+     - synthesis to GDS and views at ``7f0f195``'s RTL on eight threads, then ``signoff run`` (29 passed)
+     - +39.1 at the finish, +52.7 in the sign-off (extracted)
+     - 0
+     - +1.2 at FF at the finish, +1.0 in the sign-off
+     - 0
+     - 0 router violations, sign-off DRC passed
+     - 5,261.9 um2 of cells (41,617 cells) at the finish, the same layout as release-run-5's
+     - :doc:`release-run-6`
+   * - release-run-6
+     - ``epd_node``
+     - synthesis to the first ECO pass, the same figures as release-run-5's; stopped in the reroute after it; the last ECO stage tried in scratch folders (its route stopped on DRT-1231)
+     - +27.7 at placement (ideal clocks), +0.2 after the clock tree, +19.9 after the global route's repairs, +3.7 read by the first ECO pass
+     - not recorded
+     - +14.7 at placement, -8.2 at FF after the clock tree, +3.8 at FF read by the first ECO pass
+     - 0
+     - 0 router violations in the first detailed route (785,645 um)
+     - 84,573 cells at synthesis
+     - :doc:`release-run-6`

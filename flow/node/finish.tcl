@@ -2,7 +2,7 @@ source flow/node/open.tcl
 set ::clock_tree_built 1
 # FINISH_FROM names another stage to finish, such as 5_route when the ECO
 # has not run to its end
-set source_stage 5_7_eco
+set source_stage 5_6_reroute
 if {[info exists ::env(FINISH_FROM)]} {
   set source_stage $::env(FINISH_FROM)
 }

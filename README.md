@@ -26,8 +26,49 @@ README's own.
 **The panel at this commit's RTL is signed off at the release bars:
 `signoff run --release` gave `SIGNOFF PASS epd_panel: 29 passed` on
 release-run-5's layout at `7f0f195`, with the bench of `4e147fc`, after a
-`--record` run (28 passed) wrote its figures. The top at this RTL is laid
-out in release-run-5 but not signed off, so the node is not signed off.**
+`--record` run (28 passed) wrote its figures. The top at this RTL is not
+signed off, so the node is not signed off.**
+
+A whole `make signoff` of `d7cffa1`, which rebuilt release-run-5's layout
+(84,573 cells at synthesis, 787,697 um of wire), failed the top's sign-off
+on items that `signoff/pending` did not cover:
+
+| item | figure |
+|---|---|
+| `crossings:unlisted/func` | `fh_rst_n` into `u_reset.u_fh_sync.stage1` (`core_clk`) not listed |
+| `record` | `synth_cells` 84,573, `excepted_endpoints` 5,536 and `wire_length_um` 787,700 against node-route-6's 82,673, 5,094 and 765,356 |
+| `electrical:slew/func/SS`, `slew/shift/SS` | 10 pins over 0.32 ns, worst `place6819/Y` 0.3493 ns |
+| `slack:setup/func/SS` | -0.2 ps, `soft_tready` to `u_soft_out/u_slice/out_data[2]` |
+
+What this commit does about each, and what is still open:
+
+- The crossing is listed (`f7d53b0`). `signoff run --only crossings` on the
+  scan-swapped netlist of this RTL (the top's `2_scan.odb` as the layout,
+  release-run-6) passes, with 1 crossing under `reset/fh_rst_n`. It has not
+  run on a final layout.
+- `synth_cells` is renewed to 84,573 by `signoff run --only size --record`
+  on this RTL's synthesized netlist (`d618145`). `excepted_endpoints` and
+  `wire_length_um` still hold node-route-6's figures and stand in
+  `signoff/pending`, because no layout of this commit's flow has been
+  signed off to record them.
+- The slew and setup misses stand in `signoff/pending` with their
+  figures. The earlier stages read the constraints before the parasitics,
+  so the register from which the port budgets count is chosen on clock
+  arrivals without wire, while the sign-off reads the parasitics first. A
+  last ECO stage (`flow/node/eco_final.tcl`, `5_7_eco`, `0c1b38c` and
+  `1f59dc7`) reads them as the sign-off does, in the functional mode,
+  repairs slew (with `scan_en` free), setup and hold with margins, and
+  routes only the changed nets again. It was tried in scratch folders on
+  release-run-6's first detailed route. The slew repair of `1f59dc7` left
+  0 limit violations before routing, and the route of the changes of
+  `0c1b38c`'s version stopped on a pin without an access point
+  (DRT-1231). So `make final-node` does not take the stage
+  (`FINISH_FROM=5_7_eco` does), and `make signoff` still builds
+  release-run-5's layout.
+- release-run-6 rebuilt the panel (the same layout as release-run-5's,
+  `SIGNOFF PASS epd_panel: 29 passed` again) and its top, with the same
+  figures as release-run-5 at every stage, as far as the reroute after the
+  first ECO pass (`5_4_reroute`), where the run was stopped.
 
 The third slot-pairing change (`eeec6db` to `7f0f195`; specification, RTL
 freeze; design review R29 and R31 to R35) mends six faults found by
@@ -84,9 +125,10 @@ longer among the worst paths. It was not signed off, and the RTL changed
 after it.
 
 Every ECO pass of the top is a stage of `make final-node`
-(`flow/node/eco.tcl`, `flow/node/reroute.tcl`), run at every commit; no
-script or patch of an earlier ECO or metal change stands outside the
-flow.
+(`flow/node/eco.tcl`, `flow/node/reroute.tcl`), run at every commit. The
+last ECO stage (`flow/node/eco_final.tcl`) runs only with
+`FINISH_FROM=5_7_eco`. No script or patch of an earlier ECO or metal
+change stands outside the flow.
 
 The layouts that were signed off before, panel-route-4 (`SIGNOFF PASS
 epd_panel`) and node-route-6 (`SIGNOFF PASS epd_node: 29 passed`), hold the
@@ -95,7 +137,7 @@ that RTL.
 
 | target (Perlite-EPD: partition hand-off sheet, Targets) | measured | run |
 |---|---|---|
-| Setup at SS with 5% OCV, every mode | panel +52.7 ps (sign-off, extracted) at this RTL; top at this RTL +13.2 ps at SS at the finish, not signed off; at the RTL before `968efb8` top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted), flat across the levels +8.9 ps | release-run-5; node-route-6 |
+| Setup at SS with 5% OCV, every mode | panel +52.7 ps (sign-off, extracted) at this RTL; top at this RTL +13.2 ps at SS at release-run-5's finish, -0.2 ps in `func` at SS in the sign-off of that layout rebuilt by a whole `make signoff` of `d7cffa1`; at the RTL before `968efb8` top +9.1 ps at SS in `func`, met in both modes at SS, TT and FF (sign-off, extracted), flat across the levels +8.9 ps | release-run-5; release-run-6; node-route-6 |
 | Hold at SS and FF | panel +1.0 ps (sign-off) at this RTL; top at this RTL +23.6 ps at SS and +6.8 ps at FF at the finish, not signed off; at the RTL before `968efb8` top +13.0 ps at SS and +5.2 ps at FF (sign-off), flat +13.0 / +2.6 ps | release-run-5; node-route-6 |
 | SLVT at most 35% of cells, each level | panel 0.1% of 41,617 cells at this RTL (finish report); top 31.7% of 84,573 cells at synthesis at this RTL; 22.2% of 98,021 cells by `make check-targets` at node-route-6 | release-run-5; node-route-6 |
 | Starting utilization, panel 53% | 53.9% at this RTL in the frozen outline (53.0% for the frozen RTL) | release-run-5; panel-route-1 |
@@ -168,11 +210,13 @@ figures and causes):
   `model/test_cavity_update.py`.
 - 44 unread flops counted in node-rtl-2 have not been counted again.
 - `runs/signoff.csv` holds release-run-5's panel figures and node-route-6's
-  top figures (the RTL before `968efb8`).
+  top figures (the RTL before `968efb8`), but for the top's `synth_cells`,
+  which is this RTL's.
 - `make signoff` from an empty build folder takes longer than one working
   session (release-run-5: the panel 44 min on eight threads, the top about
-  three hours, each sign-off one to two hours more), so a release run
-  lives on only if its build folder is kept.
+  three hours, each sign-off one to two hours more; on release-run-6's
+  machine, whose detailed router ran at half that speed, the panel took
+  81 min), so a release run lives on only if its build folder is kept.
 
 ## Layout of the repository
 
